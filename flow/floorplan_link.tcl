@@ -35,12 +35,14 @@ set sram_width [expr {[$sram_master getWidth] / 1e3}]
 set sram_height [expr {[$sram_master getHeight] / 1e3}]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
-# Core at 53% of cells, scan twins and the four SRAMs (702.83 x 136.97 um
-# each), 1.5 times as wide as tall. The SRAM column sets the least height:
+# Core at 51% of cells, scan twins and the four SRAMs (702.83 x 136.97 um
+# each), 1.5 times as wide as tall. The tree, the SRAM clock buffers and
+# repair add about 2.4 points after placement (53.84% after global placement, 56.21% routed in
+# run 10), so the routed partition ends near the 53% of the specification. The SRAM column sets the least height:
 # four macros, two 60 um channels where each facing pair's pins meet, 10 um
 # between the pairs' backs and a north strip for the downlink path, as tall as
 # its pins need at two tracks apart. The log gives the figures of each run.
-set utilization 0.53
+set utilization 0.51
 set channel 60.0
 set back_gap 10.0
 set pin_pitch 0.84

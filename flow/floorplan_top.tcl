@@ -115,6 +115,12 @@ create_blockage -soft -region [list $core_x0 $core_y0 [expr {$link_x - $halo}] $
 # as in the partition: lower MX, upper R0, pins into a shared channel
 set sram_x [expr {floor(($core_x1 - $stream_strip - $sram_width) / $site_width) * $site_width}]
 set column_height [expr {4 * $sram_height + 2 * $sram_channel + $back_gap}]
+set link_east [expr {[[[dict get $links u_link0] getBBox] xMax] / 1e3}]
+if {$sram_x - $link_east < $lane} {
+  error [format "floorplan: %.1f um between the partitions and the playout column, less than the %.0f um lane" \
+    [expr {$sram_x - $link_east}] $lane]
+}
+puts [format "floorplan: %.1f um lane between the partitions and the playout column" [expr {$sram_x - $link_east}]]
 set y [expr {ceil(($core_y0 + ($core_height - $column_height) / 2) / $row_height) * $row_height}]
 set column_bottom $y
 set srams [lsort -command {apply {{a b} {

@@ -28,6 +28,12 @@ proc net_shapes {} {
 # parasitics from the extraction of the routed database
 read_spef -corner slow $out/reports/9_1_route.slow.spef
 read_spef -corner fast $out/reports/9_1_route.fast.spef
+
+# Nets that repair adds have no extracted parasitics. Routed, such a net to an
+# SRAM pin read 0.25 fF/um where the layer estimate gives 0.18 (run 10, a
+# 430 um wire behind an sg13g2_buf_1 at 0.96 ns against the SRAM's 0.595), so
+# new nets are estimated at 1.4 times the Metal2 and Metal3 values.
+set_wire_rc -signal -resistance 2.85e-3 -capacitance 2.46e-4
 report_stage "detailed route"
 set shapes_before [net_shapes]
 global_route -start_incremental
@@ -89,13 +95,50 @@ dict for {name shape} [net_shapes] {
 }
 puts "route: $rerouted nets routed again after repair"
 global_route -end_incremental
-detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
 
-# diodes where the new wires break an antenna rule, then their routes
-for {set round 0} {$round < 3 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 3 -ratio_margin 20
-  detailed_route -output_drc $out/reports/route_drc.rpt -verbose 1
+# Routing is bounded in rounds. In run 10 the top's route stood at one to six
+# violations from the 16th round to the 64th, TopMetal1 shorts between two
+# playout address and enable nets over g_playout2, so the nets of whatever is
+# left lose their wires and are routed again from their guides.
+proc route_bounded {report} {
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  for {set retry 0} {$retry < 2} {incr retry} {
+    set nets {}
+    if {![file exists $report]} break
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+    close $file
+    if {[dict size $nets] == 0} break
+    puts "route: [dict size $nets] nets with violations routed again: [dict keys $nets]"
+    global_route -start_incremental
+    foreach name [dict keys $nets] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
+  }
 }
+route_bounded $out/reports/route_drc.rpt
+
+# diodes where the new wires break an antenna rule, then their routes; on a
+# detailed route the repair takes one iteration a round
+for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  route_bounded $out/reports/route_drc.rpt
+}
+check_antennas
 puts [format "route: hold buffers %.0f um2 of %.0f um2 cell area (%.1f%%)" [hold_buffer_area] [design_cell_area] \
   [expr {100.0 * [hold_buffer_area] / [design_cell_area]}]]
 

@@ -75,6 +75,15 @@ proc read_flow_constraints {} {
   read_sdc $::env(SDC_FLOW)
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_max_transition 0.75 [current_design]
+
+  # The partitions' read data reach the combiner's receive registers up to
+  # 0.21 ns earlier in flat timing than the timing views say (run 09: -0.150 ns
+  # flat where the views read hold met), so the flow repairs those registers'
+  # hold with 0.25 ns more uncertainty.
+  if {$::level eq "fhg_top"} {
+    set receivers [get_cells u_combiner.received*]
+    set_clock_uncertainty -hold 0.30 [get_pins -of_objects $receivers -filter "is_clock==1"]
+  }
 }
 
 proc read_stage {name corners} {

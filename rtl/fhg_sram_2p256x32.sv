@@ -43,13 +43,18 @@ module fhg_sram_2p256x32 (
 
   assign access = wr_en | rd_en | bist_a_men | bist_b_men;
 
-  // the check is armed by the first reset, since a simulation may start from any state
+  // The check is armed by a reset held for two cycles, since a simulation may
+  // start from any state. A synchronizer that starts at random can pass a
+  // one-cycle reset pulse, and BIST_EN then falls under an access that the
+  // reset itself stops.
+  logic reset_previous = 1'b0;
   logic reset_seen = 1'b0;
 
   always_ff @(posedge clk) begin
     bist_en_previous <= bist_en;
     access_previous <= access;
-    if (!rst_n) begin
+    reset_previous <= !rst_n;
+    if (!rst_n && reset_previous) begin
       reset_seen <= 1'b1;
     end
   end
