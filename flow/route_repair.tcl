@@ -28,12 +28,6 @@ proc net_shapes {} {
 # parasitics from the extraction of the routed database
 read_spef -corner slow $out/reports/9_1_route.slow.spef
 read_spef -corner fast $out/reports/9_1_route.fast.spef
-
-# Nets that repair adds have no extracted parasitics. Routed, such a net to an
-# SRAM pin read 0.25 fF/um where the layer estimate gives 0.18 (run 10, a
-# 430 um wire behind an sg13g2_buf_1 at 0.96 ns against the SRAM's 0.595), so
-# new nets are estimated at 1.4 times the Metal2 and Metal3 values.
-set_wire_rc -signal -resistance 2.85e-3 -capacitance 2.46e-4
 report_stage "detailed route"
 set shapes_before [net_shapes]
 global_route -start_incremental
@@ -83,6 +77,7 @@ global_connect
 repair_design -slew_margin 20 -cap_margin 20
 repair_timing -setup -setup_margin 0.05 -repair_tns 100
 repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+strengthen_sram_drivers
 detailed_placement
 set rerouted 0
 dict for {name shape} [net_shapes] {

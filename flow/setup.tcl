@@ -99,3 +99,25 @@ proc write_stage {name} {
   write_db $out/$name.odb.tmp
   file rename -force $out/$name.odb.tmp $out/$name.odb
 }
+
+# Every SRAM input pin sits at the end of a channel route, often behind a
+# detour, and its slew limit is 0.595 ns at the slow corner. A weak buffer
+# driving one becomes an sg13g2_buf_4 in place; the caller legalizes.
+proc strengthen_sram_drivers {} {
+  global sram
+  set strong [[ord::get_db] findMaster sg13g2_buf_4]
+  set swapped 0
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[[$inst getMaster] getName] ne $sram} continue
+    foreach pin [$inst getITerms] {
+      if {![$pin isInputSignal] || [set net [$pin getNet]] eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver eq "NULL"} continue
+      if {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_1 sg13g2_buf_2}} {
+        [$driver getInst] swapMaster $strong
+        incr swapped
+      }
+    }
+  }
+  puts "route: $swapped SRAM input drivers made sg13g2_buf_4"
+}
