@@ -102,12 +102,14 @@ $(B)/$(1)/9_0_global_route.stamp: $(B)/$(1)/8_cts.odb flow/setup.tcl flow/figure
 $(B)/$(1)/9_0_global_route.odb: $(B)/$(1)/9_0_global_route.stamp
 	$$(call run,$(1),9_0_global_route,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/global_route.tcl)
 
-$(B)/$(1)/9_route.stamp: $(B)/$(1)/9_0_global_route.odb flow/setup.tcl flow/figures.tcl flow/route.tcl flow/extract.tcl flow/route_repair.tcl constraints/$(1)_bist.sdc FORCE
+$(B)/$(1)/9_route.stamp: $(B)/$(1)/9_0_global_route.odb flow/setup.tcl flow/figures.tcl flow/route.tcl flow/extract.tcl flow/route_repair.tcl flow/sram_pin_eco.tcl constraints/$(1)_bist.sdc FORCE
 	$$(stamp)
 $(B)/$(1)/9_route.odb: $(B)/$(1)/9_route.stamp
 	$$(call run,$(1),9_1_route,LEVEL=$(1) OUT=$(B)/$(1) $(OPENROAD) flow/route.tcl)
 	$$(call run,$(1),9_route_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_1_route $(OPENROAD) flow/extract.tcl)
-	$$(call run,$(1),9_route_repair,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/route_repair.tcl)
+	$$(call run,$(1),9_route_repair,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc ROUTE_IN=9_1_route ROUTE_OUT=9_2_repair $(OPENROAD) flow/route_repair.tcl)
+	$$(call run,$(1),9_repair_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_2_repair $(OPENROAD) flow/extract.tcl)
+	$$(call run,$(1),9_sram_pin_eco,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc ROUTE_IN=9_2_repair ROUTE_OUT=9_route $(OPENROAD) flow/sram_pin_eco.tcl)
 
 $(B)/$(1)/10_finish.stamp: $(B)/$(1)/9_route.odb flow/setup.tcl flow/finish.tcl FORCE
 	$$(stamp)

@@ -9,25 +9,15 @@ source [file join [file dirname [info script]] figures.tcl]
 # on nets that detour between the SRAM channels, so slew, setup and hold are
 # repaired once more on extracted parasitics. Nets whose cells were added,
 # resized or moved lose their wires and are routed again.
-read_stage 9_1_route {slow fast}
+set source_stage $::env(ROUTE_IN)
+read_stage $source_stage {slow fast}
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_layers -signal Metal2-$routing_top_layer -clock Metal3-$routing_top_layer
 
-proc net_shapes {} {
-  set shapes {}
-  foreach net [[ord::get_db_block] getNets] {
-    if {[$net isSpecial]} continue
-    dict set shapes [$net getName] [lsort [lmap iterm [$net getITerms] {
-      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] {*}[[$iterm getInst] getLocation]
-    }]]
-  }
-  return $shapes
-}
-
 # parasitics from the extraction of the routed database
-read_spef -corner slow $out/reports/9_1_route.slow.spef
-read_spef -corner fast $out/reports/9_1_route.fast.spef
+read_spef -corner slow $out/reports/$source_stage.slow.spef
+read_spef -corner fast $out/reports/$source_stage.fast.spef
 report_stage "detailed route"
 set shapes_before [net_shapes]
 global_route -start_incremental
@@ -91,40 +81,6 @@ dict for {name shape} [net_shapes] {
 puts "route: $rerouted nets routed again after repair"
 global_route -end_incremental
 
-# Routing is bounded in rounds. In run 10 the top's route stood at one to six
-# violations from the 16th round to the 64th, TopMetal1 shorts between two
-# playout address and enable nets over g_playout2, so the nets of whatever is
-# left lose their wires and are routed again from their guides.
-proc route_bounded {report} {
-  file delete $report
-  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
-  for {set retry 0} {$retry < 2} {incr retry} {
-    set nets {}
-    if {![file exists $report]} break
-    set file [open $report]
-    foreach line [split [read $file] \n] {
-      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
-        dict set nets $name 1
-      }
-    }
-    close $file
-    if {[dict size $nets] == 0} break
-    puts "route: [dict size $nets] nets with violations routed again: [dict keys $nets]"
-    global_route -start_incremental
-    foreach name [dict keys $nets] {
-      set net [[ord::get_db_block] findNet $name]
-      if {$net eq "NULL"} {
-        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
-      }
-      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
-        odb::dbWire_destroy [$net getWire]
-      }
-    }
-    global_route -end_incremental
-    file delete $report
-    detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
-  }
-}
 route_bounded $out/reports/route_drc.rpt
 
 # diodes where the new wires break an antenna rule, then their routes; on a
@@ -137,4 +93,4 @@ check_antennas
 puts [format "route: hold buffers %.0f um2 of %.0f um2 cell area (%.1f%%)" [hold_buffer_area] [design_cell_area] \
   [expr {100.0 * [hold_buffer_area] / [design_cell_area]}]]
 
-write_stage 9_route
+write_stage $::env(ROUTE_OUT)

@@ -121,3 +121,50 @@ proc strengthen_sram_drivers {} {
   }
   puts "route: $swapped SRAM input drivers made sg13g2_buf_4"
 }
+
+# every net with its pins, masters and places, to find what repair changed
+proc net_shapes {} {
+  set shapes {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial]} continue
+    dict set shapes [$net getName] [lsort [lmap iterm [$net getITerms] {
+      list [[$iterm getInst] getName] [[$iterm getMTerm] getName] [[[$iterm getInst] getMaster] getName] {*}[[$iterm getInst] getLocation]
+    }]]
+  }
+  return $shapes
+}
+
+# Routing is bounded in rounds. In run 10 the top's route stood at one to six
+# violations from the 16th round to the 64th, TopMetal1 shorts between two
+# playout address and enable nets over g_playout2, so the nets of whatever is
+# left lose their wires and are routed again from their guides.
+proc route_bounded {report} {
+  file delete $report
+  detailed_route -output_drc $report -droute_end_iter 20 -verbose 1
+  for {set retry 0} {$retry < 2} {incr retry} {
+    set nets {}
+    if {![file exists $report]} break
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        dict set nets $name 1
+      }
+    }
+    close $file
+    if {[dict size $nets] == 0} break
+    puts "route: [dict size $nets] nets with violations routed again: [dict keys $nets]"
+    global_route -start_incremental
+    foreach name [dict keys $nets] {
+      set net [[ord::get_db_block] findNet $name]
+      if {$net eq "NULL"} {
+        set net [[ord::get_db_block] findNet [string map {\\ {}} $name]]
+      }
+      if {$net ne "NULL" && [$net getWire] ne "NULL"} {
+        odb::dbWire_destroy [$net getWire]
+      }
+    }
+    global_route -end_incremental
+    file delete $report
+    detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
+  }
+}

@@ -1,0 +1,116 @@
+source [file join [file dirname [info script]] setup.tcl]
+
+set_thread_count [dict get {fhg_link 4 fhg_top 8} $level]
+source [file join [file dirname [info script]] figures.tcl]
+
+# The SRAM pins' own limits (0.595 ns of slew at an input, 64 fF at an
+# output) are tighter than the flow's, and their nets run through the crowded
+# channels, where rerouted nets detour. After the post-route repair, each pin
+# still over its limit on the extracted wires gets a buffer beside it, and only
+# those nets are routed again.
+read_stage $::env(ROUTE_IN) {slow fast}
+set ::clock_tree_built 1
+read_flow_constraints
+set_routing_layers -signal Metal2-$routing_top_layer -clock Metal3-$routing_top_layer
+read_spef -corner slow $out/reports/$::env(ROUTE_IN).slow.spef
+read_spef -corner fast $out/reports/$::env(ROUTE_IN).fast.spef
+report_stage "post-route repair"
+
+set block [ord::get_db_block]
+set shapes_before [net_shapes]
+global_route -start_incremental
+set violators {}
+foreach check {max_slew max_capacitance} {
+  report_check_types -$check -violators > $out/reports/sram_pin_$check.rpt
+  set file [open $out/reports/sram_pin_$check.rpt]
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $sram} continue
+    set pin [$inst findITerm $pin_name]
+    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+      dict set violators [$pin getNet] $pin 1
+    }
+  }
+  close $file
+}
+
+# the pin's place just outside the macro edge that carries it
+proc pin_place {pin} {
+  set box [$pin getBBox]
+  set macro [[$pin getInst] getBBox]
+  set x [expr {([$box xMin] + [$box xMax]) / 2}]
+  if {[$box yMin] - [$macro yMin] < [$macro yMax] - [$box yMax]} {
+    set y [expr {[$macro yMin] - 6000}]
+  } else {
+    set y [expr {[$macro yMax] + 2000}]
+  }
+  return [list $x $y]
+}
+
+set strong [[ord::get_db] findMaster sg13g2_buf_4]
+set added 0
+dict for {net pins} $violators {
+  set driver [$net getFirstOutput]
+  set sram_driven [expr {$driver ne "NULL" && [[[$driver getInst] getMaster] getName] eq $sram}]
+
+  # An output pin keeps only the buffer as its load. At an input, the pins
+  # over the limit on one macro edge share one buffer.
+  set groups {}
+  if {$sram_driven} {
+    dict set groups output [list $driver]
+  } else {
+    foreach pin [dict keys $pins] {
+      lassign [pin_place $pin] x y
+      dict lappend groups [list [[$pin getInst] getName] [expr {$y > [[[$pin getInst] getBBox] yMin]}]] $pin
+    }
+  }
+  dict for {key group} $groups {
+    incr added
+    set buffer [odb::dbInst_create $block $strong sram_pin_buffer_$added]
+    set branch [odb::dbNet_create $block sram_pin_net_$added]
+    if {$sram_driven} {
+      set moved [lmap iterm [$net getITerms] {expr {$iterm eq $driver ? [continue] : $iterm}}]
+      foreach bterm [$net getBTerms] {
+        $bterm disconnect
+        $bterm connect $branch
+      }
+    } else {
+      set moved $group
+    }
+    foreach iterm $moved {
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    lassign [pin_place [lindex $group 0]] x y
+    $buffer setLocation $x $y
+    $buffer setPlacementStatus PLACED
+  }
+}
+puts "route: [dict size $violators] SRAM pin nets over their limits, $added buffers added"
+global_connect
+
+# only the new buffers and the cells they displace move, and only their nets
+# are routed again
+detailed_placement
+set rerouted 0
+dict for {name shape} [net_shapes] {
+  if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
+  set wire [[$block findNet $name] getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr rerouted
+  }
+}
+puts "route: $rerouted nets routed again"
+global_route -end_incremental
+route_bounded $out/reports/route_drc.rpt
+if {[check_antennas]} {
+  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+  route_bounded $out/reports/route_drc.rpt
+}
+check_antennas
+
+write_stage $::env(ROUTE_OUT)
