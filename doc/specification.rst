@@ -315,6 +315,13 @@ framer fill the west half of the partition next to the CPRI pins on the west edg
 Read data leaves through the channels to the east pins. The downlink samples enter
 at the north end of the east edge and pass north of the SRAM column to the framer.
 
+The core is sized from the synthesized cells, their scan twins and the four SRAMs at
+51%, 1.5 times as wide as tall. The clock tree, the SRAM clock buffers and repair
+after placement add about 2.4 points (run 10 went from 53.84% after global placement
+to 56.21% routed), so the routed partition lands near the 53% of the targets. The
+SRAM column sets the height (808.92 um), and the width follows from the area
+(1,190.88 um from run 11 on).
+
 The east edge carries 208 pins (uplink, downlink, configuration, status, BIST, test,
 clock and reset) and the west edge 75 CPRI pins. The east pins stand opposite the
 channels and the north end, where the macros leave the edge free. The partition
