@@ -1,5 +1,5 @@
-Run 11: the partition's outline and the wire estimate after routing
-===================================================================
+Run 11: the partition's outline and the SRAM pins
+=================================================
 
 Commit 394bd59 changed three things for the partition and rebuilt it from synthesis
 with ``make link``, then ran its whole sign-off:
@@ -53,6 +53,29 @@ around the SRAM pins, had no room left for the rerouted nets.
      - 1
      - 8
 
-The next run keeps the 51% core and the two-cycle arming, estimates new nets with
-the layer RC again, and makes every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives an
-SRAM input an ``sg13g2_buf_4`` before each detailed routing.
+Second build
+------------
+
+Commit 1ed78d4 kept the 51% core and the two-cycle arming, estimated new nets with
+the layer RC again, and made every ``sg13g2_buf_1`` or ``sg13g2_buf_2`` that drives
+an SRAM input an ``sg13g2_buf_4`` before each detailed routing (146 of them at global
+route, 8 more after routing). The partition's sign-off gave SIGNOFF OPEN with setup
++0.738 ns and hold +0.039 ns, and five SRAM pins over each limit::
+
+    fail slew/func/slow_1p08V_125C: 5 pins over; worst g_skew[2].u_buffer.u_macro/A_BIST_REN 1.346 ns (at most 0.5952)
+    fail capacitance/func/slow_1p08V_125C: 5 pins over; worst g_skew[1].u_buffer.u_macro/B_DOUT[9] 87.1 fF (at most 64)
+
+``A_BIST_REN`` is one net from the BIST engine to all four SRAMs, already behind an
+``sg13g2_buf_8``. The read data pins drive both the output register and the BIST
+capture register. A second post-route repair on the extracted wires changed 51 nets
+and left the same pins over, since repair does not buffer these nets once routed.
+The next run buffers each such pin beside the macro after the post-route repair
+and routes only those nets again (run 12).
+
+The top was built on this partition. Its shift trees kept at least 6.633 ns between
+groups, and detailed routing ended its twelve rounds with 48 violations. After the
+post-route repair the count stood at 18 after 20 rounds and at 38 after the first
+retry, every one within 100 um of ``g_playout3``'s pins: Metal4 wires between the
+SRAM's supply pins shorted to ``VSS``, and TopMetal1 wires crossed over the macro.
+The SRAM's LEF obstructs Metal4 only in stripes beside its supply pins, so the
+router took the gaps between them. The build was stopped there, without sign-off.
