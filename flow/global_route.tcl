@@ -21,15 +21,19 @@ set_routing_layers -signal Metal2-$routing_top_layer -clock Metal3-$routing_top_
 set_global_routing_layer_adjustment Metal2 [dict get {fhg_link 0.5 fhg_top 0.3} $level]
 set_global_routing_layer_adjustment Metal3 [dict get {fhg_link 0.4 fhg_top 0.3} $level]
 # The SRAM's own Metal4 obstructions are stripes between its supply pins, not
-# a full block. At the top the router ran signal wires in those gaps over
-# g_playout3 and could not clear their shorts to the supply pins (run 11), so
-# global routing gives Metal4 no capacity over the playout SRAMs.
+# a full block. At the top the nets from the logic north of the playout column
+# crossed g_playout3 on TopMetal1 and came down through those gaps to the pins
+# below it, and the router could not clear their shorts to the supply pins
+# (runs 11 and 12). Global routing gives the top's signals no capacity over the
+# playout SRAMs, so they reach the channels through the lanes beside the column.
 if {$level eq "fhg_top"} {
   foreach inst [[ord::get_db_block] getInsts] {
     if {[[$inst getMaster] getName] ne $sram} continue
     set box [$inst getBBox]
-    set_global_routing_region_adjustment [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}] \
-      [expr {[$box xMax] / 1e3}] [expr {[$box yMax] / 1e3}]] -layer Metal4 -adjustment 1.0
+    set area [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}] [expr {[$box xMax] / 1e3}] [expr {[$box yMax] / 1e3}]]
+    foreach layer {Metal4 Metal5 TopMetal1} {
+      set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+    }
   }
 }
 global_route -congestion_iterations 100 -congestion_report_file $out/reports/congestion.rpt -verbose
