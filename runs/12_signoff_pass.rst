@@ -66,3 +66,26 @@ The top's global-route stage changed after this build (commit 6d0cff1), and the
 partition's stages ran again under it. Its global-route database came out the same,
 so every later partition stage stood and the views and GDS of this run serve the
 top.
+
+Top
+---
+
+Commit 6d0cff1 gave global routing no Metal4 capacity over the four playout SRAMs,
+after run 11's top had left its last violations there, and the top was built on
+this partition from the clock tree on. Global route after repair read setup
++0.017 ns and hold +0.051 ns, with hold buffers at 4.4% of the cell area and 95
+SRAM input drivers made ``sg13g2_buf_4``. The router kept to Metal4 over
+``g_playout3`` all the same::
+
+    [INFO DRT-0199]   Number of violations = 73.        (seventh round)
+    srcs: net:g_playout2.u_playout2.wr_addr\[2\] net:VDD   bbox = (1718.3000, 2335.0550) - (1718.5000, 2339.0800) on Layer Metal4
+    srcs: net:g_playout2.u_playout2.rd_addr\[5\] net:VSS   bbox = (1713.9800, 2327.0750) - (1714.1800, 2339.1250) on Layer Metal4
+
+Detailed routing ended its twelve rounds with 29 violations. The post-route repair
+buffered 71 weak drivers and routed 954 nets again, and its routing stood at 20
+violations after 20 rounds. The build was stopped there, without sign-off. The
+nets that fail come from the logic north of the playout column and reach the pins
+of ``g_playout2`` and ``g_playout3`` in the channel between them. With Metal4 taken
+away they still crossed ``g_playout3`` on TopMetal1 and Metal5 and came down
+through it at the pins, so run 13 keeps the top's signals off every layer over the
+playout SRAMs in global routing.
