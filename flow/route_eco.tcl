@@ -10,6 +10,13 @@ source [file join [file dirname [info script]] figures.tcl]
 # its slew or load limit becomes an sg13g2_buf_8 in place, hold misses are
 # repaired, and only the nets that changed are routed again.
 read_stage $::env(ROUTE_IN) {slow fast}
+
+# the partition passes sign-off without this stage (run 12), and its views
+# serve the top as they are
+if {$level eq "fhg_link"} {
+  write_stage $::env(ROUTE_OUT)
+  exit
+}
 set ::clock_tree_built 1
 read_flow_constraints
 set_routing_layers -signal Metal2-$routing_top_layer -clock Metal3-$routing_top_layer
