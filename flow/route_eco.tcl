@@ -24,7 +24,18 @@ read_spef -corner slow $out/reports/$::env(ROUTE_IN).slow.spef
 read_spef -corner fast $out/reports/$::env(ROUTE_IN).fast.spef
 report_stage "before the routed ECO"
 
+# the same routing resources as the global-route stage
 set block [ord::get_db_block]
+set_global_routing_layer_adjustment Metal2 0.3
+set_global_routing_layer_adjustment Metal3 0.3
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne $sram} continue
+  set box [$inst getBBox]
+  set area [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}] [expr {[$box xMax] / 1e3}] [expr {[$box yMax] / 1e3}]]
+  foreach layer {Metal4 Metal5 TopMetal1} {
+    set_global_routing_region_adjustment $area -layer $layer -adjustment 1.0
+  }
+}
 set shapes_before [net_shapes]
 global_route -start_incremental
 
@@ -60,7 +71,7 @@ dict for {name shape} [net_shapes] {
   }
 }
 puts "route: $rerouted nets routed again"
-global_route -end_incremental
+global_route -end_incremental -allow_congestion
 if {$rerouted > 0} {
   route_bounded $out/reports/route_drc.rpt
   if {[check_antennas]} {

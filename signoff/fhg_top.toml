@@ -92,5 +92,5 @@ reason = "lockup latches that scan stitching puts where a chain passes from a la
 [power]
 sources.VDD = [["TopMetal2", 1380.08, 3.0], ["TopMetal2", 1680.08, 3.0], ["TopMetal2", 1980.08, 3.0],
                ["TopMetal2", 1380.08, 4241.94], ["TopMetal2", 1680.08, 4241.94], ["TopMetal2", 1980.08, 4241.94]]
-sources.VSS = [["TopMetal2", 1350.08, 3.0], ["TopMetal2", 1650.08, 3.0], ["TopMetal2", 1950.08, 3.0],
-               ["TopMetal2", 1350.08, 4241.94], ["TopMetal2", 1650.08, 4241.94], ["TopMetal2", 1950.08, 4241.94]]
+sources.VSS = [["TopMetal2", 1410.08, 3.0], ["TopMetal2", 1710.08, 3.0], ["TopMetal2", 1950.08, 3.0],
+               ["TopMetal2", 1410.08, 4241.94], ["TopMetal2", 1710.08, 4241.94], ["TopMetal2", 1950.08, 4241.94]]
