@@ -111,13 +111,7 @@ $(B)/$(1)/9_route.odb: $(B)/$(1)/9_route.stamp
 	$$(call run,$(1),9_repair_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_2_repair $(OPENROAD) flow/extract.tcl)
 	$$(call run,$(1),9_sram_pin_eco,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc ROUTE_IN=9_2_repair ROUTE_OUT=9_route $(OPENROAD) flow/sram_pin_eco.tcl)
 
-$(B)/$(1)/9_3_eco.stamp: $(B)/$(1)/9_route.odb flow/setup.tcl flow/figures.tcl flow/extract.tcl flow/route_eco.tcl constraints/$(1)_bist.sdc FORCE
-	$$(stamp)
-$(B)/$(1)/9_3_eco.odb: $(B)/$(1)/9_3_eco.stamp
-	$$(call run,$(1),9_eco_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_route $(OPENROAD) flow/extract.tcl)
-	$$(call run,$(1),9_3_eco,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc ROUTE_IN=9_route ROUTE_OUT=9_3_eco $(OPENROAD) flow/route_eco.tcl)
-
-$(B)/$(1)/10_finish.stamp: $(B)/$(1)/9_3_eco.odb flow/setup.tcl flow/finish.tcl FORCE
+$(B)/$(1)/10_finish.stamp: $(B)/$(1)/9_route.odb flow/setup.tcl flow/finish.tcl FORCE
 	$$(stamp)
 $(B)/$(1)/final.odb: $(B)/$(1)/10_finish.stamp
 	$$(call run,$(1),10_finish,LEVEL=$(1) OUT=$(B)/$(1) $(OPENROAD) flow/finish.tcl)

@@ -19,69 +19,80 @@ set_routing_layers -signal Metal2-$routing_top_layer -clock Metal3-$routing_top_
 read_spef -corner slow $out/reports/$source_stage.slow.spef
 read_spef -corner fast $out/reports/$source_stage.fast.spef
 report_stage "detailed route"
-set shapes_before [net_shapes]
-global_route -start_incremental
+# At the top the routed database of run 13 met setup and hold (+0.254 ns and
+# +0.021 ns), and the repair's 893 rerouted nets took it to -0.895 ns, so the
+# top is repaired only where the routed database misses. The partition's
+# repair converges, and its sign-off passes with it (run 12).
+set setup_slack [sta::worst_slack_scene slow max]
+set hold_slack [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
+set repair [expr {$level eq "fhg_link" || $setup_slack < 0 || $hold_slack < 0}]
+puts [format "route: setup %.3f ns, hold %.3f ns on the routed wires, repair %s" \
+  [expr {1e9 * $setup_slack}] [expr {1e9 * $hold_slack}] [expr {$repair ? "runs" : "skipped"}]]
+if {$repair} {
+  set shapes_before [net_shapes]
+  global_route -start_incremental
 
-# A weak driver of a wire that detours around the SRAMs gets a strong buffer
-# beside it, which takes over every load. repair_design alone buffers along
-# the straight estimate of the route and leaves these slews as they were.
-set block [ord::get_db_block]
-set strong [[ord::get_db] findMaster sg13g2_buf_8]
-report_check_types -max_slew -violators > $out/reports/route_slew.rpt
-set file [open $out/reports/route_slew.rpt]
-set strengthened 0
-set buffered {}
-foreach line [split [read $file] \n] {
-  if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
-  set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-  if {$inst eq "NULL"} continue
-  set pin [$inst findITerm $pin_name]
-  if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} continue
-  set driver [$net getFirstOutput]
-  if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
-  if {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} continue
-  if {[dict exists $buffered [$net getName]]} continue
-  dict set buffered [$net getName] 1
-  set inst [$driver getInst]
-  incr strengthened
-  set buffer [odb::dbInst_create $block $strong strong_buffer_$strengthened]
-  set branch [odb::dbNet_create $block strong_net_$strengthened]
-  foreach iterm [$net getITerms] {
-    if {$iterm eq $driver} continue
-    $iterm disconnect
-    $iterm connect $branch
+  # A weak driver of a wire that detours around the SRAMs gets a strong buffer
+  # beside it, which takes over every load. repair_design alone buffers along
+  # the straight estimate of the route and leaves these slews as they were.
+  set block [ord::get_db_block]
+  set strong [[ord::get_db] findMaster sg13g2_buf_8]
+  report_check_types -max_slew -violators > $out/reports/route_slew.rpt
+  set file [open $out/reports/route_slew.rpt]
+  set strengthened 0
+  set buffered {}
+  foreach line [split [read $file] \n] {
+    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+    set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
+    if {$inst eq "NULL"} continue
+    set pin [$inst findITerm $pin_name]
+    if {$pin eq "NULL" || [set net [$pin getNet]] eq "NULL"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL" || [[[$driver getInst] getMaster] isBlock]} continue
+    if {[[[$driver getInst] getMaster] getName] in {sg13g2_buf_8 sg13g2_buf_16}} continue
+    if {[dict exists $buffered [$net getName]]} continue
+    dict set buffered [$net getName] 1
+    set inst [$driver getInst]
+    incr strengthened
+    set buffer [odb::dbInst_create $block $strong strong_buffer_$strengthened]
+    set branch [odb::dbNet_create $block strong_net_$strengthened]
+    foreach iterm [$net getITerms] {
+      if {$iterm eq $driver} continue
+      $iterm disconnect
+      $iterm connect $branch
+    }
+    foreach bterm [$net getBTerms] {
+      $bterm disconnect
+      $bterm connect $branch
+    }
+    [$buffer findITerm A] connect $net
+    [$buffer findITerm X] connect $branch
+    $buffer setLocation {*}[$inst getLocation]
+    $buffer setPlacementStatus PLACED
   }
-  foreach bterm [$net getBTerms] {
-    $bterm disconnect
-    $bterm connect $branch
+  close $file
+  puts "route: $strengthened weak drivers buffered"
+  global_connect
+
+  repair_design -slew_margin 20 -cap_margin 20
+  repair_timing -setup -setup_margin 0.05 -repair_tns 100
+  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+  strengthen_sram_drivers
+  detailed_placement
+  set rerouted 0
+  dict for {name shape} [net_shapes] {
+    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
   }
-  [$buffer findITerm A] connect $net
-  [$buffer findITerm X] connect $branch
-  $buffer setLocation {*}[$inst getLocation]
-  $buffer setPlacementStatus PLACED
+  puts "route: $rerouted nets routed again after repair"
+  global_route -end_incremental
+
+  route_bounded $out/reports/route_drc.rpt
 }
-close $file
-puts "route: $strengthened weak drivers buffered"
-global_connect
-
-repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.05 -repair_tns 100
-repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
-strengthen_sram_drivers
-detailed_placement
-set rerouted 0
-dict for {name shape} [net_shapes] {
-  if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
-  set wire [[[ord::get_db_block] findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "route: $rerouted nets routed again after repair"
-global_route -end_incremental
-
-route_bounded $out/reports/route_drc.rpt
 
 # diodes where the new wires break an antenna rule, then their routes; on a
 # detailed route the repair takes one iteration a round
