@@ -68,14 +68,15 @@ route, 8 more after routing). The partition's sign-off gave SIGNOFF OPEN with se
 ``A_BIST_REN`` is one net from the BIST engine to all four SRAMs, already behind an
 ``sg13g2_buf_8``. The read data pins drive both the output register and the BIST
 capture register. A second post-route repair on the extracted wires changed 51 nets
-and left the same pins over, since repair does not buffer these nets once routed.
+and left the same pins over.
 The next run buffers each such pin beside the macro after the post-route repair
 and routes only those nets again (run 12).
 
 The top was built on this partition. Its shift trees kept at least 6.633 ns between
 groups, and detailed routing ended its twelve rounds with 48 violations. After the
-post-route repair the count stood at 18 after 20 rounds and at 38 after the first
-retry, every one within 100 um of ``g_playout3``'s pins: Metal4 wires between the
+post-route repair the count stood at 18 after 20 rounds, at 38 after the first
+retry and at 63 in the second. The violations read after the twelfth round all lay
+within 100 um of ``g_playout3``'s pins: Metal4 wires between the
 SRAM's supply pins shorted to ``VSS``, and TopMetal1 wires crossed over the macro.
 The SRAM's LEF obstructs Metal4 only in stripes beside its supply pins, so the
 router took the gaps between them. The build was stopped there, without sign-off.

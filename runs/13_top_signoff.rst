@@ -31,8 +31,8 @@ Sign-off of the top
 
 The whole ``signoff run signoff/fhg_top.toml`` ran on this database. LVS, routing,
 grid, antennas, macros, electrical, equivalence, rtl, structure, crossings, bench,
-coverage, mutants, power and the gate-level runs (22 of 22, ``mbist`` on the final
-netlist included) pass. The supply short of run 09 is gone. The misses::
+coverage, mutants, power, DRC and the gate-level runs (22 of 22, ``mbist`` on the
+final netlist included) pass. The supply short of run 09 is gone. The misses::
 
     fail setup/func/slow_1p08V_125C: -0.83942 ns (at least 0), dl_word_valid$_SDFF_PN0_/Q to u_link0/dl_word_valid
     fail hold/func/fast_1p32V_m40C: -0.11479 ns (at least 0), u_link2/ul_wr_frame[4] to u_align.frame[20]$_DFF_P_/D
@@ -40,7 +40,8 @@ netlist included) pass. The supply short of run 09 is gone. The misses::
     fail hold/shift/fast_1p32V_m40C: -0.10311 ns (at least 0), scan_in[15] to u_link2/scan_in[3]
     fail slew/func/typ_1p20V_25C: 204.32 ps (at most 150), u_playout.read_access[3]$_SDFF_PN0_/CLK
 
-The IR check named a VSS tap that was no longer on the grid. The taps follow the
+The IR check read 2.896% on VDD at ``hold19142`` (28.0, 2097.6 um), in the CPRI
+strip at the west edge, and stopped on VSS at a tap that was no longer on the grid. The taps follow the
 TopMetal1 straps east of the partitions, and those moved with the wider partition
 (VSS at 1,410.08, 1,710.08 and 1,950.08 um, VDD unchanged). With the corrected
 sources in the configuration, ``signoff run --only power,ir`` on the same database

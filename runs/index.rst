@@ -27,12 +27,20 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 09     7951ff2  fhg_top    sign-off        +0.095     0          -0.751     0         0      475,410
 10     3e5ba8a  fhg_link   sign-off        +0.444     0          +0.071     0         0      135,929
 10     3e5ba8a  fhg_top    global route    +0.004     0          +0.026     0         n/a    483,576
+11     394bd59  fhg_link   sign-off        -0.515     -1.30      +0.048     0         0      132,549
+11     1ed78d4  fhg_link   sign-off        +0.738     0          +0.039     0         0      132,529
+11     1ed78d4  fhg_top    detailed route  n/a        n/a        n/a        0         63     not kept
+12     ad7a82c  fhg_link   sign-off        +0.692     0          +0.041     0         0      132,660
+12     6d0cff1  fhg_top    detailed route  n/a        n/a        n/a        0         20     not kept
+13     a43bd59  fhg_top    sign-off        -0.839     -1.01      -0.115     0         0      490,008
+14     9631c1c  fhg_top    sign-off        +0.362     0          -0.079     0         0      487,126
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
 sign-off scales them, and hold is with propagated clocks after hold repair. Sign-off
 rows give the worst hold over every mode and corner; in run 09 the top's is in shift.
-The DRC column of sign-off rows counts router violations; the top of run 09 also
+Rows 11 and 12 of the top stopped in post-route routing, and their DRC column gives
+the router's count when they were stopped. The DRC column of sign-off rows counts router violations; the top of run 09 also
 breaks NWell and pSD rules at three clock muxes (see its record). The top's
 detailed routing was stopped at 46 violations in run 05 and reached 0 in run 07.
 
@@ -49,3 +57,8 @@ Records:
   top stopped at its global-route gate
 - ``09_first_pass.rst``: both levels to GDS and a whole sign-off run of each
 - ``10_second_pass.rst``: the fixes from the top's first whole sign-off run
+- ``11_partition_outline.rst``: the partition at 51% after synthesis, the wire
+  estimate after routing, and the top's route at ``g_playout3``
+- ``12_signoff_pass.rst``: the SRAM pin stage and the partition's first SIGNOFF PASS
+- ``13_top_signoff.rst``: the top routed clean, and the post-route repair that broke it
+- ``14_top_without_repair.rst``: the top's post-route repair only where timing misses
