@@ -45,7 +45,7 @@ strip at the west edge, and stopped on VSS at a tap that was no longer on the gr
 TopMetal1 straps east of the partitions, and those moved with the wider partition
 (VSS at 1,410.08, 1,710.08 and 1,950.08 um, VDD unchanged). With the corrected
 sources in the configuration, ``signoff run --only power,ir`` on the same database
-gave::
+loaded only the top's own power and gave::
 
     fail drop/VDD: 1.1589 % (at most 1), 13.9 mV at clkbuf_6_13_0_clk_regs (1749.56, 2475.45)
     fail drop/VSS: 1.1125 % (at most 1), 13.4 mV at clkbuf_0_clk (1695.6, 2471.73)

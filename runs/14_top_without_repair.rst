@@ -55,9 +55,10 @@ Sign-off of the top
 The six taps of each rail stand on TopMetal1 straps of the east region, so the
 partitions and the CPRI buffer strip west of them draw their current across the
 die on TopMetal2. The worst drop, 2.890% on VDD at (28.0, 2097.6 um), is in that
-strip. A run of only power and ir on run 13's database, with the corrected taps,
-read 1.159% with its worst point at the playout column. The difference between the
-two runs is not explained here.
+strip. The whole run loads the grid with 123 mW, the four partitions' power
+included. A run of only power and ir on run 13's database, with the corrected taps,
+loaded the top's own 44.6 mW and read 1.159% with its worst point at the playout
+column.
 
 Own checks on the routed databases
 ----------------------------------
