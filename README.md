@@ -23,13 +23,16 @@ gives SIGNOFF PASS on the partition of run 12 (commit ad7a82c), and its figures 
 recorded in `runs/signoff.csv`. The same partition serves the top of run 14.
 
 The top of run 14 (commit 9631c1c) meets setup and hold in func and bist at every
-corner, and passes LVS, routing, grid, antennas, macros, electrical, equivalence,
+corner, and passes DRC, LVS, routing, grid, antennas, macros, electrical, equivalence,
 structure, crossings, the bench, coverage, mutants, power and the gate-level runs,
 `mbist` on the final netlist with all 20 SRAMs included. It misses shift hold by
 0.079 ns at six partition scan inputs, the clock slew limit at one register, and the
 IR drop share (2.89% against 1.0% at the measured power, in the CPRI strip at the
-west edge). Every miss stands in `signoff/pending` with its figure, and the runs that
-made each figure are in `runs/`.
+west edge). Of the project's own checks on the routed databases, flat timing across
+the hierarchy fails (func setup -0.527 ns, hold -0.136 ns) and the others pass. Every
+miss stands in `signoff/pending` with its figure, and the runs that made each figure
+are in `runs/`. The post-route stages of run 14's top were run by hand with the
+Makefile's commands, on the detailed route of run 13 (see its record).
 
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. One change came
 after, with its reason from a report: the SRAM wrapper's check of the `BIST_EN` rule
@@ -56,7 +59,7 @@ fixed at that point from the measured areas at 52% and 2:1: a core of 2107.20 x
 | shift stagger | at least 6 ns between groups, both corners | 6.404 ns slow, 7.232 ns fast on the routed clocks | 14, own check |
 | scan shift | every chain flushed | 20 chains on the final netlists of both levels | 14, own check |
 | reset | no control output unknown after reset | pass on the final netlists | 14, own check |
-| DRC and LVS | clean | partition clean; top DRC_LVS_TOP | 12, 14 |
+| DRC and LVS | clean | clean at both levels | 12, 14 |
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
 | gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 12, 14 |
 | coverage | 90% of lines and branches | 97.0% and 95.2% | 12 |
