@@ -27,7 +27,7 @@ BLACKBOXES_fhg_top := fhg_link
 VIEWS := $(B)/fhg_link/views
 VIEW_FILES := $(VIEWS)/fhg_link.lef $(VIEWS)/fhg_link_slow.lib $(VIEWS)/fhg_link_typ.lib $(VIEWS)/fhg_link_fast.lib
 VIEWS_fhg_link :=
-VIEWS_fhg_top := $(VIEW_FILES)
+VIEWS_fhg_top := $(VIEW_FILES) $(VIEWS)/fhg_link_slow_registers.txt $(VIEWS)/fhg_link_fast_registers.txt
 GDS_fhg_link :=
 GDS_fhg_top := $(B)/fhg_link/final.gds
 SHIFT_INPUTS_fhg_link :=
@@ -183,6 +183,8 @@ $(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ
 $(VIEWS)/fhg_link_%.lib: $(VIEWS)/abstract.stamp
 	$(call run,fhg_link,abstract_$*,LEVEL=fhg_link OUT=$(B)/fhg_link CORNER=$* SDC_FUNC=constraints/fhg_link_func.sdc $(OPENROAD) flow/abstract.tcl)
 $(VIEWS)/fhg_link.lef: $(VIEWS)/fhg_link_slow.lib
+$(VIEWS)/fhg_link_%_registers.txt: $(VIEWS)/fhg_link_%.lib
+	@test -f $@
 
 # CI: the partition through global placement and its checks, the floorplan
 # and scan check, and signoff's early run on the placed partition and on the
@@ -232,3 +234,4 @@ check-top: $(B)/fhg_top/place.done
 FORCE:
 
 include checks/checks.mk
+include flow/handoff.mk

@@ -23,9 +23,9 @@ set block [ord::get_db_block]
 if {$block eq "NULL" || [$block getName] ne $level} { fail "$database holds no block $level" }
 
 # Limits at the measured power. The drop of a resistive grid is linear in its
-# load, so 1.0% and 0.6% here are 1.25% and 0.75% at 1.25 times the power,
+# load, so 1.2% and 0.4% here are 1.5% and 0.5% at 1.25 times the power,
 # the levels' shares of 2%.
-set limit_pct [dict get {fhg_top 1.0 fhg_link 0.6} $level]
+set limit_pct [dict get {fhg_top 1.2 fhg_link 0.4} $level]
 
 # typical corner, as for the workload power
 read_liberty $kit/sg13g2_stdcell/lib/sg13g2_stdcell_typ_1p20V_25C.lib

@@ -21,17 +21,22 @@ if {$corner eq "slow"} {
 }
 
 # The view's clock tree paths count the SRAM clock pins, which are clocked
-# ahead of the registers and stop in test mode. The top's shift trees are
-# balanced on the registers alone, so their earliest and latest clock
-# arrival is written beside the view.
+# ahead of the registers and stop in test mode. The top balances its trees on
+# the registers alone, so their earliest, latest and mean clock arrival is
+# written beside the view.
 set early 1e9
 set late -1e9
+set total 0.0
+set count 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} continue
   set early [expr {min($early, [get_property $pin arrival_min_rise])}]
   set late [expr {max($late, [get_property $pin arrival_max_rise])}]
+  set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  incr count
 }
+set mean [expr {$total / $count}]
 set file [open $out/views/fhg_link_${corner}_registers.txt w]
-puts $file [format "%.4f %.4f" $early $late]
+puts $file [format "%.4f %.4f %.4f" $early $late $mean]
 close $file
-puts [format "abstract: %s registers clocked %.3f to %.3f ns after clk" $corner $early $late]
+puts [format "abstract: %s registers clocked %.3f to %.3f ns after clk, mean %.3f" $corner $early $late $mean]

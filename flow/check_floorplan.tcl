@@ -225,6 +225,56 @@ foreach net [$block getNets] {
 }
 result routing_layers [expr {![llength $layer_problems]}] "signals to $limit_layer, supply to $limit_supply_layer [lrange [lsort -unique $layer_problems] 0 5]"
 
+# supply taps: three a rail on each of the north and south edges, on the
+# supply layer at the die edge, each where signoff's configuration feeds it
+if {$level eq "fhg_top"} {
+  set config [open signoff/$level.toml]
+  set text [read $config]
+  close $config
+  set tap_problems {}
+  foreach net_name {VDD VSS} {
+    set sources {}
+    if {![regexp [format {sources\.%s = \[(.*?)\]\s*\n} $net_name] $text -> list_text]} {
+      lappend tap_problems "no sources.$net_name in signoff/$level.toml"
+    }
+    foreach {all layer x y} [regexp -all -inline {\["(\w+)", ([-0-9.]+), ([-0-9.]+)\]} [expr {[info exists list_text] ? $list_text : ""}]] {
+      lappend sources [list $layer $x $y]
+    }
+    unset -nocomplain list_text
+    set bterm [$block findBTerm $net_name]
+    set edges {north 0 south 0}
+    set found 0
+    if {$bterm ne "NULL"} {
+      foreach bpin [$bterm getBPins] {
+        foreach box [$bpin getBoxes] {
+          set layer [[$box getTechLayer] getName]
+          if {$layer ne $limit_supply_layer} { lappend tap_problems "$net_name tap on $layer" }
+          if {[$box yMin] == [$die yMin]} {
+            dict incr edges south
+          } elseif {[$box yMax] == [$die yMax]} {
+            dict incr edges north
+          } else {
+            lappend tap_problems "$net_name tap at y [um [$box yMin]] not on the north or south edge"
+          }
+          set fed 0
+          foreach source $sources {
+            lassign $source source_layer x y
+            set x [expr {round($x * 1000)}]
+            set y [expr {round($y * 1000)}]
+            if {$source_layer eq $layer && $x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} { set fed 1 }
+          }
+          if {$fed} { incr found } else { lappend tap_problems "$net_name tap at [um [$box xMin]] [um [$box yMin]] has no source in signoff/$level.toml" }
+        }
+      }
+    }
+    if {[dict get $edges north] != 3 || [dict get $edges south] != 3} {
+      lappend tap_problems "$net_name has [dict get $edges north] north and [dict get $edges south] south taps"
+    }
+    if {[llength $sources] != $found} { lappend tap_problems "$net_name has [llength $sources] sources for $found taps" }
+  }
+  result supply_taps [expr {![llength $tap_problems]}] "three taps a rail north and three south on $limit_supply_layer [lrange $tap_problems 0 5]"
+}
+
 # scan chains: four per group, each from its scan_in to its scan_out through
 # this level's flops, a lockup latch wherever the clock root changes, and never
 # ending on a synchronizer's first stage

@@ -194,6 +194,82 @@ if {[llength [get_clocks -quiet axil_aclk]]} {
   detailed_placement
   estimate_parasitics -placement
 }
+if {$level eq "fhg_top"} {
+  # The partition is closed with a buf_8 driving its clk pin (its SDC), and
+  # in run 14 the clock mux alone drove it, so hold inside the partitions
+  # missed by 9 ps in flat timing. A buf_8 beside each clk pin restores the
+  # driver that the partition was closed with.
+  foreach index {0 1 2 3} {
+    set box [[[$block findInst u_link$index] findITerm clk] getBBox]
+    set pin [get_pins u_link$index/clk]
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets -of_objects $pin] -load_pins $pin \
+      -location [list [expr {[$box xMax] / 1e3 + 4.0}] [expr {[$box yMin] / 1e3}]] \
+      -buffer_name link_clock_driver_$index -net_name link_clock_$index
+  }
+  estimate_parasitics -placement
+
+  # The top's register tree is about 15 levels deep, and in run 14 its
+  # registers were clocked 1.2 ns (slow) after the partitions' registers.
+  # Flat timing lost that skew on every path into a partition, and took its
+  # port budgets from a mean that the top's own sign-off did not see. Delay
+  # cells ahead of each partition's clock mux bring the mean register
+  # arrival of every partition to the top's mean in the functional clock.
+  set file [open $link_views/fhg_link_slow_registers.txt]
+  lassign [string trim [read $file]] link_early link_late link_mean
+  close $file
+  foreach index {0 1 2 3} {
+    set mux [$block findInst u_clk_mux_link$index.u_mux]
+    set box [$mux getBBox]
+    set count 0
+    set step 0.0
+    set missing [expr {[clock_mean core_clk] - [get_property [get_pins u_link$index/clk] arrival_max_rise] - $link_mean}]
+    puts [format "cts: u_link%d registers %.3f ns ahead of the top's mean" $index $missing]
+    while {$missing > 0.5 * $step && $count < 8} {
+      set input [get_pins u_clk_mux_link$index.u_mux/A0]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $input] -load_pins $input \
+        -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]] \
+        -buffer_name link_clock_delay_${index}_$count -net_name link_clock_delay_${index}_$count
+      incr count
+      estimate_parasitics -placement
+      set before $missing
+      set missing [expr {[clock_mean core_clk] - [get_property [get_pins u_link$index/clk] arrival_max_rise] - $link_mean}]
+      set step [expr {$before - $missing}]
+    }
+    puts [format "cts: u_link%d gets %d delay cells, %.3f ns from the top's mean" $index $count $missing]
+  }
+
+  # No register may hang on a tree net far from its buffer. In run 14 one
+  # register 435 um from a trunk buffer, reached past the playout column,
+  # saw 200 ps of clock slew. A buf_8 beside each such sink takes its wire.
+  set far_sinks {}
+  foreach net [$block getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    if {$driver eq "NULL"} continue
+    set driver_box [[$driver getInst] getBBox]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      if {[$inst isBlock] || [regexp {buf|dlygate|mux2} [[$inst getMaster] getName]]} continue
+      set box [$inst getBBox]
+      set distance [expr {(abs([$box xMin] - [$driver_box xMin]) + abs([$box yMin] - [$driver_box yMin])) / 1e3}]
+      if {$distance > 150.0} {
+        lappend far_sinks [list [$net getName] [$inst getName]/[[$iterm getMTerm] getName] \
+          [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}] $distance [[$driver getInst] getName]]
+      }
+    }
+  }
+  set far 0
+  foreach sink $far_sinks {
+    lassign $sink net_name pin_name x y distance driver_name
+    insert_buffer -buffer_cell sg13g2_buf_8 -net [get_nets $net_name] -load_pins [get_pins $pin_name] \
+      -location [list $x [expr {$y + 3.78}]] -buffer_name far_clock_sink_$far -net_name far_clock_sink_$far
+    puts [format "cts: %s %.0f um from %s, now behind far_clock_sink_%d" $pin_name $distance $driver_name $far]
+    incr far
+  }
+  detailed_placement
+  estimate_parasitics -placement
+}
 report_stage "cts before repair"
 
 # setup, then hold with margin at both corners

@@ -35,28 +35,32 @@ set sram_width [expr {[$sram_master getWidth] / 1e3}]
 set sram_height [expr {[$sram_master getHeight] / 1e3}]
 set sram_area [expr {[llength $srams] * $sram_width * $sram_height}]
 
-# Core at 51% of cells, scan twins and the four SRAMs (702.83 x 136.97 um
-# each), 1.5 times as wide as tall. The tree, the SRAM clock buffers and
-# repair add about 2.4 points after placement (53.84% after global placement, 56.21% routed in
-# run 10), so the routed partition ends near the 53% of the specification. The SRAM column sets the least height:
+# The outline is fixed at RTL freeze, because the top's floorplan counts it.
+# At this stage the first synthesis had 90,203 um2 of cells and 15,415 um2
+# of scan twins to come, with the four SRAMs (702.83 x 136.97 um each,
+# 385,067 um2): 962,127 um2 at 51%. The SRAM column sets the least height:
 # four macros, two 60 um channels where each facing pair's pins meet, 10 um
-# between the pairs' backs and a north strip for the downlink path, as tall as
-# its pins need at two tracks apart. The log gives the figures of each run.
-set utilization 0.51
+# between the pairs' backs and a north strip for the downlink path at two
+# tracks a pin, 808.92 um on the row grid. The width then follows from the
+# area, 1190.88 um on the site grid (1.47:1). The tree, the SRAM clock
+# buffers and repair add about 2.4 points, so the routed partition ends near
+# 53% (53.74% in run 12). The log compares each synthesis with the outline.
 set channel 60.0
 set back_gap 10.0
 set pin_pitch 0.84
-set north_strip [expr {[llength [get_ports {dl_* cfg_* sts_*}]] * $pin_pitch + 15}]
-set core_area [expr {($cell_area + $scan_area + $sram_area) / $utilization}]
 set site_width 0.48
 set row_height 3.78
-set core_width [expr {sqrt(1.5 * $core_area)}]
+set core_width 1190.88
+set core_height 808.92
+set north_strip [expr {[llength [get_ports {dl_* cfg_* sts_*}]] * $pin_pitch + 15}]
 set column_height [expr {4 * $sram_height + 2 * $channel + $back_gap}]
-set core_height [expr {max($core_area / $core_width, $column_height + $north_strip)}]
-set core_width [expr {ceil($core_area / $core_height / $site_width) * $site_width}]
-set core_height [expr {ceil($core_height / $row_height) * $row_height}]
+if {$core_height < $column_height + $north_strip} {
+  error [format "floorplan: the SRAM column and north strip need %.2f um, more than the fixed %.2f um" \
+    [expr {$column_height + $north_strip}] $core_height]
+}
 puts [format "floorplan: cells %.0f um2, scan twins %.0f um2, SRAMs %.0f um2" $cell_area $scan_area $sram_area]
-puts [format "floorplan: core %.2f x %.2f um, aspect %.2f" $core_width $core_height [expr {$core_width / $core_height}]]
+puts [format "floorplan: core %.2f x %.2f um, aspect %.2f, %.1f%% at synthesis" $core_width $core_height \
+  [expr {$core_width / $core_height}] [expr {100.0 * ($cell_area + $scan_area + $sram_area) / ($core_width * $core_height)}]]
 
 # margin for pin access, on the site and row grid
 set margin_x [expr {21 * $site_width}]

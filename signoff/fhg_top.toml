@@ -31,6 +31,10 @@ name = "fhg_link"
 lef = "build/fhg_link/views/fhg_link.lef"
 gds = "build/fhg_link/final.gds"
 lib = { slow = "build/fhg_link/views/fhg_link_slow.lib", typical = "build/fhg_link/views/fhg_link_typ.lib", fast = "build/fhg_link/views/fhg_link_fast.lib" }
+# The partition's power is its own run's. Named here, a missing report stops
+# the check; found by search, a run of only some checks took none and read
+# the top's 44.6 mW alone.
+report = "build/signoff/fhg_link/report.json"
 
 [[inserted]]
 hold = { scan_en = 0, test_mode = 0 }
@@ -88,9 +92,10 @@ names = ["scan_lockup_*"]
 reason = "lockup latches that scan stitching puts where a chain passes from a later to an earlier clock branch; they open on the low phase of the shift clock and are transparent in function"
 
 # the six TopMetal2 taps of each rail from the chip's ring, three north and
-# three south, at the middle of each tap as the power grid script draws them
+# three south, at the middle of each 20 x 4 um tap as the power grid script
+# draws them; the check_floorplan script holds the two lists together
 [power]
-sources.VDD = [["TopMetal2", 1380.08, 3.0], ["TopMetal2", 1680.08, 3.0], ["TopMetal2", 1980.08, 3.0],
-               ["TopMetal2", 1380.08, 4241.94], ["TopMetal2", 1680.08, 4241.94], ["TopMetal2", 1980.08, 4241.94]]
-sources.VSS = [["TopMetal2", 1410.08, 3.0], ["TopMetal2", 1710.08, 3.0], ["TopMetal2", 1950.08, 3.0],
-               ["TopMetal2", 1410.08, 4241.94], ["TopMetal2", 1710.08, 4241.94], ["TopMetal2", 1950.08, 4241.94]]
+sources.VDD = [["TopMetal2", 1300.0, 2.0], ["TopMetal2", 1650.0, 2.0], ["TopMetal2", 2000.0, 2.0],
+               ["TopMetal2", 740.0, 4242.94], ["TopMetal2", 1490.0, 4242.94], ["TopMetal2", 1990.0, 4242.94]]
+sources.VSS = [["TopMetal2", 1340.0, 2.0], ["TopMetal2", 1690.0, 2.0], ["TopMetal2", 2040.0, 2.0],
+               ["TopMetal2", 700.0, 4242.94], ["TopMetal2", 1450.0, 4242.94], ["TopMetal2", 1950.0, 4242.94]]
