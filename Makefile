@@ -201,6 +201,7 @@ ci: $(B)/fhg_link/place.done $(B)/fhg_top/synth.v
 	done
 	@LEVEL=fhg_link OUT=$(B)/fhg_link $(OPENROAD) flow/check_floorplan.tcl > $(B)/fhg_link/logs/check_floorplan.log 2>&1; \
 	  status=$$?; grep -E "^(check|FAIL|PASS)" $(B)/fhg_link/logs/check_floorplan.log; exit $$status
+	@tclsh flow/check_taps.tcl
 	@$(MAKE) --no-print-directory check-scan-link
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory test

@@ -16,8 +16,12 @@ the delay measurement, the unpacker with its four skew buffers and the transmit
 framer. The top level ``fhg_top`` contains the alignment controller, the combiner,
 the eCPRI packetizer and depacketizer, the playout buffer, the transmit timing, the
 AXI4-Lite slave and register file, and the BIST engine for its own SRAMs. The plan
-counts 15,000 cells in each partition and 13,000 in the top, about 73,000 placed
-instances in all, and 20 two-port 256x32 SRAM macros. The ports, the registers and
+counted 15,000 cells in each partition and 13,000 in the top, about 73,000 placed
+instances in all, and 20 two-port 256x32 SRAM macros. The first synthesis, at
+``AXC_PER_LINK`` = 4 and with every unit present, gave 4,298 cells in the
+partition (79,720 um2, 1,062 flops) and 13,243 in the top (see Sizes). The planned
+partition size is corrected to the measured one, and nothing is added to reach the
+estimate. The ports, the registers and
 the behaviour seen at them are given in the interface manual.
 
 The number of antenna-carriers per link is ``AXC_PER_LINK`` in ``fhg_pkg``. It is
@@ -254,50 +258,55 @@ played 32 frames too late.
 Floorplan
 ---------
 
-The sizes below are estimates from the planned cell counts at about 20 um2 per
-standard cell. They are replaced by measured figures after the first synthesis. The
-outline is fixed at RTL freeze.
+The plan sized both levels at about 20 um2 per standard cell, with 15,000 cells in
+a partition and 13,000 in the top. The first synthesis replaced those estimates
+(run 01), and the outline of both levels was fixed from it at RTL freeze.
 
 One SRAM macro is 702.83 x 136.97 um (96,267 um2), with every signal pin on its
 bottom edge on Metal2. The macro blocks Metal1 to Metal4.
 
 .. list-table::
    :header-rows: 1
-   :widths: 30 46 24
+   :widths: 30 24 22 24
 
    * - item
-     - derivation
-     - estimate
+     - planned
+     - first synthesis
+     - fixed outline
    * - partition cells
-     - 15,000 x 20 um2
-     - 0.300 mm2
+     - 15,000 (0.300 mm2)
+     - 4,298 (79,720 um2)
+     -
    * - partition SRAMs
      - 4 x 96,267 um2
      - 0.385 mm2
+     -
    * - partition core
-     - 0.685 mm2 / 0.53, at 1.5:1
-     - 1,390 x 930 um
+     - 1,390 x 930 um at 53%
+     -
+     - 1,190.88 x 808.92 um, 51% after synthesis
    * - top cells
-     - 13,000 x 20 um2
-     - 0.260 mm2
-   * - top SRAMs
-     - 4 x 96,267 um2
-     - 0.385 mm2
-   * - partitions in the top
-     - 4 x 1,390 x 930 um
-     - 5.171 mm2
+     - 13,000 (0.260 mm2)
+     - 13,243 (288,654 um2)
+     -
    * - top core
-     - 5.816 mm2 / 0.52, at 2:1
-     - 2,370 x 4,730 um
+     - 2,370 x 4,730 um at 52%
+     -
+     - 2,107.20 x 4,214.70 um at 52%
    * - partition column
-     - 4 x 930 um + 3 channels of 30 um
      - 3,810 um tall
+     -
+     - 4 x 808.92 um and three channels of about 30 um
    * - region east of the column
-     - 2,370 um - 25 um strip - 1,390 um
      - 955 um wide
-   * - SRAM column in a partition
-     - 4 x 136.97 um
-     - 548 of 930 um
+     -
+     - 881 um wide
+
+The partition holds far fewer cells than planned. Its logic is a deframer, a
+gearbox in each direction, the delay counters, the read-path registers and a BIST
+engine, and its four SRAMs hold the buffering. Every unit is present in the first
+synthesis, ``AXC_PER_LINK`` is already at its largest value, and no logic is added to
+reach the estimate.
 
 Partition
 ^^^^^^^^^
@@ -315,12 +324,13 @@ framer fill the west half of the partition next to the CPRI pins on the west edg
 Read data leaves through the channels to the east pins. The downlink samples enter
 at the north end of the east edge and pass north of the SRAM column to the framer.
 
-The core is sized from the synthesized cells, their scan twins and the four SRAMs at
-51%, 1.5 times as wide as tall. The clock tree, the SRAM clock buffers and repair
-after placement add about 2.4 points (run 10 went from 53.84% after global placement
-to 56.21% routed), so the routed partition lands near the 53% of the targets. The
-SRAM column sets the height (808.92 um), and the width follows from the area
-(1,190.88 um from run 11 on).
+The core was sized from the synthesized cells, their scan twins and the four SRAMs
+at 51%, 1.5 times as wide as tall, and is fixed at 1,190.88 x 808.92 um, because the
+top's floorplan counts it. The clock tree, the SRAM clock buffers and repair after
+placement add about 2.4 points (run 10 went from 53.84% after global placement to
+56.21% routed), so the routed partition lands near the 53% of the targets (53.74%
+in run 12). The SRAM column and the downlink strip north of it set the height, and
+the width follows from the area.
 
 The east edge carries 208 pins (uplink, downlink, configuration, status, BIST, test,
 clock and reset) and the west edge 75 CPRI pins. The east pins stand opposite the

@@ -23,7 +23,8 @@ if {$corner eq "slow"} {
 # The view's clock tree paths count the SRAM clock pins, which are clocked
 # ahead of the registers and stop in test mode. The top balances its trees on
 # the registers alone, so their earliest, latest and mean clock arrival is
-# written beside the view.
+# written beside the view, with the buf_8 that drives clk at the top.
+set_driving_cell -lib_cell sg13g2_buf_8 -pin X [get_ports clk]
 set early 1e9
 set late -1e9
 set total 0.0
