@@ -164,12 +164,24 @@ estimate_parasitics -placement
 # two clocks, and in shift and capture both trees carry scan_clk_top. Delay
 # cells after the AXI4-Lite clock mux bring its mean to the core tree's.
 proc clock_mean {clock} {
+  set_case_analysis 0 [get_ports test_mode]
   set times {}
   foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock $clock] -filter "is_clock==1"] {
     if {[get_property [get_cells -of_objects $pin] ref_name] in [list fhg_link $::sram]} continue
     lappend times [get_property $pin arrival_max_rise]
   }
+  unset_case_analysis [get_ports test_mode]
   return [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+}
+
+# Clock arrival at a pin. The flow leaves test_mode free, and a clock mux's
+# select then brings that port's data arrival onto every clock pin behind it,
+# so the mux is held in its functional setting while the clock is measured.
+proc clock_arrival {pin} {
+  set_case_analysis 0 [get_ports test_mode]
+  set arrival [get_property [get_pins $pin] arrival_max_rise]
+  unset_case_analysis [get_ports test_mode]
+  return $arrival
 }
 if {[llength [get_clocks -quiet axil_aclk]]} {
   set mux [$block findInst u_clk_mux_axil.u_mux]
@@ -222,7 +234,7 @@ if {$level eq "fhg_top"} {
     set box [$mux getBBox]
     set count 0
     set step 0.0
-    set missing [expr {[clock_mean core_clk] - [get_property [get_pins u_link$index/clk] arrival_max_rise] - $link_mean}]
+    set missing [expr {[clock_mean core_clk] - [clock_arrival u_link$index/clk] - $link_mean}]
     puts [format "cts: u_link%d registers %.3f ns ahead of the top's mean" $index $missing]
     while {$missing > 0.5 * $step && $count < 8} {
       set input [get_pins u_clk_mux_link$index.u_mux/A0]
@@ -232,7 +244,7 @@ if {$level eq "fhg_top"} {
       incr count
       estimate_parasitics -placement
       set before $missing
-      set missing [expr {[clock_mean core_clk] - [get_property [get_pins u_link$index/clk] arrival_max_rise] - $link_mean}]
+      set missing [expr {[clock_mean core_clk] - [clock_arrival u_link$index/clk] - $link_mean}]
       set step [expr {$before - $missing}]
     }
     puts [format "cts: u_link%d gets %d delay cells, %.3f ns from the top's mean" $index $count $missing]

@@ -79,28 +79,9 @@ if {$repair} {
   repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
   strengthen_sram_drivers
   detailed_placement
-  set rerouted 0
-  dict for {name shape} [net_shapes] {
-    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
-    set wire [[[ord::get_db_block] findNet $name] getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr rerouted
-    }
-  }
-  puts "route: $rerouted nets routed again after repair"
-  global_route -end_incremental
-
-  route_bounded $out/reports/route_drc.rpt
+  reroute_changed $shapes_before $out/reports/route_drc.rpt
 }
-
-# diodes where the new wires break an antenna rule, then their routes; on a
-# detailed route the repair takes one iteration a round
-for {set round 0} {$round < 2 && [check_antennas]} {incr round} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  route_bounded $out/reports/route_drc.rpt
-}
-check_antennas
+antenna_rounds $out/reports/route_drc.rpt 2
 puts [format "route: hold buffers %.0f um2 of %.0f um2 cell area (%.1f%%)" [hold_buffer_area] [design_cell_area] \
   [expr {100.0 * [hold_buffer_area] / [design_cell_area]}]]
 

@@ -147,6 +147,7 @@ proc route_bounded {report} {
     set file [open $report]
     foreach line [split [read $file] \n] {
       foreach {- name} [regexp -all -inline {net:(\S+)} $line] {
+        if {$name in {VDD VSS}} continue
         dict set nets $name 1
       }
     }
@@ -167,4 +168,33 @@ proc route_bounded {report} {
     file delete $report
     detailed_route -output_drc $report -droute_end_iter 10 -verbose 1
   }
+}
+
+# After an edit on a routed database, begun with global_route
+# -start_incremental and the nets' shapes taken by net_shapes: every net whose
+# pins changed or moved loses its wires and is routed again.
+proc reroute_changed {shapes_before report} {
+  set block [ord::get_db_block]
+  set rerouted 0
+  dict for {name shape} [net_shapes] {
+    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
+    set wire [[$block findNet $name] getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr rerouted
+    }
+  }
+  puts "route: $rerouted nets routed again"
+  global_route -end_incremental
+  route_bounded $report
+}
+
+# diodes where new wires break an antenna rule, then their routes; on a
+# detailed route the repair takes one iteration a round
+proc antenna_rounds {report rounds} {
+  for {set round 0} {$round < $rounds && [check_antennas]} {incr round} {
+    repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
+    route_bounded $report
+  }
+  check_antennas
 }

@@ -95,22 +95,7 @@ global_connect
 # only the new buffers and the cells they displace move, and only their nets
 # are routed again
 detailed_placement
-set rerouted 0
-dict for {name shape} [net_shapes] {
-  if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr rerouted
-  }
-}
-puts "route: $rerouted nets routed again"
-global_route -end_incremental
-route_bounded $out/reports/route_drc.rpt
-if {[check_antennas]} {
-  repair_antennas sg13g2_antennanp -iterations 1 -ratio_margin 20
-  route_bounded $out/reports/route_drc.rpt
-}
-check_antennas
+reroute_changed $shapes_before $out/reports/route_drc.rpt
+antenna_rounds $out/reports/route_drc.rpt 1
 
 write_stage $::env(ROUTE_OUT)
