@@ -642,3 +642,17 @@ drop, and DRC and LVS, at each level. The project's own scripts cover the rest.
    * - utilization and floorplan
      - utilization, keep-outs, pin sides, macro orientation, chains and routing
        layers of the placed design and the flow settings
+
+Known limitations
+-----------------
+
+The deframer takes hyperframe sync on the first K28.5 that it sees, with no second
+hyperframe to confirm it, and drops sync on one bad control character, which is the
+expected K28.5 missing or flagged by ``cpri_rx_err``, or a K28.5 anywhere else.
+After a loss it waits for the next K28.5, a hyperframe (66.7 us) later. One line
+error on the K28.5 word drops sync before the last basic frame of the previous
+hyperframe is published, so that link is out of the uplink sum for 257 basic frames
+(66.9 us) and rejoins with basic frame 0 of the next hyperframe. A false K28.5 while
+out of sync starts a misframed count that lasts until the true K28.5, and the link
+returns only a hyperframe after that. The integration manual, section Known
+limitations, gives the cases.

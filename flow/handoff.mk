@@ -1,0 +1,88 @@
+# hard-macro views of both levels for chip integration
+HANDOFF := $(B)/handoff
+HANDOFF_CORNERS := slow typ fast
+
+handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v \
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES_$(1)),_$(mode).sdc))
+
+define copy
+	@mkdir -p $(@D)
+	@cp $< $@
+endef
+
+.PHONY: handoff
+
+# Under the Makefile's .SECONDARY, a deleted view would not be made again
+# while the read-back result is newer than its source.
+.NOTINTERMEDIATE: $(call handoff_files,fhg_link) $(call handoff_files,fhg_top)
+
+# a session that stops with an error but printed no FAIL line still fails
+handoff_status = { status=$$?; grep -q ": FAIL " $(2) || echo "handoff: read-back session $(1): FAIL exit status $$status" >> $(2); }
+
+# the top's netlist and parasitics are read with the partition's handed-off views
+HANDOFF_READS_fhg_link :=
+HANDOFF_READS_fhg_top := $(HANDOFF)/fhg_link/fhg_link.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fhg_link/fhg_link_$(corner).lib)
+
+define handoff_rules
+$(HANDOFF)/$(1)/$(1).gds: $(B)/$(1)/final.gds
+	$$(copy)
+$(HANDOFF)/$(1)/$(1)_%.spef: $(B)/$(1)/reports/final.%.spef
+	$$(copy)
+$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
+	$$(copy)
+
+$(HANDOFF)/$(1).netlist.stamp: $(B)/$(1)/final.odb flow/setup.tcl flow/handoff_netlist.tcl $(VIEWS_$(1)) FORCE
+	$$(stamp)
+$(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1).netlist.stamp
+	@mkdir -p $$(@D)
+	$$(call run,handoff,$(1)_netlist,LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_netlist.tcl)
+$(HANDOFF)/$(1)/$(1)_physical.v: $(HANDOFF)/$(1)/$(1).v
+
+# Every session runs, and its result lines are kept whether they pass or
+# fail, so that the handoff target fails on them. A file without a result
+# line has failed.
+$(HANDOFF)/$(1).readback: $(call handoff_files,$(1)) $(HANDOFF_READS_$(1)) flow/handoff_readback.tcl flow/handoff_gds.py
+	@echo "== handoff read back $(1)"
+	@mkdir -p $(HANDOFF)/logs
+	@rm -f $(HANDOFF)/logs/$(1)_read_*.log
+	@for session in abstract netlist physical $(MODES_$(1)); do \
+	  view=$$$$session; mode=; \
+	  case $$$$session in abstract|netlist|physical) ;; *) view=sdc; mode=$$$$session ;; esac; \
+	  log=$(HANDOFF)/logs/$(1)_read_$$$$session.log; \
+	  LEVEL=$(1) VIEW=$$$$view MODE=$$$$mode HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_readback.tcl > $$$$log 2>&1 \
+	    || $$(call handoff_status,$$$$session,$$$$log); \
+	done; \
+	log=$(HANDOFF)/logs/$(1)_read_gds.log; \
+	LEVEL=$(1) GDS=$(HANDOFF)/$(1)/$(1).gds LEF=$(HANDOFF)/$(1)/$(1).lef klayout -zz -r flow/handoff_gds.py > $$$$log 2>&1 \
+	  || $$(call handoff_status,gds,$$$$log); \
+	for file in $(notdir $(call handoff_files,$(1))); do \
+	  grep -h "^handoff: read $$$$file in [A-Za-z]*: \(PASS\|FAIL\) " $(HANDOFF)/logs/$(1)_read_*.log \
+	    || echo "handoff: read $$$$file: FAIL no read-back result"; \
+	done > $$@.tmp; \
+	grep -h "^handoff: read-back session" $(HANDOFF)/logs/$(1)_read_*.log >> $$@.tmp || true
+	@mv $$@.tmp $$@
+	@sed 's/^/   /' $$@
+endef
+
+$(foreach level,fhg_link fhg_top,$(eval $(call handoff_rules,$(level))))
+
+# the partition's views are the ones the top was built and timed with
+$(HANDOFF)/fhg_link/fhg_link.lef: $(VIEWS)/fhg_link.lef
+	$(copy)
+$(HANDOFF)/fhg_link/fhg_link_%.lib: $(VIEWS)/fhg_link_%.lib
+	$(copy)
+
+# the top's own views, one corner a session
+$(HANDOFF)/fhg_top.views.stamp: $(B)/fhg_top/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(B)/fhg_top/reports/final.$(corner).spef) \
+    flow/setup.tcl flow/handoff_views.tcl constraints/fhg_top_func.sdc $(VIEW_FILES) FORCE
+	$(stamp)
+$(HANDOFF)/fhg_top/fhg_top_%.lib: $(HANDOFF)/fhg_top.views.stamp
+	@mkdir -p $(@D)
+	$(call run,handoff,fhg_top_views_$*,LEVEL=fhg_top OUT=$(B)/fhg_top LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) CORNER=$* SDC_FUNC=constraints/fhg_top_func.sdc $(OPENROAD) flow/handoff_views.tcl)
+$(HANDOFF)/fhg_top/fhg_top.lef: $(HANDOFF)/fhg_top/fhg_top_slow.lib
+
+handoff: $(HANDOFF)/fhg_link.readback $(HANDOFF)/fhg_top.readback
+	@cat $^ > $(HANDOFF)/readback.log
+	@passed=$$(grep -c ": PASS " $(HANDOFF)/readback.log); failed=$$(grep -c ": FAIL " $(HANDOFF)/readback.log); \
+	  echo "handoff: $$passed views read back, $$failed failed" | tee -a $(HANDOFF)/readback.log; \
+	  [[ $$failed == 0 ]]

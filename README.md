@@ -34,6 +34,11 @@ miss stands in `signoff/pending` with its figure, and the runs that made each fi
 are in `runs/`. The post-route stages of run 14's top were run by hand with the
 Makefile's commands, on the detailed route of run 13 (see its record).
 
+The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
+again only at the next one, a known limitation that keeps a link out of the uplink
+sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
+K28.5 (integration manual, section Known limitations).
+
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. One change came
 after, with its reason from a report: the SRAM wrapper's check of the `BIST_EN` rule
 is armed by a reset held two cycles (the top's gate-level runs of run 09, see
