@@ -118,6 +118,50 @@ Architecture review
      - ``test=workload`` at the chosen value, and an elaboration at 2 and 3 with no
        out-of-range select
 
+Review of the revised power plan
+--------------------------------
+
+The top's first whole sign-off run read 2.89% of static drop against its 1.0%
+share. The power plan was redrawn for the vertical path and reviewed once more
+against the budgets, by reading and arithmetic only.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R12
+     - At 123 mW (102.5 mA a rail) and 160 um of TopMetal1 a rail, the even-load
+       formula gives 0.60% at mid-height, but the partitions' current leaves the
+       east region at its west side and the busiest top logic is at mid-height. A
+       two-dimensional model puts the top at 1.14 to 1.29% against 1.0%.
+     - serious
+     - The vertical path is sized for 0.8% with 25 to 40% over the formula (about
+       170 um a rail). The shares move to 1.2% for the top and 0.4% for a partition,
+       whose own drop measured 0.122% (run 12), with the same 1.6% in all.
+     - ``ir`` in the whole sign-off run of each level, and the own shift-IR check,
+       at the new shares
+   * - R13
+     - Run 14's 2.89% is not explained by the model that sizes the new grid: the
+       formula gives 1.61% at its 59 um a rail.
+     - serious
+     - Run 14's node voltages are taken apart by segment and a hand model is
+       calibrated on them before the widths are frozen. Each tap feeds a bar of at
+       least 50 um a rail.
+     - specification, section Power: run 14 by segment (model within 1.5%), and the
+       new grid's prediction; run 15 record
+   * - R14
+     - With most of a partition's current drawn in its west half, a 6 um TopMetal2
+       strap every 80 um loses 3.0 to 3.4 mV at its far end, against 2.3 mV planned.
+     - minor
+     - TopMetal2 straps of 8 um every 60 um a rail.
+     - the model with each partition's current spread over all its pins (1.2 and
+       1.4 mV across the column); the top's IR map of the whole sign-off run
+
 Further cases
 -------------
 

@@ -356,12 +356,30 @@ uses TopMetal2 for power only.
 Power
 -----
 
-The supply enters through six TopMetal2 taps per rail from the chip's TopMetal2
-ring, three on the north edge and three on the south edge. In the east region,
-TopMetal1 straps carry the current from both edges to mid-height. TopMetal2 straps
-carry it west across the partition column, where they meet the partitions' own grid
-on TopMetal1. Each partition carries its grid on TopMetal1 down to its standard-cell
-rails.
+The supply enters through six taps per rail from the chip's TopMetal2 ring, three
+on the north edge and three on the south edge. Each tap is 20 x 4 um at the die
+edge.
+
+===========  ========================  ========================
+rail         south taps (x)            north taps (x)
+===========  ========================  ========================
+``VDD``      1300, 1650 and 2000 um    740, 1490 and 1990 um
+``VSS``      1340, 1690 and 2040 um    700, 1450 and 1950 um
+===========  ========================  ========================
+
+Along each edge every rail has a TopMetal2 bar 50 um wide over the full width of the
+die. The outer bar lies on the die edge (``VDD`` in the south, ``VSS`` in the north)
+and the inner bar 5 um inside it. A tap of the outer rail lands on its bar, and a tap
+of the inner rail reaches its bar through a 20 um feed in a 30 um gap of the outer
+bar. TopMetal1 straps 10 um wide every 50 um per rail run from bar to bar over the
+region east of the partition column and over the region north of it. The CPRI
+buffer strip holds one ``VDD`` strap of 8 um over the full height and one ``VSS``
+strap of 10 um beside each partition. TopMetal2 straps 8 um wide every 60 um per rail
+cross the whole width. They join the top's TopMetal1 straps and the partitions'
+TopMetal1 supply pins (2.2 um wide, every 50.4 um), and each partition carries its
+own grid from those pins down to its standard-cell rails. The cell rails reach the
+TopMetal1 straps through via stacks of at most eight cuts per via layer, which leaves
+Metal2 to Metal5 tracks free.
 
 Every SRAM, at both levels, gets Metal5 straps that cross both of its supply bands.
 The ``VDD!`` stubs occupy the pin-side band (0 to 47 um from the pin edge) and the
@@ -376,13 +394,178 @@ at the measured power. The drops of the two levels add, so the 1.6% is shared.
 =========  =============  ===================================================
 level      IR drop limit  reason
 =========  =============  ===================================================
-top        1.0%           current travels up to 2.4 mm from the taps
-partition  0.6%           from its TopMetal1 pins across 1,390 x 930 um
+top        1.2%           current travels up to 2.4 mm from the taps
+partition  0.4%           from its TopMetal1 pins across 1,211 x 824 um
 total      1.6%           2% at 1.25 times the measured power
 =========  =============  ===================================================
 
 The split holds at full load (all links at full-scale IQ in both directions) and in
-shift, where every flop toggles and the load can exceed the functional one.
+shift, where every flop toggles and the load can exceed the functional one. The top's
+share was 1.0% and the partition's 0.6% until run 14. A resistor model of the
+vertical path then put the top above 1.0% for any strap width that the east region
+can hold, while the partition measured 0.122% (run 12), so the shares moved to 1.2%
+and 0.4% with the same total (design review, case R12).
+
+
+Sizing from the current
+^^^^^^^^^^^^^^^^^^^^^^^
+
+At full load the design draws 123.1 mW, the top's 44.6 mW and 19.68 mW in each
+partition, so each rail carries 102.6 mA. Most taps stand over the east region, so
+this current rises from both edges in the east region's TopMetal1 straps. The
+partitions' 65.6 mA and the strip's 0.8 mA then turn west on TopMetal2 across the
+column. The top's share is divided along that path.
+
+==========================================  ======  =======
+segment                                     share   drop
+==========================================  ======  =======
+TopMetal1 from the bars to mid-height       0.8%    9.6 mV
+TopMetal2 across the partition column       0.15%   1.8 mV
+taps, bars, vias, cell rails and margin     0.25%   3.0 mV
+top                                         1.2%    14.4 mV
+==========================================  ======  =======
+
+With the load spread evenly over the height H and fed from both ends, straps of
+total width W per rail drop I Rs H / (8 W) at mid-height, with Rs = 0.021 ohm per
+square for TopMetal1 and H = 4245 um. Run 14 measured 26.4 mV on this path for
+``VDD`` with 60 um of straps, 39% above the 19.1 mV of the formula, and 23.8 mV for
+``VSS`` with 56 um, 17% above its 20.4 mV. That excess is the spreading from three
+tap straps into all the others, which starts only at the first TopMetal2 strap, 92 um
+(``VDD``) and 52 um (``VSS``) from the south edge. Up to that strap each tap strap
+carries its tap's whole current, and the ``VDD`` strap drops 8.2 mV there. The straps
+are sized with the larger margin. With W = 170 um the formula gives 6.7 mV and
+9.4 mV with the 39% margin, inside the 9.6 mV share. The east region holds 18
+``VDD`` straps (180 um) and 17 ``VSS`` straps (170 um). The bars feed every strap at
+the edge, so the new grid should not need the margin.
+
+The drop across the column falls with the TopMetal2 width per um of height, which is
+6 um in 80 um in run 14 and 8 um in 60 um now, 1.8 times as much. A tap of the outer
+rail spreads into its bar through Rs / pi ln(50 / 4) = 0.012 ohm (TopMetal2, 0.0145
+ohm per square). A tap of the inner rail spreads into its feed and runs 53 um along
+it, 0.046 ohm in all, or 0.8 mV at a tap's 17 mA. Each TopMetal1 and TopMetal2
+crossing is joined by TopVia2 cuts of 0.9 um at a 1.96 um pitch, 2.2 ohm each.
+
+===================================================  ===========  ====  ==========
+crossing                                             overlap      cuts  resistance
+===================================================  ===========  ====  ==========
+strap under a TopMetal2 strap or tap pad, run 14     4 x 6 um     6     0.37 ohm
+partition pin under a TopMetal2 strap, run 14        2.2 x 6 um   3     0.73 ohm
+strap under a TopMetal2 strap                        10 x 8 um    20    0.11 ohm
+partition pin under a TopMetal2 strap                2.2 x 8 um   4     0.55 ohm
+strap under a bar, four vias 10 um apart             10 x 50 um   80    0.028 ohm
+===================================================  ===========  ====  ==========
+
+A via stack from a cell rail to TopMetal1 is 10.5 ohm with eight cuts per via layer
+(Via1 to Via4 at 20 ohm per cut, TopVia1 at 4 ohm). In run 14 it was 9.0 ohm, with
+ten cuts and four TopVia1 cuts under a 4 um strap.
+
+Drop of run 14
+^^^^^^^^^^^^^^
+
+Run 14's grid had TopMetal1 straps 4 um wide every 60 um per rail and TopMetal2
+straps 6 um wide every 80 um per rail. Each tap was a TopMetal2 pad on the end of a
+TopMetal1 strap, joined to it by one six-cut TopVia2. The worst drop at 123.1 mW,
+2.890% on ``VDD`` and 2.652% on ``VSS``, is in the CPRI buffer strip beside
+``u_link2`` at mid-height. The table follows the path from the south tap nearest
+the column (x = 1380 um, ``VSS`` 1410 um) through its via, up its strap to the
+TopMetal2 strap nearest the worst row (y = 2095 um, ``VSS`` 2055 um), west across the
+column to the strip's strap, and down the via stack and rail to the worst cell. The
+node voltages along it were solved again from the analysis's own resistor network,
+which gives its instance voltages to 0.5 uV.
+
+================================  ==================  ==================  ==================  ==================
+segment                           ``VDD`` run 14      ``VDD`` model       ``VSS`` run 14      ``VSS`` model
+================================  ==================  ==================  ==================  ==================
+tap via                           6.885 mV (0.574%)   6.941 mV (0.578%)   6.985 mV (0.582%)   6.974 mV (0.581%)
+TopMetal2 from tap to strap       0                   0                   0                   0
+TopMetal1 up the strap            26.432 mV (2.203%)  27.017 mV (2.251%)  23.836 mV (1.986%)  24.144 mV (2.012%)
+TopMetal2 across the column       1.208 mV (0.101%)   1.077 mV (0.090%)   0.832 mV (0.069%)   0.695 mV (0.058%)
+entry into the strip's strap      0.017 mV (0.001%)   0.017 mV (0.001%)   0.003 mV (0.000%)   -0.004 mV (0.000%)
+via stack and rail to the cell    0.139 mV (0.012%)   0.146 mV (0.012%)   0.166 mV (0.014%)   0.157 mV (0.013%)
+worst cell                        34.681 mV (2.890%)  35.199 mV (2.933%)  31.823 mV (2.652%)  31.965 mV (2.664%)
+================================  ==================  ==================  ==================  ==================
+
+The vertical path takes 76% of the ``VDD`` drop and the tap vias another 20%. Of the
+1.208 mV across the column, 0.188 mV is the TopVia2 up from the tap strap, 0.433 mV
+the TopMetal2 from that strap to the column's east edge and 0.587 mV the TopMetal2
+over the column. The analysis ties all TopMetal1 pins of a partition to one node and
+draws the partition's current there. That current enters mostly at the pins near the
+column's east edge, where the grid is strongest, and the TopMetal2 over the west half
+of a partition carries little. The strip beside ``u_link2`` therefore reads only
+0.17 mV more than the partition's pins.
+
+===========  ==================  ==================  ==================  ==================
+partition    ``VDD`` run 14      ``VDD`` model       ``VSS`` run 14      ``VSS`` model
+===========  ==================  ==================  ==================  ==================
+``u_link0``  23.389 mV (1.949%)  23.475 mV (1.956%)  21.350 mV (1.779%)  21.457 mV (1.788%)
+``u_link1``  30.687 mV (2.557%)  30.878 mV (2.573%)  28.956 mV (2.413%)  29.003 mV (2.417%)
+``u_link2``  34.507 mV (2.876%)  35.016 mV (2.918%)  31.699 mV (2.642%)  31.859 mV (2.655%)
+``u_link3``  31.247 mV (2.604%)  31.675 mV (2.640%)  29.136 mV (2.428%)  29.218 mV (2.435%)
+===========  ==================  ==================  ==================  ==================
+
+The model (``flow/ir_model.py``) builds the straps, the partitions' pins and the
+TopVia2 at every crossing from the grid's rules. The cell rails join neighbouring
+straps in parallel with TopMetal2, and over the SRAMs their own Metal5 straps do.
+Every cell draws its power from the run's power table at its supply pin, through
+its rail and the via stack under the straps on either side. Each partition is tied
+to its pins as in the analysis. The model reads 1.5% above run 14 on ``VDD`` and
+0.4% above it at the worst ``VSS`` cell. Its own worst ``VSS`` point is at
+(1258, 2177 um), on the rows between the column and the first strap, where it reads
+32.306 mV and run 14 31.775 mV. The model runs on a run's power table and voltage
+file (``python3 flow/ir_model.py VDD --power instances.tsv --pins VDD.voltage.csv``),
+and ``flow/ir_map.py`` draws the pictures from the voltage file.
+
+.. figure:: images/fhg_top_ir_vdd_run14.png
+
+   ``VDD`` drop of run 14, worst per 10 um bin, with the taps in red.
+
+.. figure:: images/fhg_top_ir_vss_run14.png
+
+   ``VSS`` drop of run 14.
+
+Predicted drop of the new grid
+^^^^^^^^^^^^^^^^^^^^^^^^^^^^^^
+
+The model predicts the new grid from run 14's loads, on the straps, bars, feeds and
+taps that ``flow/pdn_top.tcl`` builds on run 14's floorplan. The path starts at the
+tap over the east region nearest the column. The worst point of each rail moves to
+the rows between the column's east edge and the first strap, which are fed from one
+end.
+
+================================  ==================  ==================  ======
+segment                           ``VDD``             ``VSS``             share
+================================  ==================  ==================  ======
+tap, feed and bar via             0.887 mV (0.074%)   1.081 mV (0.090%)
+TopMetal2 bar from tap to strap   0.071 mV (0.006%)   0.000 mV (0.000%)
+TopMetal1 up the strap            5.581 mV (0.465%)   6.719 mV (0.560%)   0.8%
+TopMetal2 across                  0.273 mV (0.023%)   0.086 mV (0.007%)   0.15%
+entry into the local strap        0.003 mV (0.000%)   -0.029 mV (0.002%)
+via stack and rail to the cell    0.699 mV (0.058%)   1.112 mV (0.093%)
+worst cell                        7.514 mV (0.626%)   8.970 mV (0.747%)   1.2%
+================================  ==================  ==================  ======
+
+The ``VDD`` worst cell is at (1257, 1894 um) and the ``VSS`` worst at (1252, 1898 um).
+The strip at mid-height reads 7.499 mV on ``VDD`` and 8.752 mV on ``VSS``, with
+0.618 mV across the column on both. The partitions' pins read 3.9 to 8.6 mV.
+
+A partition cannot draw all its current at its strongest pins, as the analysis
+assumes. With each partition's current spread evenly over its pins instead, the
+model reads 37.880 mV (3.157%) for run 14 and, for the new grid, 8.500 mV (0.708%) on
+``VDD`` and 9.835 mV (0.820%) on ``VSS``, both in the strip beside ``u_link2``. Of
+those, 6.2 and 7.2 mV are the vertical path and 1.2 and 1.4 mV the crossing, inside
+their shares.
+
+TopMetal1 for signals
+^^^^^^^^^^^^^^^^^^^^^
+
+The top routes signals on TopMetal1, which the partitions block. In run 14, 142 nets
+used 31.8 mm of it, nearly all in the east region, and at most 41 of them crossed any
+one height (y = 2265 um, beside the SRAM column). Its global route used 2.39% of the
+TopMetal1 resources. Of the 265 TopMetal1 tracks across the east region, the 4 um
+straps left 186 free and the 10 um straps leave 108. The global-route usage of
+TopMetal1 is estimated at about 2.9%. The strip's straps leave one of its eight
+tracks, and the one net of run 14 that used TopMetal1 there (68 um) lies under the
+new ``VSS`` strap.
 
 Clock plan
 ----------
