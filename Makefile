@@ -217,9 +217,10 @@ early:
 # The whole sign-off: both levels to GDS, the command on each, then the
 # project's own checks on the final databases. Every part runs, each records
 # its exit status, and the target fails at the end if any part failed. With
-# make -j3 the partition's sign-off runs beside the top's flow, and the own
-# checks beside the top's sign-off; the top's sign-off takes the partition's
-# power from the partition's report.
+# make -j3 the partition's sign-off runs beside the top's flow. The top's
+# sign-off takes the partition's power from the partition's report, and the
+# flat timing check reads the netlists and parasitics that both sign-off runs
+# wrote, so the own checks come last.
 FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-flat-timing check-shift-ir check-utilization
 STATUS := $(B)/signoff/status
 .PHONY: signoff-link signoff-top final-checks
@@ -231,7 +232,7 @@ signoff-top: top signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/fhg_top.toml --out $(B)/signoff/fhg_top; echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top
+final-checks: signoff-link signoff-top
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \

@@ -73,6 +73,22 @@ if {$unannotated > 0} {
 # worst paths, then the figures
 report_checks -path_delay max -group_path_count 5 -format full_clock_expanded -digits 3
 report_checks -path_delay min -group_path_count 5 -format full_clock_expanded -digits 3
+# in shift, the worst setup and hold of every pair of stagger groups, for the
+# hand-off record; a pair without a timed path prints none
+if {$mode eq "shift"} {
+  set groups {scan_clk_top scan_clk_link0 scan_clk_link1 scan_clk_link2 scan_clk_link3}
+  foreach from $groups {
+    foreach to $groups {
+      set figures {}
+      foreach delay {max min} {
+        set paths [find_timing_paths -from [get_clocks $from] -to [get_clocks $to] -path_delay $delay]
+        lappend figures [expr {[llength $paths] ? [format %.3f [get_property [lindex $paths 0] slack]] : "none"}]
+      }
+      puts "flat_pair: $mode $corner $from to $to setup [lindex $figures 0] hold [lindex $figures 1]"
+    }
+  }
+}
+
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {

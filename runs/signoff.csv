@@ -5,6 +5,7 @@ fhg_link,bench_uplink_samples_per_kcycle,888.9
 fhg_link,cell_area_um2,132660
 fhg_link,core_area_um2,963327
 fhg_link,die_area_um2,997945
+fhg_link,die_aspect,1.46964
 fhg_link,excepted_endpoints,0
 fhg_link,exceptions,9
 fhg_link,hold_slack_ns,0.040581
