@@ -161,8 +161,10 @@ estimate_parasitics -placement
 # The AXI4-Lite tree is short beside the core tree, which the top balances
 # against the partitions' insertion, so its registers were clocked 3.8 ns
 # ahead of the core registers. That skew lands on the timed paths between the
-# two clocks, and in shift and capture both trees carry scan_clk_top. Delay
-# cells after the AXI4-Lite clock mux bring its mean to the core tree's.
+# two clocks. Delay cells ahead of the AXI4-Lite clock mux, on its functional
+# input only, bring its mean to the core tree's. After the mux they also
+# delayed the AXI4-Lite registers in shift, where both trees carry
+# scan_clk_top, and the top group's sinks spread over 2.3 ns (run 16).
 proc clock_mean {clock} {
   set_case_analysis 0 [get_ports test_mode]
   set times {}
@@ -190,10 +192,9 @@ if {[llength [get_clocks -quiet axil_aclk]]} {
   puts [format "cts: AXI4-Lite tree %.3f ns ahead of the core tree" $missing]
   set step 0.0
   while {$missing >= 0.15 && $missing > 0.5 * $step} {
-    set net [get_nets -of_objects [get_pins u_clk_mux_axil.u_mux/X]]
-    set loads [get_pins -of_objects $net -filter "direction==input"]
+    set input [get_pins u_clk_mux_axil.u_mux/A0]
     set box [$mux getBBox]
-    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net $net -load_pins $loads \
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $input] -load_pins $input \
       -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]] \
       -buffer_name axil_clock_delay_$count -net_name axil_clock_delay_$count
     incr count
