@@ -19,13 +19,14 @@ set_routing_layers -signal Metal2-$routing_top_layer -clock Metal3-$routing_top_
 read_spef -corner slow $out/reports/$source_stage.slow.spef
 read_spef -corner fast $out/reports/$source_stage.fast.spef
 report_stage "detailed route"
-# At the top the routed database of run 13 met setup and hold (+0.254 ns and
-# +0.021 ns), and the repair's 893 rerouted nets took it to -0.895 ns, so the
-# top is repaired only where the routed database misses. The partition's
-# repair converges, and its sign-off passes with it (run 12).
+# The partition's repair converges, and its sign-off passes with it (run 12).
+# At the top it reroutes 800 nets or more, and the new buffers' wires detour
+# around the SRAM column: run 13 went from +0.254 ns to -0.895 ns, and run 16
+# from -0.024 ns to -1.493 ns with 2.9 ns of slew behind one repeater. The
+# top's last misses are mended instead by the ECO stage, on few nets.
 set setup_slack [sta::worst_slack_scene slow max]
 set hold_slack [expr {min([sta::worst_slack_scene slow min], [sta::worst_slack_scene fast min])}]
-set repair [expr {$level eq "fhg_link" || $setup_slack < 0 || $hold_slack < 0}]
+set repair [expr {$level eq "fhg_link"}]
 puts [format "route: setup %.3f ns, hold %.3f ns on the routed wires, repair %s" \
   [expr {1e9 * $setup_slack}] [expr {1e9 * $hold_slack}] [expr {$repair ? "runs" : "skipped"}]]
 if {$repair} {
