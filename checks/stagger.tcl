@@ -88,12 +88,22 @@ foreach group $groups {
     $corner $group [llength $pairs] $early $late $mean $spread]
 }
 
-# shares of the 2 ns margin, reported beside the rule
-set means [lmap group $groups { lindex [dict get $figures $group] 2 }]
-set mean_difference [expr {[tcl::mathfunc::max {*}$means] - [tcl::mathfunc::min {*}$means]}]
-set widest [tcl::mathfunc::max {*}[lmap group $groups { lindex [dict get $figures $group] 3 }]]
-puts [format "stagger: %s tree means %.3f ns apart (share 1.3), widest spread %.3f ns (share 0.35)" \
-  $corner $mean_difference $widest]
+# Shares of the 2 ns margin, reported beside the rule: for each group and the
+# next, the late side of the first tree (latest sink after its mean), the
+# early side of the second (its mean after its earliest sink) and the
+# difference of their means add up to what the gap loses from 8 ns.
+set late_share 0.6
+set early_share 1.0
+set mean_share 0.2
+foreach group $groups {
+  lassign [dict get $figures $group] early late mean
+  puts [format "stagger: %s %-14s late side %.3f ns (share %.1f), early side %.3f ns (share %.1f)" \
+    $corner $group [expr {$late - $mean}] $late_share [expr {$mean - $early}] $early_share]
+}
+foreach this $groups next [concat [lrange $groups 1 end] [lindex $groups 0]] {
+  set difference [expr {[lindex [dict get $figures $this] 2] - [lindex [dict get $figures $next] 2]}]
+  puts [format "stagger: %s %s mean %.3f ns after %s mean (share %.1f)" $corner $this $difference $next $mean_share]
+}
 
 # latest sink of each group to the earliest of the next, the top after link3
 set failures 0

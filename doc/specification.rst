@@ -589,11 +589,26 @@ The five shift clocks are staggered copies of one 25 MHz shift clock, with risin
 edges 8 ns apart. No two groups' active edges may fall within 6 ns, to spread the
 shift current on the package supply pins. The rule is held at the flops. At both
 corners, the latest sink of one group and the earliest sink of the next group must be
-at least 6 ns apart, and the top group follows ``scan_clk_link3``. The 2 ns between
-the nominal 8 ns and the required 6 ns is shared as follows:
+at least 6 ns apart, and the top group follows ``scan_clk_link3``. For a group and
+the next one, the gap loses three terms from the nominal 8 ns: the late side of the
+first tree (its latest sink after its mean), the early side of the second tree (its
+mean after its earliest sink) and the difference of their means. The 2 ns between 8
+and 6 ns is shared as follows:
 
-- at most 1.3 ns between the mean insertion delays of any two shift trees,
-- at most 0.35 ns from the mean of a tree to any of its sinks.
+- at most 0.6 ns on the late side of any tree,
+- at most 1.0 ns on the early side of any tree,
+- at most 0.2 ns by which a tree's mean may follow the next group's mean,
+- 0.2 ns of margin.
+
+The plan first gave 0.35 ns to each side of a tree and 1.3 ns to the means. A tree
+of a thousand flops or more over a partition or the top's region spreads wider than
+that at the slow corner, and it spreads to the early side. The partition's own tree
+clocks its registers 1.37 to 2.20 ns after ``clk`` (slow, gated branches and the
+registers at the SRAM outputs included), so its early side is about 0.9 ns and its
+late side about 0.4 ns. The matched delay ahead of the clock muxes is what sets the
+means, so the means take the smallest share. The fast corner scales every term by
+about 0.45. The stagger check prints each term beside its share, and the rule it
+judges is the 6 ns gap.
 
 The trees differ in length, because a partition's shift clock passes the top's wire
 and the partition's tree while the top's passes the top tree alone. The shorter trees
