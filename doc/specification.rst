@@ -604,8 +604,8 @@ The plan first gave 0.35 ns to each side of a tree and 1.3 ns to the means. A tr
 of a thousand flops or more over a partition or the top's region spreads wider than
 that at the slow corner, and it spreads to the early side. The partition's own tree
 clocks its registers 1.37 to 2.20 ns after ``clk`` (slow, gated branches and the
-registers at the SRAM outputs included), so its early side is about 0.9 ns and its
-late side about 0.4 ns. The matched delay ahead of the clock muxes is what sets the
+registers at the SRAM outputs included), and in flat timing of run 14 each
+partition's tree had an early side of 0.72 ns and a late side of 0.38 ns. The matched delay ahead of the clock muxes is what sets the
 means, so the means take the smallest share. The fast corner scales every term by
 about 0.45. The stagger check prints each term beside its share, and the rule it
 judges is the 6 ns gap.
