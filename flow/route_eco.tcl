@@ -56,6 +56,22 @@ if {$step eq "measure"} {
   set mode $::env(ECO_MODE)
   set result $::env(ECO_OUT)
   open_mode $::env(ECO_DB) $mode
+  # The partitions' timing views read hold on their outputs better than flat
+  # timing does: u_link2/ul_wr_frame[5] into u_align.frame[21] met hold by
+  # +0.126 ns on the views and missed by -0.019 ns flat (run 16, fast). The
+  # top's registers that capture a partition output are repaired against
+  # 0.15 ns more hold uncertainty in this session.
+  if {$level eq "fhg_top" && $mode in {func bist}} {
+    set outputs [get_pins -of_objects [get_cells u_link*] -filter "direction==output"]
+    set receivers {}
+    foreach path [find_timing_paths -through $outputs -path_delay min -group_path_count 100000 -endpoint_path_count 1] {
+      lappend receivers [get_cells -of_objects [get_property $path endpoint]]
+    }
+    set clock_pins [get_pins -of_objects $receivers -filter "is_clock==1"]
+    set_clock_uncertainty -hold 0.2 $clock_pins
+    puts "eco: $mode [llength $clock_pins] registers capture a partition output"
+  }
+
   set figures [mode_figures]
   print_figures "$mode before" $figures
 
