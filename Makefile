@@ -229,13 +229,15 @@ early:
 # The whole sign-off: both levels to GDS, the command on each, then the
 # project's own checks on the final databases. Every part runs, each records
 # its exit status, and the target fails at the end if any part failed. With
-# make -j3 the partition's sign-off runs beside the top's flow. The top's
-# sign-off takes the partition's power from the partition's report, and the
-# flat timing check reads the netlists and parasitics that both sign-off runs
-# wrote, so the own checks come last.
-FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-flat-timing check-shift-ir check-utilization
+# make -j3 the partition's sign-off runs beside the top's flow, and the own
+# checks beside the top's sign-off. The top's sign-off takes the partition's
+# power from the partition's report, and the flat timing check reads the
+# netlists and parasitics that both sign-off runs wrote, so it comes last.
+FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization
 STATUS := $(B)/signoff/status
-.PHONY: signoff-link signoff-top final-checks
+CHECK_DATABASES := SCAN_LINK_DB=$(B)/fhg_link/final.odb SCAN_TOP_DB=$(B)/fhg_top/final.odb \
+  RESET_TOP_NETLIST=$(B)/fhg_top/final.v RESET_LINK_NETLIST=$(B)/fhg_link/final.v
+.PHONY: signoff-link signoff-top final-checks flat-check
 signoff-link: link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/fhg_link.toml --out $(B)/signoff/fhg_link; echo $$? > $(STATUS)/fhg_link
@@ -244,18 +246,21 @@ signoff-top: top signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/fhg_top.toml --out $(B)/signoff/fhg_top; echo $$? > $(STATUS)/fhg_top
 
-final-checks: signoff-link signoff-top
+final-checks: link top
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
-	  $(MAKE) --no-print-directory $$check SCAN_LINK_DB=$(B)/fhg_link/final.odb SCAN_TOP_DB=$(B)/fhg_top/final.odb \
-	    RESET_TOP_NETLIST=$(B)/fhg_top/final.v RESET_LINK_NETLIST=$(B)/fhg_link/final.v || status=1; \
+	  $(MAKE) --no-print-directory $$check $(CHECK_DATABASES) || status=1; \
 	done; \
 	echo $$status > $(STATUS)/checks
 
-signoff: signoff-link signoff-top final-checks
-	@for part in fhg_link fhg_top checks; do echo "signoff: $$part exit status $$(cat $(STATUS)/$$part)"; done
-	@! grep -qv '^0$$' $(STATUS)/fhg_link $(STATUS)/fhg_top $(STATUS)/checks
+flat-check: signoff-link signoff-top
+	@mkdir -p $(STATUS)
+	@$(MAKE) --no-print-directory check-flat-timing; echo $$? > $(STATUS)/flat
+
+signoff: signoff-link signoff-top final-checks flat-check
+	@for part in fhg_link fhg_top checks flat; do echo "signoff: $$part exit status $$(cat $(STATUS)/$$part)"; done
+	@! grep -qv '^0$$' $(STATUS)/fhg_link $(STATUS)/fhg_top $(STATUS)/checks $(STATUS)/flat
 
 check-top: $(B)/fhg_top/place.done
 	@LEVEL=fhg_top OUT=$(B)/fhg_top $(OPENROAD) flow/check_floorplan.tcl > $(B)/fhg_top/logs/check_floorplan.log 2>&1; \
