@@ -34,6 +34,9 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 12     6d0cff1  fhg_top    detailed route  n/a        n/a        n/a        0         20     not kept
 13     a43bd59  fhg_top    sign-off        -0.839     -1.01      -0.115     0         0      490,008
 14     9631c1c  fhg_top    sign-off        +0.362     0          -0.079     0         0      487,126
+15     246a999  fhg_top    clock tree      -0.420     -1.13      +0.075     n/a       n/a    not kept
+16     b5326e9  fhg_link   sign-off        +0.692     0          +0.041     0         0      132,660
+16     b5326e9  fhg_top    sign-off        -1.246     -10.7      -0.199     0         0      488,981
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -62,3 +65,7 @@ Records:
 - ``12_signoff_pass.rst``: the SRAM pin stage and the partition's first SIGNOFF PASS
 - ``13_top_signoff.rst``: the top routed clean, and the post-route repair that broke it
 - ``14_top_without_repair.rst``: the top's post-route repair only where timing misses
+- ``15_top_grid_and_tree.rst``: the new top grid at placement, a tree balance that
+  misread the clock, and why the top's analysis and flat timing disagreed
+- ``16_clean_make.rst``: both levels from an empty build, the new grid's drop, and the
+  top's post-route repair taken out
