@@ -521,7 +521,10 @@ def analyse(grid, net, cells, links, tied):
         ]
 
     link_drop = [drop[nodes].max() for nodes in mesh.links]
-    return cells, total, segments, link_drop, len(mesh.ids)
+    first, second = np.array(mesh.first), np.array(mesh.second)
+    amps = (drop[second] - drop[first]) / np.array(mesh.resistance)
+    tap_amps = [(x, y, amps[first == node].sum() - amps[second == node].sum()) for x, y, node in mesh.sources]
+    return cells, total, segments, link_drop, len(mesh.ids), tap_amps
 
 
 def report(title, total, cells, cell, segments):
@@ -550,7 +553,7 @@ def main():
 
     grids = list(GRIDS) if args.grid == "both" else [args.grid]
     for grid in grids:
-        placed, total, segments, link_drop, nodes = analyse(grid, args.net, cells, links, not args.untied)
+        placed, total, segments, link_drop, nodes, tap_amps = analyse(grid, args.net, cells, links, not args.untied)
         worst = int(np.argmax(total))
         print(f"\n{grid} ({nodes} nodes)")
         report("worst", total, placed, worst, segments)
@@ -561,6 +564,8 @@ def main():
             report("at the run's worst point", total, placed, there, segments)
         for index, volts in enumerate(link_drop):
             print(f"  u_link{index} pins {volts * 1e3:8.3f} mV {volts / SUPPLY * 100:7.3f}%")
+        for x, y, amps in tap_amps:
+            print(f"  tap at ({x:.0f}, {y:.0f} um) {amps * 1e3:7.2f} mA")
 
 
 if __name__ == "__main__":
