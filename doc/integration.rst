@@ -320,8 +320,11 @@ edge. The rest of TopMetal2 over the block carries the block's own straps, so th
 chip's ring connects to the block at the taps only.
 
 The taps stand where the power grid script draws them from the sign-off
-configuration. They replace the taps of run 14, and no run has built them yet, so
-the current of each tap is not known. The rail totals follow the tap table.
+configuration. The full-load current of each tap is the resistor model's
+(``flow/ir_model.py``) on the power table of run 16's sign-off, whose own analysis
+of this grid read 0.59% (``VDD``) and 0.71% (``VSS``) of drop. The shift current is
+that split scaled by the shift power (30.1 mW against 123.1 mW), an estimate that
+assumes the same spread of the load.
 
 .. list-table::
    :header-rows: 1
@@ -339,85 +342,85 @@ the current of each tap is not known. The rail totals follow the tap table.
      - 1,300.0
      - TopMetal2
      - 20
-     -
-     -
+     - 14.3
+     - 3.5
    * - ``VDD``
      - south
      - 1,650.0
      - TopMetal2
      - 20
-     -
-     -
+     - 19.4
+     - 4.7
    * - ``VDD``
      - south
      - 2,000.0
      - TopMetal2
      - 20
-     -
-     -
+     - 17.5
+     - 4.3
    * - ``VSS``
      - south
      - 1,340.0
      - TopMetal2
      - 20
-     -
-     -
+     - 20.8
+     - 5.1
    * - ``VSS``
      - south
      - 1,690.0
      - TopMetal2
      - 20
-     -
-     -
+     - 17.6
+     - 4.3
    * - ``VSS``
      - south
      - 2,040.0
      - TopMetal2
      - 20
-     -
-     -
+     - 14.1
+     - 3.5
    * - ``VDD``
      - north
      - 740.0
      - TopMetal2
      - 20
-     -
-     -
+     - 17.6
+     - 4.3
    * - ``VDD``
      - north
      - 1,490.0
      - TopMetal2
      - 20
-     -
-     -
+     - 18.0
+     - 4.4
    * - ``VDD``
      - north
      - 1,990.0
      - TopMetal2
      - 20
-     -
-     -
+     - 16.0
+     - 3.9
    * - ``VSS``
      - north
      - 700.0
      - TopMetal2
      - 20
-     -
-     -
+     - 11.1
+     - 2.7
    * - ``VSS``
      - north
      - 1,450.0
      - TopMetal2
      - 20
-     -
-     -
+     - 18.2
+     - 4.5
    * - ``VSS``
      - north
      - 1,950.0
      - TopMetal2
      - 20
-     -
-     -
+     - 21.0
+     - 5.1
 
 The x position is the centre of the tap from the west die edge, and the width is
 taken along the edge.
