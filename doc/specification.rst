@@ -368,7 +368,8 @@ rail         south taps (x)            north taps (x)
 ===========  ========================  ========================
 
 Along each edge every rail has a TopMetal2 bar 50 um wide over the full width of the
-die. The outer bar lies on the die edge (``VDD`` in the south, ``VSS`` in the north)
+die, drawn as two strips of 22.5 um with a 5 um slit, since TopMetal2 wider than 30 um
+needs slits (Slt.c.TM2). The outer bar lies on the die edge (``VDD`` in the south, ``VSS`` in the north)
 and the inner bar 5 um inside it. A tap of the outer rail lands on its bar, and a tap
 of the inner rail reaches its bar through a 20 um feed in a 30 um gap of the outer
 bar. TopMetal1 straps 10 um wide every 50 um per rail run from bar to bar over the

@@ -114,6 +114,21 @@ foreach edge {south north} {
   }
 }
 
+# TopMetal2 wider than 30 um needs slits (Slt.c.TM2, broken by run 16's solid
+# bars at ten places), so each bar is two strips of 22.5 um with a 5 um slit
+set slit [expr {int($bar_space * $um)}]
+set strip [expr {($bar - $slit) / 2}]
+set shapes {}
+foreach shape $bars {
+  lassign $shape rail x0 y0 x1 y1
+  if {$y1 - $y0 == $bar} {
+    lappend shapes [list $rail $x0 $y0 $x1 [expr {$y0 + $strip}] bar] [list $rail $x0 [expr {$y1 - $strip}] $x1 $y1 bar]
+  } else {
+    lappend shapes [list $rail $x0 $y0 $x1 $y1 feed]
+  }
+}
+set bars $shapes
+
 # the via that the grid puts where a strap of each width meets TopMetal2
 proc strap_via {width} {
   global tm1 tm2 tm2_width um
@@ -140,10 +155,10 @@ foreach net_name {VDD VSS} {
   set swire [odb::dbSWire_create $net ROUTED]
   set vias 0
   foreach shape $bars {
-    lassign $shape rail x0 y0 x1 y1
+    lassign $shape rail x0 y0 x1 y1 kind
     if {$rail ne $net_name} continue
     odb::dbSBox_create $swire $tm2 $x0 $y0 $x1 $y1 STRIPE
-    if {$y1 - $y0 < $bar} continue
+    if {$kind ne "bar"} continue
     foreach strap $straps {
       lassign $strap sx0 sy0 sx1 sy1
       if {$sx0 < $x0 || $sx1 > $x1 || $sy0 > $y0 + $um || $sy1 < $y1 - $um} continue
