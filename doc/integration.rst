@@ -5,14 +5,15 @@ The chip takes Lapwing-FHG as one hard macro, ``fhg_top``, with the four link
 partitions and all 20 SRAMs inside it. The chip connects four CPRI PCS links on the
 west edge, the 10G Ethernet MAC on the east edge, an AXI4-Lite master on the north
 edge and the test clock controller and tester ports on the south edge, and it feeds
-the supply from its TopMetal2 ring at the north and south edges. The die of run 14
+the supply from its TopMetal2 ring at the north and south edges. The die of run 17
 is 2,127.36 x 4,244.94 um with a core of 2,107.20 x 4,214.70 um. The ports,
 registers and behaviour are given in the interface manual and the reasons behind
 them in the specification.
 
-Figures are from run 14 (commit 9631c1c) unless another run is named. The
-partitions inside that top are those of run 12. The block is not signed off, and
-the misses that remain are listed under Open items.
+Figures are from run 17 (commit 3a20d4b) unless another run is named. That run
+built both levels, and its partition has the same final database as run 12
+(compared by checksum). The block is not signed off, and the misses that remain are
+listed under Open items.
 
 Pins
 ----
@@ -29,7 +30,7 @@ signals on Metal1 to TopMetal1 and uses TopMetal2 for its supply only.
    * - ports
      - edge
      - layer
-     - position in run 14 (um)
+     - position in run 17 (um)
    * - ``cpri0_*``
      - west
      - Metal3
@@ -99,14 +100,14 @@ word rate differ from the line rate.
 
 Each partition's clock mux sits beside its ``clk`` pin, and the top's tree balances
 the partition pins against its own registers. The port budgets count from the mean
-clock arrival at the block's port registers, which the sign-off of run 14 measured
+clock arrival at the block's port registers, which the sign-off of run 17 measured
 as follows in func and bist.
 
 =================  ========  ========  ========  ======================================
 clock              slow      typical   fast      widest register from the mean (slow)
 =================  ========  ========  ========  ======================================
-``core_clk``       3.866 ns  2.440 ns  1.647 ns  0.207 ns, of 159 port registers
-``axil_aclk``      1.274 ns  0.806 ns  0.543 ns  0.008 ns, of 88 port registers
+``core_clk``       3.973 ns  2.515 ns  1.704 ns  0.208 ns, of 159 port registers
+``axil_aclk``      3.559 ns  2.237 ns  1.520 ns  0.005 ns, of 88 port registers
 =================  ========  ========  ========  ======================================
 
 Shift clocks
@@ -130,8 +131,8 @@ clock               group     rising edge  falling edge
 The rising edges of two groups must stay at least 6 ns apart at the flops, at both
 corners, measured from the latest flop of one group to the earliest flop of the
 next, with the top group following ``u_link3``. The block's trees take part of the
-8 ns offset. The stagger check on the routed clocks of run 14, with the partitions
-read flat, measured these insertion delays from the port to the flops.
+8 ns offset. The stagger check on the routed clocks of run 17 (commit 3a20d4b), with
+the partitions read flat, measured these insertion delays from the port to the flops.
 
 .. list-table::
    :header-rows: 1
@@ -145,34 +146,34 @@ read flat, measured these insertion delays from the port to the flops.
      - fast, mean
    * - ``scan_clk_top``
      - 4,361
-     - 2.559 to 4.123 ns
-     - 3.685 ns
-     - 1.134 to 1.839 ns
-     - 1.612 ns
+     - 2.082 to 4.172 ns
+     - 3.837 ns
+     - 0.936 to 1.830 ns
+     - 1.674 ns
    * - ``scan_clk_link0``
      - 1,062
-     - 2.527 to 3.586 ns
-     - 3.243 ns
-     - 1.071 to 1.602 ns
-     - 1.418 ns
+     - 2.523 to 3.564 ns
+     - 3.221 ns
+     - 1.064 to 1.585 ns
+     - 1.400 ns
    * - ``scan_clk_link1``
      - 1,062
-     - 2.638 to 3.708 ns
-     - 3.365 ns
-     - 1.130 to 1.667 ns
-     - 1.483 ns
+     - 2.121 to 3.120 ns
+     - 2.776 ns
+     - 0.911 to 1.416 ns
+     - 1.232 ns
    * - ``scan_clk_link2``
      - 1,062
-     - 2.588 to 3.653 ns
-     - 3.310 ns
-     - 1.122 to 1.659 ns
-     - 1.475 ns
+     - 2.617 to 3.671 ns
+     - 3.328 ns
+     - 1.118 to 1.646 ns
+     - 1.461 ns
    * - ``scan_clk_link3``
      - 1,062
-     - 2.177 to 3.195 ns
-     - 2.852 ns
-     - 0.945 to 1.462 ns
-     - 1.278 ns
+     - 2.157 to 3.159 ns
+     - 2.815 ns
+     - 0.909 to 1.413 ns
+     - 1.229 ns
 
 With ideal offsets of 8 ns at the ports, the gaps at the flops and the part of each
 that is left to the chip are the following. The chip's controller and its wiring to
@@ -182,17 +183,20 @@ margin, at the same corner.
 ======================  ========  ============  ========  ============
 groups                  slow gap  slow margin   fast gap  fast margin
 ======================  ========  ============  ========  ============
-top to u_link0          6.404 ns  0.404 ns      7.232 ns  1.232 ns
-u_link0 to u_link1      7.052 ns  1.052 ns      7.528 ns  1.528 ns
-u_link1 to u_link2      6.879 ns  0.879 ns      7.455 ns  1.455 ns
-u_link2 to u_link3      6.524 ns  0.524 ns      7.286 ns  1.286 ns
-u_link3 to top          7.364 ns  1.364 ns      7.672 ns  1.672 ns
+top to u_link0          6.351 ns  0.351 ns      7.234 ns  1.234 ns
+u_link0 to u_link1      6.556 ns  0.556 ns      7.327 ns  1.327 ns
+u_link1 to u_link2      7.498 ns  1.498 ns      7.703 ns  1.703 ns
+u_link2 to u_link3      6.485 ns  0.485 ns      7.263 ns  1.263 ns
+u_link3 to top          6.923 ns  0.923 ns      7.523 ns  1.523 ns
 ======================  ========  ============  ========  ============
 
-The tree means lie within 0.833 ns of each other at the slow corner and 0.334 ns at
-the fast corner, inside their 1.3 ns share. The top tree's widest sink lies 0.814 ns
-from its mean at the slow corner, over the 0.35 ns share of the specification, and
-the gaps above already include it. These figures will change with each new build of
+Against the shares of the specification, the late side of every tree is at most
+0.344 ns (slow), inside its 0.6 ns. The early side of the top's tree is 1.755 ns at
+the slow corner, over its 1.0 ns share, and that of each partition's tree is 0.655
+to 0.710 ns. The top's mean follows that of ``u_link0`` by 0.617 ns (slow), and
+two more means follow the next group's by more than the 0.2 ns share at the slow
+corner. The rule itself is the 6 ns gap, which every pair keeps, and the gaps above
+already include all three terms. These figures will change with each new build of
 the top and are taken again from the stagger check of that run.
 
 Resets
@@ -313,7 +317,9 @@ supply joined to ``VDD`` inside. It enters through six TopMetal2 taps per rail f
 the chip's TopMetal2 ring, three on the north edge and three on the south edge.
 Each edge carries a 50 um TopMetal2 bar per rail over the full width, the outer one
 at the die edge and the inner one 5 um inside it, so the bars take the outer 105 um
-of each edge. ``VDD`` is the outer bar in the south and ``VSS`` in the north. A tap
+of each edge. From commit 4cbb324 on, each bar is two strips of 22.5 um with a
+5 um slit; the views of release 1.0 (run 17) still have solid bars, which break the
+slit rule Slt.c.TM2 at ten places. ``VDD`` is the outer bar in the south and ``VSS`` in the north. A tap
 of the outer rail lands on its bar, and a tap of the inner rail is a 20 um feed
 through a gap in the outer bar. Every tap pin is 20 x 4 um of TopMetal2 at the die
 edge. The rest of TopMetal2 over the block carries the block's own straps, so the
@@ -442,8 +448,8 @@ each rail.
    * - full load, whole block
      - 123.1 mW
      - 102.6 mA
-     - 128.3 mA
-     - 14
+     - 128.2 mA
+     - 17
    * - full load, top's own cells and SRAMs
      - 44.64 mW
      -
@@ -453,26 +459,26 @@ each rail.
      - 19.68 mW
      -
      -
-     - 12
+     - 17
    * - shift, whole block
-     - 30.11 mW
+     - 30.088 mW
      - 25.1 mA
-     - 31.4 mA
-     - 14
+     - 31.3 mA
+     - 17
    * - shift, top's own
-     - 13.85 mW
+     - 13.825 mW
      -
      -
-     - 14
+     - 17
    * - shift, partitions
-     - 4.01, 4.14, 4.04 and 4.08 mW
+     - 4.007, 4.137, 4.038 and 4.080 mW
      -
      -
-     - 14
+     - 17
 
-The parts of the full load come from different runs, so they add up to 123.4 mW
-against the 123.1 mW that run 14 loaded into its grid. The top's own figure was
-read on the database of run 13, whose detailed route run 14 took on.
+Sign-off counts each partition with the 19.68 mW of its own run, which leaves
+44.38 mW of the 123.1 mW of run 17 to the top's own cells and SRAMs. The 44.64 mW
+in the table was read on the database of run 13.
 
 The static IR drop of the block must stay under 2% per rail at 1.25 times the
 full-load power and at 1.25 times the shift power, which is 1.6% at the measured
@@ -493,18 +499,17 @@ budgeted by the chip.
    * - top
      - 1.2%
      - 1.5%
-     - 2.890% VDD, 2.652% VSS (run 14)
-     - 0.677% VDD, 0.648% VSS (run 14)
+     - 0.59% VDD, 0.71% VSS (run 17)
+     - 0.181% VDD, 0.286% VSS (run 17)
    * - partition
      - 0.4%
      - 0.5%
-     - 0.122% (run 12)
-     - 0.091% VDD, 0.058% VSS (run 14)
+     - 0.096% VDD, 0.122% VSS (run 17)
+     - 0.091% VDD, 0.058% VSS (run 17)
 
-In run 14 the six taps of each rail stood on TopMetal1 straps of the east region at
-x = 1,380 to 1,980 um, so the current for the partitions and the CPRI buffer strip
-crossed the die on TopMetal2. The worst drop was at (28.0, 2097.6 um) in that
-strip.
+In run 17 the worst ``VDD`` node lies in the CPRI buffer strip beside ``u_link2``,
+at (28.0, 2113.3 um), and the worst ``VSS`` node in the lane east of ``u_link2``, at
+(1253.0, 1897.6 um).
 
 Scan
 ----
@@ -512,7 +517,8 @@ Scan
 Every flop is a scan flop, and each stagger group has four chains with its own scan
 ports, so no chain crosses a group. The top's chains use ``scan_in[3:0]`` and
 ``scan_out[3:0]``, and partition N uses bits 4N+4 to 4N+7. Lengths are those of the
-scan check on the final netlists of run 14, which flushed every chain.
+scan check on the final netlists of run 17, which flushed every chain, and the
+lockup latches are those that the flow's chain stage reported.
 
 =============  ================  ==================  ======  ==============
 chain          group             shift clock         flops   lockup latches
@@ -528,10 +534,10 @@ chain          group             shift clock         flops   lockup latches
 =============  ================  ==================  ======  ==============
 
 The top holds 4,361 flops and each partition 1,062, which is 8,609 in all. The
-longest chain takes 1,091 shift cycles, 43.64 us at 40 ns. The lockup latch of
-chain 0 stands after its 93rd flop, where the chain passes from the ``axil_aclk``
-branch of the top's tree to the ``core_clk`` branch. Both branches carry
-``scan_clk_top`` in test mode.
+longest chain takes 1,091 shift cycles, 43.64 us at 40 ns. In the final netlist of
+run 17 the lockup latch of chain 0 stands after its 93rd flop, where the chain
+passes from the ``axil_aclk`` branch of the top's tree to the ``core_clk`` branch.
+Both branches carry ``scan_clk_top`` in test mode.
 
 ``test_mode`` at 1 selects the shift clocks at all six clock muxes, holds both
 synchronized resets inactive, holds the memory BIST mode at 0, disables every SRAM
@@ -628,7 +634,7 @@ chip has nothing to add for them.
   slow-corner access of about 5.3 ns leaves too little of the period for a wire
   across the macro's 700 um edge and a 32-bit compare.
 - No input pin sees more than 0.595 ns of slew and no output drives more than 64 fF
-  at the slow corner (run 12 for the partition, run 14 for the top).
+  at the slow corner (run 17, both levels).
 - Metal5 straps cross both supply bands of every macro, so that ``VDDARRAY!`` is fed
   as well as ``VDD!``.
 
@@ -720,6 +726,8 @@ Not analysed
 Open items
 ----------
 
+Every item below stands in the sign-off pending list with its figure and cause.
+
 .. list-table::
    :header-rows: 1
    :widths: 20 80
@@ -727,28 +735,27 @@ Open items
    * - item
      - state
    * - sign-off
-     - The partition passes (run 12). The top of run 14 fails sign-off and has no
-       recorded sign-off figures. Its post-route stages were run by hand on the
-       detailed route of run 13.
-   * - shift hold
-     - -0.079 ns at the fast corner from ``scan_in[13]`` to ``u_link2/scan_in[1]``,
-       6 endpoints at partition scan inputs, and -0.003 ns at the typical corner from
-       ``scan_in[6]`` to ``u_link0/scan_in[2]`` (run 14). Until it is closed, the
-       chip must hold ``scan_in[19:4]`` stable for 0.079 ns after its group's shift
-       edge at the fast corner, beyond the 0 ns minimum of the budget.
-   * - clock slew
-     - 200.24 ps against 150 ps at the typical corner at ``u_playout.read_access[3]``,
-       1 of 4,362 clock pins (run 14).
-   * - IR drop
-     - 2.890% on VDD and 2.652% on VSS at full load, in the CPRI strip, against the
-       top's share (run 14). The bars and taps described under Power replace the
-       taps of run 14 and have not been built yet.
+     - The partition passes (run 17, also with ``--release``). The top of run 17
+       passes 26 checks, meets setup and hold in every mode and corner and the IR
+       share, and is not signed off for the two items below.
+   * - DRC
+     - The slit rule Slt.c.TM2 is broken at ten places, all on the 50 um TopMetal2
+       supply bars of the views of run 17. Commit 4cbb324 draws each bar as two
+       22.5 um strips with a 5 um slit, and has not been routed or signed off.
+   * - port skew in shift
+     - The AXI4-Lite port registers of the top group are clocked 1.402 ns ahead of
+       the group's mean at the slow corner, against 1.2 ns. Until it is closed, the
+       chip's shift timing of the AXI4-Lite ports must allow for those registers
+       being clocked at 2.215 ns against the group's mean of 3.617 ns (slow).
+   * - stagger shares
+     - The gaps keep 6 ns with 0.351 ns to spare at the slow corner, but the top
+       tree's early side (1.755 ns) and the top's mean after ``u_link0``'s
+       (0.617 ns) exceed their shares, from the same AXI4-Lite registers.
    * - flat timing
-     - Func and bist setup -0.527 ns (slow) from ``u_reset_sync_core.synced`` to
-       ``u_link0/reset_sampled``. Hold -0.136 ns (slow) from ``s_axis_dl_tdata[4]``
-       to ``u_ecpri_rx.beat_data[4]`` and -0.117 ns (fast) from
-       ``u_link2/ul_wr_frame[4]`` to ``u_align.frame[20]``. Shift hold -0.009 ns
-       (fast). All from the project's flat check of run 14.
-   * - capture
-     - Each partition group's capture misses hold by 0.009 ns at the fast corner, and
-       the top group's capture passes at both corners (run 14).
+     - Func and bist setup -0.158 ns (slow) on the core reset into
+       ``u_link0/reset_sampled``. Hold -0.002 ns (fast) inside each partition from
+       ``g_skew[3].sram_word[1]`` to ``ul_rd_data[1]``, in every mode. Both from the
+       project's flat check of run 17. The top's own sign-off, with the partitions
+       by their views, meets both.
+   * - record
+     - The top's figures are recorded once it passes.

@@ -27,7 +27,11 @@ Verdicts
    * - ``fhg_link``
      - ``SIGNOFF PASS fhg_link: 30 passed``, and PASS again with ``--release``
    * - ``fhg_top``
-     - @@TOPVERDICT@@
+     - ``SIGNOFF FAIL fhg_top (not signed off): 26 passed; failed: ir, drc, slack;
+       open: clocks, record``. ``slack`` and ``ir`` failed only on pending rows that
+       had no miss left under them, and the rows are removed. ``drc`` and the port
+       skew item of ``clocks`` are open items below, and ``record`` waits for a pass.
+       No ``--release`` run was made for the top.
 
 Figures
 ^^^^^^^
@@ -41,13 +45,13 @@ Figures
      - ``fhg_top``
    * - setup slack, slow corner, every mode
      - +0.692 ns
-     - @@TOPSETUP@@
+     - +0.312 ns
    * - hold slack, every mode and corner
      - +0.041 ns
-     - @@TOPHOLD@@
+     - +0.005 ns (shift, fast)
    * - power on the full-load workload
      - 19.68 mW
-     - @@TOPPOWER@@
+     - 123.1 mW, partitions included
    * - static IR drop at that power
      - 0.122%
      - 0.59% ``VDD``, 0.71% ``VSS``
@@ -98,7 +102,23 @@ Open items
      - top tree's early side 1.755 ns (share 1.0), top mean 0.617 ns after
        ``u_link0``'s (share 0.2), slow; gap 6.351 ns
      - The same AXI4-Lite registers, early in shift.
-@@FLATROW@@
+   * - DRC, slit rule Slt.c.TM2
+     - 10 places, all on the 50 um TopMetal2 supply bars
+     - TopMetal2 wider than 30 um needs slits. Commit 4cbb324 draws each bar as two
+       22.5 um strips with a 5 um slit; its power grid stage has no such shape left,
+       but it has not been routed or signed off.
+   * - flat timing, setup
+     - -0.158 ns (slow) from ``u_reset_sync_core.synced`` to
+       ``u_link0/reset_sampled``
+     - The core reset crosses 3 mm of the top through seven small placement buffers
+       and the partition's own hold delay cell in one cycle. A retiming register for
+       each partition beside its ``rst_n`` pin would give it a cycle of its own.
+   * - flat timing, hold
+     - -0.002 ns (fast) inside each partition, from ``g_skew[3].sram_word[1]`` to
+       ``ul_rd_data[1]``, in func, bist, shift and capture
+     - The partition closed this path with +0.019 ns in its own flow, and the top's
+       clock at its ``clk`` pin takes a little more of it. More hold margin inside
+       the partition.
    * - the top's record row
      - none in ``runs/signoff.csv``
      - Recorded with ``--record`` once the top passes.

@@ -66,7 +66,6 @@ of the top's (slow corner). That is the reset path's -0.527 ns, the hold misses
 from ``ul_wr_frame`` into ``u_align``, and the input hold at ``s_axis_dl_tdata``,
 whose budget counts from a mean that the partitions' registers pull 0.5 ns early
 in flat timing. The ``sg13g2_buf_8`` beside each ``clk`` pin is the driver that the
-partition was closed with, and it takes the lumped load in about 0.15 ns in both
-analyses.
+partition was closed with, so the view's lumped load no longer meets a weak mux.
 
 Not run: routing and sign-off of this run.

@@ -82,4 +82,7 @@ buffers (2.63% and 4.20%), shift IR and utilization (54.79% at the top) pass. Fl
 timing fails on the repair's setup path (-1.493 ns), on hold into
 ``u_align.frame[21]`` (-0.019 ns, fast) and, inside each partition, on hold from
 ``g_skew[3].sram_word[1]`` to ``ul_rd_data[1]`` (-0.002 ns, fast; -0.009 ns in run
-14). The top-level hold misses of run 14 (-0.136 ns and -0.117 ns) are gone.
+14). Of run 14's top-level hold misses, the input hold at ``s_axis_dl_tdata``
+(-0.136 ns, slow) no longer shows (the slow corner's worst is -0.001 ns, into
+``u_align.frame[21]``), and ``ul_wr_frame`` into ``u_align`` went from -0.117 ns to
+-0.019 ns (fast).

@@ -27,8 +27,8 @@ Flow
     eco: capture  fast  setup    6.994    6.994   hold   -0.006    0.009
 
 Global routing had no overflow, with TopMetal1 at 2.73% of its resources. The
-detailed route met setup (+0.105 ns) and hold (+0.024 ns) in the flow's view, so no
-net was rerouted for repair. The ECO stage put seven delay cells on the partitions'
+detailed route met setup (+0.105 ns) and hold (+0.024 ns) in the flow's view, and
+the post-route stage ran only its antenna rounds (118 diodes, then one). The ECO stage put seven delay cells on the partitions'
 scan inputs in shift and two on partition outputs into ``u_align`` in bist, the
 latter against 0.15 ns of added hold uncertainty on the 196 registers that capture a
 partition output (see run 16). The shift repair fell 4 ps short in the flow's own
@@ -37,16 +37,33 @@ extraction at ``u_link2/scan_in[1]``, and sign-off's slack check passed it.
 Sign-off
 --------
 
-The partition: ``SIGNOFF PASS fhg_link: 30 passed``. The top:
+The partition: ``SIGNOFF PASS fhg_link: 30 passed``, and again with ``--release``.
+The top::
+
+    SIGNOFF FAIL fhg_top (not signed off): 26 passed; failed: ir, drc, slack; open: clocks, record; not applicable: frozen, rebuilt, faults
+    figures: ... power_mw=123.12 period_ns=7.2338 setup_slack_ns=0.3122 hold_slack_ns=0.005342 ...
+
+``slack`` and ``ir`` failed only on their pending rows, under which nothing failed any
+more, and the rows are gone. ``drc`` failed on the supply bars::
+
+    fail rule/Slt.c.TM2: 10 of 'Max. TopMetal2 width without requiring a slit = 30.00' at (662.50, 25.00) in fhg_top, (1063.68, 80.00) in fhg_top, (1115.00, 4219.94) in fhg_top and 7 more
+
+Run 16 had found the same ten. TopMetal2 wider than 30 um needs slits, and the bars
+are 50 um of solid metal. Commit 4cbb324 draws each bar as two 22.5 um strips with a
+5 um slit. Its power grid stage leaves no TopMetal2 supply shape wider than 30 um in
+both directions (ten on run 17's grid), but it has not been routed or signed off.
 
 =================================  ==================================  ==================================
 check                              run 16                              run 17
 =================================  ==================================  ==================================
-setup, func and bist (slow)        -1.246 ns (post-route repair)       pass
-hold, shift (fast)                 -0.199 ns, 11 endpoints             pass
+setup, func and bist (slow)        -1.246 ns (post-route repair)       +0.312 ns
+hold, every mode (worst)           -0.199 ns, shift (fast)             +0.005 ns, shift (fast)
+hold, func and bist (fast)         pass                                +0.052 ns
 electrical                         14 pins over the slew limit         pass
 IR drop at the measured power      0.59% VDD, 0.71% VSS                0.59% VDD, 0.71% VSS
 clocks                             port skew in shift 1.477 ns         port skew in shift 1.402 ns
+DRC                                10 Slt.c.TM2                        10 Slt.c.TM2
+LVS, routing, grid, power          pass                                pass
 =================================  ==================================  ==================================
 
 The port skew check wants the registers on port paths within 3% of the period
@@ -71,3 +88,37 @@ the routed clocks. The shares of the specification's split are not all met: the 
 tree's early side is 1.755 ns (share 1.0) and the top's mean follows ``u_link0``'s
 by 0.617 ns (share 0.2) at the slow corner, both from the AXI4-Lite registers that
 are early in shift.
+
+Flat timing, with both final netlists and sign-off's parasitics::
+
+    flat_timing: FAIL func slow setup -0.158 ns, hold 0.132 ns
+    flat_timing: FAIL func fast setup 2.497 ns, hold -0.002 ns
+    flat_timing: FAIL shift fast setup 5.285 ns, hold -0.002 ns
+    flat_timing: PASS capture_top fast setup 6.994 ns, hold 0.009 ns
+    flat_timing: FAIL capture_link0 fast setup 22.400 ns, hold -0.002 ns
+
+=========================================  =================  ==================  ==================
+path (flat)                                run 14             run 16              run 17
+=========================================  =================  ==================  ==================
+core reset into ``u_link0`` (setup, slow)  -0.527 ns          not reported        -0.158 ns
+``s_axis_dl_tdata`` inputs (hold, slow)    -0.136 ns          not reported        not reported
+``ul_wr_frame`` into ``u_align`` (hold)    -0.117 ns (fast)   -0.019 ns (fast)    not reported
+inside each partition (hold, fast)         -0.009 ns          -0.002 ns           -0.002 ns
+=========================================  =================  ==================  ==================
+
+"Not reported" means that the path was not among the five worst of its clock. In
+run 16 the five worst setup paths were the post-route repair's (-1.493 ns). In run
+17 every hold path meets at the slow corner (+0.132 ns worst), and at the fast
+corner the worst hold paths of ``core_clk`` are the partition-internal ones above.
+
+On the reset path the skew between the levels fell from 1.41 ns (run 14) to
+0.95 ns: ``u_reset_sync_core.synced`` is clocked at 4.330 ns and
+``u_link0/reset_sampled`` at 3.381 ns (slow). The balance at the tree stage aimed the
+partitions 0.24 to 0.32 ns after the top's mean on the placement estimate, and the
+routed clock arrives earlier than that estimate at the partitions. The rest is the
+path itself: from the synchronizer it crosses 3 mm of the top through seven
+``sg13g2_buf_1`` and ``sg13g2_buf_2`` placement buffers (3.7 ns) and then the
+partition's own hold delay cell (0.78 ns). The partition-internal hold path was
+closed with +0.019 ns in the partition's flow and +0.041 ns in its sign-off, and the
+clock that the top delivers to ``clk`` takes 43 ps more of it. Neither is mended in
+this run.

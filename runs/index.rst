@@ -37,13 +37,16 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 15     246a999  fhg_top    clock tree      -0.420     -1.13      +0.075     n/a       n/a    not kept
 16     b5326e9  fhg_link   sign-off        +0.692     0          +0.041     0         0      132,660
 16     b5326e9  fhg_top    sign-off        -1.246     -10.7      -0.199     0         0      488,981
+17     3a20d4b  fhg_link   sign-off        +0.692     0          +0.041     0         0      132,660
+17     3a20d4b  fhg_top    sign-off        +0.312     0          +0.005     0         10     483,204
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
 sign-off scales them, and hold is with propagated clocks after hold repair. Sign-off
 rows give the worst hold over every mode and corner; in run 09 the top's is in shift.
 Rows 11 and 12 of the top stopped in post-route routing, and their DRC column gives
-the router's count when they were stopped. The DRC column of sign-off rows counts router violations; the top of run 09 also
+the router's count when they were stopped. The DRC column of sign-off rows counts router violations, and for run 17's top the
+sign-off DRC count (Slt.c.TM2 on the supply bars); the top of run 09 also
 breaks NWell and pSD rules at three clock muxes (see its record). The top's
 detailed routing was stopped at 46 violations in run 05 and reached 0 in run 07.
 
@@ -69,3 +72,8 @@ Records:
   misread the clock, and why the top's analysis and flat timing disagreed
 - ``16_clean_make.rst``: both levels from an empty build, the new grid's drop, and the
   top's post-route repair taken out
+- ``17_signoff_run.rst``: the routed ECO stage, the top meeting timing and the IR
+  share in sign-off, and the slit rule on the supply bars
+- ``17_shift_handoff.rst``: shift-mode timing by group pair, stagger, shift power and
+  shift IR of run 17, for chip integration
+- ``17_bist.rst``: the ``mbist`` gate-level runs of run 17 at both levels

@@ -24,17 +24,26 @@ gives SIGNOFF PASS on the partition of run 17 (commit 3a20d4b), also with
 byte for byte the partition of run 12.
 
 The top of run 17 (commit 3a20d4b) meets setup and hold in every mode at every
-corner in sign-off, and passes @@TOPPASS@@. It misses one check: in shift, the
-AXI4-Lite registers of the top group are clocked 1.402 ns ahead of the group's mean
-at the slow corner, against 1.2 ns (the port skew item of `clocks`). The top's
-record row waits for a pass. Of the project's own checks, @@OWN@@. Every miss stands
+corner in sign-off, and passes LVS, routing, grid, antennas, macros, electrical, IR drop (0.59% on VDD and
+0.71% on VSS at 123 mW, against 1.2%), power, equivalence, structure, crossings,
+the bench, coverage, mutants and the gate-level runs (`mbist` on the final netlist
+with all 20 SRAMs). It misses two checks. DRC finds the slit rule Slt.c.TM2 broken at
+ten places on the 50 um TopMetal2 supply bars, which commit 4cbb324 draws as two
+slotted strips (not yet run through routing and sign-off). In shift, the AXI4-Lite
+registers of the top group are clocked 1.402 ns ahead of the group's mean at the slow
+corner, against 1.2 ns (the port skew item of `clocks`). The top's
+record row waits for a pass. Of the project's own checks, flat timing across the hierarchy fails (func setup
+-0.158 ns on the core reset into `u_link0`, and hold -0.002 ns inside each
+partition), and the others pass. Every miss stands
 in `signoff/pending` with its figure and cause, and the runs that made each figure
 are in `runs/`.
 
+Release 1.0 (`doc/release_notes.rst`) hands over run 17 with its open items.
 Run 17 ran `make -j3 signoff` in a copy of run 16's build, which had started empty
 at commit b5326e9. Make reran every stage whose inputs had changed: the partition's
 post-route stages and finish (the same database by checksum) and the top from its
-clock tree on.
+clock tree on. After 3a20d4b only the documents, the grid model and the slotted bars
+of 4cbb324 changed, so `make` at the head rebuilds the top from its power grid.
 
 The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
 again only at the next one, a known limitation that keeps a link out of the uplink
@@ -51,9 +60,9 @@ derived in its floorplan script and in the specification.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | no negative slack | partition +0.692 ns, top @@TOPSETUP@@ | 17 |
-| hold, slow and fast corners, every mode | no negative slack | partition +0.041 ns, top @@TOPHOLD@@ | 17 |
-| flat timing across the hierarchy | no negative slack | @@FLAT@@ | 17, own check |
+| core clock, setup at the slow corner | no negative slack | partition +0.692 ns, top +0.312 ns (func and bist) | 17 |
+| hold, slow and fast corners, every mode | no negative slack | partition +0.041 ns, top +0.005 ns (shift, fast), +0.052 ns in func and bist | 17 |
+| flat timing across the hierarchy | no negative slack | func setup -0.158 ns (slow), hold -0.002 ns (fast) inside the partitions | 17, own check |
 | uplink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
 | downlink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
 | uplink latency | at most 9 cycles | 8 cycles, held by an assertion in `fhg_top` | bench, every run |
@@ -67,7 +76,7 @@ derived in its floorplan script and in the specification.
 | shift stagger | at least 6 ns between groups, both corners | 6.351 ns slow, 7.234 ns fast on the routed clocks | 17, own check |
 | scan shift | every chain flushed | 20 chains on the final netlists of both levels | 17, own check |
 | reset | no control output unknown after reset | pass on the final netlists | 17, own check |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC @@DRC@@ | 17 |
+| DRC and LVS | clean | partition clean; top LVS clean, DRC 10 Slt.c.TM2 on the supply bars | 17 |
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
 | gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 17 |
 | coverage | 90% of lines and branches | 97.0% and 95.2% | 17 |
