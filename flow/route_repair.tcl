@@ -77,7 +77,11 @@ if {$repair} {
 
   repair_design -slew_margin 20 -cap_margin 20
   repair_timing -setup -setup_margin 0.05 -repair_tns 100
-  repair_timing -hold -hold_margin 0.05 -max_buffer_percent 15
+  # In flat timing (run 17) the top's clock tree drives the partition's clk
+  # pin, and hold from g_skew[3].sram_word[1] to ul_rd_data[1] read 21 ps worse
+  # than in the partition's own flow (-0.002 against +0.019 ns, fast). The
+  # margin here is 0.08 ns so that the partition keeps that much in place.
+  repair_timing -hold -hold_margin 0.08 -max_buffer_percent 15
   strengthen_sram_drivers
   detailed_placement
   reroute_changed $shapes_before $out/reports/route_drc.rpt
