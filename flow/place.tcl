@@ -13,6 +13,40 @@ buffer_ports -inputs -outputs
 # new scan and port cells join the placement, then slew, capacitance and
 # fanout repair
 global_placement -incremental -timing_driven -density 0.60 -pad_left 1 -pad_right 1
+
+# Each partition's reset retiming register and its test-mode gate go beside
+# the partition's rst_n pin, on the east edge as the clk pin is, so that the
+# long wire from the core synchronizer lies on the register's own full cycle.
+if {$level eq "fhg_top"} {
+  set block [ord::get_db_block]
+  foreach index {0 1 2 3} {
+    set pin [[$block findInst u_link$index] findITerm rst_n]
+    set box [$pin getBBox]
+    set x [expr {[$box xMax] + 4000}]
+    set y [$box yMin]
+    set gate [[[$pin getNet] getFirstOutput] getInst]
+    set register NULL
+    foreach input [$gate getITerms] {
+      if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} continue
+      set driver [$net getFirstOutput]
+      if {$driver ne "NULL" && [string match "g_link_reset*${index}*.retimed*" [[$driver getInst] getName]]} {
+        set register [$driver getInst]
+      }
+    }
+    if {$register eq "NULL"} {
+      error "place: no reset retiming register ahead of [$gate getName] at u_link$index/rst_n"
+    }
+    set moved {}
+    foreach inst [list $gate $register] {
+      $inst setLocation $x $y
+      $inst setPlacementStatus PLACED
+      lappend moved [$inst getName]
+      set y [expr {$y + 3780}]
+    }
+    puts [format "place: %s beside u_link%d/rst_n at (%.1f, %.1f)" [join $moved " and "] $index \
+      [expr {$x / 1e3}] [expr {[$box yMin] / 1e3}]]
+  }
+}
 estimate_parasitics -placement
 repair_design -slew_margin 20 -cap_margin 20
 set_placement_padding -global -left 1 -right 1

@@ -86,6 +86,78 @@ proc group_mean {clock} {
   return [expr {($early + $late) / 2}]
 }
 
+# Clock pins of the registers behind a clock mux, through the tree's buffers,
+# delay cells and clock gates, as STA names them.
+proc mux_sinks {mux_name} {
+  set block [ord::get_db_block]
+  set names {}
+  set nets [list [[[$block findInst $mux_name] findITerm X] getNet]]
+  while {[llength $nets]} {
+    set net [lindex $nets 0]
+    set nets [lrange $nets 1 end]
+    foreach iterm [$net getITerms] {
+      if {[$iterm isOutputSignal]} continue
+      set inst [$iterm getInst]
+      set master [[$inst getMaster] getName]
+      if {[regexp {^sg13g2_(buf|dlygate|s?lgcp)} $master]} {
+        foreach output [$inst getITerms] {
+          if {[$output isOutputSignal] && [$output getNet] ne "NULL"} { lappend nets [$output getNet] }
+        }
+      } elseif {[regexp {^sg13g2_s?df} $master]} {
+        dict set names [string map {\\ {}} [$inst getName]] 1
+      }
+    }
+  }
+  set pins {}
+  foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
+    if {[dict exists $names [string map {\\ {}} [get_full_name [get_cells -of_objects $pin]]]]} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] != [dict size $names]} {
+    error "shift: [dict size $names] registers behind $mux_name, [llength $pins] of them found in timing"
+  }
+  return $pins
+}
+
+proc pins_mean {pins} {
+  set total 0.0
+  foreach pin $pins {
+    set total [expr {$total + [get_property $pin arrival_max_rise]}]
+  }
+  return [expr {$total / [llength $pins]}]
+}
+
+if {[info exists ::env(BALANCE)] && $::env(BALANCE) && $level eq "fhg_top"} {
+  # Inside the top group: the AXI4-Lite tree's functional balance cells stand
+  # on its mux's A0, so in shift its registers were clocked ahead of the core
+  # tree's (run 17: s_axil_rdata[9] at 2.215 ns against the port registers'
+  # mean of 3.617 ns, slow). Delay cells on the mux's shift input A1 bring
+  # the mean of its registers to the core tree's.
+  set axil_pins [mux_sinks u_clk_mux_axil.u_mux]
+  set core_pins [mux_sinks u_clk_mux_core.u_mux]
+  set box [[$block findInst u_clk_mux_axil.u_mux] getBBox]
+  set count 0
+  set step 0.0
+  set missing [expr {[pins_mean $core_pins] - [pins_mean $axil_pins]}]
+  puts [format "shift: %s AXI4-Lite tree (%d registers) %.3f ns ahead of the core tree (%d registers)" \
+    $corner [llength $axil_pins] $missing [llength $core_pins]]
+  while {$missing >= 0.15 && $missing > 0.5 * $step} {
+    set load [get_pins u_clk_mux_axil.u_mux/A1]
+    insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $load] -load_pins $load \
+      -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]] \
+      -buffer_name shift_delay_axil_$count -net_name shift_delay_axil_$count
+    incr count
+    estimate_parasitics -placement
+    set before $missing
+    set missing [expr {[pins_mean $core_pins] - [pins_mean $axil_pins]}]
+    set step [expr {$before - $missing}]
+  }
+  puts [format "shift: AXI4-Lite tree gets %d delay cells, %.3f ns ahead of the core tree" $count $missing]
+  set figures [group_sinks]
+  report_groups $figures axil_balanced
+}
+
 if {[info exists ::env(BALANCE)] && $::env(BALANCE)} {
   set means [dict map {clock values} $figures { expr {([lindex $values 0] + [lindex $values 1]) / 2} }]
   set longest [tcl::mathfunc::max {*}[dict values $means]]

@@ -100,14 +100,42 @@ module fhg_top
 
   // resets
   logic rst_n;
+  logic rst_n_synced;
   logic axil_rst_n;
 
   fhg_reset_sync u_reset_sync_core (
     .clk(clk),
     .rst_n_async(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(rst_n)
+    .rst_n_sync(rst_n_synced)
   );
+
+  // A third register stage, one copy for the top's logic and one for each
+  // partition, which the flow places beside the partition's rst_n pin. With
+  // the synchronizer driving the partitions directly, the reset crossed the
+  // top and the partition's own input delay in one cycle, and flat timing
+  // read -0.158 ns of setup to u_link0/reset_sampled (run 17). Every copy
+  // takes the same synchronized reset, so the top and the partitions still
+  // enter and leave reset in one cycle, three core cycles after core_rst_n.
+  // The copies are kept apart, since synthesis would merge equal registers.
+  logic rst_top_retimed;
+
+  (* keep *)
+  always_ff @(posedge clk) rst_top_retimed <= rst_n_synced;
+
+  // held inactive in scan, as the synchronizer's output is
+  assign rst_n = rst_top_retimed | test_mode;
+
+  logic [NUM_LINKS-1:0] link_rst_n;
+
+  for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link_reset
+    logic retimed;
+
+    (* keep *)
+    always_ff @(posedge clk) retimed <= rst_n_synced;
+
+    assign link_rst_n[i] = retimed | test_mode;
+  end
 
   fhg_reset_sync u_reset_sync_axil (
     .clk(axil_clk),
@@ -566,7 +594,7 @@ module fhg_top
 
   fhg_link u_link0 (
     .clk(link0_clk),
-    .rst_n(rst_n),
+    .rst_n(link_rst_n[0]),
     .cpri_rx_data(cpri0_rx_data),
     .cpri_rx_k(cpri0_rx_k),
     .cpri_rx_err(cpri0_rx_err),
@@ -616,7 +644,7 @@ module fhg_top
 
   fhg_link u_link1 (
     .clk(link1_clk),
-    .rst_n(rst_n),
+    .rst_n(link_rst_n[1]),
     .cpri_rx_data(cpri1_rx_data),
     .cpri_rx_k(cpri1_rx_k),
     .cpri_rx_err(cpri1_rx_err),
@@ -666,7 +694,7 @@ module fhg_top
 
   fhg_link u_link2 (
     .clk(link2_clk),
-    .rst_n(rst_n),
+    .rst_n(link_rst_n[2]),
     .cpri_rx_data(cpri2_rx_data),
     .cpri_rx_k(cpri2_rx_k),
     .cpri_rx_err(cpri2_rx_err),
@@ -716,7 +744,7 @@ module fhg_top
 
   fhg_link u_link3 (
     .clk(link3_clk),
-    .rst_n(rst_n),
+    .rst_n(link_rst_n[3]),
     .cpri_rx_data(cpri3_rx_data),
     .cpri_rx_k(cpri3_rx_k),
     .cpri_rx_err(cpri3_rx_err),
