@@ -24,20 +24,31 @@ if {$level eq "fhg_top"} {
     set box [$pin getBBox]
     set x [expr {[$box xMax] + 4000}]
     set y [$box yMin]
-    set gate [[[$pin getNet] getFirstOutput] getInst]
+    # from the pin back through placement buffers to the test-mode gate, whose
+    # other input is the retiming register
+    set chain {}
+    set inst [[[$pin getNet] getFirstOutput] getInst]
     set register NULL
-    foreach input [$gate getITerms] {
-      if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} continue
-      set driver [$net getFirstOutput]
-      if {$driver ne "NULL" && [string match "g_link_reset*${index}*.retimed*" [[$driver getInst] getName]]} {
-        set register [$driver getInst]
+    while {$register eq "NULL" && $inst ne "NULL" && [llength $chain] < 8} {
+      lappend chain $inst
+      set next NULL
+      foreach input [$inst getITerms] {
+        if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} continue
+        set driver [$net getFirstOutput]
+        if {$driver eq "NULL"} continue
+        if {[string match "g_link_reset*${index}*.retimed*" [[$driver getInst] getName]]} {
+          set register [$driver getInst]
+        } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
+          set next [$driver getInst]
+        }
       }
+      set inst $next
     }
     if {$register eq "NULL"} {
-      error "place: no reset retiming register ahead of [$gate getName] at u_link$index/rst_n"
+      error "place: no reset retiming register behind u_link$index/rst_n (traced [llength $chain] cells)"
     }
     set moved {}
-    foreach inst [list $gate $register] {
+    foreach inst [concat $chain [list $register]] {
       $inst setLocation $x $y
       $inst setPlacementStatus PLACED
       lappend moved [$inst getName]

@@ -41,15 +41,11 @@ module fhg_link
   output logic [3:0]  scan_out
 );
 
-  // reset sampled at the boundary, then held inactive in scan like the top's synchronizers
-  logic reset_sampled;
+  // The top registers the reset beside this pin (one edge after its own
+  // logic); held inactive in scan like the top's synchronizers
   logic link_rst_n;
 
-  always_ff @(posedge clk) begin
-    reset_sampled <= rst_n;
-  end
-
-  assign link_rst_n = reset_sampled || test_mode;
+  assign link_rst_n = rst_n || test_mode;
 
   // boundary input registers; only byte 0's k flag is ever read
   logic [31:0] rx_data;

@@ -100,40 +100,31 @@ module fhg_top
 
   // resets
   logic rst_n;
-  logic rst_n_synced;
   logic axil_rst_n;
 
   fhg_reset_sync u_reset_sync_core (
     .clk(clk),
     .rst_n_async(core_rst_n),
     .test_mode(test_mode),
-    .rst_n_sync(rst_n_synced)
+    .rst_n_sync(rst_n)
   );
 
-  // A third register stage, one copy for the top's logic and one for each
-  // partition, which the flow places beside the partition's rst_n pin. With
-  // the synchronizer driving the partitions directly, the reset crossed the
-  // top and the partition's own input delay in one cycle, and flat timing
-  // read -0.158 ns of setup to u_link0/reset_sampled (run 17). Every copy
-  // takes the same synchronized reset, so the top and the partitions still
-  // enter and leave reset in one cycle, three core cycles after core_rst_n.
-  // The copies are kept apart, since synthesis would merge equal registers.
-  logic rst_top_retimed;
-
-  (* keep *)
-  always_ff @(posedge clk) rst_top_retimed <= rst_n_synced;
-
-  // held inactive in scan, as the synchronizer's output is
-  assign rst_n = rst_top_retimed | test_mode;
-
+  // Each partition's reset passes one more register, which the flow places
+  // beside the partition's rst_n pin. Until run 17 that register stood inside
+  // the partition, and the synchronized reset crossed the top and the
+  // partition's input delay to it in one cycle: flat timing read -0.158 ns of
+  // setup to u_link0/reset_sampled. The partitions still leave reset one edge
+  // after the top's logic, as before. The four copies are kept apart, since
+  // synthesis would merge equal registers.
   logic [NUM_LINKS-1:0] link_rst_n;
 
   for (genvar i = 0; i < NUM_LINKS; i++) begin : g_link_reset
     logic retimed;
 
     (* keep *)
-    always_ff @(posedge clk) retimed <= rst_n_synced;
+    always_ff @(posedge clk) retimed <= rst_n;
 
+    // held inactive in scan, as the synchronizer's output is
     assign link_rst_n[i] = retimed | test_mode;
   end
 
