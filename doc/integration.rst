@@ -215,11 +215,10 @@ independently, in any order.
      - synchronizer
      - what it reaches
    * - ``core_rst_n``
-     - two flops on ``core_clk``, assertion and release, then a third register
-       stage in five copies (the top's logic, and one beside each partition's
-       ``rst_n`` pin)
-     - the top's core domain and all four partitions on the same edge, three
-       ``core_clk`` edges after the pin, and the AXI4-Lite slave through a
+     - two flops on ``core_clk``, assertion and release
+     - the top's core domain two edges after the pin, each partition one edge
+       later through a register at the top beside the partition's ``rst_n`` pin,
+       and the AXI4-Lite slave through a
        two-flop synchronizer on ``axil_aclk``
    * - ``axil_aresetn``
      - two flops on ``axil_aclk``, assertion and release

@@ -104,17 +104,16 @@ Resets
 ``core_rst_n`` and ``axil_aresetn`` are asynchronous at the pins. Each passes a
 reset synchronizer (``fhg_reset_sync``) on its own clock, which synchronizes
 assertion as well as release, so every register sees a synchronous reset on a timed
-path. The synchronized AXI4-Lite reset follows its pin by two clock edges, both when
-it falls and when it rises. The core reset passes a third register stage after its
-synchronizer, in five copies: one for the top's logic and one for each partition,
-placed beside the partition's ``rst_n`` pin, so that the wire across the top lies on a
-register's own full cycle rather than ahead of the partition's input delay. Every copy
-takes the same synchronized reset, so the top and the four partitions enter and leave
-reset on the same edge, three ``core_clk`` edges after the pin. The third stage was
-added after the first full layout, whose flat timing read -0.158 ns of setup from the
-synchronizer to a partition's reset register (run 17 in the run records). Each reset
-must be held low for at least two cycles of its own clock, and the clock must run
-during reset, because the reset acts only on clock edges.
+path. The synchronized reset follows the pin by two clock edges, both when it falls
+and when it rises. Each partition takes the core reset through one more register,
+which stands at the top beside the partition's ``rst_n`` pin, so the partitions enter
+and leave reset one ``core_clk`` edge after the top's logic. Until run 17 of the run
+records that register stood inside the partition, and the synchronized reset crossed
+the top and the partition's input delay to it in one cycle (flat timing read
+-0.158 ns of setup); at the top, the wire across the die lies on the register's own
+full cycle. It must be held low for at least two cycles of its own
+clock, and the clock must run during reset, because the reset acts only on clock
+edges.
 
 Assertion is synchronized because an asynchronous assertion can arrive at any point
 of a cycle. At the boundary between the slave and the register file it can change a
@@ -693,7 +692,8 @@ path between the levels is therefore one register-to-register path with a top pa
 and a partition part. The top part is given to the partition's constraints as its
 input or output delay, as a fraction of the clock period. The partition keeps the
 rest less the 0.22 ns setup uncertainty. Budgets count from the mean clock arrival at
-the boundary registers.
+the boundary registers. The partition's ``rst_n`` comes from a register at the top
+beside the pin and fans out inside the partition with no boundary register.
 
 The top part is set by its wire. The alignment controller and the combiner sit at
 mid-height of the east region, about 2.4 mm from the east pins of the farthest
@@ -754,7 +754,7 @@ about 0.8 ns between its pin and a boundary register placed beside the pin.
      - 2.67 ns
    * - ``rst_n``
      - in
-     - core reset retiming register beside the pin
+     - core reset register beside the pin, at the top
      - 40%, 2.89 ns
      - 4.12 ns
    * - ``scan_in``, ``scan_en``
