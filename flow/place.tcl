@@ -24,28 +24,35 @@ if {$level eq "fhg_top"} {
     set box [$pin getBBox]
     set x [expr {[$box xMax] + 4000}]
     set y [$box yMin]
-    # from the pin back through placement buffers to the test-mode gate, whose
-    # other input is the retiming register
+    # from the pin back to the retiming register, through placement buffers and
+    # inverters on either side of the one test-mode gate
+    set first [[[$pin getNet] getFirstOutput] getInst]
+    set queue [list [list $first [list $first]]]
     set chain {}
-    set inst [[[$pin getNet] getFirstOutput] getInst]
     set register NULL
-    while {$register eq "NULL" && $inst ne "NULL" && [llength $chain] < 8} {
-      lappend chain $inst
-      set next NULL
+    while {[llength $queue] && $register eq "NULL"} {
+      lassign [lindex $queue 0] inst path
+      set queue [lrange $queue 1 end]
       foreach input [$inst getITerms] {
         if {![$input isInputSignal] || [set net [$input getNet]] eq "NULL"} continue
         set driver [$net getFirstOutput]
         if {$driver eq "NULL"} continue
-        if {[string match "g_link_reset*${index}*.retimed*" [[$driver getInst] getName]]} {
-          set register [$driver getInst]
-        } elseif {[regexp {^sg13g2_buf_} [[$inst getMaster] getName]]} {
-          set next [$driver getInst]
+        set source [$driver getInst]
+        if {[string match "g_link_reset*${index}*.retimed*" [$source getName]]
+            && [string match "sg13g2_*df*" [[$source getMaster] getName]]} {
+          set register $source
+          set chain $path
+          break
+        }
+        set gates [llength [lsearch -all -inline -not -regexp [lmap cell [concat $path [list $source]] \
+          { [$cell getMaster] getName }] {^sg13g2_(buf|inv)_}]]
+        if {$gates <= 1 && [llength $path] < 12} {
+          lappend queue [list $source [concat $path [list $source]]]
         }
       }
-      set inst $next
     }
     if {$register eq "NULL"} {
-      error "place: no reset retiming register behind u_link$index/rst_n (traced [llength $chain] cells)"
+      error "place: no reset retiming register behind u_link$index/rst_n"
     }
     set moved {}
     foreach inst [concat $chain [list $register]] {
