@@ -81,8 +81,9 @@ if {$step eq "measure"} {
   set limits [llength [lsearch -all [split [read $file] \n] *VIOLATED*]]
   close $file
   set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $figures] {dict get $figures $corner hold}]]
-  puts [format "eco: %s hold %.3f ns, %d pins over a slew or load limit" $mode $hold $limits]
-  if {$hold >= 0 && $limits == 0} {
+  set setup [tcl::mathfunc::min {*}[lmap corner [dict keys $figures] {dict get $figures $corner setup}]]
+  puts [format "eco: %s setup %.3f ns, hold %.3f ns, %d pins over a slew or load limit" $mode $setup $hold $limits]
+  if {$hold >= 0 && $limits == 0 && $setup >= 0} {
     write_value $out/reports/$result.eco {status unchanged}
     exit
   }
@@ -108,6 +109,17 @@ if {$step eq "measure"} {
   if {$limits > 0} {
     set_max_fanout 1000 [current_design]
     repair_design -slew_margin 0 -cap_margin 0
+  }
+
+  # Setup misses on the routed wires are mended by sizing alone, since new
+  # buffers need new routes: the broad post-route repair of runs 13 and 16
+  # broke setup by the detours of its buffers. In run 18 the detailed route
+  # read -0.488 ns at reg_rdata[11], from u_link0/sts_delay_max[11] behind
+  # sg13g2_buf_1 placement buffers with up to 0.72 ns of slew on 1 mm wires.
+  if {$setup < 0} {
+    repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap \
+      -skip_buffer_removal -skip_size_down
+    puts [format "eco: %s setup %.3f ns after sizing" $mode [expr {1e9 * [sta::worst_slack_scene slow max]}]]
   }
 
   # Only the endpoints that miss hold are repaired, with the margin; those that
