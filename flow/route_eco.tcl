@@ -243,9 +243,13 @@ if {$step eq "measure"} {
 
   # Each mode is repaired in turn, the worst hold first, on what the last
   # repair taken left. A repair is taken only if, on its own extraction, no
-  # mode reads worse at either corner; 2 ps is left for the coupling that the
-  # rerouted nets change on their neighbours.
+  # mode reads worse at either corner where it ends under a guard (0.1 ns of
+  # setup, the hold margin of hold); 2 ps is left for the coupling that the
+  # rerouted nets change on their neighbours. In run 18 the sizing that took
+  # func setup from -0.488 ns was dropped for shift setup going from 1.817 to
+  # 1.814 ns.
   set tolerance 0.002
+  set guard [dict create setup 0.1 hold $hold_margin]
   set order [lsort -real -index 1 [lmap mode $modes {
     list $mode [tcl::mathfunc::min {*}[lmap corner [dict keys [dict get $before $mode]] {dict get $before $mode $corner hold}]]
   }]]
@@ -268,13 +272,19 @@ if {$step eq "measure"} {
     foreach other $modes {
       dict set after $other [measure $candidate $other]
     }
+    dict for {other corners} $after {
+      dict for {corner values} $corners {
+        puts [format "eco: after %s, %s %s setup %.3f hold %.3f" $mode $other $corner \
+          [dict get $values setup] [dict get $values hold]]
+      }
+    }
     set worse {}
     dict for {other corners} $after {
       dict for {corner values} $corners {
         foreach side {setup hold} {
           set old [dict get $figures $other $corner $side]
           set new [dict get $values $side]
-          if {$new < $old - $tolerance} {
+          if {$new < $old - $tolerance && $new < [dict get $guard $side]} {
             lappend worse [format "%s %s %s %.3f to %.3f" $other $corner $side $old $new]
           }
         }

@@ -50,11 +50,15 @@ again only at the next one, a known limitation that keeps a link out of the upli
 sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
 K28.5 (integration manual, section Known limitations).
 
-The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. One change came
-after, with its reason from a report: the SRAM wrapper's check of the `BIST_EN` rule
-is armed by a reset held two cycles (the top's gate-level runs of run 09, see
-`runs/11_partition_outline.rst`). The check's registers are read only by the
-assertion, so neither synthesized netlist holds them. Both outlines are fixed: the
+The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. Two changes came
+after, each with its reason from a report. The SRAM wrapper's check of the `BIST_EN`
+rule is armed by a reset held two cycles (the top's gate-level runs of run 09, see
+`runs/11_partition_outline.rst`); the check's registers are read only by the
+assertion, so neither synthesized netlist holds them. The partition's boundary reset
+register moved to the top, one copy beside each partition's `rst_n` pin, because
+flat timing read -0.158 ns of setup on the synchronized reset that crossed the top
+and the partition's input delay in one cycle (run 17; see `runs/18_closure.rst`).
+Every register leaves reset on the same cycle as before. Both outlines are fixed: the
 partition's core is 1190.88 x 808.92 um and the top's 2107.20 x 4214.70 um, each
 derived in its floorplan script and in the specification.
 
