@@ -219,6 +219,98 @@ if {$step eq "measure"} {
   write_value $out/reports/$result.eco [list status routed nets [llength $changed] violations $violations \
     antennas [expr {$antennas - $antennas_before}]]
 
+} elseif {$step eq "stagger"} {
+  # Stagger on the routed shift clocks, at the slow corner alone. In run 18
+  # the top group's latest register was clocked at 5.305 ns and u_link0's
+  # earliest at 3.189 ns, a gap of 5.884 ns against 6 (own stagger check):
+  # the tree stage balances the groups' means on the placement estimate, and
+  # after routing the top's tree spread to 1.64 ns while the partitions came
+  # earlier. The partitions' shift clocks (the mux's shift input only) get a
+  # delay cell each while the gap into u_link0 is under 6.25 ns and the gap
+  # from u_link3 back to the top would stay over 6.25 ns; the gaps between
+  # partitions do not change.
+  set result $::env(ECO_OUT)
+  read_stage $::env(ECO_DB) slow
+  set ::clock_tree_built 1
+  read_spef $out/reports/$::env(ECO_DB).slow.spef
+  read_sdc constraints/${level}_shift.sdc
+  set file [open $link_views/fhg_link_slow_registers.txt]
+  lassign [string trim [read $file]] link_early link_late
+  close $file
+
+  proc stagger_gaps {} {
+    global link_early link_late sram
+    set top_early 1e9
+    set top_late -1e9
+    foreach pin [get_pins -of_objects [all_registers -edge_triggered -clock scan_clk_top] -filter "is_clock==1"] {
+      if {[get_property [get_cells -of_objects $pin] ref_name] in [list fhg_link $sram]} continue
+      set top_early [expr {min($top_early, [get_property $pin arrival_min_rise])}]
+      set top_late [expr {max($top_late, [get_property $pin arrival_max_rise])}]
+    }
+    set link0_early [expr {[get_property [get_pins u_link0/clk] arrival_min_rise] + $link_early}]
+    set link3_late [expr {[get_property [get_pins u_link3/clk] arrival_max_rise] + $link_late}]
+    # the top group rises at 0 and 40 ns, u_link0's at 8 ns and u_link3's at 32 ns
+    return [list [expr {8.0 + $link0_early - $top_late}] [expr {8.0 + $top_early - $link3_late}]]
+  }
+
+  lassign [stagger_gaps] gap_in gap_out
+  puts [format "eco: stagger slow, top group to u_link0 %.3f ns, u_link3 to top group %.3f ns" $gap_in $gap_out]
+  set block [ord::get_db_block]
+  # one sg13g2_dlygate4sd3_1 takes about 0.55 ns at the slow corner (the
+  # AXI4-Lite balance cells of run 18 read 0.540 to 0.560 ns)
+  set step_delay 0.55
+  if {$gap_in >= 6.25 || $gap_out - $step_delay < 6.25} {
+    write_value $out/reports/$result.eco {status unchanged}
+    exit
+  }
+  set_routing_layers -signal Metal2-$routing_top_layer -clock Metal3-$routing_top_layer
+  set antennas_before [check_antennas]
+  set shapes_before [net_shapes]
+  set placed {}
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] ne "PLACED"} continue
+    lappend placed $inst
+    $inst setPlacementStatus LOCKED
+  }
+  global_route -start_incremental
+  set count 0
+  while {$gap_in < 6.25 && $gap_out - $step_delay >= 6.25 && $count < 3} {
+    foreach index {0 1 2 3} {
+      set load [get_pins u_clk_mux_link$index.u_mux/A1]
+      set box [[$block findInst u_clk_mux_link$index.u_mux] getBBox]
+      insert_buffer -buffer_cell sg13g2_dlygate4sd3_1 -net [get_nets -of_objects $load] -load_pins $load \
+        -location [list [expr {[$box xMin] / 1e3}] [expr {[$box yMin] / 1e3}]] \
+        -buffer_name stagger_delay_${index}_$count -net_name stagger_delay_${index}_$count
+    }
+    incr count
+    lassign [stagger_gaps] gap_in gap_out
+    puts [format "eco: stagger slow after %d delay cells a partition: %.3f ns in, %.3f ns out" $count $gap_in $gap_out]
+  }
+  detailed_placement
+  foreach inst $placed {
+    $inst setPlacementStatus PLACED
+  }
+  set changed {}
+  dict for {name shape} [net_shapes] {
+    if {![dict exists $shapes_before $name] || [dict get $shapes_before $name] ne $shape} {
+      lappend changed $name
+    }
+  }
+  puts "eco: stagger, [llength $changed] nets changed: $changed"
+  set drc_report $out/reports/${result}_drc.rpt
+  reroute_changed $shapes_before $drc_report
+  set antennas [antenna_rounds $drc_report 4]
+  global_connect
+  set violations 0
+  if {[file exists $drc_report]} {
+    set file [open $drc_report]
+    set violations [llength [lsearch -all [split [read $file] \n] {violation type*}]]
+    close $file
+  }
+  write_stage $result
+  write_value $out/reports/$result.eco [list status routed nets [llength $changed] violations $violations \
+    antennas [expr {$antennas - $antennas_before}]]
+
 } else {
   # OpenSTA holds one mode's constraints in a session: a second read_sdc adds
   # to the first, and with a mode each the SDCs' at_mean_arrival stops on the
@@ -266,6 +358,30 @@ if {$step eq "measure"} {
   set current $source_stage
   set figures $before
   set outcome {}
+
+  # the stagger step first, at the top; the modes' repairs follow on its result
+  if {$level eq "fhg_top"} {
+    set candidate ${target_stage}_stagger
+    file delete $out/$candidate.odb
+    session $script [list ECO_STEP stagger ECO_DB $current ECO_OUT $candidate]
+    set repair [read_value $out/reports/$candidate.eco]
+    if {[dict get $repair status] ne "routed"} {
+      dict set outcome stagger [dict get $repair status]
+    } elseif {[dict get $repair violations] > 0 || [dict get $repair antennas] > 0} {
+      dict set outcome stagger "dropped: [dict get $repair violations] routing violations, [dict get $repair antennas] more antenna violations"
+    } else {
+      session [file join [file dirname $script] extract.tcl] [list STAGE $candidate]
+      set current $candidate
+      foreach mode $modes {
+        dict set figures $mode [measure $candidate $mode]
+      }
+      dict set outcome stagger "taken, [dict get $repair nets] nets changed"
+      set order [lsort -real -index 1 [lmap mode $modes {
+        list $mode [tcl::mathfunc::min {*}[lmap corner [dict keys [dict get $figures $mode]] {dict get $figures $mode $corner hold}]]
+      }]]
+    }
+  }
+
   foreach item $order {
     set mode [lindex $item 0]
     set candidate ${target_stage}_$mode
@@ -317,6 +433,7 @@ if {$step eq "measure"} {
 
   file copy -force $out/$current.odb $out/$target_stage.odb.tmp
   file rename -force $out/$target_stage.odb.tmp $out/$target_stage.odb
+  file delete $out/${target_stage}_stagger.odb
   foreach mode $modes {
     file delete $out/${target_stage}_$mode.odb
     foreach corner {slow typ fast} {
