@@ -226,9 +226,12 @@ if {$step eq "measure"} {
   # the tree stage balances the groups' means on the placement estimate, and
   # after routing the top's tree spread to 1.64 ns while the partitions came
   # earlier. The partitions' shift clocks (the mux's shift input only) get a
-  # delay cell each while the gap into u_link0 is under 6.25 ns and the gap
-  # from u_link3 back to the top would stay over 6.25 ns; the gaps between
-  # partitions do not change.
+  # delay cell each while the gap into u_link0 is under 6.7 ns here and the
+  # gap from u_link3 back to the top would stay over 6.25 ns; the gaps between
+  # partitions do not change. Here the partitions count with their views'
+  # register latency, and on run 18's routed database this session read
+  # 6.307 ns where the flat check read 5.884 ns on the final one, so the
+  # target carries 0.45 ns for that difference.
   set result $::env(ECO_OUT)
   read_stage $::env(ECO_DB) slow
   set ::clock_tree_built 1
@@ -249,8 +252,9 @@ if {$step eq "measure"} {
     }
     set link0_early [expr {[get_property [get_pins u_link0/clk] arrival_min_rise] + $link_early}]
     set link3_late [expr {[get_property [get_pins u_link3/clk] arrival_max_rise] + $link_late}]
-    # the top group rises at 0 and 40 ns, u_link0's at 8 ns and u_link3's at 32 ns
-    return [list [expr {8.0 + $link0_early - $top_late}] [expr {8.0 + $top_early - $link3_late}]]
+    # arrivals count from each clock's own edge time: the top group rises at
+    # 0 and 40 ns, u_link0's at 8 ns and u_link3's at 32 ns
+    return [list [expr {$link0_early - $top_late}] [expr {40.0 + $top_early - $link3_late}]]
   }
 
   lassign [stagger_gaps] gap_in gap_out
@@ -259,7 +263,7 @@ if {$step eq "measure"} {
   # one sg13g2_dlygate4sd3_1 takes about 0.55 ns at the slow corner (the
   # AXI4-Lite balance cells of run 18 read 0.540 to 0.560 ns)
   set step_delay 0.55
-  if {$gap_in >= 6.25 || $gap_out - $step_delay < 6.25} {
+  if {$gap_in >= 6.7 || $gap_out - $step_delay < 6.25} {
     write_value $out/reports/$result.eco {status unchanged}
     exit
   }
@@ -274,7 +278,7 @@ if {$step eq "measure"} {
   }
   global_route -start_incremental
   set count 0
-  while {$gap_in < 6.25 && $gap_out - $step_delay >= 6.25 && $count < 3} {
+  while {$gap_in < 6.7 && $gap_out - $step_delay >= 6.25 && $count < 3} {
     foreach index {0 1 2 3} {
       set load [get_pins u_clk_mux_link$index.u_mux/A1]
       set box [[$block findInst u_clk_mux_link$index.u_mux] getBBox]
