@@ -15,3 +15,20 @@ fhg_link,setup_slack_ns,0.019559
 fhg_link,synth_cells,4283
 fhg_link,timed_endpoints,7920
 fhg_link,wire_length_um,651146
+fhg_top,bench_cycles,11659
+fhg_top,bench_downlink_samples_per_kcycle,888.9
+fhg_top,bench_uplink_samples_per_kcycle,888.9
+fhg_top,cell_area_um2,489959
+fhg_top,core_area_um2,8.88122e+06
+fhg_top,die_area_um2,9.03052e+06
+fhg_top,die_aspect,1.9954
+fhg_top,excepted_endpoints,12
+fhg_top,exceptions,22
+fhg_top,hold_slack_ns,0.020421
+fhg_top,max_delays_ns,21.7014
+fhg_top,period_ns,7.2338
+fhg_top,power_mw,125.169
+fhg_top,setup_slack_ns,0.168994
+fhg_top,synth_cells,13259
+fhg_top,timed_endpoints,29601
+fhg_top,wire_length_um,2.12657e+06
