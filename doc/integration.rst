@@ -5,15 +5,20 @@ The chip takes Lapwing-FHG as one hard macro, ``fhg_top``, with the four link
 partitions and all 20 SRAMs inside it. The chip connects four CPRI PCS links on the
 west edge, the 10G Ethernet MAC on the east edge, an AXI4-Lite master on the north
 edge and the test clock controller and tester ports on the south edge, and it feeds
-the supply from its TopMetal2 ring at the north and south edges. The die of run 17
+the supply from its TopMetal2 ring at the north and south edges. The die of run 19
 is 2,127.36 x 4,244.94 um with a core of 2,107.20 x 4,214.70 um. The ports,
 registers and behaviour are given in the interface manual and the reasons behind
 them in the specification.
 
-Figures are from run 17 (commit 3a20d4b) unless another run is named. That run
-built both levels, and its partition has the same final database as run 12
-(compared by checksum). The block is not signed off, and the misses that remain are
-listed under Open items.
+Figures are from run 19 (commit 83fc5e3, release 1.0) where a section names that
+run, and from run 17 (commit 3a20d4b) where it names run 17: the tap currents, the
+chain table and the lockup latch positions were not taken again on run 19. Run 19's
+top has the same floorplan, power grid and placement as run 17's apart from the
+changes that ``runs/18_closure.rst`` lists (the slotted supply bars, the partitions'
+reset registers beside their pins, the shift clock balance and the routed ECO
+stage). Both levels are signed off (``SIGNOFF PASS`` with ``--release``); the
+project's flat timing check still misses hold by a few picoseconds, as listed under
+Open items.
 
 Pins
 ----
@@ -100,14 +105,14 @@ word rate differ from the line rate.
 
 Each partition's clock mux sits beside its ``clk`` pin, and the top's tree balances
 the partition pins against its own registers. The port budgets count from the mean
-clock arrival at the block's port registers, which the sign-off of run 17 measured
+clock arrival at the block's port registers, which the sign-off of run 19 measured
 as follows in func and bist.
 
 =================  ========  ========  ========  ======================================
 clock              slow      typical   fast      widest register from the mean (slow)
 =================  ========  ========  ========  ======================================
-``core_clk``       3.973 ns  2.515 ns  1.704 ns  0.208 ns, of 159 port registers
-``axil_aclk``      3.559 ns  2.237 ns  1.520 ns  0.005 ns, of 88 port registers
+``core_clk``       4.082 ns  2.584 ns  1.755 ns  0.382 ns, of 160 port registers
+``axil_aclk``      4.128 ns  2.594 ns  1.764 ns  0.006 ns, of 87 port registers
 =================  ========  ========  ========  ======================================
 
 Shift clocks
@@ -131,8 +136,10 @@ clock               group     rising edge  falling edge
 The rising edges of two groups must stay at least 6 ns apart at the flops, at both
 corners, measured from the latest flop of one group to the earliest flop of the
 next, with the top group following ``u_link3``. The block's trees take part of the
-8 ns offset. The stagger check on the routed clocks of run 17 (commit 3a20d4b), with
+8 ns offset. The stagger check on the routed clocks of run 19 (commit 83fc5e3), with
 the partitions read flat, measured these insertion delays from the port to the flops.
+The partitions' shift clocks each pass one delay cell that the routed ECO stage puts
+ahead of their clock muxes for this gap.
 
 .. list-table::
    :header-rows: 1
@@ -145,35 +152,35 @@ the partitions read flat, measured these insertion delays from the port to the f
      - fast, earliest to latest
      - fast, mean
    * - ``scan_clk_top``
-     - 4,361
-     - 2.082 to 4.172 ns
-     - 3.837 ns
-     - 0.936 to 1.830 ns
-     - 1.674 ns
+     - 4,364
+     - 3.661 to 5.305 ns
+     - 4.486 ns
+     - 1.554 to 2.297 ns
+     - 1.948 ns
    * - ``scan_clk_link0``
-     - 1,062
-     - 2.523 to 3.564 ns
-     - 3.221 ns
-     - 1.064 to 1.585 ns
-     - 1.400 ns
+     - 1,061
+     - 3.754 to 4.822 ns
+     - 4.536 ns
+     - 1.586 to 2.101 ns
+     - 1.951 ns
    * - ``scan_clk_link1``
-     - 1,062
-     - 2.121 to 3.120 ns
-     - 2.776 ns
-     - 0.911 to 1.416 ns
-     - 1.232 ns
+     - 1,061
+     - 3.929 to 5.018 ns
+     - 4.732 ns
+     - 1.691 to 2.217 ns
+     - 2.067 ns
    * - ``scan_clk_link2``
-     - 1,062
-     - 2.617 to 3.671 ns
-     - 3.328 ns
-     - 1.118 to 1.646 ns
-     - 1.461 ns
+     - 1,061
+     - 3.603 to 4.661 ns
+     - 4.375 ns
+     - 1.519 to 2.027 ns
+     - 1.877 ns
    * - ``scan_clk_link3``
-     - 1,062
-     - 2.157 to 3.159 ns
-     - 2.815 ns
-     - 0.909 to 1.413 ns
-     - 1.229 ns
+     - 1,061
+     - 3.498 to 4.550 ns
+     - 4.264 ns
+     - 1.524 to 2.037 ns
+     - 1.887 ns
 
 With ideal offsets of 8 ns at the ports, the gaps at the flops and the part of each
 that is left to the chip are the following. The chip's controller and its wiring to
@@ -183,20 +190,19 @@ margin, at the same corner.
 ======================  ========  ============  ========  ============
 groups                  slow gap  slow margin   fast gap  fast margin
 ======================  ========  ============  ========  ============
-top to u_link0          6.351 ns  0.351 ns      7.234 ns  1.234 ns
-u_link0 to u_link1      6.556 ns  0.556 ns      7.327 ns  1.327 ns
-u_link1 to u_link2      7.498 ns  1.498 ns      7.703 ns  1.703 ns
-u_link2 to u_link3      6.485 ns  0.485 ns      7.263 ns  1.263 ns
-u_link3 to top          6.923 ns  0.923 ns      7.523 ns  1.523 ns
+top to u_link0          6.449 ns  0.449 ns      7.289 ns  1.289 ns
+u_link0 to u_link1      7.108 ns  1.108 ns      7.590 ns  1.590 ns
+u_link1 to u_link2      6.585 ns  0.585 ns      7.302 ns  1.302 ns
+u_link2 to u_link3      6.837 ns  0.837 ns      7.497 ns  1.497 ns
+u_link3 to top          7.112 ns  1.112 ns      7.517 ns  1.517 ns
 ======================  ========  ============  ========  ============
 
-Against the shares of the specification, the late side of every tree is at most
-0.344 ns (slow), inside its 0.6 ns. The early side of the top's tree is 1.755 ns at
-the slow corner, over its 1.0 ns share, and that of each partition's tree is 0.655
-to 0.710 ns. The top's mean follows that of ``u_link0`` by 0.617 ns (slow), and
-two more means follow the next group's by more than the 0.2 ns share at the slow
-corner. The rule itself is the 6 ns gap, which every pair keeps, and the gaps above
-already include all three terms. These figures will change with each new build of
+Against the shares of the specification, the late side of the top's tree is 0.819 ns
+at the slow corner, over its 0.6 ns share, and that of each partition's tree is
+0.286 ns. The early sides are 0.765 to 0.824 ns, inside their 1.0 ns share. The mean
+of ``u_link1`` follows that of ``u_link2`` by 0.357 ns and the top's follows
+``u_link3``'s by 0.222 ns (slow), over the 0.2 ns share. The rule itself is the 6 ns
+gap, which every pair keeps, and the gaps above already include all three terms. These figures will change with each new build of
 the top and are taken again from the stagger check of that run.
 
 Resets
@@ -319,8 +325,8 @@ the chip's TopMetal2 ring, three on the north edge and three on the south edge.
 Each edge carries a 50 um TopMetal2 bar per rail over the full width, the outer one
 at the die edge and the inner one 5 um inside it, so the bars take the outer 105 um
 of each edge. From commit 4cbb324 on, each bar is two strips of 22.5 um with a
-5 um slit; the views of release 1.0 (run 17) still have solid bars, which break the
-slit rule Slt.c.TM2 at ten places. ``VDD`` is the outer bar in the south and ``VSS`` in the north. A tap
+5 um slit, as in the views of release 1.0 (run 19), whose sign-off DRC is clean;
+run 17's solid bars broke the slit rule Slt.c.TM2 at ten places. ``VDD`` is the outer bar in the south and ``VSS`` in the north. A tap
 of the outer rail lands on its bar, and a tap of the inner rail is a 20 um feed
 through a gap in the outer bar. Every tap pin is 20 x 4 um of TopMetal2 at the die
 edge. The rest of TopMetal2 over the block carries the block's own straps, so the
@@ -500,17 +506,18 @@ budgeted by the chip.
    * - top
      - 1.2%
      - 1.5%
-     - 0.59% VDD, 0.71% VSS (run 17)
-     - 0.181% VDD, 0.286% VSS (run 17)
+     - 0.63% VDD, 0.75% VSS (run 19)
+     - 0.181% VDD, 0.269% VSS (run 19)
    * - partition
      - 0.4%
      - 0.5%
-     - 0.096% VDD, 0.122% VSS (run 17)
-     - 0.091% VDD, 0.058% VSS (run 17)
+     - 0.094% VDD, 0.118% VSS (run 18)
+     - 0.083% VDD, 0.025% VSS (run 19)
 
-In run 17 the worst ``VDD`` node lies in the CPRI buffer strip beside ``u_link2``,
-at (28.0, 2113.3 um), and the worst ``VSS`` node in the lane east of ``u_link2``, at
-(1253.0, 1897.6 um).
+In run 19 the worst ``VDD`` node lies at ``clkbuf_6_7_0_clk_regs`` (1543.16,
+2272.23 um) and the worst ``VSS`` node at ``clkbuf_5_2_1_clk_regs`` (1366.04,
+2101.98 um), both east of the partition column at mid-height. In run 17 they lay in
+the CPRI buffer strip beside ``u_link2`` and in the lane east of ``u_link2``.
 
 Scan
 ----
@@ -736,27 +743,20 @@ Every item below stands in the sign-off pending list with its figure and cause.
    * - item
      - state
    * - sign-off
-     - The partition passes (run 17, also with ``--release``). The top of run 17
-       passes 26 checks, meets setup and hold in every mode and corner and the IR
-       share, and is not signed off for the two items below.
-   * - DRC
-     - The slit rule Slt.c.TM2 is broken at ten places, all on the 50 um TopMetal2
-       supply bars of the views of run 17. Commit 4cbb324 draws each bar as two
-       22.5 um strips with a 5 um slit, and has not been routed or signed off.
-   * - port skew in shift
-     - The AXI4-Lite port registers of the top group are clocked 1.402 ns ahead of
-       the group's mean at the slow corner, against 1.2 ns. Until it is closed, the
-       chip's shift timing of the AXI4-Lite ports must allow for those registers
-       being clocked at 2.215 ns against the group's mean of 3.617 ns (slow).
-   * - stagger shares
-     - The gaps keep 6 ns with 0.351 ns to spare at the slow corner, but the top
-       tree's early side (1.755 ns) and the top's mean after ``u_link0``'s
-       (0.617 ns) exceed their shares, from the same AXI4-Lite registers.
+     - Both levels pass with ``--release`` (release 1.0, run 19): ``SIGNOFF PASS
+       fhg_link: 30 passed`` and ``SIGNOFF PASS fhg_top: 31 passed``.
    * - flat timing
-     - Func and bist setup -0.158 ns (slow) on the core reset into
-       ``u_link0/reset_sampled``. Hold -0.002 ns (fast) inside each partition from
-       ``g_skew[3].sram_word[1]`` to ``ul_rd_data[1]``, in every mode. Both from the
-       project's flat check of run 17. The top's own sign-off, with the partitions
-       by their views, meets both.
-   * - record
-     - The top's figures are recorded once it passes.
+     - The project's flat check of run 19 misses hold at the fast corner: -0.013 ns
+       from the input port ``m_axis_ul_tready`` to ``u_ecpri_tx.slot_full[1]`` in
+       func and bist, and -0.004 ns inside each partition from
+       ``g_skew[1].u_buffer.wr_addr[4]`` to the scan data pin of ``bist_b_wen``, in
+       every mode that clocks the partitions. The top's own sign-off, with the
+       partitions by their views, meets hold on every path (+0.020 ns worst, shift),
+       and the partition's own sign-off meets it (+0.030 ns). Setup meets in every
+       mode at both corners flat (+0.026 ns worst, func at the slow corner). Until
+       it is closed, the chip should allow 13 ps less hold at ``m_axis_ul_tready``
+       than the port budget gives, at the fast corner.
+   * - stagger shares
+     - Every gap keeps 6 ns (6.449 ns at the slow corner at the least), but the
+       top tree's late side (0.819 ns) and two means (0.357 ns and 0.222 ns)
+       exceed the specification's shares of the 2 ns at the slow corner.

@@ -4,16 +4,20 @@ Lapwing-FHG release notes
 Release 1.0
 -----------
 
-Release 1.0 hands over the block as built by run 17 from the flow, constraints and
-RTL of commit 3a20d4b. The documents were brought up to date after that run, and no
-file that the flow or the checks read has changed since. Run 17 ran
-``make -j3 signoff`` in a copy of the build of run 16, which had started empty at
-commit b5326e9, and ``make`` rebuilt every stage whose inputs had changed (the
-partition's post-route stages and finish, the top from its clock tree on). The
-views come from ``make handoff`` on that build. Chip integration should read the
-integration manual before using them.
+Release 1.0 hands over the block as built by run 19 from the flow, constraints and
+RTL of commit 83fc5e3 (the partition as built by run 18 at commit 6171876, with the
+same flow files for its stages). The sign-off runs below were made at commit
+a974da5, which adds only the top's record row and documents. Chip integration
+should read the integration manual before using the views.
 
-The partition is signed off. The top is not, and the open items below say why.
+Run 18 began with ``make -j3 signoff`` from an empty ``build/`` and was continued by
+``make`` on the same build after three changes to the routed ECO stage. Run 19 is a
+copy of run 18's build, on which ``make top`` redid the routed ECO stage (with its
+new stagger step) and everything after it. No single ``make signoff`` from an empty
+build has given this release; ``runs/18_closure.rst`` records each step.
+
+Both levels are signed off by ``signoff``. The project's own flat timing check
+across the hierarchy is not met; see the open items.
 
 Verdicts
 ^^^^^^^^
@@ -23,15 +27,13 @@ Verdicts
    :widths: 22 78
 
    * - level
-     - sign-off of run 17
+     - sign-off of release 1.0
    * - ``fhg_link``
-     - ``SIGNOFF PASS fhg_link: 30 passed``, and PASS again with ``--release``
+     - ``SIGNOFF PASS fhg_link: 30 passed`` with ``--release`` (run 18's partition;
+       the same figures as its plain run, recorded in ``runs/signoff.csv``)
    * - ``fhg_top``
-     - ``SIGNOFF FAIL fhg_top (not signed off): 26 passed; failed: ir, drc, slack;
-       open: clocks, record``. ``slack`` and ``ir`` failed only on pending rows that
-       had no miss left under them, and the rows are removed. ``drc`` and the port
-       skew item of ``clocks`` are open items below, and ``record`` waits for a pass.
-       No ``--release`` run was made for the top.
+     - ``SIGNOFF PASS fhg_top: 31 passed`` with ``--release``; its row was written
+       before by a ``--record`` run of its own (commit a974da5)
 
 Figures
 ^^^^^^^
@@ -44,29 +46,29 @@ Figures
      - ``fhg_link``
      - ``fhg_top``
    * - setup slack, slow corner, every mode
-     - +0.692 ns
-     - +0.312 ns
+     - +0.020 ns
+     - +0.169 ns
    * - hold slack, every mode and corner
-     - +0.041 ns
-     - +0.005 ns (shift, fast)
+     - +0.030 ns
+     - +0.020 ns (shift, fast)
    * - power on the full-load workload
-     - 19.68 mW
-     - 123.1 mW, partitions included
+     - 19.72 mW
+     - 125.2 mW, partitions included
    * - static IR drop at that power
-     - 0.122%
-     - 0.59% ``VDD``, 0.71% ``VSS``
+     - 0.094% ``VDD``, 0.118% ``VSS``
+     - 0.63% ``VDD``, 0.75% ``VSS``
    * - static IR drop at 1.25 times the shift power
-     - 0.091%
-     - 0.181% ``VDD``, 0.286% ``VSS``
+     - 0.083% ``VDD``, 0.025% ``VSS``
+     - 0.181% ``VDD``, 0.269% ``VSS``
    * - shift stagger, smallest gap
-     - 
-     - 6.351 ns slow, 7.234 ns fast
+     -
+     - 6.449 ns slow, 7.289 ns fast
    * - utilization, routed
-     - 53.74%
-     - 54.72%
+     - 53.68%
+     - 54.80%
    * - hold buffers
-     - 2.63%
-     - 3.52%
+     - 2.30%
+     - 3.96%
    * - gate-level runs, ``mbist`` included
      - 22 of 22
      - 22 of 22
@@ -74,12 +76,12 @@ Figures
 Views
 ^^^^^
 
-``make handoff`` wrote 27 views under ``build/handoff`` and read each back once,
-with no failure (``handoff: 27 views read back, 0 failed``). For each level it
-gives the GDS, the LEF abstract, Liberty at the slow, typical and fast corners,
-the netlist with and without physical-only cells, SPEF at each extraction corner and
-the SDC of every mode. The partition's LEF and Liberty are the views that the top
-was built and timed with.
+``make handoff`` on run 19's build wrote 27 views under ``build/handoff`` and read
+each back once, with no failure (``handoff: 27 views read back, 0 failed``). For
+each level it gives the GDS, the LEF abstract, Liberty at the slow, typical and fast
+corners, the netlist with and without physical-only cells, SPEF at each extraction
+corner and the SDC of every mode. The partition's LEF and Liberty are the views that
+the top was built and timed with.
 
 Open items
 ^^^^^^^^^^
@@ -89,36 +91,28 @@ Open items
    :widths: 24 34 42
 
    * - item
-     - figure (run 17)
+     - figure (run 19)
      - cause and next step
-   * - port skew in shift (``clocks``)
-     - the AXI4-Lite port registers 1.402 ns ahead of the top group's mean (slow),
-       against 1.2 ns
-     - The AXI4-Lite tree's balance cells stand ahead of its clock mux and serve the
-       functional clock only, so in shift the AXI4-Lite registers stay early. The top
-       group needs a balance of its own between its two trees in shift, on the
-       AXI4-Lite mux's shift input.
-   * - stagger shares
-     - top tree's early side 1.755 ns (share 1.0), top mean 0.617 ns after
-       ``u_link0``'s (share 0.2), slow; gap 6.351 ns
-     - The same AXI4-Lite registers, early in shift.
-   * - DRC, slit rule Slt.c.TM2
-     - 10 places, all on the 50 um TopMetal2 supply bars
-     - TopMetal2 wider than 30 um needs slits. Commit 4cbb324 draws each bar as two
-       22.5 um strips with a 5 um slit; its power grid stage has no such shape left,
-       but it has not been routed or signed off.
-   * - flat timing, setup
-     - -0.158 ns (slow) from ``u_reset_sync_core.synced`` to
-       ``u_link0/reset_sampled``
-     - The core reset crosses 3 mm of the top through seven small placement buffers
-       and the partition's own hold delay cell in one cycle. A retiming register for
-       each partition beside its ``rst_n`` pin would give it a cycle of its own.
    * - flat timing, hold
-     - -0.002 ns (fast) inside each partition, from ``g_skew[3].sram_word[1]`` to
-       ``ul_rd_data[1]``, in func, bist, shift and capture
-     - The partition closed this path with +0.019 ns in its own flow, and the top's
-       clock at its ``clk`` pin takes a little more of it. More hold margin inside
-       the partition.
-   * - the top's record row
-     - none in ``runs/signoff.csv``
-     - Recorded with ``--record`` once the top passes.
+     - -0.013 ns (fast) from the input port ``m_axis_ul_tready`` to
+       ``u_ecpri_tx.slot_full[1]`` in func and bist; -0.004 ns (fast) inside each
+       partition from ``g_skew[1].u_buffer.wr_addr[4]`` to the scan data pin of
+       ``bist_b_wen`` in every mode that clocks the partitions
+     - Both paths meet hold in the levels' own sign-off (+0.020 ns and +0.030 ns
+       worst). The cause of the top path's difference was not traced; the flat mean
+       clock arrival that the port budget counts from takes in the partitions'
+       registers. Next: the routed ECO repairs port-input hold against the flat
+       reference, and the partition keeps hold margin on its scan data pins.
+   * - stagger shares
+     - gaps hold (6.449 ns slow, 7.289 ns fast at the least); top tree's late side
+       0.819 ns (share 0.6), two means 0.357 ns and 0.222 ns apart (share 0.2),
+       slow
+     - The tree stage balances the groups' means on the placement estimate, and the
+       routed top tree spreads to 1.64 ns; the routed ECO stage's stagger step
+       restores the gap with one delay cell on each partition's shift clock, not
+       the split.
+   * - single clean ``make signoff``
+     - none yet
+     - Release 1.0 was built by ``make`` in steps on one build (runs 18 and 19, see
+       ``runs/18_closure.rst``); a ``make -j3 signoff`` from an empty build at the
+       head has not been run.

@@ -12,43 +12,52 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top after routing](doc/images/fhg_top_final.png)
 
-The picture shows the routed top of run 17: the four partitions in a column on the
+The picture shows the routed top of run 19: the four partitions in a column on the
 west edge and the playout SRAM column at mid-height in the east, with the top's cells
 and fill around them. The routed partition is in `doc/images/fhg_link_final.png`.
 
 ## Status
 
-The design is not signed off. The partition is: `signoff run signoff/fhg_link.toml`
-gives SIGNOFF PASS on the partition of run 17 (commit 3a20d4b), also with
-`--release`, and its figures are recorded in `runs/signoff.csv`. That partition is
-byte for byte the partition of run 12.
+Both levels are signed off by `signoff`, with open items in the project's own checks.
+Release 1.0 (`doc/release_notes.rst`) is run 19, built from the flow of commit
+83fc5e3 and signed off at commit a974da5:
+`signoff run signoff/fhg_link.toml --release` gives `SIGNOFF PASS fhg_link: 30
+passed` and `signoff run signoff/fhg_top.toml --release` gives `SIGNOFF PASS fhg_top: 31 passed`.
+Their figures are recorded in `runs/signoff.csv`.
 
-The top of run 17 (commit 3a20d4b) meets setup and hold in every mode at every
-corner in sign-off, and passes LVS, routing, grid, antennas, macros, electrical, IR drop (0.59% on VDD and
-0.71% on VSS at 123 mW, against 1.2%), power, equivalence, structure, crossings,
-the bench, coverage, mutants and the gate-level runs (`mbist` on the final netlist
-with all 20 SRAMs). It misses two checks. DRC finds the slit rule Slt.c.TM2 broken at
-ten places on the 50 um TopMetal2 supply bars, which commit 4cbb324 draws as two
-slotted strips (not yet run through routing and sign-off). In shift, the AXI4-Lite
-registers of the top group are clocked 1.402 ns ahead of the group's mean at the slow
-corner, against 1.2 ns (the port skew item of `clocks`). The top's
-record row waits for a pass. Of the project's own checks, flat timing across the hierarchy fails (func setup
--0.158 ns on the core reset into `u_link0`, and hold -0.002 ns inside each
-partition), and the others pass. Every miss stands
-in `signoff/pending` with its figure and cause, and the runs that made each figure
-are in `runs/`.
+Of the project's own checks, reset, scan shift on all 20 chains, stagger (6.449 ns
+slow, 7.289 ns fast), hold buffers, shift IR and utilization pass on run 19. Flat
+timing across the hierarchy meets setup in every mode at both corners (the core
+reset into the partitions, -0.158 ns in run 17, is closed by the reset register
+beside each partition), but misses hold at the fast corner by 13 ps on the input
+port `m_axis_ul_tready` and by 4 ps on one path inside each partition, both met in
+the levels' own sign-off. The specification's split of the stagger
+budget is not kept either (the top tree's late side is 0.819 ns against its share of
+0.6 ns), though the gap itself holds. Both stand in `signoff/pending` with their
+figures and causes, and `runs/18_closure.rst` gives the runs behind every figure.
 
-Release 1.0 (`doc/release_notes.rst`) hands over run 17 with its open items.
-Run 17 ran `make -j3 signoff` in a copy of run 16's build, which had started empty
-at commit b5326e9. Make reran every stage whose inputs had changed: the partition's
-post-route stages and finish (the same database by checksum) and the top from its
-clock tree on. After 3a20d4b only the documents, the grid model and the slotted bars
-of 4cbb324 changed, so `make` at the head rebuilds the top from its power grid.
+No single `make signoff` has yet given these results from an empty build. Run 18
+began with `make -j3 signoff` from an empty `build/` at commit 6171876, and `make` was
+run again on that build after each of three changes to the routed ECO stage (the
+last at 1f30f57), redoing only that stage and what follows it. Run 19 copied run
+18's build and ran `make top` at 83fc5e3, which redid the ECO stage with its new
+stagger step and everything after it; its sign-off runs and own checks were started
+by hand, since signoff writes a level's first record row only in a run of its own.
+A `make -j3 signoff` from an empty build at the head runs the same scripts on the
+same inputs at pinned thread counts; it has not been run.
 
 The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
 again only at the next one, a known limitation that keeps a link out of the uplink
 sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
 K28.5 (integration manual, section Known limitations).
+
+A weakness of the testbench was found by a probe and is not settled. With the
+whole core's reset one cycle later (a change that was tried and withdrawn, see
+`runs/18_closure.rst`), the workload test from all-ones registers read a round-trip
+delay of 0 on all four links, while the bench's radio model had counted two looped
+K28.5 words on each. The model sends random idle words with a K28.5 in one of 16
+before the loopback starts, and the deframer takes sync on the first K28.5 that it
+sees; whether the bench's delay expectation allows for that was not traced.
 
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. Two changes came
 after, each with its reason from a report. The SRAM wrapper's check of the `BIST_EN`
@@ -64,27 +73,27 @@ derived in its floorplan script and in the specification.
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | no negative slack | partition +0.692 ns, top +0.312 ns (func and bist) | 17 |
-| hold, slow and fast corners, every mode | no negative slack | partition +0.041 ns, top +0.005 ns (shift, fast), +0.052 ns in func and bist | 17 |
-| flat timing across the hierarchy | no negative slack | func setup -0.158 ns (slow), hold -0.002 ns (fast) inside the partitions | 17, own check |
+| core clock, setup at the slow corner | no negative slack | partition +0.020 ns, top +0.169 ns (func and bist) | 18, 19 |
+| hold, slow and fast corners, every mode | no negative slack | partition +0.030 ns, top +0.020 ns (shift, fast) | 18, 19 |
+| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow); hold -0.013 ns at `m_axis_ul_tready` and -0.004 ns inside each partition (fast) | 19, own check |
 | uplink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
 | downlink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
 | uplink latency | at most 9 cycles | 8 cycles, held by an assertion in `fhg_top` | bench, every run |
-| cells | partition 15,000 and top 13,000 planned, corrected to the first synthesis | partition 4,298 and top 13,243 at the first synthesis (4,262 and 13,030 in run 17) | 01, 17 |
-| utilization | partition 53%, top 52% | partition 53.74%, top 54.72% routed (own check allows 3 points) | 17, own check |
-| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,541 um2 | 17 |
-| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.122%; top 0.59% VDD, 0.71% VSS at 123 mW | 17 |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.091%, top 0.286% (VSS) at 1.25 times the 30.1 mW shift power | 17, own check |
-| supply taps | three a rail north and three south | six a rail on TopMetal2 bars, held by the CI check | 17 |
-| hold buffers | under 10% of cell area | partition 2.63%, top 3.52% | 17, own check |
-| shift stagger | at least 6 ns between groups, both corners | 6.351 ns slow, 7.234 ns fast on the routed clocks | 17, own check |
-| scan shift | every chain flushed | 20 chains on the final netlists of both levels | 17, own check |
-| reset | no control output unknown after reset | pass on the final netlists | 17, own check |
-| DRC and LVS | clean | partition clean; top LVS clean, DRC 10 Slt.c.TM2 on the supply bars | 17 |
+| cells | partition 15,000 and top 13,000 planned, corrected to the first synthesis | partition 4,298 and top 13,243 at the first synthesis (4,283 and 13,259 in run 18) | 01, 18 |
+| utilization | partition 53%, top 52% | partition 53.68%, top 54.80% routed (own check allows 3 points) | 19, own check |
+| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2 | 19 |
+| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% at 19.7 mW; top 0.63% VDD, 0.75% VSS at 125.2 mW | 19 |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.083%, top 0.269% (VSS) at 1.25 times the 30.2 mW shift power | 19, own check |
+| supply taps | three a rail north and three south | six a rail on slotted TopMetal2 bars, held by the CI check | 19 |
+| hold buffers | under 10% of cell area | partition 2.30%, top 3.96% | 19, own check |
+| shift stagger | at least 6 ns between groups, both corners | 6.449 ns slow, 7.289 ns fast on the routed clocks | 19, own check |
+| scan shift | every chain flushed | 20 chains on the final netlists of both levels | 19, own check |
+| reset | no control output unknown after reset | pass on the final netlists | 19, own check |
+| DRC and LVS | clean | clean at both levels | 19 |
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
-| gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 17 |
-| coverage | 90% of lines and branches | 97.0% and 95.2% | 17 |
-| mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 70.0%; top passed | 17 |
+| gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 19 |
+| coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 18, 19 |
+| mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 75.0%, top 93.3% and 80.0% | 18, 19 |
 
 ## Documents
 
