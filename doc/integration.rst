@@ -752,7 +752,11 @@ Every item below stands in the sign-off pending list with its figure and cause.
        ``g_skew[1].u_buffer.wr_addr[4]`` to the scan data pin of ``bist_b_wen``, in
        every mode that clocks the partitions. The top's own sign-off, with the
        partitions by their views, meets hold on every path (+0.020 ns worst, shift),
-       and the partition's own sign-off meets it (+0.030 ns). Setup meets in every
+       and the partition's own sign-off meets it (+0.030 ns). At the port the two
+       analyses count the budget from different registers, each the one nearest
+       the mean clock arrival of its analysis (``u_ecpri_tx.dst_mac[30]`` at the
+       top, ``u_regs.counter_value[131]`` flat, about 0.07 ns apart at the fast
+       corner). Setup meets in every
        mode at both corners flat (+0.026 ns worst, func at the slow corner). Until
        it is closed, the chip should allow 13 ps less hold at ``m_axis_ul_tready``
        than the port budget gives, at the fast corner.

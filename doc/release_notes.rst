@@ -99,9 +99,11 @@ Open items
        partition from ``g_skew[1].u_buffer.wr_addr[4]`` to the scan data pin of
        ``bist_b_wen`` in every mode that clocks the partitions
      - Both paths meet hold in the levels' own sign-off (+0.020 ns and +0.030 ns
-       worst). The cause of the top path's difference was not traced; the flat mean
-       clock arrival that the port budget counts from takes in the partitions'
-       registers. Next: the routed ECO repairs port-input hold against the flat
+       worst). The port budget counts from the register nearest the mean clock
+       arrival: ``u_ecpri_tx.dst_mac[30]`` in the top's sign-off and
+       ``u_regs.counter_value[131]`` in the flat check, whose mean takes in the
+       partitions' registers; the second is clocked about 0.07 ns earlier at the fast
+       corner. Next: the routed ECO repairs port-input hold against the flat
        reference, and the partition keeps hold margin on its scan data pins.
    * - stagger shares
      - gaps hold (6.449 ns slow, 7.289 ns fast at the least); top tree's late side

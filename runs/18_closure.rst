@@ -154,11 +154,16 @@ The two hold misses (fast):
 
 - ``m_axis_ul_tready`` (input port) to ``u_ecpri_tx.slot_full[1]``, -0.013 ns. The
   path does not touch a partition, and the top's own sign-off meets hold on every
-  path (+0.028 ns worst). The difference was not traced. A likely cause: the port's
-  budget counts from the mean register clock arrival, and flat that mean takes in the
-  4,244 partition registers, which the tree stage set 0.36 to 0.44 ns after the top's
-  mean (placement estimate), where the top's own analysis reads the partitions as
-  views. The ECO stage repairs hold to 0.03 ns in the top's view.
+  path (+0.028 ns worst). The port's budget counts from one register clock pin,
+  which ``at_mean_arrival`` picks as the nearest to the mean clock arrival. In the
+  top's sign-off that is ``u_ecpri_tx.dst_mac[30]`` (the effective SDC of its func
+  mode names it); in the flat check, whose mean takes in the 4,244 partition
+  registers, it is ``u_regs.counter_value[131]``, the reference that the flat
+  report shows. On run 19's database, in the flow's own extraction at the fast
+  corner, the first is clocked at 1.872 ns and the second at 1.801 ns, and the path
+  meets hold by +0.037 ns against the first. The ECO stage repairs hold to 0.03 ns
+  in the top's view, which does not cover the 0.07 ns that the flat reference
+  moves.
 - inside each partition, ``g_skew[1].u_buffer.wr_addr[4]`` to ``bist_b_wen`` (scan
   data pin), -0.004 ns: launched through the unpacker's clock gate and captured on
   the register tree, with 0.118 ns of reconvergence credit. The partition's sign-off

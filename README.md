@@ -31,7 +31,8 @@ timing across the hierarchy meets setup in every mode at both corners (the core
 reset into the partitions, -0.158 ns in run 17, is closed by the reset register
 beside each partition), but misses hold at the fast corner by 13 ps on the input
 port `m_axis_ul_tready` and by 4 ps on one path inside each partition, both met in
-the levels' own sign-off. The specification's split of the stagger
+the levels' own sign-off (at the port, the two analyses count the budget from
+different reference registers, about 0.07 ns apart at the fast corner). The specification's split of the stagger
 budget is not kept either (the top tree's late side is 0.819 ns against its share of
 0.6 ns), though the gap itself holds. Both stand in `signoff/pending` with their
 figures and causes, and `runs/18_closure.rst` gives the runs behind every figure.
