@@ -755,7 +755,7 @@ Every item below stands in the sign-off pending list with its figure and cause.
        and the partition's own sign-off meets it (+0.030 ns). At the port the two
        analyses count the budget from different registers, each the one nearest
        the mean clock arrival of its analysis (``u_ecpri_tx.dst_mac[30]`` at the
-       top, ``u_regs.counter_value[131]`` flat, about 0.07 ns apart at the fast
+       top, ``u_regs.counter_value[187]`` flat, about 0.07 ns apart at the fast
        corner). Setup meets in every
        mode at both corners flat (+0.026 ns worst, func at the slow corner). Until
        it is closed, the chip should allow 13 ps less hold at ``m_axis_ul_tready``

@@ -101,7 +101,7 @@ Open items
      - Both paths meet hold in the levels' own sign-off (+0.020 ns and +0.030 ns
        worst). The port budget counts from the register nearest the mean clock
        arrival: ``u_ecpri_tx.dst_mac[30]`` in the top's sign-off and
-       ``u_regs.counter_value[131]`` in the flat check, whose mean takes in the
+       ``u_regs.counter_value[187]`` in the flat check, whose mean takes in the
        partitions' registers; the second is clocked about 0.07 ns earlier at the fast
        corner. Next: the routed ECO repairs port-input hold against the flat
        reference, and the partition keeps hold margin on its scan data pins.

@@ -158,10 +158,11 @@ The two hold misses (fast):
   which ``at_mean_arrival`` picks as the nearest to the mean clock arrival. In the
   top's sign-off that is ``u_ecpri_tx.dst_mac[30]`` (the effective SDC of its func
   mode names it); in the flat check, whose mean takes in the 4,244 partition
-  registers, it is ``u_regs.counter_value[131]``, the reference that the flat
-  report shows. On run 19's database, in the flow's own extraction at the fast
-  corner, the first is clocked at 1.872 ns and the second at 1.801 ns, and the path
-  meets hold by +0.037 ns against the first. The ECO stage repairs hold to 0.03 ns
+  registers, it is ``u_regs.counter_value[187]`` in run 19 (``[131]`` in run 18),
+  the reference that the flat report shows, clocked at 1.801 ns (latest arrival,
+  fast). In the flow's own extraction of run 19 at the fast corner,
+  ``u_ecpri_tx.dst_mac[30]`` is clocked at 1.872 ns, and the path meets hold by
+  +0.037 ns against it. The ECO stage repairs hold to 0.03 ns
   in the top's view, which does not cover the 0.07 ns that the flat reference
   moves.
 - inside each partition, ``g_skew[1].u_buffer.wr_addr[4]`` to ``bist_b_wen`` (scan
