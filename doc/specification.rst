@@ -623,6 +623,21 @@ get matched delay ahead of their clock mux, in the shift clock path only, so the
 functional trees are not changed. The matched delay is built from the same buffers as
 the trees so that it follows them from corner to corner.
 
+The matched delay is sized twice. The clock-tree stage balances the groups' means on
+the placement estimate, with each partition counted by the register latency of its
+timing view. After routing, the gaps differ from that estimate: in run 18 the top's
+tree spread to 1.64 ns against 1.0 ns on the estimate and the partitions' clocks came
+about 0.4 ns earlier, so the gap from the top group into ``u_link0`` fell to
+5.884 ns in the flat check. The flow's own figure on the routed database, with the
+partitions by their views, read 6.307 ns for the same gap; the flat check reads each
+partition's registers through its netlist and the top's actual drive of ``clk``, and
+the 0.42 ns between the two is taken as the flow's error at that stage. The routed
+ECO stage therefore adds one delay cell ahead of each partition's clock mux, on the
+shift input, while the gap into ``u_link0`` is under 6.7 ns in the flow's view and
+the gap from ``u_link3`` back to the top stays over 6.25 ns. In run 19 that gave
+6.449 ns (slow) and 7.289 ns (fast) at the least in the flat check. The shares above
+are not all kept by this (the top tree's late side is 0.819 ns); the gap is.
+
 The stagger is made by the chip's test clock controller and not inside the block.
 Cell delay changes by 2.2 times between the slow and fast corners. A delay step that
 keeps 6 ns at the fast corner is 13.2 ns at the slow corner, and five such steps
