@@ -6,8 +6,9 @@ Release 1.0
 
 Release 1.0 hands over the block as built by run 19 from the flow, constraints and
 RTL of commit 83fc5e3 (the partition as built by run 18 at commit 6171876, with the
-same flow files for its stages). The sign-off runs below were made at commit
-a974da5, which adds only the top's record row and documents. Chip integration
+same flow files for its stages). The partition's ``--release`` run and the top's
+``--record`` run were made at commit 8875baf, and the top's ``--release`` run at
+a974da5, which adds only the top's record row. Chip integration
 should read the integration manual before using the views.
 
 Run 18 began with ``make -j3 signoff`` from an empty ``build/`` and was continued by

@@ -209,8 +209,9 @@ Sign-off
 
 The top's row was written with ``signoff run signoff/fhg_top.toml --record --only
 design,bench,size,placement,routing,power,slack,constrained,exceptions,goals,record``
-(signoff refuses ``--record`` together with ``--release``), committed (a974da5),
-and then both levels were run with ``--release``::
+at commit 8875baf (signoff refuses ``--record`` together with ``--release``) and
+committed (a974da5). The partition was run with ``--release`` at 8875baf and the top
+at a974da5::
 
     SIGNOFF PASS fhg_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
     SIGNOFF PASS fhg_top: 31 passed; not applicable: frozen, rebuilt, faults

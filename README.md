@@ -20,7 +20,8 @@ and fill around them. The routed partition is in `doc/images/fhg_link_final.png`
 
 Both levels are signed off by `signoff`, with open items in the project's own checks.
 Release 1.0 (`doc/release_notes.rst`) is run 19, built from the flow of commit
-83fc5e3 and signed off at commit a974da5:
+83fc5e3 and signed off at commits 8875baf (partition) and a974da5 (top, whose
+record row that commit adds):
 `signoff run signoff/fhg_link.toml --release` gives `SIGNOFF PASS fhg_link: 30
 passed` and `signoff run signoff/fhg_top.toml --release` gives `SIGNOFF PASS fhg_top: 31 passed`.
 Their figures are recorded in `runs/signoff.csv`.
