@@ -18,7 +18,9 @@ and fill around them. The routed partition is in `doc/images/fhg_link_final.png`
 
 ## Status
 
-Both levels are signed off by `signoff`, with open items in the project's own checks.
+Both levels pass `signoff` (SIGNOFF PASS, with `--release`), but the design is not
+closed: the project's own flat timing check across the hierarchy misses hold, as
+given below.
 Release 1.0 (`doc/release_notes.rst`) is run 19, built from the flow of commit
 83fc5e3 and signed off at commits 8875baf (partition) and a974da5 (top, whose
 record row that commit adds):
