@@ -24,20 +24,7 @@ lassign $libraries cells sram
 read_liberty $kit/sg13g2_stdcell/lib/$cells.lib
 read_liberty $kit/sg13g2_sram/lib/$sram.lib
 
-# flat design: the top, with the partition's netlist and parasitics in every instance
-read_verilog $::env(LINK_NETLIST)
-read_verilog $::env(TOP_NETLIST)
-if {![link_design fhg_top]} { fail "the netlists do not link" }
-proc read_parasitics {file args} {
-  set divider [lindex [exec grep -m1 {^\*DIVIDER} $file] 1]
-  sta::set_path_divider $divider
-  read_spef {*}$args $file
-  sta::set_path_divider /
-}
-foreach index {0 1 2 3} {
-  read_parasitics $::env(LINK_SPEF) -path u_link$index
-}
-read_parasitics $::env(TOP_SPEF)
+source [file join [file dirname [info script]] flat_design.tcl]
 set ::clock_tree_built 1
 read_sdc $::env(SDC)
 set_propagated_clock [all_clocks]
