@@ -78,19 +78,29 @@ foreach group $groups {
 # Shares of the 2 ns margin, reported beside the rule: for each group and the
 # next, the late side of the first tree (latest sink after its mean), the
 # early side of the second (its mean after its earliest sink) and the
-# difference of their means add up to what the gap loses from 8 ns.
-set late_share 0.6
-set early_share 1.0
-set mean_share 0.2
+# difference of their means add up to what the gap loses from 8 ns. The
+# specification (Clocks, shift stagger) gives each tree its share by its
+# extent, and each pair's means the rest of 1.8 ns; 0.2 ns is margin. The
+# shares are set at the slow corner and stand at the fast one too.
+set late_share [dict create scan_clk_top 0.85 scan_clk_link0 0.35 scan_clk_link1 0.35 scan_clk_link2 0.35 scan_clk_link3 0.35]
+set early_share [dict create scan_clk_top 0.85 scan_clk_link0 0.85 scan_clk_link1 0.85 scan_clk_link2 0.85 scan_clk_link3 0.85]
+set mean_share [dict create scan_clk_top 0.1 scan_clk_link0 0.6 scan_clk_link1 0.6 scan_clk_link2 0.6 scan_clk_link3 0.6]
+set over 0
 foreach group $groups {
   lassign [dict get $figures $group] early late mean
-  puts [format "stagger: %s %-14s late side %.3f ns (share %.1f), early side %.3f ns (share %.1f)" \
-    $corner $group [expr {$late - $mean}] $late_share [expr {$mean - $early}] $early_share]
+  set late_side [expr {$late - $mean}]
+  set early_side [expr {$mean - $early}]
+  if {$late_side > [dict get $late_share $group]} { incr over }
+  if {$early_side > [dict get $early_share $group]} { incr over }
+  puts [format "stagger: %s %-14s late side %.3f ns (share %.2f), early side %.3f ns (share %.2f)" \
+    $corner $group $late_side [dict get $late_share $group] $early_side [dict get $early_share $group]]
 }
 foreach this $groups next [concat [lrange $groups 1 end] [lindex $groups 0]] {
   set difference [expr {[lindex [dict get $figures $this] 2] - [lindex [dict get $figures $next] 2]}]
-  puts [format "stagger: %s %s mean %.3f ns after %s mean (share %.1f)" $corner $this $difference $next $mean_share]
+  if {$difference > [dict get $mean_share $this]} { incr over }
+  puts [format "stagger: %s %s mean %.3f ns after %s mean (share %.2f)" $corner $this $difference $next [dict get $mean_share $this]]
 }
+puts "stagger: $corner [expr {$over ? "$over terms over their shares" : "every term within its share"}] (the rule judged is the gap)"
 
 # latest sink of each group to the earliest of the next, the top after link3
 set failures 0
