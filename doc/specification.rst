@@ -600,22 +600,52 @@ at least 6 ns apart, and the top group follows ``scan_clk_link3``. For a group a
 the next one, the gap loses three terms from the nominal 8 ns: the late side of the
 first tree (its latest sink after its mean), the early side of the second tree (its
 mean after its earliest sink) and the difference of their means. The 2 ns between 8
-and 6 ns is shared as follows:
+and 6 ns is shared at the slow corner, where the trees are slowest, and the same
+shares stand at the fast corner:
 
-- at most 0.6 ns on the late side of any tree,
-- at most 1.0 ns on the early side of any tree,
-- at most 0.2 ns by which a tree's mean may follow the next group's mean,
-- 0.2 ns of margin.
+.. list-table::
+   :header-rows: 1
+   :widths: 46 18 36
 
-The plan first gave 0.35 ns to each side of a tree and 1.3 ns to the means. A tree
-of a thousand flops or more over a partition or the top's region spreads wider than
-that at the slow corner, and it spreads to the early side. The partition's own tree
+   * - term
+     - share
+     - run 19, slow (flat, stitched)
+   * - late side of the top's tree
+     - 0.85 ns
+     - 0.819 ns
+   * - early side of the top's tree
+     - 0.85 ns
+     - 0.824 ns
+   * - late side of a partition's tree
+     - 0.35 ns
+     - 0.254 ns at most
+   * - early side of a partition's tree
+     - 0.85 ns
+     - 0.770 ns at most
+   * - the top's mean after ``u_link0``'s
+     - 0.10 ns
+     - -0.308 ns
+   * - a partition's mean after the next group's
+     - 0.60 ns
+     - 0.359 ns at most
+   * - margin
+     - 0.20 ns
+     -
+
+Each pair of groups then loses at most 1.8 ns: from the top into ``u_link0``,
+0.85 + 0.85 + 0.10; from a partition into the next group, 0.35 + 0.85 + 0.60 (or
+0.35 + 0.85 + 0.60 into the top). The trees take their shares by their extent. The
+partition is hardened once, so its tree is the same in all four instances; it
 clocks its registers 1.37 to 2.20 ns after ``clk`` (slow, gated branches and the
-registers at the SRAM outputs included), and in flat timing of run 14 each
-partition's tree had an early side of 0.72 ns and a late side of 0.38 ns. The matched delay ahead of the clock muxes is what sets the
-means, so the means take the smallest share. The fast corner scales every term by
-about 0.45. The stagger check prints each term beside its share, and the rule it
-judges is the 6 ns gap.
+registers at the SRAM outputs included) and spreads to its early side. The top's
+tree spans the 2.1 x 4.2 mm core with 4,364 shift flops, and no tree of that extent
+in this flow has come within the 0.35 ns a side that the plan first gave. The means
+are set by the matched delay that the flow sizes, so they take what each pair's
+trees leave. The plan's first split (0.35 ns to each side of a tree, 1.3 ns to the
+means) and the split of 0.6 ns late, 1.0 ns early and 0.2 ns between means that
+followed it were both exceeded by the top's tree (late side 0.819 ns, run 19). The
+stagger check prints every term beside its share and counts the terms over their
+shares; the rule it judges is the 6 ns gap.
 
 The trees differ in length, because a partition's shift clock passes the top's wire
 and the partition's tree while the top's passes the top tree alone. The shorter trees
@@ -626,17 +656,24 @@ the trees so that it follows them from corner to corner.
 The matched delay is sized twice. The clock-tree stage balances the groups' means on
 the placement estimate, with each partition counted by the register latency of its
 timing view. After routing, the gaps differ from that estimate: in run 18 the top's
-tree spread to 1.64 ns against 1.0 ns on the estimate and the partitions' clocks came
-about 0.4 ns earlier, so the gap from the top group into ``u_link0`` fell to
-5.884 ns in the flat check. The flow's own figure on the routed database, with the
-partitions by their views, read 6.307 ns for the same gap; the flat check reads each
-partition's registers through its netlist and the top's actual drive of ``clk``, and
-the 0.42 ns between the two is taken as the flow's error at that stage. The routed
-ECO stage therefore adds one delay cell ahead of each partition's clock mux, on the
-shift input, while the gap into ``u_link0`` is under 6.7 ns in the flow's view and
-the gap from ``u_link3`` back to the top stays over 6.25 ns. In run 19 that gave
-6.449 ns (slow) and 7.289 ns (fast) at the least in the flat check. The shares above
-are not all kept by this (the top tree's late side is 0.819 ns); the gap is.
+tree spread to 1.64 ns against 1.0 ns on the estimate. The routed ECO stage therefore
+adds one delay cell ahead of each partition's clock mux, on the shift input, while the
+gap into ``u_link0`` is under 6.7 ns in the flow's view and the gap from ``u_link3``
+back to the top stays over 6.25 ns.
+
+The 6.7 ns target holds 0.7 ns over the rule because the flat check of run 18 read
+the gap into ``u_link0`` 0.42 ns under the flow's figure (5.884 against 6.307 ns).
+Most of that difference was the flat check's own: it read the partitions'
+parasitics before the top's, and OpenSTA then left every net across a partition's
+edge without wire on either side (631 of 1,132 such nets), the partitions' ``clk``
+nets among them, so the partitions' clocks came early. With the top's parasitics
+read first the nets are stitched, and the check now fails if any net across the
+edge carries no wire. On run 19's routed database the flow's view reads 6.824 ns
+for the gap into ``u_link0`` after its stagger step and the stitched flat check
+6.740 ns (slow), 0.08 ns apart; the least gap is 6.648 ns (slow) and 7.361 ns
+(fast). The flow's figure at the routed stage can therefore be trusted to about
+0.1 ns, and the 6.7 ns target keeps more margin than it needs; it was left as it
+is for the release run.
 
 The stagger is made by the chip's test clock controller and not inside the block.
 Cell delay changes by 2.2 times between the slow and fast corners. A delay step that
