@@ -225,9 +225,10 @@ manual and the requirements.
      - A capture mode (``test_mode`` 1, ``scan_en`` 0) is timed at both corners, and
        only one stagger group is clocked in each capture.
      - capture-mode timing at both corners, in the flow and in the flat check
-     - open, in the flat check of run 17 the top group's capture passes at both
-       corners and each partition group's capture misses hold by 0.002 ns (fast),
-       inside the partition
+     - fixed: in the flat check of run 20 every capture group passes at both
+       corners (least hold +0.006 ns for the top group and +0.052 ns for a
+       partition group, fast); run 17's miss of 0.002 ns inside the partitions was
+       read without the partitions' port-net wire
    * - 6
      - BIST entry waits for the packetizer to finish its frame, so BIST never starts
        while the MAC holds ``m_axis_ul_tready`` low.

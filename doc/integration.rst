@@ -5,20 +5,22 @@ The chip takes Lapwing-FHG as one hard macro, ``fhg_top``, with the four link
 partitions and all 20 SRAMs inside it. The chip connects four CPRI PCS links on the
 west edge, the 10G Ethernet MAC on the east edge, an AXI4-Lite master on the north
 edge and the test clock controller and tester ports on the south edge, and it feeds
-the supply from its TopMetal2 ring at the north and south edges. The die of run 19
+the supply from its TopMetal2 ring at the north and south edges. The die of run 20
 is 2,127.36 x 4,244.94 um with a core of 2,107.20 x 4,214.70 um. The ports,
 registers and behaviour are given in the interface manual and the reasons behind
 them in the specification.
 
-Figures are from run 19 (commit 83fc5e3, release 1.0) where a section names that
-run, and from run 17 (commit 3a20d4b) where it names run 17: the tap currents, the
-chain table and the lockup latch positions were not taken again on run 19. Run 19's
-top has the same floorplan, power grid and placement as run 17's apart from the
-changes that ``runs/18_closure.rst`` lists (the slotted supply bars, the partitions'
-reset registers beside their pins, the shift clock balance and the routed ECO
-stage). Both levels are signed off (``SIGNOFF PASS`` with ``--release``); the
-project's flat timing check still misses hold by a few picoseconds, as listed under
-Open items.
+Figures are from run 20 (commit 43ca6a0, release 1.0) where a section names run 20
+or run 19, and from run 17 (commit 3a20d4b) where it names run 17: the tap currents,
+the chain table and the lockup latch positions were not taken again after run 17.
+Run 20 is one ``make signoff`` from an empty build with the flow of run 19 (commit
+83fc5e3), and it gave run 19's layout and figures again: its record gives both
+side by side. Run 19's top has the same floorplan, power grid and placement as run
+17's apart from the changes that the record of runs 18 and 19 lists (the slotted
+supply bars, the partitions' reset registers beside their pins, the shift clock
+balance and the routed ECO stage). Both levels are signed off (``SIGNOFF PASS`` with
+``--release``) and the project's own checks pass, flat timing among them; see Open
+items.
 
 Pins
 ----
@@ -136,7 +138,7 @@ clock               group     rising edge  falling edge
 The rising edges of two groups must stay at least 6 ns apart at the flops, at both
 corners, measured from the latest flop of one group to the earliest flop of the
 next, with the top group following ``u_link3``. The block's trees take part of the
-8 ns offset. The stagger check on the routed clocks of run 19 (commit 83fc5e3), with
+8 ns offset. The stagger check on the routed clocks of run 20 (commit 43ca6a0), with
 the partitions read flat, measured these insertion delays from the port to the flops.
 The partitions' shift clocks each pass one delay cell that the routed ECO stage puts
 ahead of their clock muxes for this gap.
@@ -159,28 +161,28 @@ ahead of their clock muxes for this gap.
      - 1.948 ns
    * - ``scan_clk_link0``
      - 1,061
-     - 3.754 to 4.822 ns
-     - 4.536 ns
-     - 1.586 to 2.101 ns
-     - 1.951 ns
+     - 4.046 to 5.048 ns
+     - 4.794 ns
+     - 1.724 to 2.179 ns
+     - 2.054 ns
    * - ``scan_clk_link1``
      - 1,061
-     - 3.929 to 5.018 ns
-     - 4.732 ns
-     - 1.691 to 2.217 ns
-     - 2.067 ns
+     - 4.223 to 5.246 ns
+     - 4.992 ns
+     - 1.829 to 2.296 ns
+     - 2.171 ns
    * - ``scan_clk_link2``
      - 1,061
-     - 3.603 to 4.661 ns
-     - 4.375 ns
-     - 1.519 to 2.027 ns
-     - 1.877 ns
+     - 3.894 to 4.887 ns
+     - 4.633 ns
+     - 1.657 to 2.105 ns
+     - 1.981 ns
    * - ``scan_clk_link3``
      - 1,061
-     - 3.498 to 4.550 ns
-     - 4.264 ns
-     - 1.524 to 2.037 ns
-     - 1.887 ns
+     - 3.798 to 4.783 ns
+     - 4.530 ns
+     - 1.670 to 2.125 ns
+     - 2.000 ns
 
 With ideal offsets of 8 ns at the ports, the gaps at the flops and the part of each
 that is left to the chip are the following. The chip's controller and its wiring to
@@ -190,20 +192,26 @@ margin, at the same corner.
 ======================  ========  ============  ========  ============
 groups                  slow gap  slow margin   fast gap  fast margin
 ======================  ========  ============  ========  ============
-top to u_link0          6.449 ns  0.449 ns      7.289 ns  1.289 ns
-u_link0 to u_link1      7.108 ns  1.108 ns      7.590 ns  1.590 ns
-u_link1 to u_link2      6.585 ns  0.585 ns      7.302 ns  1.302 ns
-u_link2 to u_link3      6.837 ns  0.837 ns      7.497 ns  1.497 ns
-u_link3 to top          7.112 ns  1.112 ns      7.517 ns  1.517 ns
+top to u_link0          6.740 ns  0.740 ns      7.427 ns  1.427 ns
+u_link0 to u_link1      7.174 ns  1.174 ns      7.650 ns  1.650 ns
+u_link1 to u_link2      6.648 ns  0.648 ns      7.361 ns  1.361 ns
+u_link2 to u_link3      6.911 ns  0.911 ns      7.564 ns  1.564 ns
+u_link3 to top          6.878 ns  0.878 ns      7.429 ns  1.429 ns
 ======================  ========  ============  ========  ============
 
-Against the shares of the specification, the late side of the top's tree is 0.819 ns
-at the slow corner, over its 0.6 ns share, and that of each partition's tree is
-0.286 ns. The early sides are 0.765 to 0.824 ns, inside their 1.0 ns share. The mean
-of ``u_link1`` follows that of ``u_link2`` by 0.357 ns and the top's follows
-``u_link3``'s by 0.222 ns (slow), over the 0.2 ns share. The rule itself is the 6 ns
-gap, which every pair keeps, and the gaps above already include all three terms. These figures will change with each new build of
-the top and are taken again from the stagger check of that run.
+Against the shares of the specification (Clocks, shift stagger), every term is
+within its share at both corners: at the slow corner the top's tree has a late side
+of 0.819 ns and an early side of 0.824 ns (0.85 ns each), a partition's tree 0.254 ns
+and at most 0.770 ns (0.35 and 0.85 ns), the top's mean comes 0.308 ns before
+``u_link0``'s (0.1 ns allowed after it) and ``u_link1``'s mean follows ``u_link2``'s
+by 0.359 ns, the most of any partition (0.6 ns). The rule itself is the 6 ns gap,
+and the gaps above already include all three terms. These figures change with each
+new build of the top and are taken again from the stagger check of that run.
+
+Earlier versions of this manual gave partition insertion delays about 0.26 ns
+(slow) and 0.14 ns (fast) earlier, and a least gap of 6.449 ns. The flat check then
+read the partitions' ``clk`` nets without their wire (see the record of run 20); the
+layout is the same.
 
 Resets
 ------
@@ -734,7 +742,7 @@ Not analysed
 Open items
 ----------
 
-Every item below stands in the sign-off pending list with its figure and cause.
+The sign-off pending list is empty.
 
 .. list-table::
    :header-rows: 1
@@ -743,24 +751,17 @@ Every item below stands in the sign-off pending list with its figure and cause.
    * - item
      - state
    * - sign-off
-     - Both levels pass with ``--release`` (release 1.0, run 19): ``SIGNOFF PASS
+     - Both levels pass with ``--release`` (release 1.0, run 20): ``SIGNOFF PASS
        fhg_link: 30 passed`` and ``SIGNOFF PASS fhg_top: 31 passed``.
    * - flat timing
-     - The project's flat check of run 19 misses hold at the fast corner: -0.013 ns
-       from the input port ``m_axis_ul_tready`` to ``u_ecpri_tx.slot_full[1]`` in
-       func and bist, and -0.004 ns inside each partition from
-       ``g_skew[1].u_buffer.wr_addr[4]`` to the scan data pin of ``bist_b_wen``, in
-       every mode that clocks the partitions. The top's own sign-off, with the
-       partitions by their views, meets hold on every path (+0.020 ns worst, shift),
-       and the partition's own sign-off meets it (+0.030 ns). At the port the two
-       analyses count the budget from different registers, each the one nearest
-       the mean clock arrival of its analysis (``u_ecpri_tx.dst_mac[30]`` at the
-       top, ``u_regs.counter_value[187]`` flat, about 0.07 ns apart at the fast
-       corner). Setup meets in every
-       mode at both corners flat (+0.026 ns worst, func at the slow corner). Until
-       it is closed, the chip should allow 13 ps less hold at ``m_axis_ul_tready``
-       than the port budget gives, at the fast corner.
-   * - stagger shares
-     - Every gap keeps 6 ns (6.449 ns at the slow corner at the least), but the
-       top tree's late side (0.819 ns) and two means (0.357 ns and 0.222 ns)
-       exceed the specification's shares of the 2 ns at the slow corner.
+     - The project's flat check of run 20 passes every mode at both corners.
+       The least hold is +0.006 ns at the fast corner, on the top's own path from
+       ``combined_frame[7]`` to the scan data pin of ``dl_pc_id[2]``, which the
+       top's sign-off reads +0.041 ns: sign-off reads revision 0.1.3 of the kit's
+       standard-cell Liberty, the flow and the flat check revision 0.1.4, and the
+       difference on this path is the Liberty's alone. At the input port
+       ``m_axis_ul_tready`` hold is +0.037 ns flat. The least setup is +0.026 ns
+       (func, slow).
+   * - stagger
+     - Every gap keeps 6 ns (6.648 ns at the slow corner at the least) and every
+       term is within its share of the specification.

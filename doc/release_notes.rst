@@ -4,21 +4,20 @@ Lapwing-FHG release notes
 Release 1.0
 -----------
 
-Release 1.0 hands over the block as built by run 19 from the flow, constraints and
-RTL of commit 83fc5e3 (the partition as built by run 18 at commit 6171876, with the
-same flow files for its stages). The partition's ``--release`` run and the top's
-``--record`` run were made at commit 8875baf, and the top's ``--release`` run at
-a974da5, which adds only the top's record row. Chip integration
-should read the integration manual before using the views.
+Release 1.0 hands over the block as built by run 20: one ``make -j3 signoff`` from
+an empty ``build/`` on a clean clone of commit 43ca6a0, whose flow, constraints and
+RTL are those of commit 83fc5e3. That run gave ``SIGNOFF PASS`` at both levels and
+passed every one of the project's own checks, flat timing across the hierarchy
+included. The ``--release`` runs of both levels are made on run 20's build at the commit that
+adds the record and documents of run 20, and their verdicts are given below. Chip
+integration should read the integration manual before using the views.
 
-Run 18 began with ``make -j3 signoff`` from an empty ``build/`` and was continued by
-``make`` on the same build after three changes to the routed ECO stage. Run 19 is a
-copy of run 18's build, on which ``make top`` redid the routed ECO stage (with its
-new stagger step) and everything after it. No single ``make signoff`` from an empty
-build has given this release; ``runs/18_closure.rst`` records each step.
-
-Both levels are signed off by ``signoff``. The project's own flat timing check
-across the hierarchy is not met; see the open items.
+An earlier issue of these notes named run 19 as release 1.0. Run 19 was built by
+``make`` in steps on one build (runs 18 and 19), and its flat timing check failed
+by 13 ps and 4 ps of hold. Run 20 rebuilt everything from an empty build with the
+same flow and gave the same netlists and DEF at both levels (compared byte for
+byte); the flat check's failure was the check's own fault (the partitions' port
+nets without wire), which the record of run 20 gives with the tools' lines.
 
 Verdicts
 ^^^^^^^^
@@ -30,11 +29,10 @@ Verdicts
    * - level
      - sign-off of release 1.0
    * - ``fhg_link``
-     - ``SIGNOFF PASS fhg_link: 30 passed`` with ``--release`` (run 18's partition;
-       the same figures as its plain run, recorded in ``runs/signoff.csv``)
+     - ``SIGNOFF PASS fhg_link: 30 passed`` in run 20's ``make signoff``
    * - ``fhg_top``
-     - ``SIGNOFF PASS fhg_top: 31 passed`` with ``--release``; its row was written
-       before by a ``--record`` run of its own (commit a974da5)
+     - ``SIGNOFF PASS fhg_top: 31 passed`` in run 20's ``make signoff`` (its record
+       check passed against the row of run 19, 19 of 19 figures within 2%)
 
 Figures
 ^^^^^^^
@@ -63,7 +61,10 @@ Figures
      - 0.181% ``VDD``, 0.269% ``VSS``
    * - shift stagger, smallest gap
      -
-     - 6.449 ns slow, 7.289 ns fast
+     - 6.648 ns slow, 7.361 ns fast
+   * - flat timing, every mode
+     - both levels flat: setup +0.026 ns (slow), hold +0.006 ns (fast)
+     -
    * - utilization, routed
      - 53.68%
      - 54.80%
@@ -77,7 +78,7 @@ Figures
 Views
 ^^^^^
 
-``make handoff`` on run 19's build wrote 27 views under ``build/handoff`` and read
+``make handoff`` on run 20's build wrote 27 views under ``build/handoff`` and read
 each back once, with no failure (``handoff: 27 views read back, 0 failed``). For
 each level it gives the GDS, the LEF abstract, Liberty at the slow, typical and fast
 corners, the netlist with and without physical-only cells, SPEF at each extraction
@@ -87,35 +88,16 @@ the top was built and timed with.
 Open items
 ^^^^^^^^^^
 
-.. list-table::
-   :header-rows: 1
-   :widths: 24 34 42
+The sign-off pending list is empty, and every own check passes on run 20. What is
+not analysed is listed in the integration manual (section Not analysed). Findings
+that stand without a failing check:
 
-   * - item
-     - figure (run 19)
-     - cause and next step
-   * - flat timing, hold
-     - -0.013 ns (fast) from the input port ``m_axis_ul_tready`` to
-       ``u_ecpri_tx.slot_full[1]`` in func and bist; -0.004 ns (fast) inside each
-       partition from ``g_skew[1].u_buffer.wr_addr[4]`` to the scan data pin of
-       ``bist_b_wen`` in every mode that clocks the partitions
-     - Both paths meet hold in the levels' own sign-off (+0.020 ns and +0.030 ns
-       worst). The port budget counts from the register nearest the mean clock
-       arrival: ``u_ecpri_tx.dst_mac[30]`` in the top's sign-off and
-       ``u_regs.counter_value[187]`` in the flat check, whose mean takes in the
-       partitions' registers; the second is clocked about 0.07 ns earlier at the fast
-       corner. Next: the routed ECO repairs port-input hold against the flat
-       reference, and the partition keeps hold margin on its scan data pins.
-   * - stagger shares
-     - gaps hold (6.449 ns slow, 7.289 ns fast at the least); top tree's late side
-       0.819 ns (share 0.6), two means 0.357 ns and 0.222 ns apart (share 0.2),
-       slow
-     - The tree stage balances the groups' means on the placement estimate, and the
-       routed top tree spreads to 1.64 ns; the routed ECO stage's stagger step
-       restores the gap with one delay cell on each partition's shift clock, not
-       the split.
-   * - single clean ``make signoff``
-     - none yet
-     - Release 1.0 was built by ``make`` in steps on one build (runs 18 and 19, see
-       ``runs/18_closure.rst``); a ``make -j3 signoff`` from an empty build at the
-       head has not been run.
+- Flat timing and the top's sign-off read different revisions of the kit's
+  standard-cell Liberty (0.1.4 from the kit, 0.1.3 from the flow platform). On the
+  worst flat hold path (``combined_frame[7]`` to the scan data pin of
+  ``dl_pc_id[2]``, fast) that is +0.006 ns flat against +0.041 ns in sign-off.
+- A testbench weakness found by a probe and not settled: with the whole core's
+  reset one cycle later (a change that was tried and withdrawn), the workload test
+  from all-ones registers read a round-trip delay of 0 on all four links.
+- The deframer's resynchronization after a line error at the hyperframe boundary
+  (integration manual, section Known limitations).

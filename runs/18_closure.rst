@@ -217,7 +217,8 @@ at a974da5::
     SIGNOFF PASS fhg_top: 31 passed; not applicable: frozen, rebuilt, faults
     figures: ... power_mw=125.17 period_ns=7.2338 setup_slack_ns=0.16899 hold_slack_ns=0.020421 ...
 
-This is the top's first SIGNOFF PASS. ``make handoff`` on run 19's build wrote and read
+This is the top's first SIGNOFF PASS. (Release 1.0 was later made again from run 20,
+one ``make signoff`` from an empty build; see the record of run 20.) ``make handoff`` on run 19's build wrote and read
 back every view (``handoff: 27 views read back, 0 failed``). Sign-off of the top::
 
     drop/VDD 0.63092 % (at most 1.2), 7.57 mV at clkbuf_6_7_0_clk_regs (1543.16, 2272.23)

@@ -42,6 +42,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 18     6171876  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
 18     1f30f57  fhg_top    sign-off        +0.166     0          +0.028     0         0      489,883
 19     83fc5e3  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
+20     43ca6a0  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
+20     43ca6a0  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -49,7 +51,7 @@ sign-off scales them, and hold is with propagated clocks after hold repair. Sign
 rows give the worst hold over every mode and corner; in run 09 the top's is in shift.
 Rows 11 and 12 of the top stopped in post-route routing, and their DRC column gives
 the router's count when they were stopped. The DRC column of sign-off rows counts router violations, and for the tops of
-runs 17 to 19 the sign-off DRC count (run 17: Slt.c.TM2 on the supply bars); the top of run 09 also
+runs 17 to 20 the sign-off DRC count (run 17: Slt.c.TM2 on the supply bars); the top of run 09 also
 breaks NWell and pSD rules at three clock muxes (see its record). The top's
 detailed routing was stopped at 46 violations in run 05 and reached 0 in run 07.
 
@@ -82,4 +84,6 @@ Records:
 - ``17_bist.rst``: the ``mbist`` gate-level runs of run 17 at both levels
 - ``18_closure.rst``: runs 18 and 19, the partitions' reset register at the top, the
   shift balance of the AXI4-Lite tree, setup sizing and the stagger step in the
-  routed ECO stage, the top's first SIGNOFF PASS and release 1.0
+  routed ECO stage, and the top's first SIGNOFF PASS
+- ``20_clean_signoff.rst``: one ``make signoff`` from an empty build (release 1.0),
+  the flat checks' unstitched partition nets, and the stagger shares

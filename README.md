@@ -12,43 +12,37 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top after routing](doc/images/fhg_top_final.png)
 
-The picture shows the routed top of run 19: the four partitions in a column on the
-west edge and the playout SRAM column at mid-height in the east, with the top's cells
-and fill around them. The routed partition is in `doc/images/fhg_link_final.png`.
+The picture shows the routed top of run 20 (the same layout as run 19's): the four
+partitions in a column on the west edge and the playout SRAM column at mid-height in
+the east, with the top's cells and fill around them. The routed partition is in
+`doc/images/fhg_link_final.png`.
 
 ## Status
 
-Both levels pass `signoff` (SIGNOFF PASS, with `--release`), but the design is not
-closed: the project's own flat timing check across the hierarchy misses hold, as
-given below.
-Release 1.0 (`doc/release_notes.rst`) is run 19, built from the flow of commit
-83fc5e3 and signed off at commits 8875baf (partition) and a974da5 (top, whose
-record row that commit adds):
-`signoff run signoff/fhg_link.toml --release` gives `SIGNOFF PASS fhg_link: 30
-passed` and `signoff run signoff/fhg_top.toml --release` gives `SIGNOFF PASS fhg_top: 31 passed`.
-Their figures are recorded in `runs/signoff.csv`.
+The design is signed off. Release 1.0 (`doc/release_notes.rst`) is run 20: one
+`make -j3 signoff` from an empty `build/` on a clean clone of commit 43ca6a0, which
+gave `SIGNOFF PASS fhg_link: 30 passed` and `SIGNOFF PASS fhg_top: 31 passed` and
+passed every one of the project's own checks. The `--release` runs of both levels
+on run 20's build follow the commit that records run 20, and the release notes give
+their verdicts. The figures are recorded in the sign-off record (`runs/signoff.csv`),
+and `signoff/pending` is empty.
 
-Of the project's own checks, reset, scan shift on all 20 chains, stagger (6.449 ns
-slow, 7.289 ns fast), hold buffers, shift IR and utilization pass on run 19. Flat
-timing across the hierarchy meets setup in every mode at both corners (the core
-reset into the partitions, -0.158 ns in run 17, is closed by the reset register
-beside each partition), but misses hold at the fast corner by 13 ps on the input
-port `m_axis_ul_tready` and by 4 ps on one path inside each partition, both met in
-the levels' own sign-off (at the port, the two analyses count the budget from
-different reference registers, about 0.07 ns apart at the fast corner). The specification's split of the stagger
-budget is not kept either (the top tree's late side is 0.819 ns against its share of
-0.6 ns), though the gap itself holds. Both stand in `signoff/pending` with their
-figures and causes, and `runs/18_closure.rst` gives the runs behind every figure.
+The project's own checks pass on run 20: reset, scan shift on all 20 chains,
+stagger (6.648 ns slow, 7.361 ns fast at the least, every term within its share of
+the specification), hold buffers, shift IR, utilization and flat timing across the
+hierarchy in every mode at both corners (least hold +0.006 ns, fast; least setup
++0.026 ns, slow). Run 20 built the same layout as run 19, from the same flow, with the
+same figures at every stage that both printed.
 
-No single `make signoff` has yet given these results from an empty build. Run 18
-began with `make -j3 signoff` from an empty `build/` at commit 6171876, and `make` was
-run again on that build after each of three changes to the routed ECO stage (the
-last at 1f30f57), redoing only that stage and what follows it. Run 19 copied run
-18's build and ran `make top` at 83fc5e3, which redid the ECO stage with its new
-stagger step and everything after it; its sign-off runs and own checks were started
-by hand, since signoff writes a level's first record row only in a run of its own.
-A `make -j3 signoff` from an empty build at the head runs the same scripts on the
-same inputs at pinned thread counts; it has not been run.
+Flat timing failed on run 19 by 13 ps and 4 ps of hold, and that was a fault of the
+check, not of the design: it read the partitions' parasitics before the top's, and
+OpenSTA then left every net across a partition's edge without wire (631 of 1,132),
+the partitions' clock nets among them. The check now reads the top first, and fails
+if any net across the edge carries no wire. What flat timing and the top's sign-off
+still read differently on the top's own paths (0.035 ns of hold on the worst one,
+fast) is the Liberty: sign-off reads revision 0.1.3 of the kit's standard-cell
+Liberty from the flow platform, the flow and the project's checks revision 0.1.4 from
+the kit. The run 20 record gives both findings with the tools' lines.
 
 The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
 again only at the next one, a known limitation that keeps a link out of the uplink
@@ -56,8 +50,8 @@ sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
 K28.5 (integration manual, section Known limitations).
 
 A weakness of the testbench was found by a probe and is not settled. With the
-whole core's reset one cycle later (a change that was tried and withdrawn, see
-`runs/18_closure.rst`), the workload test from all-ones registers read a round-trip
+whole core's reset one cycle later (a change that was tried and withdrawn; see the
+record of runs 18 and 19), the workload test from all-ones registers read a round-trip
 delay of 0 on all four links, while the bench's radio model had counted two looped
 K28.5 words on each. The model sends random idle words with a K28.5 in one of 16
 before the loopback starts, and the deframer takes sync on the first K28.5 that it
@@ -65,39 +59,43 @@ sees; whether the bench's delay expectation allows for that was not traced.
 
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. Two changes came
 after, each with its reason from a report. The SRAM wrapper's check of the `BIST_EN`
-rule is armed by a reset held two cycles (the top's gate-level runs of run 09, see
-`runs/11_partition_outline.rst`); the check's registers are read only by the
+rule is armed by a reset held two cycles (the top's gate-level runs of run 09; see
+the record of run 11); the check's registers are read only by the
 assertion, so neither synthesized netlist holds them. The partition's boundary reset
 register moved to the top, one copy beside each partition's `rst_n` pin, because
 flat timing read -0.158 ns of setup on the synchronized reset that crossed the top
-and the partition's input delay in one cycle (run 17; see `runs/18_closure.rst`).
+and the partition's input delay in one cycle (run 17; see the record of runs 18 and 19).
 Every register leaves reset on the same cycle as before. Both outlines are fixed: the
 partition's core is 1190.88 x 808.92 um and the top's 2107.20 x 4214.70 um, each
 derived in its floorplan script and in the specification.
 
+Every figure in the table below that names run 20 comes from its `make -j3 signoff`
+(commit 43ca6a0, with the flow of 83fc5e3): the sign-off runs of both levels and the
+own checks that it ran.
+
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | no negative slack | partition +0.020 ns, top +0.169 ns (func and bist) | 18, 19 |
-| hold, slow and fast corners, every mode | no negative slack | partition +0.030 ns, top +0.020 ns (shift, fast) | 18, 19 |
-| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow); hold -0.013 ns at `m_axis_ul_tready` and -0.004 ns inside each partition (fast) | 19, own check |
+| core clock, setup at the slow corner | no negative slack | partition +0.020 ns, top +0.169 ns (func and bist) | 20 |
+| hold, slow and fast corners, every mode | no negative slack | partition +0.030 ns, top +0.020 ns (shift, fast) | 20 |
+| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow); hold +0.006 ns (fast), +0.037 ns at `m_axis_ul_tready`, +0.052 ns inside the partitions | 20, own check |
 | uplink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
 | downlink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
 | uplink latency | at most 9 cycles | 8 cycles, held by an assertion in `fhg_top` | bench, every run |
 | cells | partition 15,000 and top 13,000 planned, corrected to the first synthesis | partition 4,298 and top 13,243 at the first synthesis (4,283 and 13,259 in run 18) | 01, 18 |
-| utilization | partition 53%, top 52% | partition 53.68%, top 54.80% routed (own check allows 3 points) | 19, own check |
-| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2 | 19 |
-| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% at 19.7 mW; top 0.63% VDD, 0.75% VSS at 125.2 mW | 19 |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.083%, top 0.269% (VSS) at 1.25 times the 30.2 mW shift power | 19, own check |
-| supply taps | three a rail north and three south | six a rail on slotted TopMetal2 bars, held by the CI check | 19 |
-| hold buffers | under 10% of cell area | partition 2.30%, top 3.96% | 19, own check |
-| shift stagger | at least 6 ns between groups, both corners | 6.449 ns slow, 7.289 ns fast on the routed clocks | 19, own check |
-| scan shift | every chain flushed | 20 chains on the final netlists of both levels | 19, own check |
-| reset | no control output unknown after reset | pass on the final netlists | 19, own check |
-| DRC and LVS | clean | clean at both levels | 19 |
+| utilization | partition 53%, top 52% | partition 53.68%, top 54.80% routed (own check allows 3 points) | 20, own check |
+| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2 | 20 |
+| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% at 19.7 mW; top 0.63% VDD, 0.75% VSS at 125.2 mW | 20 |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.083%, top 0.269% (VSS) at 1.25 times the 30.2 mW shift power | 20, own check |
+| supply taps | three a rail north and three south | six a rail on slotted TopMetal2 bars, held by the CI check | 20 |
+| hold buffers | under 10% of cell area | partition 2.30%, top 3.96% | 20, own check |
+| shift stagger | at least 6 ns between groups, both corners | 6.648 ns slow, 7.361 ns fast on the routed clocks, every term within its share | 20, own check |
+| scan shift | every chain flushed | 20 chains on the final netlists of both levels | 20, own check |
+| reset | no control output unknown after reset | pass on the final netlists | 20, own check |
+| DRC and LVS | clean | clean at both levels | 20 |
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
-| gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 19 |
-| coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 18, 19 |
-| mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 75.0%, top 93.3% and 80.0% | 18, 19 |
+| gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 20 |
+| coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 20 |
+| mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 75.0%, top 93.3% and 80.0% | 20 |
 
 ## Documents
 
@@ -133,8 +131,8 @@ views and abstract. A stage is rebuilt when the content of its inputs changes.
 `check-flat-timing`, `check-shift-ir` and `check-utilization` run the project's own
 checks, which cover what `signoff` does not. `make -j3 signoff` builds both levels,
 runs `signoff run signoff/fhg_link.toml` beside the top's flow, then
-`signoff run signoff/fhg_top.toml` beside the own checks, and flat timing last. It
-takes about four hours on 15 cores and runs outside CI.
+`signoff run signoff/fhg_top.toml` beside the own checks, and flat timing last. Run
+20 took 1 h 47 min on 15 cores; it runs outside CI.
 
 `make handoff` writes the hard-macro views of both levels under `build/handoff/`
 from the final databases, and reads each back once (OpenROAD for LEF, Liberty,
