@@ -751,8 +751,9 @@ The sign-off pending list is empty.
    * - item
      - state
    * - sign-off
-     - Both levels pass with ``--release`` (release 1.0, run 20): ``SIGNOFF PASS
-       fhg_link: 30 passed`` and ``SIGNOFF PASS fhg_top: 31 passed``.
+     - Both levels pass with ``--release`` (release 1.0, run 20, at commit
+       e610a32): ``SIGNOFF PASS fhg_link: 30 passed`` and ``SIGNOFF PASS fhg_top:
+       31 passed``.
    * - flat timing
      - The project's flat check of run 20 passes every mode at both corners.
        The least hold is +0.006 ns at the fast corner, on the top's own path from

@@ -8,8 +8,8 @@ Release 1.0 hands over the block as built by run 20: one ``make -j3 signoff`` fr
 an empty ``build/`` on a clean clone of commit 43ca6a0, whose flow, constraints and
 RTL are those of commit 83fc5e3. That run gave ``SIGNOFF PASS`` at both levels and
 passed every one of the project's own checks, flat timing across the hierarchy
-included. The ``--release`` runs of both levels are made on run 20's build at the commit that
-adds the record and documents of run 20, and their verdicts are given below. Chip
+included. The ``--release`` runs of both levels were made on run 20's build at commit
+e610a32, which adds the record and documents of run 20. Chip
 integration should read the integration manual before using the views.
 
 An earlier issue of these notes named run 19 as release 1.0. Run 19 was built by
@@ -29,10 +29,12 @@ Verdicts
    * - level
      - sign-off of release 1.0
    * - ``fhg_link``
-     - ``SIGNOFF PASS fhg_link: 30 passed`` in run 20's ``make signoff``
+     - ``SIGNOFF PASS fhg_link: 30 passed`` in run 20's ``make signoff``, and the
+       same with ``--release`` at e610a32
    * - ``fhg_top``
      - ``SIGNOFF PASS fhg_top: 31 passed`` in run 20's ``make signoff`` (its record
-       check passed against the row of run 19, 19 of 19 figures within 2%)
+       check passed against the row of run 19, 19 of 19 figures within 2%), and
+       ``SIGNOFF PASS fhg_top: 31 passed`` with ``--release`` at e610a32
 
 Figures
 ^^^^^^^

@@ -120,6 +120,12 @@ and bist). Its least hold, +0.006 ns at the fast corner, is on the top's own pat
 ``combined_frame[7]`` to ``dl_pc_id[2]`` and ``u_regs.access_wdata[2]`` to
 ``late_limit[2]``; inside the partitions the least is +0.052 ns (``u_link3``).
 
+With the record and documents of run 20 committed (e610a32), both levels were run
+again with ``--release`` on run 20's build::
+
+    SIGNOFF PASS fhg_link: 30 passed; not applicable: frozen, rebuilt, levels, faults
+    SIGNOFF PASS fhg_top: 31 passed; not applicable: frozen, rebuilt, faults
+
 ``make handoff`` on run 20's build wrote and read back every view::
 
     handoff: 27 views read back, 0 failed

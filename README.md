@@ -22,9 +22,10 @@ the east, with the top's cells and fill around them. The routed partition is in
 The design is signed off. Release 1.0 (`doc/release_notes.rst`) is run 20: one
 `make -j3 signoff` from an empty `build/` on a clean clone of commit 43ca6a0, which
 gave `SIGNOFF PASS fhg_link: 30 passed` and `SIGNOFF PASS fhg_top: 31 passed` and
-passed every one of the project's own checks. The `--release` runs of both levels
-on run 20's build follow the commit that records run 20, and the release notes give
-their verdicts. The figures are recorded in the sign-off record (`runs/signoff.csv`),
+passed every one of the project's own checks. At commit e610a32, which records run
+20, `signoff run signoff/fhg_link.toml --release` gave `SIGNOFF PASS fhg_link: 30
+passed` and `signoff run signoff/fhg_top.toml --release` gave `SIGNOFF PASS fhg_top:
+31 passed` on run 20's build. The figures are recorded in the sign-off record (`runs/signoff.csv`),
 and `signoff/pending` is empty.
 
 The project's own checks pass on run 20: reset, scan shift on all 20 chains,
