@@ -246,6 +246,7 @@ module fhg_tb;
   int last_sent [NL];
   int comma_sent [NL];
   int delay_seen [NL];
+  int delay_measured [NL];
 
   // deframer and unpacker model per link
   bit df_sync [NL];
@@ -276,6 +277,7 @@ module fhg_tb;
     df_frame[n] = 0;
     df_ptr[n] = 0;
     df_published[n] = 1'b0;
+    delay_measured[n] = 0;
     for (int s = 0; s < 32; s++)
       sb_valid[n][s] = 1'b0;
   endtask
@@ -347,6 +349,8 @@ module fhg_tb;
       deframer_lose(n);
       return;
     end
+    if (comma)
+      delay_measured[n]++;
     if (df_word[n] == 0 && df_frame[n] == 1)
       df_hfn[n] = int'(data[7:0]);
     if (df_word[n] >= 2)
@@ -1490,7 +1494,7 @@ module fhg_tb;
       expect_read(A_EARLY + 12'(4 * n), 32'hFFFF, 32'(al_early[a][n]), $sformatf("EARLY_COUNT%0d", n));
       expect_read(A_LINK + 12'(64 * n) + 12'h14, 32'hFFFF, 32'(df_rx_errors[n]), $sformatf("RX_ERR_COUNT%0d", n));
       expect_read(A_LINK + 12'(64 * n) + 12'h18, 32'hFFFF, 32'(df_losses[n]), $sformatf("SYNC_LOSS_COUNT%0d", n));
-      if (check_delay && comma_sent[n] >= 2) begin
+      if (check_delay && delay_measured[n] > 0) begin
         expect_read(A_LINK + 12'(64 * n) + 12'h08, 32'hFFFF, 32'(delay_seen[n]), $sformatf("DELAY_LAST%0d", n));
         expect_read(A_LINK + 12'(64 * n) + 12'h0C, 32'hFFFF, 32'(delay_seen[n]), $sformatf("DELAY_MIN%0d", n));
         expect_read(A_LINK + 12'(64 * n) + 12'h10, 32'hFFFF, 32'(delay_seen[n]), $sformatf("DELAY_MAX%0d", n));
@@ -1590,9 +1594,14 @@ module fhg_tb;
     expect_read(A_ALIGN_STATUS, 32'h100FF, 32'h100FF, "ALIGN_STATUS in traffic");
     expect_read(A_DL_STATUS, 32'h3, 32'h3, "DL_STATUS in traffic");
 
-    // run through the second hyperframe so that the delay is measured
-    while (comma_sent[3] < 2 && cycle < 12000)
+    // The delay is measured on a K28.5 received in sync. A K28.5 looped back from before
+    // the reset took effect can take sync falsely and put that off by a hyperframe.
+    while (!(delay_measured[0] > 0 && delay_measured[1] > 0 && delay_measured[2] > 0 && delay_measured[3] > 0)
+           && cycle < 40000)
       @(tick);
+    for (int n = 0; n < NL; n++)
+      if (delay_measured[n] == 0)
+        fail($sformatf("no K28.5 received in sync on link %0d, so no round-trip delay to read", n));
     wait_ul_frames(8);
     for (int n = 0; n < NL; n++)
       expect_read(A_LINK + 12'(64 * n), 32'h0FFFFFFF, {4'h0, 12'h0, 8'(df_hfn[n]), 7'h0, 1'b1},
