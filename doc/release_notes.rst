@@ -98,8 +98,12 @@ that stand without a failing check:
   standard-cell Liberty (0.1.4 from the kit, 0.1.3 from the flow platform). On the
   worst flat hold path (``combined_frame[7]`` to the scan data pin of
   ``dl_pc_id[2]``, fast) that is +0.006 ns flat against +0.041 ns in sign-off.
-- A testbench weakness found by a probe and not settled: with the whole core's
-  reset one cycle later (a change that was tried and withdrawn), the workload test
-  from all-ones registers read a round-trip delay of 0 on all four links.
+- A testbench weakness found by a probe, settled after the release: the round-trip
+  delay check counted K28.5 words put on the line rather than received in sync, so
+  a K28.5 that leaves before a core reset takes effect, and takes the deframer's
+  sync falsely, would fail it. Release 1.0 does not send such a word at start-up
+  (2,000 random starts passed), and the check was fixed after the release
+  (f6b295e). The check of ``ALIGN_STATUS`` under traffic has the same assumption
+  and is not changed.
 - The deframer's resynchronization after a line error at the hyperframe boundary
   (integration manual, section Known limitations).

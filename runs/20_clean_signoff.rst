@@ -150,6 +150,57 @@ Shift power from run 20's shift simulation is 14.110 mW in the top's own cells a
 0.269% ``VSS`` at the top and 0.083% ``VDD`` in the partition (the same figures as
 run 19).
 
+The testbench's round-trip delay check
+---------------------------------------
+
+The withdrawn third reset stage (b90301f) had made the ``workload`` test fail from
+all-ones registers (``BENCH FAIL 15597: DELAY_LAST0: register 108 reads 00000000,
+expected 000001a4``). It was traced after the release, at RTL with Verilator and
+``+verilator+rand+reset+1``, on the current tree with ``rtl/fhg_top.sv`` and
+``rtl/fhg_link.sv`` taken from b90301f (with the top's file alone the partitions
+leave reset on the top's edge and the run passes). On link 0, in bench cycles:
+
+- cycle 3: the partition is not yet in reset, and its framer sends a K28.5
+  (``cpri0_tx_valid`` 1, data ``000000bc``); the radio model loops back every word
+- cycles 424 and 425: that K28.5 returns and the deframer takes sync on it
+- cycles 438 and 439: the true K28.5 arrives at word 1, is misplaced, and sync is lost
+- cycle 9655: the next K28.5 only acquires sync again, so ``hyperframe_received``
+  does not fire and no round trip is measured
+- cycle 15591: register 108 reads its reset value 0
+
+The RTL behaves as the specification and the interface manual require (the delay is
+taken on a K28.5 received in sync, and a false K28.5 costs a hyperframe). The bench's
+own deframer model followed the sync loss, but its delay check was gated on the
+number of K28.5 words put on the line (``comma_sent``), not received in sync. With
+the current RTL the partitions enter reset one cycle earlier and that word is never
+sent: 2,000 random starts (``+verilator+rand+reset+2``, seeds 1 to 2000) passed at
+11,659 cycles, where b90301f failed 359 of them (230 on the delay, 129 on
+``ALIGN_STATUS`` under traffic or uplink checks). A core reset 100 cycles after a
+K28.5 left link 0, written as a probe test that is not committed, gave the same
+sequence with the current RTL and the old delay rule (``BENCH FAIL 28229``).
+
+Commit f6b295e counts K28.5 words that the model's deframer receives in sync, gates
+the delay checks on that count, waits up to 40,000 cycles for a measurement on every
+link in ``workload``, and fails if a link never gets one. On the current RTL every
+test passed with unchanged cycle counts and 500 random starts passed; b90301f from
+all ones then passed in 20,875 cycles. The check of ``ALIGN_STATUS`` under traffic
+still assumes every link in sync, and is left as a listed weakness. Sign-off of the
+new bench on run 20's netlists:
+
+``signoff run --only bench,mutants,coverage,gatesim,record`` at f6b295e, on run
+20's build, for each level::
+
+    PASS  bench        15 of 15 items passed, 71 s
+    PASS  gatesim      22 of 22 items passed, 121 s
+    PASS  record       4 of 4 items passed, 0 s
+    figures: bench_uplink_samples_per_kcycle=888.9 bench_downlink_samples_per_kcycle=888.9 bench_cycles=11659
+    PASS  bench        14 of 14 items passed, 63 s
+    PASS  gatesim      22 of 22 items passed, 109 s
+
+Coverage and mutant figures are unchanged (top 98.96% and 97.37%, mutants 93.3% and
+80.0% in control; partition 97.02% and 95.17%, 93.3% and 75.0%). Release 1.0 was
+signed off with the bench before this change.
+
 Issue classes after run 20
 --------------------------
 

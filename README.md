@@ -50,13 +50,20 @@ again only at the next one, a known limitation that keeps a link out of the upli
 sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
 K28.5 (integration manual, section Known limitations).
 
-A weakness of the testbench was found by a probe and is not settled. With the
-whole core's reset one cycle later (a change that was tried and withdrawn; see the
-record of runs 18 and 19), the workload test from all-ones registers read a round-trip
-delay of 0 on all four links, while the bench's radio model had counted two looped
-K28.5 words on each. The model sends random idle words with a K28.5 in one of 16
-before the loopback starts, and the deframer takes sync on the first K28.5 that it
-sees; whether the bench's delay expectation allows for that was not traced.
+A weakness of the testbench, found by a probe, is settled and fixed after the
+release (commit f6b295e). With the whole core's reset one cycle later (a change that
+was tried and withdrawn; see the record of runs 18 and 19), the framer sent one K28.5
+before its reset took effect, the radio model looped it back, and the deframer took
+sync on it, lost sync at the true K28.5 and measured no round trip for a
+hyperframe, as the specification requires. The bench counted K28.5 words put on the
+line rather than received in sync, and so expected a delay where none was measured.
+The current RTL resets the partitions one cycle earlier and does not send that word
+(2,000 random starts passed), but a core reset while a K28.5 of the old timing is
+still on the line gives the same sequence. The delay check now waits for a K28.5
+received in sync and fails if a link never gets one. Still open: the check of
+`ALIGN_STATUS` under traffic assumes that every link is in sync, so the same
+sequence would fail it falsely. Release 1.0 was signed off with the earlier bench;
+the run 20 record gives the trace and the sign-off runs of the new bench.
 
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. Two changes came
 after, each with its reason from a report. The SRAM wrapper's check of the `BIST_EN`
