@@ -78,10 +78,9 @@ foreach group $groups {
 # Shares of the 2 ns margin, reported beside the rule: for each group and the
 # next, the late side of the first tree (latest sink after its mean), the
 # early side of the second (its mean after its earliest sink) and the
-# difference of their means add up to what the gap loses from 8 ns. The
-# specification (Clocks, shift stagger) gives each tree its share by its
-# extent, and each pair's means the rest of 1.8 ns; 0.2 ns is margin. The
-# shares are set at the slow corner and stand at the fast one too.
+# difference of their means add up to what the gap loses from 8 ns. Each tree
+# has a share by its extent, each pair's means the rest of 1.8 ns, and 0.2 ns is
+# margin. The shares are set at the slow corner and stand at the fast one too.
 set late_share [dict create scan_clk_top 0.85 scan_clk_link0 0.35 scan_clk_link1 0.35 scan_clk_link2 0.35 scan_clk_link3 0.35]
 set early_share [dict create scan_clk_top 0.85 scan_clk_link0 0.85 scan_clk_link1 0.85 scan_clk_link2 0.85 scan_clk_link3 0.85]
 set mean_share [dict create scan_clk_top 0.1 scan_clk_link0 0.6 scan_clk_link1 0.6 scan_clk_link2 0.6 scan_clk_link3 0.6]

@@ -199,7 +199,7 @@ u_link2 to u_link3      6.911 ns  0.911 ns      7.564 ns  1.564 ns
 u_link3 to top          6.878 ns  0.878 ns      7.429 ns  1.429 ns
 ======================  ========  ============  ========  ============
 
-Against the shares of the specification (Clocks, shift stagger), every term is
+Against the shares of the specification (section Clock plan), every term is
 within its share at both corners: at the slow corner the top's tree has a late side
 of 0.819 ns and an early side of 0.824 ns (0.85 ns each), a partition's tree 0.254 ns
 and at most 0.770 ns (0.35 and 0.85 ns), the top's mean comes 0.308 ns before

@@ -60,7 +60,7 @@ revision, the one that the flow optimizes against.
 Stagger shares
 --------------
 
-The specification (Clocks, shift stagger) now gives the 2 ns between the 8 ns
+The specification (section Clock plan) now gives the 2 ns between the 8 ns
 offset and the 6 ns rule by tree extent: 0.85 ns a side to the top's tree, 0.35 ns
 late and 0.85 ns early to a partition's tree, and to each pair's means what the trees
 leave of 1.8 ns (0.1 ns from the top into ``u_link0``, 0.6 ns elsewhere), with
