@@ -247,6 +247,8 @@ module fhg_tb;
   int comma_sent [NL];
   int delay_seen [NL];
   int delay_measured [NL];
+  int delay_least [NL];
+  int delay_most [NL];
 
   // deframer and unpacker model per link
   bit df_sync [NL];
@@ -349,8 +351,13 @@ module fhg_tb;
       deframer_lose(n);
       return;
     end
-    if (comma)
+    if (comma) begin
+      if (delay_measured[n] == 0 || delay[n] < delay_least[n])
+        delay_least[n] = delay[n];
+      if (delay_measured[n] == 0 || delay[n] > delay_most[n])
+        delay_most[n] = delay[n];
       delay_measured[n]++;
+    end
     if (df_word[n] == 0 && df_frame[n] == 1)
       df_hfn[n] = int'(data[7:0]);
     if (df_word[n] >= 2)
@@ -1496,8 +1503,8 @@ module fhg_tb;
       expect_read(A_LINK + 12'(64 * n) + 12'h18, 32'hFFFF, 32'(df_losses[n]), $sformatf("SYNC_LOSS_COUNT%0d", n));
       if (check_delay && delay_measured[n] > 0) begin
         expect_read(A_LINK + 12'(64 * n) + 12'h08, 32'hFFFF, 32'(delay_seen[n]), $sformatf("DELAY_LAST%0d", n));
-        expect_read(A_LINK + 12'(64 * n) + 12'h0C, 32'hFFFF, 32'(delay_seen[n]), $sformatf("DELAY_MIN%0d", n));
-        expect_read(A_LINK + 12'(64 * n) + 12'h10, 32'hFFFF, 32'(delay_seen[n]), $sformatf("DELAY_MAX%0d", n));
+        expect_read(A_LINK + 12'(64 * n) + 12'h0C, 32'hFFFF, 32'(delay_least[n]), $sformatf("DELAY_MIN%0d", n));
+        expect_read(A_LINK + 12'(64 * n) + 12'h10, 32'hFFFF, 32'(delay_most[n]), $sformatf("DELAY_MAX%0d", n));
       end
     end
     expect_read(A_DL_FORMAT, 32'hFFFF, 32'(pm_format), "DL_FORMAT_ERR");
@@ -1764,7 +1771,7 @@ module fhg_tb;
 
   task automatic bist_run(input bit mid_traffic);
     logic [31:0] data;
-    int polls;
+    int march_start;
     int wait_start;
     // stop the downlink stream cleanly, then enter BIST with the uplink in flight
     dl_drain();
@@ -1780,17 +1787,17 @@ module fhg_tb;
     wait_cycles(40);
     bist_quiet = 1'b1;
     axil_write(A_BIST_CTRL, 32'h3);
+    march_start = cycle;
     // March C- makes 10 accesses a word, on 256 words, for two ports and two backgrounds
     wait_cycles(10100);
     expect_read(A_BIST_DONE, 32'h1F, 32'h0, "BIST_DONE sooner than a full March C- allows");
-    polls = 0;
     do begin
-      wait_cycles(200);
+      wait_cycles(20);
       axil_read(A_BIST_DONE, data);
-      polls++;
-    end while (data[4:0] != 5'h1F && polls < 100);
+    end while (data[4:0] != 5'h1F && cycle < march_start + 10240 + 200);
     if (data[4:0] != 5'h1F)
-      fail($sformatf("BIST_DONE reads %h after %0d cycles", data, 10100 + 200 * polls));
+      fail($sformatf("BIST_DONE reads %h %0d cycles after the start, more than 10 accesses a word", data,
+                     cycle - march_start));
     expect_read(A_BIST_FAIL, 32'hFFFFF, 32'h0, "BIST_FAIL");
     expect_read(A_BIST_CTRL, 32'h3, 32'h1, "BIST_CTRL in BIST mode");
     if (mid_traffic) begin
@@ -1843,6 +1850,32 @@ module fhg_tb;
     wait_ul_frames(40);
     wait_played(8);
     final_counters(1'b0);
+  endtask
+
+  // delay measurements on every link
+  task automatic wait_measured(input int count);
+    int start;
+    start = cycle;
+    while (!(delay_measured[0] >= count && delay_measured[1] >= count && delay_measured[2] >= count
+             && delay_measured[3] >= count) && cycle < start + 12000)
+      @(tick);
+    for (int n = 0; n < NL; n++)
+      if (delay_measured[n] < count)
+        fail($sformatf("link %0d made %0d of %0d round-trip measurements", n, delay_measured[n], count));
+  endtask
+
+  // the loop delay grows after the first measurement, and DELAY_MIN must keep the first value
+  task automatic run_round_trip();
+    set_delays(1244, 1250, 1262, 1283);
+    start_traffic(0, 4'hF, 29, 120);
+    wait_ul_frames(40);
+    wait_played(8);
+    wait_measured(1);
+    for (int n = 0; n < NL; n++)
+      delay[n] += 3 + 2 * n;
+    wait_measured(2);
+    wait_ul_frames(8);
+    final_counters(1'b1);
   endtask
 
   // link 0 leads link 3 by 30.5 frames and then link 1 does, so each is early at exactly 30 frames
@@ -1914,6 +1947,12 @@ module fhg_tb;
       fail("uplink rate fell with link 0 late");
     if (al_late[model_index()][0] == 0)
       fail("the model has link 0 never late; the scenario is wrong");
+    // link 0 pauses for one frame time and must keep sync, as its next frame still ends within 72 cycles
+    wait_link_frame(0);
+    wait_cycles(4);
+    delay[0] += 36;
+    wait_cycles(200);
+    expect_read(A_LINK + 12'h000, 32'h1, 32'h1, "LINK_STATUS0 sync after a pause of one frame time");
     final_counters(1'b0);
   endtask
 
@@ -2045,6 +2084,9 @@ module fhg_tb;
     logic [1:0] read_resp;
     logic [15:0] value;
     logic [15:0] expected_cfg;
+    int accept_edge;
+    int reset_edge;
+    int answer_edge;
     set_delays(420, 430, 440, 450);
     start_traffic(1, 4'hF, 29, 20);
     wait_ul_frames(20);
@@ -2180,6 +2222,42 @@ module fhg_tb;
     wait_ul_frames(20);
     wait_played(6);
     final_counters(1'b0);
+
+    // short core resets against a write in flight, links quiet
+    // The core registers are reset at the third edge after the pin falls, two for the synchronizer
+    // and one of their own. A write accepted before that edge and answered after it must get SLVERR.
+    for (int n = 0; n < NL; n++)
+      stop[n] = 1'b1;
+    for (int width = 1; width <= 2; width++)
+      for (int offset = 0; offset < 12; offset++) begin
+        value = 16'(((4 + width) << 8) | (offset + 1));
+        axil_slot();
+        fork
+          axil_write_full(A_DL_CFG, 32'(value), 4'hF, resp);
+          begin
+            wait_cycles(offset);
+            core_rst_n = 1'b0;
+            reset_edge = cycle + 3;
+            wait_cycles(width);
+            core_rst_n = 1'b1;
+          end
+          begin
+            while (s_axil_awready !== 1'b1)
+              @(tick);
+            accept_edge = cycle;
+            while (s_axil_bvalid !== 1'b1)
+              @(tick);
+            answer_edge = cycle;
+          end
+        join
+        shadow_reset();
+        wait_cycles(40);
+        axil_read(A_DL_CFG, data);
+        if (accept_edge < reset_edge && reset_edge < answer_edge && resp != 2'b10)
+          fail($sformatf("a write outstanding at a %0d-cycle core reset was answered %0d", width, resp));
+        if (resp == 2'b00 && data[15:0] != value && data[15:0] != 16'h0804)
+          fail($sformatf("DL_CFG reads %h after a write of %h answered OKAY", data[15:0], value));
+      end
   endtask
 
   // ------------------------------------------------------------------
@@ -2228,7 +2306,7 @@ module fhg_tb;
       "playout": run_playout();
       "skew_29_9": run_skew(400, 700, 1100, 1476, 2);
       "skew_30_5": run_skew_early();
-      "round_trip": run_skew(1244, 1250, 1262, 1283, 0);
+      "round_trip": run_round_trip();
       default: fail({"unknown test ", test_name});
     endcase
     $display("FIGURE cycles %0d", cycle);
