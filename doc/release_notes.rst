@@ -104,6 +104,8 @@ that stand without a failing check:
   sync falsely, would fail it. Release 1.0 does not send such a word at start-up
   (2,000 random starts passed), and the check was fixed after the release
   (f6b295e). The check of ``ALIGN_STATUS`` under traffic has the same assumption
-  and is not changed.
+  and is not changed. Checks for five surviving mutants were added after the
+  release as well (e45e899), which raise the control mutants caught to 90% at both
+  levels.
 - The deframer's resynchronization after a line error at the hyperframe boundary
   (integration manual, section Known limitations).

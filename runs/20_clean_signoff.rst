@@ -201,6 +201,63 @@ Coverage and mutant figures are unchanged (top 98.96% and 97.37%, mutants 93.3% 
 80.0% in control; partition 97.02% and 95.17%, 93.3% and 75.0%). Release 1.0 was
 signed off with the bench before this change.
 
+Surviving mutants
+-----------------
+
+Sign-off's mutant draw left six survivors at the top and seven in the partition
+after the bench fix above. Commit e45e899 adds checks for five of them, each seen to
+fail with the mutant applied by hand at RTL:
+
+.. list-table::
+   :header-rows: 1
+   :widths: 40 60
+
+   * - mutant
+     - check that catches it
+   * - ``fhg_delay_meas.sv:63``, ``count < delay_min`` inverted (partition 95)
+     - ``round_trip``: each link's loop delay grows by 3 + 2n cycles after the first
+       measurement, and ``DELAY_MIN`` and ``DELAY_MAX`` must give the least and most
+       delay
+   * - ``fhg_deframer.sv:45``, ``!frame_complete`` stuck at 1 (partition 105)
+     - ``stall``: link 0 pauses for exactly one frame time, so its next frame ends 72
+       cycles after the last, and it must keep sync
+   * - ``fhg_axil_slave.sv:164``, ``core_settled`` stuck at 1 (top 91)
+     - ``resets``: core resets of 1 and 2 cycles across a write in flight; a write
+       accepted before the reset reaches the registers and answered after it must get
+       SLVERR
+   * - ``fhg_mbist.sv:80``, ``!two_ops`` stuck at 0 (top 100, partition 92)
+     - ``mbist`` and ``bist_entry``: ``BIST_DONE`` must read 0x1F within 10,240 + 200
+       cycles of the start
+
+``signoff run --only bench,mutants,coverage,gatesim,record`` at e45e899 on run 20's
+build passed at both levels (bench 15 of 15 and 14 of 14, gatesim 22 of 22 each,
+``bench_cycles=11659`` as recorded). Control mutants caught rose from 16 of 20 to 18
+of 20 at the top and from 15 of 20 to 18 of 20 in the partition; all mutants stay at
+28 of 30, and coverage is unchanged. The ``round_trip`` test now runs 21,271 cycles
+in place of 4,195.
+
+The survivors that remain, and why no port-level test was written for them:
+
+- top 111 (``fhg_ecpri_tx.sv:88``, bit 0 of ``pairs_written``): equivalent. Every
+  burst into the packetizer is 32 samples on consecutive cycles, and the mutated count
+  still reaches 15 at sample 31, so ``write_done`` is unchanged.
+- top 94 (reset value of the deframer's ``word_count``): equivalent. Every use is
+  gated by ``in_sync``, which rises only through acquisition, and that loads the count.
+- top 22 (reset value of ``u_link1.read_select``): not observable. The stale word
+  reaches ``ul_rd_data`` only during a datapath reset and the cycle after, when the
+  aligner issues no read.
+- top 14 (clock inverted at the ICG of page 11's sequence number): the register
+  loads half a cycle earlier and is read at least a frame later. A zero-delay
+  simulation at the ports does not see it.
+- partition 106 (``sram_a_men`` held low in reset): port A is not accessed in that
+  state and its compare is not enabled, so with fault-free SRAM models no figure
+  changes. The bench cannot inject a memory fault.
+- partition 5, 26 and 94 (the SRAM wrapper's ``test_mode`` and enable pins): 5 and 26
+  differ only in test mode, outside the functional bench; 94 adds port-B reads that
+  nothing captures.
+
+These stand as listed weaknesses of the bench.
+
 Issue classes after run 20
 --------------------------
 

@@ -60,7 +60,9 @@ line rather than received in sync, and so expected a delay where none was measur
 The current RTL resets the partitions one cycle earlier and does not send that word
 (2,000 random starts passed), but a core reset while a K28.5 of the old timing is
 still on the line gives the same sequence. The delay check now waits for a K28.5
-received in sync and fails if a link never gets one. Still open: the check of
+received in sync and fails if a link never gets one. Checks for five surviving
+mutants followed (e45e899); the survivors left are equivalent or not observable at
+the ports, each listed with its reason in the run 20 record. Still open: the check of
 `ALIGN_STATUS` under traffic assumes that every link is in sync, so the same
 sequence would fail it falsely. Release 1.0 was signed off with the earlier bench;
 the run 20 record gives the trace and the sign-off runs of the new bench.
@@ -103,7 +105,7 @@ own checks that it ran.
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
 | gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 20 |
 | coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 20 |
-| mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 75.0%, top 93.3% and 80.0% | 20 |
+| mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 90.0%, top 93.3% and 90.0% with the bench of e45e899 (75.0% and 80.0% in control with the release's bench) | 20 |
 
 ## Documents
 
