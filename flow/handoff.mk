@@ -2,8 +2,20 @@
 HANDOFF := $(B)/handoff
 HANDOFF_CORNERS := slow typ fast
 
+# One SDC a mode and corner, and a capture mode for each stagger group. Each
+# is written as plain SDC from a session on the final database, so that it
+# reads without the sign-off command's helper that the constraints source.
+# The port budgets count from the register nearest the mean clock arrival,
+# which is not the same register at every corner, so a file holds one corner.
+HANDOFF_MODES_fhg_link := func bist shift
+HANDOFF_MODES_fhg_top := func bist shift capture_top capture_link0 capture_link1 capture_link2 capture_link3
+HANDOFF_SDCS_fhg_link := $(foreach mode,$(HANDOFF_MODES_fhg_link),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_SDCS_fhg_top := $(foreach mode,$(HANDOFF_MODES_fhg_top),$(foreach corner,$(HANDOFF_CORNERS),$(mode)_$(corner)))
+HANDOFF_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
+handoff_sdcs = $(foreach sdc,$(HANDOFF_SDCS_$(1)),$(HANDOFF)/$(1)/$(1)_$(sdc).sdc)
+
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v \
-  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef) $(foreach mode,$(MODES_$(1)),_$(mode).sdc))
+  $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(call handoff_sdcs,$(1))
 
 define copy
 	@mkdir -p $(@D)
@@ -28,8 +40,39 @@ $(HANDOFF)/$(1)/$(1).gds: $(B)/$(1)/final.gds
 	$$(copy)
 $(HANDOFF)/$(1)/$(1)_%.spef: $(B)/$(1)/reports/final.%.spef
 	$$(copy)
-$(HANDOFF)/$(1)/$(1)_%.sdc: constraints/$(1)_%.sdc
-	$$(copy)
+
+$(HANDOFF)/$(1).sdc.stamp: $(B)/$(1)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(B)/$(1)/reports/final.$(corner).spef) \
+    flow/setup.tcl flow/handoff_sdc.tcl $(wildcard constraints/$(1)_*.sdc) $(VIEWS_$(1)) FORCE
+	$$(stamp)
+$(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1).sdc.stamp
+	@mkdir -p $$(@D) $(B)/handoff/logs
+	$$(call run,handoff,$(1)_sdc_$$*,LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) MODE=$$* SDC=constraints/$(1)_$$(firstword $$(subst _, ,$$*)).sdc \
+	  $$(if $$(findstring capture_,$$*),CAPTURE_GROUP=$$(word 2,$$(subst _, ,$$*))) CORNER=$$(lastword $$(subst _, ,$$*)) \
+	  TARGET=$$@ HANDOFF_RUN="$(HANDOFF_RUN)" $(OPENROAD) flow/handoff_sdc.tcl)
+
+# Each written SDC times the final database as its source does at its corner:
+# worst setup and hold and the count of unconstrained endpoints, each file
+# read in a session of its own.
+$(HANDOFF)/compare/$(1)_%.txt: $(HANDOFF)/$(1)/$(1)_%.sdc flow/handoff_sdc_compare.tcl
+	@mkdir -p $$(@D)
+	@sdc=$$*; mode=$$$${sdc%%_*}; corner=$$$${sdc##*_}; group=; \
+	[[ $$$$sdc == capture_* ]] && { group=$$$${sdc#capture_}; group=$$$${group%_*}; }; \
+	for side in source handoff; do \
+	  file=constraints/$(1)_$$$$mode.sdc; [[ $$$$side == handoff ]] && file=$$<; \
+	  env LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) CORNER=$$$$corner SDC=$$$$file $$$${group:+CAPTURE_GROUP=$$$$group} \
+	    LABEL="$(1) $$$$sdc $$$$side" $(OPENROAD) flow/handoff_sdc_compare.tcl > $$(@D)/$(1)_$$$${sdc}_$$$$side.log 2>&1; \
+	done; \
+	source=$$$$(grep -h "^sdc_compare: $(1) $$$$sdc source setup " $$(@D)/$(1)_$$$${sdc}_source.log | sed 's/.* source //'); \
+	written=$$$$(grep -h "^sdc_compare: $(1) $$$$sdc handoff setup " $$(@D)/$(1)_$$$${sdc}_handoff.log | sed 's/.* handoff //'); \
+	if [[ -n $$$$source && $$$$source == "$$$$written" && $$$$source == *" unconstrained 0" ]]; then \
+	  echo "handoff: compare $(1)_$$$$sdc.sdc: PASS $$$$source"; \
+	else \
+	  echo "handoff: compare $(1)_$$$$sdc.sdc: FAIL source [$$$$source] written [$$$$written]"; \
+	fi > $$@
+$(HANDOFF)/$(1).sdc_compare: $(foreach sdc,$(HANDOFF_SDCS_$(1)),$(HANDOFF)/compare/$(1)_$(sdc).txt)
+	@echo "== handoff compare SDC $(1)"
+	@cat $$^ > $$@
+	@sed 's/^/   /' $$@
 
 $(HANDOFF)/$(1).netlist.stamp: $(B)/$(1)/final.odb flow/setup.tcl flow/handoff_netlist.tcl $(VIEWS_$(1)) FORCE
 	$$(stamp)
@@ -41,11 +84,11 @@ $(HANDOFF)/$(1)/$(1)_physical.v: $(HANDOFF)/$(1)/$(1).v
 # Every session runs, and its result lines are kept whether they pass or
 # fail, so that the handoff target fails on them. A file without a result
 # line has failed.
-$(HANDOFF)/$(1).readback: $(call handoff_files,$(1)) $(HANDOFF_READS_$(1)) flow/handoff_readback.tcl flow/handoff_gds.py
+$(HANDOFF)/$(1).readback: $(call handoff_files,$(1)) $(HANDOFF_READS_$(1)) flow/handoff_readback.tcl flow/handoff_gds.py flow/handoff_paths.py
 	@echo "== handoff read back $(1)"
 	@mkdir -p $(HANDOFF)/logs
 	@rm -f $(HANDOFF)/logs/$(1)_read_*.log
-	@for session in abstract netlist physical $(MODES_$(1)); do \
+	@for session in abstract netlist physical $(HANDOFF_SDCS_$(1)); do \
 	  view=$$$$session; mode=; \
 	  case $$$$session in abstract|netlist|physical) ;; *) view=sdc; mode=$$$$session ;; esac; \
 	  log=$(HANDOFF)/logs/$(1)_read_$$$$session.log; \
@@ -59,7 +102,9 @@ $(HANDOFF)/$(1).readback: $(call handoff_files,$(1)) $(HANDOFF_READS_$(1)) flow/
 	  grep -h "^handoff: read $$$$file in [A-Za-z]*: \(PASS\|FAIL\) " $(HANDOFF)/logs/$(1)_read_*.log \
 	    || echo "handoff: read $$$$file: FAIL no read-back result"; \
 	done > $$@.tmp; \
-	grep -h "^handoff: read-back session" $(HANDOFF)/logs/$(1)_read_*.log >> $$@.tmp || true
+	grep -h "^handoff: read-back session" $(HANDOFF)/logs/$(1)_read_*.log >> $$@.tmp || true; \
+	python3 flow/handoff_paths.py $(HANDOFF) $(1) $(notdir $(call handoff_files,$(1))) >> $$@.tmp \
+	  || echo "handoff: paths $(1): FAIL exit status $$$$?" >> $$@.tmp
 	@mv $$@.tmp $$@
 	@sed 's/^/   /' $$@
 endef
@@ -81,8 +126,12 @@ $(HANDOFF)/fhg_top/fhg_top_%.lib: $(HANDOFF)/fhg_top.views.stamp
 	$(call run,handoff,fhg_top_views_$*,LEVEL=fhg_top OUT=$(B)/fhg_top LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) CORNER=$* SDC_FUNC=constraints/fhg_top_func.sdc $(OPENROAD) flow/handoff_views.tcl)
 $(HANDOFF)/fhg_top/fhg_top.lef: $(HANDOFF)/fhg_top/fhg_top_slow.lib
 
-handoff: $(HANDOFF)/fhg_link.readback $(HANDOFF)/fhg_top.readback
+handoff: $(HANDOFF)/fhg_link.readback $(HANDOFF)/fhg_top.readback $(HANDOFF)/fhg_link.sdc_compare $(HANDOFF)/fhg_top.sdc_compare
 	@cat $^ > $(HANDOFF)/readback.log
-	@passed=$$(grep -c ": PASS " $(HANDOFF)/readback.log); failed=$$(grep -c ": FAIL " $(HANDOFF)/readback.log); \
-	  echo "handoff: $$passed views read back, $$failed failed" | tee -a $(HANDOFF)/readback.log; \
+	@read=$$(grep -c "^handoff: read .*: PASS " $(HANDOFF)/readback.log); \
+	  paths=$$(grep -c "^handoff: paths .*: PASS" $(HANDOFF)/readback.log); \
+	  compared=$$(grep -c "^handoff: compare .*: PASS" $(HANDOFF)/readback.log); \
+	  failed=$$(grep -c ": FAIL" $(HANDOFF)/readback.log); \
+	  echo "handoff: $$read views read back, $$paths files name no path outside the hand-off folder, $$compared SDC timings equal their sources, $$failed failed" \
+	    | tee -a $(HANDOFF)/readback.log; \
 	  [[ $$failed == 0 ]]

@@ -5,6 +5,18 @@ set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 set sram RM_IHPSG13_2P_256x32_c2_bm_bist
 set failed 0
 
+# Chip integration reads these files without this project's scripts or the
+# sign-off command, so a view that sources a file outside the hand-off folder
+# fails here even where that file exists.
+rename source tcl_source
+proc source {args} {
+  set file [file normalize [lindex $args end]]
+  if {[string first "[file normalize $::handoff]/" $file] != 0} {
+    error "sources $file, outside the hand-off folder"
+  }
+  uplevel 1 [list tcl_source {*}$args]
+}
+
 # Runs one read and keeps the tool's messages. A Tcl error or any warning or
 # error message counts against the view, because chip integration reads the
 # file in the same way and would get the same messages.
