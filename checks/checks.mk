@@ -31,7 +31,7 @@ CHECK_LINK_DB ?= $(CHECK_BUILD)/fhg_link/final.odb
 CHECK_TOP_DB ?= $(CHECK_BUILD)/fhg_top/final.odb
 STA := sta -no_init -exit
 
-.PHONY: check-stagger check-hold-buffers check-flat-timing check-shift-ir check-utilization
+.PHONY: check-stagger check-hold-buffers check-flat-timing check-shift-ir check-utilization check-antenna
 
 # one tool session with its log kept; a session that fails or prints no
 # result line sets status, so the recipe still runs the rest and then fails
@@ -119,4 +119,17 @@ check-utilization:
 	@status=0; \
 	$(call check_session,utilization,LEVEL=fhg_link DB=$(UTIL_LINK_DB) $(OPENROAD) checks/utilization.tcl,$(CHECK_WORK)/utilization/fhg_link.log); \
 	$(call check_session,utilization,LEVEL=fhg_top DB=$(UTIL_TOP_DB) $(OPENROAD) checks/utilization.tcl,$(CHECK_WORK)/utilization/fhg_top.log); \
+	exit $$status
+
+# antennas on the streamed layouts with the kit's deck made stricter; the
+# top's layout holds the partitions', so it sees the gates across their edges
+ANTENNA_LINK_GDS ?= $(CHECK_BUILD)/fhg_link/final.gds
+ANTENNA_TOP_GDS ?= $(CHECK_BUILD)/fhg_top/final.gds
+ANTENNA_LINK_DB ?= $(CHECK_LINK_DB)
+ANTENNA_TOP_DB ?= $(CHECK_TOP_DB)
+check-antenna:
+	@echo "== check antenna"
+	@status=0; \
+	checks/antenna.sh fhg_link $(ANTENNA_LINK_GDS) $(ANTENNA_LINK_DB) $(CHECK_WORK)/antenna || status=1; \
+	checks/antenna.sh fhg_top $(ANTENNA_TOP_GDS) $(ANTENNA_TOP_DB) $(CHECK_WORK)/antenna $(ANTENNA_LINK_DB) || status=1; \
 	exit $$status

@@ -1,0 +1,50 @@
+#!/usr/bin/env bash
+# usage: antenna.sh LEVEL GDS DATABASE WORK_DIR [PARTITION_DATABASE]
+# The top's GDS holds the partitions' layout, so its nets are whole across
+# their edges; the partition database names the gates found inside them.
+set -euo pipefail
+
+level=$1
+gds=$2
+database=$3
+work=$4
+link_database=${5:-}
+checks=$(cd "$(dirname "$0")" && pwd)
+decks=${PDK_ROOT:-/opt/pdk}/ihp-sg13g2/libs.tech/klayout/tech/drc/rule_decks
+
+fail() {
+  echo "antenna: FAIL $level: $*"
+  exit 1
+}
+
+[[ -s $gds ]] || fail "missing GDS $gds"
+[[ -s $database ]] || fail "missing database $database"
+[[ -z $link_database || -s $link_database ]] || fail "missing partition database $link_database"
+[[ -s $decks/antenna.drc ]] || fail "missing the kit's antenna deck in $decks"
+mkdir -p "$work"
+
+# The kit's deck takes a net as protected when a diode reaches it on any
+# layer, so a gate whose diode joins it only through a higher metal passes.
+# This copy counts a diode only from the layer on which it joins the gate,
+# and takes no net as protected as a whole.
+deck=$work/antenna_strict.drc
+sed -e 's/area(d) > 0.16 ? 1 : 0/0/' \
+    -e 's/{ var =>/{ "d" => diode, var =>/' \
+    -e 's/area(#{var})/area(d) > 0.16 ? 0 : &/' \
+    -e "s|^ *script_dir = .*|script_dir = '$decks'|" \
+    "$decks/antenna.drc" > "$deck"
+changes=$(diff "$decks/antenna.drc" "$deck" | grep -c '^>' || true)
+[[ $changes == 4 ]] || fail "the stricter deck changed $changes lines of the kit's deck, not 4"
+
+report=$work/$level.lyrdb
+rm -f "$report"
+klayout -b -r "$deck" -rd input="$gds" -rd topcell="$level" -rd report="$report" -rd threads=4 \
+  > "$work/${level}_deck.log" 2>&1 || { tail -20 "$work/${level}_deck.log"; fail "the antenna deck stopped"; }
+grep -q "Executing rule Ant.i" "$work/${level}_deck.log" || fail "the antenna deck did not reach its last rule"
+
+# every violation with its rule and ratio, then its gate and net by position
+"${PYTHON_EXE:-python3}" "$checks/antenna_report.py" "$report" "$work/$level.violations.tsv" || fail "report $report not read"
+LEVEL=$level DB=$database LINK_DB=$link_database VIOLATIONS=$work/$level.violations.tsv \
+  openroad -no_init -threads 4 -exit "$checks/antenna_nets.tcl" > "$work/${level}_nets.log" 2>&1 \
+  || { grep "^antenna:" "$work/${level}_nets.log" || tail -20 "$work/${level}_nets.log"; fail "violations not traced to nets"; }
+grep "^antenna:" "$work/${level}_nets.log"

@@ -1,0 +1,106 @@
+set level $::env(LEVEL)
+set limit 200.0
+
+proc fail {message} {
+  puts "antenna: FAIL $::level: $message"
+  exit 1
+}
+
+read_db $::env(DB)
+set block [ord::get_db_block]
+set units [$block getDefUnits]
+set link_block NULL
+if {$::env(LINK_DB) ne ""} {
+  set link_db [odb::dbDatabase_create]
+  odb::read_db $link_db $::env(LINK_DB)
+  set link_block [[$link_db getChip] getBlock]
+}
+
+# the cell whose outline holds a point, in database units
+proc cell_at {block x y} {
+  foreach inst [$block getInsts] {
+    set box [$inst getBBox]
+    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
+      return $inst
+    }
+  }
+  return NULL
+}
+
+# the input pin of a cell nearest a point of its gate
+proc nearest_input {inst x y} {
+  set best NULL
+  set distance 1e18
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [$iterm getNet] eq "NULL"} continue
+    set box [$iterm getBBox]
+    set dx [expr {max(0, max([$box xMin] - $x, $x - [$box xMax]))}]
+    set dy [expr {max(0, max([$box yMin] - $y, $y - [$box yMax]))}]
+    set here [expr {hypot($dx, $dy)}]
+    if {$here < $distance} {
+      set distance $here
+      set best $iterm
+    }
+  }
+  return $best
+}
+
+# a point of the top's layout that lies inside a partition, in its own units
+proc into_partition {inst x y} {
+  set box [$inst getBBox]
+  switch [$inst getOrient] {
+    R0 { return [list [expr {$x - [$box xMin]}] [expr {$y - [$box yMin]}]] }
+    MX { return [list [expr {$x - [$box xMin]}] [expr {[$box yMax] - $y}]] }
+    MY { return [list [expr {[$box xMax] - $x}] [expr {$y - [$box yMin]}]] }
+    R180 { return [list [expr {[$box xMax] - $x}] [expr {[$box yMax] - $y}]] }
+    default { fail "partition [$inst getName] stands in orientation [$inst getOrient]" }
+  }
+}
+
+# Each gate appears once for each layer from the first that breaks the rule
+# upward; a net is listed at its lowest such layer with its largest ratio.
+set order {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
+set nets {}
+set file [open $::env(VIOLATIONS)]
+set items 0
+while {[gets $file line] >= 0} {
+  if {[llength [split $line \t]] != 5} { fail "violation line not understood: $line" }
+  lassign [split $line \t] rule layer x y ratio
+  incr items
+  set dbx [expr {round($x * $units)}]
+  set dby [expr {round($y * $units)}]
+  set inst [cell_at $block $dbx $dby]
+  if {$inst eq "NULL"} { fail "no cell holds the gate at ($x, $y) of rule $rule" }
+  set where ""
+  if {[[$inst getMaster] isBlock]} {
+    if {$link_block eq "NULL"} { fail "gate at ($x, $y) lies in [$inst getName] and no partition database was given" }
+    set where "[$inst getName]/"
+    lassign [into_partition $inst $dbx $dby] dbx dby
+    set inst [cell_at $link_block $dbx $dby]
+    if {$inst eq "NULL"} { fail "no cell of the partition holds the gate at ($x, $y) of rule $rule" }
+  }
+  set iterm [nearest_input $inst $dbx $dby]
+  if {$iterm eq "NULL"} { fail "cell [$inst getName] at ($x, $y) has no connected input" }
+  set net $where[[$iterm getNet] getName]
+  set pin "$where[$inst getName]/[[$iterm getMTerm] getName]"
+  set rank [lsearch $order $layer]
+  if {![dict exists $nets $net] || $rank < [dict get $nets $net rank]} {
+    dict set nets $net [dict create rank $rank layer $layer rule $rule pin $pin x $x y $y \
+      ratio [expr {[dict exists $nets $net] ? max($ratio, [dict get $nets $net ratio]) : $ratio}]]
+  } else {
+    dict set nets $net ratio [expr {max($ratio, [dict get $nets $net ratio])}]
+  }
+}
+close $file
+
+dict for {net fields} $nets {
+  dict with fields {
+    puts [format "antenna: %s net %s gate %s from %s (%s) ratio %.1f, limit %.0f, at (%.2f, %.2f)" \
+      $level $net $pin $layer $rule $ratio $limit $x $y]
+  }
+}
+if {[dict size $nets]} {
+  puts "antenna: $level FAIL [dict size $nets] nets break the rule ($items report items)"
+  exit 1
+}
+puts "antenna: $level PASS no net breaks the rule"
