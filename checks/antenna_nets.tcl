@@ -16,15 +16,22 @@ if {$::env(LINK_DB) ne ""} {
   set link_block [[$link_db getChip] getBlock]
 }
 
-# the cell whose outline holds a point, in database units
+# The smallest cell with a connected input whose outline holds a point, in
+# database units. Fill and tap cells abut the others and hold no gate.
 proc cell_at {block x y} {
+  set best NULL
+  set area 0
   foreach inst [$block getInsts] {
     set box [$inst getBBox]
-    if {$x >= [$box xMin] && $x <= [$box xMax] && $y >= [$box yMin] && $y <= [$box yMax]} {
-      return $inst
+    if {$x < [$box xMin] || $x > [$box xMax] || $y < [$box yMin] || $y > [$box yMax]} continue
+    if {[[$inst getMaster] getType] in {CORE_SPACER CORE_WELLTAP CORE_ANTENNACELL}} continue
+    set here [expr {double([$box getDX]) * [$box getDY]}]
+    if {$best eq "NULL" || $here < $area} {
+      set best $inst
+      set area $here
     }
   }
-  return NULL
+  return $best
 }
 
 # the input pin of a cell nearest a point of its gate
@@ -72,7 +79,7 @@ while {[gets $file line] >= 0} {
   set inst [cell_at $block $dbx $dby]
   if {$inst eq "NULL"} { fail "no cell holds the gate at ($x, $y) of rule $rule" }
   set where ""
-  if {[[$inst getMaster] isBlock]} {
+  if {[[$inst getMaster] getName] eq "fhg_link"} {
     if {$link_block eq "NULL"} { fail "gate at ($x, $y) lies in [$inst getName] and no partition database was given" }
     set where "[$inst getName]/"
     lassign [into_partition $inst $dbx $dby] dbx dby
@@ -83,6 +90,10 @@ while {[gets $file line] >= 0} {
   if {$iterm eq "NULL"} { fail "cell [$inst getName] at ($x, $y) has no connected input" }
   set net $where[[$iterm getNet] getName]
   set pin "$where[$inst getName]/[[$iterm getMTerm] getName]"
+  # inside a macro, the gate is taken as its input pin nearest to the gate
+  if {[[$inst getMaster] isBlock]} {
+    append pin " (nearest pin of the macro)"
+  }
   set rank [lsearch $order $layer]
   if {![dict exists $nets $net] || $rank < [dict get $nets $net rank]} {
     dict set nets $net [dict create rank $rank layer $layer rule $rule pin $pin x $x y $y \

@@ -14,6 +14,24 @@ HANDOFF_SDCS_fhg_top := $(foreach mode,$(HANDOFF_MODES_fhg_top),$(foreach corner
 HANDOFF_RUN ?= the build of commit $(shell git rev-parse --short HEAD)
 handoff_sdcs = $(foreach sdc,$(HANDOFF_SDCS_$(1)),$(HANDOFF)/$(1)/$(1)_$(sdc).sdc)
 
+# The session that reads one mode and corner: the final database with the
+# partition's views, or for capture the flat netlists of both levels.
+# Arguments: level, MODE_CORNER, write or source or handoff, and what the
+# session is told besides.
+HANDOFF_FLAT_INPUTS_fhg_top := $(B)/fhg_link/final.v $(foreach corner,$(HANDOFF_CORNERS),$(B)/fhg_link/reports/final.$(corner).spef)
+handoff_mode = $(firstword $(subst _, ,$(1)))
+handoff_corner = $(lastword $(subst _, ,$(1)))
+handoff_sdc_file = $(if $(filter handoff,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,constraints/$(1)_$(call handoff_mode,$(2)).sdc)
+handoff_sdc_session = $(if $(findstring capture_,$(2)),\
+  env CORNER=$(call handoff_corner,$(2)) CAPTURE_GROUP=$(word 2,$(subst _, ,$(2))) SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) \
+    TOP_NETLIST=$(B)/fhg_top/final.v LINK_NETLIST=$(B)/fhg_link/final.v \
+    TOP_SPEF=$(B)/fhg_top/reports/final.$(call handoff_corner,$(2)).spef \
+    LINK_SPEF=$(B)/fhg_link/reports/final.$(call handoff_corner,$(2)).spef $(4) \
+    sta -no_init -exit flow/handoff_capture.tcl,\
+  env LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) MODE=$(2) CORNER=$(call handoff_corner,$(2)) \
+    SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) $(4) \
+    $(OPENROAD) flow/handoff_sdc$(if $(filter write,$(3)),,_compare).tcl)
+
 handoff_files = $(addprefix $(HANDOFF)/$(1)/$(1),.gds .lef .v _physical.v \
   $(foreach corner,$(HANDOFF_CORNERS),_$(corner).lib _$(corner).spef)) $(call handoff_sdcs,$(1))
 
@@ -41,30 +59,24 @@ $(HANDOFF)/$(1)/$(1).gds: $(B)/$(1)/final.gds
 $(HANDOFF)/$(1)/$(1)_%.spef: $(B)/$(1)/reports/final.%.spef
 	$$(copy)
 
-$(HANDOFF)/$(1).sdc.stamp: $(B)/$(1)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(B)/$(1)/reports/final.$(corner).spef) \
+$(HANDOFF)/$(1).sdc.stamp: $(B)/$(1)/final.odb $(B)/$(1)/final.v $(HANDOFF_FLAT_INPUTS_$(1)) flow/handoff_capture.tcl checks/flat_design.tcl $(foreach corner,$(HANDOFF_CORNERS),$(B)/$(1)/reports/final.$(corner).spef) \
     flow/setup.tcl flow/handoff_sdc.tcl $(wildcard constraints/$(1)_*.sdc) $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1).sdc.stamp
 	@mkdir -p $$(@D) $(B)/handoff/logs
-	$$(call run,handoff,$(1)_sdc_$$*,LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) MODE=$$* SDC=constraints/$(1)_$$(firstword $$(subst _, ,$$*)).sdc \
-	  $$(if $$(findstring capture_,$$*),CAPTURE_GROUP=$$(word 2,$$(subst _, ,$$*))) CORNER=$$(lastword $$(subst _, ,$$*)) \
-	  TARGET=$$@ HANDOFF_RUN="$(HANDOFF_RUN)" $(OPENROAD) flow/handoff_sdc.tcl)
+	$$(call run,handoff,$(1)_sdc_$$*,$$(call handoff_sdc_session,$(1),$$*,write,TARGET=$$@ HANDOFF_RUN="$(HANDOFF_RUN)"))
 
 # Each written SDC times the final database as its source does at its corner:
 # worst setup and hold and the count of unconstrained endpoints, each file
 # read in a session of its own.
-$(HANDOFF)/compare/$(1)_%.txt: $(HANDOFF)/$(1)/$(1)_%.sdc flow/handoff_sdc_compare.tcl
+$(HANDOFF)/compare/$(1)_%.txt: $(HANDOFF)/$(1)/$(1)_%.sdc flow/handoff_sdc_compare.tcl flow/handoff_capture.tcl
 	@mkdir -p $$(@D)
-	@sdc=$$*; mode=$$$${sdc%%_*}; corner=$$$${sdc##*_}; group=; \
-	[[ $$$$sdc == capture_* ]] && { group=$$$${sdc#capture_}; group=$$$${group%_*}; }; \
-	for side in source handoff; do \
-	  file=constraints/$(1)_$$$$mode.sdc; [[ $$$$side == handoff ]] && file=$$<; \
-	  env LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) CORNER=$$$$corner SDC=$$$$file $$$${group:+CAPTURE_GROUP=$$$$group} \
-	    LABEL="$(1) $$$$sdc $$$$side" $(OPENROAD) flow/handoff_sdc_compare.tcl > $$(@D)/$(1)_$$$${sdc}_$$$$side.log 2>&1; \
-	done; \
+	@sdc=$$*; \
+	$$(call handoff_sdc_session,$(1),$$*,source,LABEL="$(1) $$* source") > $$(@D)/$(1)_$$*_source.log 2>&1; \
+	$$(call handoff_sdc_session,$(1),$$*,handoff,LABEL="$(1) $$* handoff") > $$(@D)/$(1)_$$*_handoff.log 2>&1; \
 	source=$$$$(grep -h "^sdc_compare: $(1) $$$$sdc source setup " $$(@D)/$(1)_$$$${sdc}_source.log | sed 's/.* source //'); \
 	written=$$$$(grep -h "^sdc_compare: $(1) $$$$sdc handoff setup " $$(@D)/$(1)_$$$${sdc}_handoff.log | sed 's/.* handoff //'); \
-	if [[ -n $$$$source && $$$$source == "$$$$written" && $$$$source == *" unconstrained 0" ]]; then \
+	if [[ -n $$$$source && $$$$source == "$$$$written" && ( $$$$source == *" unconstrained 0" || $$$$source == *"(every one in a held group)" ) ]]; then \
 	  echo "handoff: compare $(1)_$$$$sdc.sdc: PASS $$$$source"; \
 	else \
 	  echo "handoff: compare $(1)_$$$$sdc.sdc: FAIL source [$$$$source] written [$$$$written]"; \
