@@ -120,3 +120,23 @@ check-utilization:
 	$(call check_session,utilization,LEVEL=fhg_link DB=$(UTIL_LINK_DB) $(OPENROAD) checks/utilization.tcl,$(CHECK_WORK)/utilization/fhg_link.log); \
 	$(call check_session,utilization,LEVEL=fhg_top DB=$(UTIL_TOP_DB) $(OPENROAD) checks/utilization.tcl,$(CHECK_WORK)/utilization/fhg_top.log); \
 	exit $$status
+
+# Electromigration of the supply grid at both levels: the grid model's
+# currents at full load (signoff's ir folder of each level) and in shift
+# (written by check-shift-ir into its work folder), on the routed geometry
+EM_TOP_OUT ?= $(CHECK_BUILD)/signoff/fhg_top
+EM_LINK_OUT ?= $(CHECK_BUILD)/signoff/fhg_link
+EM_TOP_DB ?= $(CHECK_TOP_DB)
+EM_LINK_DB ?= $(CHECK_LINK_DB)
+EM_SHIFT ?= $(CHECK_WORK)/shift_ir
+.PHONY: check-em
+check-em:
+	@echo "== check em"
+	@mkdir -p $(CHECK_WORK)/em
+	@status=0; \
+	$(call check_session,em,LEVEL=fhg_link DB=$(EM_LINK_DB) OUT=$(CHECK_WORK)/em/fhg_link.geometry $(OPENROAD) checks/em_geometry.tcl,$(CHECK_WORK)/em/geometry_fhg_link.log); \
+	$(call check_session,em,LEVEL=fhg_top DB=$(EM_TOP_DB) OUT=$(CHECK_WORK)/em/fhg_top.geometry $(OPENROAD) checks/em_geometry.tcl,$(CHECK_WORK)/em/geometry_fhg_top.log); \
+	[[ $$status == 0 ]] || { echo "em: FAIL geometry"; exit 1; }
+	@python3 checks/em.py --sources signoff/fhg_top.toml \
+	  --level fhg_link $(CHECK_WORK)/em/fhg_link.geometry $(EM_LINK_OUT)/ir $(EM_SHIFT) \
+	  --level fhg_top $(CHECK_WORK)/em/fhg_top.geometry $(EM_TOP_OUT)/ir $(EM_SHIFT) | tee $(CHECK_WORK)/em/em.log

@@ -121,14 +121,15 @@ if {$level eq "fhg_link"} {
     [expr {1e3 * $top_power}] [expr {1e3 * $partitions}] [expr {1e3 * ($top_power + $partitions)}]]
 }
 
-# static drop on each rail
+# static drop on each rail, with the current of every grid segment for the
+# electromigration check
 set_pdnsim_net_voltage -net VDD -voltage $supply
 set_pdnsim_net_voltage -net VSS -voltage 0.0
 set failures 0
 foreach net_name {VDD VSS} {
   set errors $work/${level}_$net_name.errors
   if {[catch {tee -quiet -variable log [list analyze_power_grid -net $net_name -error_file $errors \
-      -voltage_file $work/${level}_$net_name.voltage]} message]} {
+      -voltage_file $work/${level}_$net_name.voltage -enable_em -em_outfile $work/${level}_$net_name.current.csv]} message]} {
     fail "analyze_power_grid on $net_name stopped ($message), see $errors"
   }
   if {![regexp {Worstcase IR drop: *([-+.0-9eE]+) V} $log -> drop]} {
