@@ -54,6 +54,7 @@ class Geometry:
         self.pitch = {}
         self.cut_of = {}
         self.units = None
+        self.die = None
         if not os.path.isfile(path):
             raise Failure(f"missing geometry {path}")
         with open(path) as stream:
@@ -63,6 +64,10 @@ class Geometry:
                 try:
                     if kind == "units":
                         self.units = int(words[1])
+                    elif kind == "die":
+                        self.die = tuple(map(int, words[1:5]))
+                        if len(self.die) != 4:
+                            raise ValueError
                     elif kind == "pitch":
                         self.pitch[words[1]] = int(words[2])
                     elif kind in ("wire", "metal", "pin", "ipin"):
@@ -84,8 +89,8 @@ class Geometry:
                         raise ValueError
                 except ValueError:
                     raise Failure(f"unread line {number} of {path}: {line.strip()}")
-        if not self.units:
-            raise Failure(f"{path} gives no units")
+        if not self.units or not self.die:
+            raise Failure(f"{path} gives no units or die")
         self.index = {}
         for key, boxes in self.boxes.items():
             grid = collections.defaultdict(list)
@@ -96,7 +101,7 @@ class Geometry:
             self.index[key] = grid
 
     def node_pitch(self, layer):
-        return min(NODE_PITCH_UM * self.units, 10 * max(1, self.pitch.get(layer, 1)))
+        return min(round(NODE_PITCH_UM * self.units), 10 * max(1, self.pitch.get(layer, 1)))
 
     def at(self, net, layer, point):
         grid = self.index.get((net, layer))
@@ -369,6 +374,15 @@ def check_feeds(geometry, level, net, rows, case, worst, sources, taps):
                 problems.append(f"source at {where(middle, units)} on {len(matched)} taps")
                 continue
             middle = matched[0]
+            # the current enters from the die edge, so the tap's width is taken along it
+            die = geometry.die
+            if pin[1] == die[1] or pin[3] == die[3]:
+                width_um = (pin[2] - pin[0]) / units
+            elif pin[0] == die[0] or pin[2] == die[2]:
+                width_um = (pin[3] - pin[1]) / units
+            else:
+                problems.append(f"tap at {where(middle, units)} off the die edge")
+                continue
             if NARROW_TAP:
                 narrow_net, narrow_x, narrow_width = NARROW_TAP.split(":")
                 if narrow_net == net and abs(float(narrow_x) * units - middle[0]) < units:

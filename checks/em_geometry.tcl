@@ -17,6 +17,8 @@ set tech [ord::get_db_tech]
 
 set out [open $out_file.part w]
 puts $out "units [$block getDbUnitsPerMicron]"
+set die [$block getDieArea]
+puts $out "die [$die xMin] [$die yMin] [$die xMax] [$die yMax]"
 foreach layer [$tech getLayers] {
   if {[$layer getRoutingLevel] > 0} { puts $out "pitch [$layer getName] [$layer getPitch]" }
 }
