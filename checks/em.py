@@ -33,6 +33,7 @@ CELL = 50000
 
 # EM_NARROW_TAP=NET:X:WIDTH (um) narrows the top's tap of NET at x = X to WIDTH, to see the check fail
 NARROW_TAP = os.environ.get("EM_NARROW_TAP", "")
+narrowed = []
 
 
 class Failure(Exception):
@@ -387,6 +388,7 @@ def check_feeds(geometry, level, net, rows, case, worst, sources, taps):
                 narrow_net, narrow_x, narrow_width = NARROW_TAP.split(":")
                 if narrow_net == net and abs(float(narrow_x) * units - middle[0]) < units:
                     width_um = float(narrow_width)
+                    narrowed.append(case)
         milliamps = SCALE * total * 1e3
         limit = line_limit(layer, width_um)
         worst.add((net, kind), milliamps / limit,
@@ -465,6 +467,9 @@ def main():
     except Exception as error:
         print(f"em: FAIL {type(error).__name__}: {error}")
         raise
+    if NARROW_TAP and not narrowed:
+        print(f"em: FAIL EM_NARROW_TAP={NARROW_TAP} matches no tap")
+        return 1
     if over or problems:
         print(f"em: FAIL {over} layers over the limit, {problems} inputs not matched")
         return 1
