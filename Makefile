@@ -233,11 +233,11 @@ early:
 # checks beside the top's sign-off. The top's sign-off takes the partition's
 # power from the partition's report, and the flat timing check reads the
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
-FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization
+FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
 CHECK_DATABASES := SCAN_LINK_DB=$(B)/fhg_link/final.odb SCAN_TOP_DB=$(B)/fhg_top/final.odb \
   RESET_TOP_NETLIST=$(B)/fhg_top/final.v RESET_LINK_NETLIST=$(B)/fhg_link/final.v
-.PHONY: signoff-link signoff-top final-checks flat-check
+.PHONY: signoff-link signoff-top final-checks flat-check em-check
 signoff-link: link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/fhg_link.toml --out $(B)/signoff/fhg_link; echo $$? > $(STATUS)/fhg_link
@@ -258,9 +258,15 @@ flat-check: signoff-link signoff-top
 	@mkdir -p $(STATUS)
 	@$(MAKE) --no-print-directory check-flat-timing; echo $$? > $(STATUS)/flat
 
-signoff: signoff-link signoff-top final-checks flat-check
-	@for part in fhg_link fhg_top checks flat; do echo "signoff: $$part exit status $$(cat $(STATUS)/$$part)"; done
-	@! grep -qv '^0$$' $(STATUS)/fhg_link $(STATUS)/fhg_top $(STATUS)/checks $(STATUS)/flat
+# electromigration reads the grid currents of both sign-off runs and those of
+# the shift IR check
+em-check: signoff-link signoff-top final-checks
+	@mkdir -p $(STATUS)
+	@$(MAKE) --no-print-directory check-em; echo $$? > $(STATUS)/em
+
+signoff: signoff-link signoff-top final-checks flat-check em-check
+	@for part in fhg_link fhg_top checks flat em; do echo "signoff: $$part exit status $$(cat $(STATUS)/$$part)"; done
+	@! grep -qv '^0$$' $(STATUS)/fhg_link $(STATUS)/fhg_top $(STATUS)/checks $(STATUS)/flat $(STATUS)/em
 
 check-top: $(B)/fhg_top/place.done
 	@LEVEL=fhg_top OUT=$(B)/fhg_top $(OPENROAD) flow/check_floorplan.tcl > $(B)/fhg_top/logs/check_floorplan.log 2>&1; \

@@ -133,3 +133,23 @@ check-antenna:
 	checks/antenna.sh fhg_link $(ANTENNA_LINK_GDS) $(ANTENNA_LINK_DB) $(CHECK_WORK)/antenna || status=1; \
 	checks/antenna.sh fhg_top $(ANTENNA_TOP_GDS) $(ANTENNA_TOP_DB) $(CHECK_WORK)/antenna $(ANTENNA_LINK_DB) || status=1; \
 	exit $$status
+
+# Electromigration of the supply grid at both levels: the grid model's
+# currents at full load (signoff's ir folder of each level) and in shift
+# (written by check-shift-ir into its work folder), on the routed geometry
+EM_TOP_OUT ?= $(CHECK_BUILD)/signoff/fhg_top
+EM_LINK_OUT ?= $(CHECK_BUILD)/signoff/fhg_link
+EM_TOP_DB ?= $(CHECK_TOP_DB)
+EM_LINK_DB ?= $(CHECK_LINK_DB)
+EM_SHIFT ?= $(CHECK_WORK)/shift_ir
+.PHONY: check-em
+check-em:
+	@echo "== check em"
+	@mkdir -p $(CHECK_WORK)/em
+	@status=0; \
+	$(call check_session,em,LEVEL=fhg_link DB=$(EM_LINK_DB) OUT=$(CHECK_WORK)/em/fhg_link.geometry $(OPENROAD) checks/em_geometry.tcl,$(CHECK_WORK)/em/geometry_fhg_link.log); \
+	$(call check_session,em,LEVEL=fhg_top DB=$(EM_TOP_DB) OUT=$(CHECK_WORK)/em/fhg_top.geometry $(OPENROAD) checks/em_geometry.tcl,$(CHECK_WORK)/em/geometry_fhg_top.log); \
+	[[ $$status == 0 ]] || { echo "em: FAIL geometry"; exit 1; }
+	@python3 checks/em.py --sources signoff/fhg_top.toml \
+	  --level fhg_link $(CHECK_WORK)/em/fhg_link.geometry $(EM_LINK_OUT)/ir $(EM_SHIFT) \
+	  --level fhg_top $(CHECK_WORK)/em/fhg_top.geometry $(EM_TOP_OUT)/ir $(EM_SHIFT) | tee $(CHECK_WORK)/em/em.log
