@@ -8,6 +8,9 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 B := build
+# each level's last database: the partition's own, the top's after its ECOs
+FINAL_fhg_link := $(B)/fhg_link
+FINAL_fhg_top := $(B)/eco/antenna_1_0_1/fhg_top
 OPENROAD := openroad -no_init -threads 4 -exit
 YOSYS := yosys
 
@@ -233,20 +236,27 @@ early:
 # checks beside the top's sign-off. The top's sign-off takes the partition's
 # power from the partition's report, and the flat timing check reads the
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
+# The last database of each level is signed off: the partition's own, and
+# the top after the ECOs that follow release 1.0 (eco/).
 FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
-CHECK_DATABASES := SCAN_LINK_DB=$(B)/fhg_link/final.odb SCAN_TOP_DB=$(B)/fhg_top/final.odb \
-  RESET_TOP_NETLIST=$(B)/fhg_top/final.v RESET_LINK_NETLIST=$(B)/fhg_link/final.v
+TOP_SIGNOFF := fhg_top_antenna
+CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINAL_fhg_top)/final.odb \
+  SCAN_LINK_DB=$(FINAL_fhg_link)/final.odb SCAN_TOP_DB=$(FINAL_fhg_top)/final.odb \
+  SCAN_TOP_REPORT=$(B)/fhg_top/logs/6_scan_chains.log \
+  RESET_TOP_NETLIST=$(FINAL_fhg_top)/final.v RESET_LINK_NETLIST=$(FINAL_fhg_link)/final.v \
+  ANTENNA_TOP_GDS=$(FINAL_fhg_top)/final.gds ANTENNA_LINK_GDS=$(FINAL_fhg_link)/final.gds \
+  FLAT_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) EM_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF)
 .PHONY: signoff-link signoff-top final-checks flat-check em-check
 signoff-link: link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/fhg_link.toml --out $(B)/signoff/fhg_link; echo $$? > $(STATUS)/fhg_link
 
-signoff-top: top signoff-link
+signoff-top: top eco-antenna signoff-link
 	@mkdir -p $(STATUS)
-	@signoff run signoff/fhg_top.toml --out $(B)/signoff/fhg_top; echo $$? > $(STATUS)/fhg_top
+	@signoff run signoff/$(TOP_SIGNOFF).toml --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top
+final-checks: link top eco-antenna
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
@@ -256,13 +266,13 @@ final-checks: link top
 
 flat-check: signoff-link signoff-top
 	@mkdir -p $(STATUS)
-	@$(MAKE) --no-print-directory check-flat-timing; echo $$? > $(STATUS)/flat
+	@$(MAKE) --no-print-directory check-flat-timing $(CHECK_DATABASES); echo $$? > $(STATUS)/flat
 
 # electromigration reads the grid currents of both sign-off runs and those of
 # the shift IR check
 em-check: signoff-link signoff-top final-checks
 	@mkdir -p $(STATUS)
-	@$(MAKE) --no-print-directory check-em; echo $$? > $(STATUS)/em
+	@$(MAKE) --no-print-directory check-em $(CHECK_DATABASES); echo $$? > $(STATUS)/em
 
 signoff: signoff-link signoff-top final-checks flat-check em-check
 	@for part in fhg_link fhg_top checks flat em; do echo "signoff: $$part exit status $$(cat $(STATUS)/$$part)"; done
@@ -276,3 +286,4 @@ FORCE:
 
 include checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk

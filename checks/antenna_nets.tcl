@@ -95,11 +95,14 @@ while {[gets $file line] >= 0} {
     append pin " (nearest pin of the macro)"
   }
   set rank [lsearch $order $layer]
+  set pins [expr {[dict exists $nets $net] ? [dict get $nets $net pins] : {}}]
+  if {$pin ni $pins} { lappend pins $pin }
   if {![dict exists $nets $net] || $rank < [dict get $nets $net rank]} {
-    dict set nets $net [dict create rank $rank layer $layer rule $rule pin $pin x $x y $y \
+    dict set nets $net [dict create rank $rank layer $layer rule $rule pins $pins x $x y $y \
       ratio [expr {[dict exists $nets $net] ? max($ratio, [dict get $nets $net ratio]) : $ratio}]]
   } else {
     dict set nets $net ratio [expr {max($ratio, [dict get $nets $net ratio])}]
+    dict set nets $net pins $pins
   }
 }
 close $file
@@ -107,7 +110,7 @@ close $file
 dict for {net fields} $nets {
   dict with fields {
     puts [format "antenna: %s net %s gate %s from %s (%s) ratio %.1f, limit %.0f, at (%.2f, %.2f)" \
-      $level $net $pin $layer $rule $ratio $limit $x $y]
+      $level $net [join $pins ", "] $layer $rule $ratio $limit $x $y]
   }
 }
 if {[dict size $nets]} {

@@ -24,7 +24,7 @@ check-scan-link: $(SCAN_LINK_DB)
 # the top flushes its own chains and the partitions' through their scan ports
 check-scan-top: $(SCAN_TOP_DB) $(SCAN_LINK_DB)
 	@echo "== check scan fhg_top"
-	@checks/scan_shift.sh fhg_top $(SCAN_TOP_DB) $(CHECK_WORK)/scan_top $(SCAN_LINK_DB)
+	@$(if $(SCAN_TOP_REPORT),SCAN_REPORT=$(SCAN_TOP_REPORT)) checks/scan_shift.sh fhg_top $(SCAN_TOP_DB) $(CHECK_WORK)/scan_top $(SCAN_LINK_DB)
 
 # routed databases of both levels for the layout checks
 CHECK_LINK_DB ?= $(CHECK_BUILD)/fhg_link/final.odb

@@ -1,5 +1,8 @@
-# hard-macro views of both levels for chip integration
+# hard-macro views of both levels for chip integration, from each level's
+# last database: the partition's own, and the top's after its ECOs
 HANDOFF := $(B)/handoff
+FINAL_fhg_link ?= $(B)/fhg_link
+FINAL_fhg_top ?= $(B)/fhg_top
 HANDOFF_CORNERS := slow typ fast
 
 # One SDC a mode and corner, and a capture mode for each stagger group. Each
@@ -18,17 +21,17 @@ handoff_sdcs = $(foreach sdc,$(HANDOFF_SDCS_$(1)),$(HANDOFF)/$(1)/$(1)_$(sdc).sd
 # partition's views, or for capture the flat netlists of both levels.
 # Arguments: level, MODE_CORNER, write or source or handoff, and what the
 # session is told besides.
-HANDOFF_FLAT_INPUTS_fhg_top := $(B)/fhg_link/final.v $(foreach corner,$(HANDOFF_CORNERS),$(B)/fhg_link/reports/final.$(corner).spef)
+HANDOFF_FLAT_INPUTS_fhg_top := $(FINAL_fhg_link)/final.v $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_fhg_link)/reports/final.$(corner).spef)
 handoff_mode = $(firstword $(subst _, ,$(1)))
 handoff_corner = $(lastword $(subst _, ,$(1)))
 handoff_sdc_file = $(if $(filter handoff,$(3)),$(HANDOFF)/$(1)/$(1)_$(2).sdc,constraints/$(1)_$(call handoff_mode,$(2)).sdc)
 handoff_sdc_session = $(if $(findstring capture_,$(2)),\
   env CORNER=$(call handoff_corner,$(2)) CAPTURE_GROUP=$(word 2,$(subst _, ,$(2))) SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) \
-    TOP_NETLIST=$(B)/fhg_top/final.v LINK_NETLIST=$(B)/fhg_link/final.v \
-    TOP_SPEF=$(B)/fhg_top/reports/final.$(call handoff_corner,$(2)).spef \
-    LINK_SPEF=$(B)/fhg_link/reports/final.$(call handoff_corner,$(2)).spef $(4) \
+    TOP_NETLIST=$(FINAL_fhg_top)/final.v LINK_NETLIST=$(FINAL_fhg_link)/final.v \
+    TOP_SPEF=$(FINAL_fhg_top)/reports/final.$(call handoff_corner,$(2)).spef \
+    LINK_SPEF=$(FINAL_fhg_link)/reports/final.$(call handoff_corner,$(2)).spef $(4) \
     sta -no_init -exit flow/handoff_capture.tcl,\
-  env LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) MODE=$(2) CORNER=$(call handoff_corner,$(2)) \
+  env LEVEL=$(1) OUT=$(FINAL_$(1)) LINK_VIEWS=$(VIEWS) MODE=$(2) CORNER=$(call handoff_corner,$(2)) \
     SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) $(4) \
     $(OPENROAD) flow/handoff_sdc$(if $(filter write,$(3)),,_compare).tcl)
 
@@ -54,12 +57,12 @@ HANDOFF_READS_fhg_link :=
 HANDOFF_READS_fhg_top := $(HANDOFF)/fhg_link/fhg_link.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fhg_link/fhg_link_$(corner).lib)
 
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(B)/$(1)/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(FINAL_$(1))/final.gds
 	$$(copy)
-$(HANDOFF)/$(1)/$(1)_%.spef: $(B)/$(1)/reports/final.%.spef
+$(HANDOFF)/$(1)/$(1)_%.spef: $(FINAL_$(1))/reports/final.%.spef
 	$$(copy)
 
-$(HANDOFF)/$(1).sdc.stamp: $(B)/$(1)/final.odb $(B)/$(1)/final.v $(HANDOFF_FLAT_INPUTS_$(1)) flow/handoff_capture.tcl checks/flat_design.tcl $(foreach corner,$(HANDOFF_CORNERS),$(B)/$(1)/reports/final.$(corner).spef) \
+$(HANDOFF)/$(1).sdc.stamp: $(FINAL_$(1))/final.odb $(FINAL_$(1))/final.v $(HANDOFF_FLAT_INPUTS_$(1)) flow/handoff_capture.tcl checks/flat_design.tcl $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_$(1))/reports/final.$(corner).spef) \
     flow/setup.tcl flow/handoff_sdc.tcl $(wildcard constraints/$(1)_*.sdc) $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1).sdc.stamp
@@ -86,11 +89,11 @@ $(HANDOFF)/$(1).sdc_compare: $(foreach sdc,$(HANDOFF_SDCS_$(1)),$(HANDOFF)/compa
 	@cat $$^ > $$@
 	@sed 's/^/   /' $$@
 
-$(HANDOFF)/$(1).netlist.stamp: $(B)/$(1)/final.odb flow/setup.tcl flow/handoff_netlist.tcl $(VIEWS_$(1)) FORCE
+$(HANDOFF)/$(1).netlist.stamp: $(FINAL_$(1))/final.odb flow/setup.tcl flow/handoff_netlist.tcl $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1).netlist.stamp
 	@mkdir -p $$(@D)
-	$$(call run,handoff,$(1)_netlist,LEVEL=$(1) OUT=$(B)/$(1) LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_netlist.tcl)
+	$$(call run,handoff,$(1)_netlist,LEVEL=$(1) OUT=$(FINAL_$(1)) LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_netlist.tcl)
 $(HANDOFF)/$(1)/$(1)_physical.v: $(HANDOFF)/$(1)/$(1).v
 
 # Every session runs, and its result lines are kept whether they pass or
@@ -130,12 +133,12 @@ $(HANDOFF)/fhg_link/fhg_link_%.lib: $(VIEWS)/fhg_link_%.lib
 	$(copy)
 
 # the top's own views, one corner a session
-$(HANDOFF)/fhg_top.views.stamp: $(B)/fhg_top/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(B)/fhg_top/reports/final.$(corner).spef) \
+$(HANDOFF)/fhg_top.views.stamp: $(FINAL_fhg_top)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_fhg_top)/reports/final.$(corner).spef) \
     flow/setup.tcl flow/handoff_views.tcl constraints/fhg_top_func.sdc $(VIEW_FILES) FORCE
 	$(stamp)
 $(HANDOFF)/fhg_top/fhg_top_%.lib: $(HANDOFF)/fhg_top.views.stamp
 	@mkdir -p $(@D)
-	$(call run,handoff,fhg_top_views_$*,LEVEL=fhg_top OUT=$(B)/fhg_top LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) CORNER=$* SDC_FUNC=constraints/fhg_top_func.sdc $(OPENROAD) flow/handoff_views.tcl)
+	$(call run,handoff,fhg_top_views_$*,LEVEL=fhg_top OUT=$(FINAL_fhg_top) LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) CORNER=$* SDC_FUNC=constraints/fhg_top_func.sdc $(OPENROAD) flow/handoff_views.tcl)
 $(HANDOFF)/fhg_top/fhg_top.lef: $(HANDOFF)/fhg_top/fhg_top_slow.lib
 
 handoff: $(HANDOFF)/fhg_link.readback $(HANDOFF)/fhg_top.readback $(HANDOFF)/fhg_link.sdc_compare $(HANDOFF)/fhg_top.sdc_compare
