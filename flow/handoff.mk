@@ -79,7 +79,7 @@ $(HANDOFF)/compare/$(1)_%.txt: $(HANDOFF)/$(1)/$(1)_%.sdc flow/handoff_sdc_compa
 	$$(call handoff_sdc_session,$(1),$$*,handoff,LABEL="$(1) $$* handoff") > $$(@D)/$(1)_$$*_handoff.log 2>&1; \
 	source=$$$$(grep -h "^sdc_compare: $(1) $$$$sdc source setup " $$(@D)/$(1)_$$$${sdc}_source.log | sed 's/.* source //'); \
 	written=$$$$(grep -h "^sdc_compare: $(1) $$$$sdc handoff setup " $$(@D)/$(1)_$$$${sdc}_handoff.log | sed 's/.* handoff //'); \
-	if [[ -n $$$$source && $$$$source == "$$$$written" && ( $$$$source == *" unconstrained 0" || $$$$source == *"(every one in a held group)" ) ]]; then \
+	if [[ -n $$$$source && $$$$source == "$$$$written" && ( $$$$source == *" unconstrained 0" || $$$$source == *"(every one in or reached only from a held group)" ) ]]; then \
 	  echo "handoff: compare $(1)_$$$$sdc.sdc: PASS $$$$source"; \
 	else \
 	  echo "handoff: compare $(1)_$$$$sdc.sdc: FAIL source [$$$$source] written [$$$$written]"; \

@@ -50,8 +50,16 @@ if {[info exists ::env(TARGET)]} {
   exit 0
 }
 
+# the stagger group of a pin by its instance's name; a port is the top's
+proc group_of {name} {
+  set group top
+  regexp {^u_(link[0-3])/} $name -> group
+  return $group
+}
+
 # compare: worst setup and hold, and the unconstrained endpoints, each of
-# which must lie in a group whose shift clock this capture holds
+# which must lie in a group whose shift clock this capture holds, or be
+# reached only from such groups
 set setup [worst_slack -max]
 set hold [worst_slack -min]
 if {![string is double -strict $setup] || ![string is double -strict $hold]} {
@@ -71,10 +79,25 @@ foreach line [split $text \n] {
     fail "check_setup line not understood: $line"
   }
   incr listed
-  set group top
-  regexp {^u_(link[0-3])/} $line -> group
-  if {$group eq $capture_group || [llength [get_ports -quiet $line]]} { incr active }
+  set port [llength [get_ports -quiet $line]]
+  if {!$port && [group_of $line] ne $capture_group} continue
+  set object [expr {$port ? [get_ports $line] : [get_pins $line]}]
+  set pulsed 0
+  set starts [get_fanin -to $object -flat -startpoints_only -trace_arcs timing]
+  if {![llength $starts]} { fail "nothing starts a path to the unconstrained endpoint $line" }
+  foreach start $starts {
+    set name [get_full_name $start]
+    if {$name eq $line} continue
+    if {[llength [get_ports -quiet $name]] || [group_of $name] eq $capture_group} {
+      set pulsed 1
+      break
+    }
+  }
+  if {$pulsed} {
+    incr active
+    puts "sdc_compare: $label unconstrained $line is reached from the pulsed group"
+  }
 }
 if {$listed != $unconstrained} { fail "check_setup lists $listed of $unconstrained unconstrained endpoints" }
-set where [expr {$active ? "$active in the pulsed group or at a port" : "every one in a held group"}]
+set where [expr {$active ? "$active reached from the pulsed group" : "every one in or reached only from a held group"}]
 puts [format "sdc_compare: %s setup %.4f hold %.4f unconstrained %d (%s)" $label $setup $hold $unconstrained $where]
