@@ -1,0 +1,11 @@
+# integration manual tables from one build's databases, check outputs and
+# sign-off reports; RUN names that build's run in the manual
+B ?= build
+RUN ?= release 1.0, run 20 (the clean rebuild of commit 718a335)
+DOC_WORK ?= build/doc_tables
+DOC_OPENROAD ?= openroad -no_init -threads 4 -exit
+
+.PHONY: doc-tables
+doc-tables:
+	@echo "== doc tables from $(B)"
+	@python3 flow/integration_tables.py --build $(B) --run "$(RUN)" --work $(DOC_WORK) --out doc/tables --openroad "$(DOC_OPENROAD)"
