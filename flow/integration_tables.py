@@ -1,5 +1,6 @@
 import argparse
 import csv
+import decimal
 import fnmatch
 import json
 import math
@@ -41,10 +42,10 @@ def group_name(clock):
 def list_table(header, rows, widths):
     lines = [".. list-table::", "   :header-rows: 1", "   :widths: " + " ".join(str(width) for width in widths), ""]
     for row in [header] + rows:
-        if len(row) != len(header) or any(cell in ("", None) for cell in row[:1]):
-            raise ValueError(f"table row {row} does not fit the header {header}")
+        if len(row) != len(header) or any(cell in ("", None) for cell in row):
+            raise ValueError(f"table row {row} has a hole or does not fit the header {header}")
         lines.append(f"   * - {row[0]}")
-        lines += [f"     - {cell}" if cell != "" else "     -" for cell in row[1:]]
+        lines += [f"     - {cell}" for cell in row[1:]]
     return lines
 
 
@@ -203,12 +204,34 @@ def taps_of(build):
     return sorted(taps, key=lambda tap: (order[(tap["edge"], tap["net"])], tap["box"][0]))
 
 
-def tap_currents(path, taps, expected_amps):
-    """current that each tap feeds into the grid, in amperes
+def signoff_sources(build, net, taps):
+    """the source shape of each tap in the top's sign-off IR run, from the script that it ran"""
+    script = build.file(f"signoff/fhg_top/ir/{net}.tcl")
+    lines = [line for line in script.read_text().splitlines() if line.startswith("set ::so::sources ")]
+    if len(lines) != 1:
+        raise ValueError(f"{script} sets no sources")
+    units = float(build.facts("fhg_top")["units"][0][0])
+    shapes = [(layer, [float(value) / units for value in box])
+              for layer, *box in re.findall(r'\[list "(\w+)" \[list "(-?\d+)" "(-?\d+)" "(-?\d+)" "(-?\d+)"\]\]', lines[0])]
+    regions = []
+    for tap in taps:
+        x0, y0, x1, y1 = tap["box"]
+        over = [(layer, box) for layer, box in shapes
+                if layer == tap["layer"] and box[0] < x1 and x0 < box[2] and box[1] < y1 and y0 < box[3]]
+        if len(over) != 1:
+            raise ValueError(f"{script}: {len(over)} sources overlap the {net} tap at x {(x0 + x1) / 2:.1f} um")
+        regions.append(over[0])
+    if len(shapes) != len(taps):
+        raise ValueError(f"{script} has {len(shapes)} sources for {len(taps)} taps")
+    return regions
+
+
+def tap_currents(path, regions, expected_amps):
+    """current that each source feeds into the grid, in amperes
 
     Every source node stands at the supply, the highest voltage of its rail
-    (the lowest for VSS), so each segment that leaves a tap's nodes carries
-    current away from it, and their sum is what the tap injects."""
+    (the lowest for VSS), so each segment that leaves a source's nodes carries
+    current away from it, and their sum is what the source injects."""
     nodes = {}
     segments = []
     with open(need(path)) as stream:
@@ -231,9 +254,8 @@ def tap_currents(path, taps, expected_amps):
 
     # a source that covers no node is stretched to the nearest one, as sign-off does
     currents = []
-    for tap in taps:
-        x0, y0, x1, y1 = tap["box"]
-        layer_nodes = nodes.get(tap["layer"], set())
+    for layer, (x0, y0, x1, y1) in regions:
+        layer_nodes = nodes.get(layer, set())
         inside = {node for node in layer_nodes if x0 - 1e-3 <= node[1] <= x1 + 1e-3 and y0 - 1e-3 <= node[2] <= y1 + 1e-3}
         if not inside and layer_nodes:
             centre = ((x0 + x1) / 2, (y0 + y1) / 2)
@@ -241,7 +263,7 @@ def tap_currents(path, taps, expected_amps):
             inside = {node for node in layer_nodes if math.dist(centre, node[1:]) <= nearest + 1e-3}
         amps = sum(current for first, second, current in segments if (first in inside) != (second in inside))
         if not inside or amps <= 0:
-            raise ValueError(f"{path}: no current leaves the {tap['net']} tap at x {(x0 + x1) / 2:.1f} um")
+            raise ValueError(f"{path}: no current leaves the source at x {(x0 + x1) / 2:.1f} um")
         currents.append(amps)
     total = sum(currents)
     if abs(total - expected_amps) > 0.02 * expected_amps:
@@ -278,28 +300,44 @@ def full_power(build):
 def taps_table(build):
     taps = taps_of(build)
     total, partition = full_power(build)
-    shift = shift_ir_power(build)
     full = {}
-    shifted = {}
     inputs = ["fhg_top/final.odb", "signoff/fhg_top/report.json", "signoff/fhg_link/report.json"]
     for net in ("VDD", "VSS"):
         rail = [tap for tap in taps if tap["net"] == net]
-        full_path = build.file(f"signoff/fhg_top/ir/{net}.current.csv")
-        shift_path = build.path / f"checks/shift_ir/fhg_top_{net}.current.csv"
-        if not shift_path.is_file():
-            raise Missing(f"missing {shift_path}: the shift IR check writes no current file of the taps yet")
-        for tap, amps in zip(rail, tap_currents(full_path, rail, total / 1e3 / SUPPLY_VOLTS)):
+        path = build.file(f"signoff/fhg_top/ir/{net}.current.csv")
+        for tap, amps in zip(rail, tap_currents(path, signoff_sources(build, net, rail), total / 1e3 / SUPPLY_VOLTS)):
             full[id(tap)] = amps
-        for tap, amps in zip(rail, tap_currents(shift_path, rail, shift["total"] / 1e3 / SUPPLY_VOLTS)):
-            shifted[id(tap)] = amps
-        inputs += [f"signoff/fhg_top/ir/{net}.current.csv", f"checks/shift_ir/fhg_top_{net}.current.csv"]
+        inputs += [f"signoff/fhg_top/ir/{net}.tcl", f"signoff/fhg_top/ir/{net}.current.csv"]
     rows = []
     for tap in taps:
         x0, y0, x1, y1 = tap["box"]
-        rows.append([literal(tap["net"]), tap["edge"], number((x0 + x1) / 2, 1), tap["layer"], f"{x1 - x0:g}",
-                     f"{1e3 * full[id(tap)]:.1f}", f"{1e3 * shifted[id(tap)]:.1f}"])
-    header = ["rail", "edge", "x (um)", "layer", "width (um)", "full load (mA)", "shift (mA)"]
-    return list_table(header, rows, [12, 12, 16, 14, 14, 16, 16]), inputs + ["checks/shift_ir/fhg_top.log"]
+        rows.append([literal(tap["net"]), tap["edge"], number((x0 + x1) / 2, 1), tap["layer"], f"{x1 - x0:g}", f"{1e3 * full[id(tap)]:.1f}"])
+    header = ["rail", "edge", "x (um)", "layer", "width (um)", "full load (mA)"]
+    return list_table(header, rows, [14, 14, 18, 16, 16, 22]), inputs
+
+
+def shift_taps_table(build):
+    taps = taps_of(build)
+    shift = shift_ir_power(build)
+    shifted = {}
+    inputs = ["fhg_top/final.odb", "checks/shift_ir/fhg_top.log"]
+    for net in ("VDD", "VSS"):
+        rail = [tap for tap in taps if tap["net"] == net]
+        path = build.path / f"checks/shift_ir/fhg_top_{net}.current.csv"
+        if not path.is_file():
+            raise Missing(f"missing {path}: the shift IR check of this build wrote no current of the grid")
+
+        # the shift IR check feeds each rail over its tap pins
+        pins = [(tap["layer"], tap["box"]) for tap in rail]
+        for tap, amps in zip(rail, tap_currents(path, pins, shift["total"] / 1e3 / SUPPLY_VOLTS)):
+            shifted[id(tap)] = amps
+        inputs.append(f"checks/shift_ir/fhg_top_{net}.current.csv")
+    rows = []
+    for tap in taps:
+        x0, y0, x1, y1 = tap["box"]
+        rows.append([literal(tap["net"]), tap["edge"], number((x0 + x1) / 2, 1), f"{1e3 * shifted[id(tap)]:.1f}"])
+    header = ["rail", "edge", "x (um)", "shift (mA)"]
+    return list_table(header, rows, [20, 20, 30, 30]), inputs
 
 
 # power and IR drop
@@ -308,18 +346,22 @@ def power_table(build):
     total, partition = full_power(build)
     shift = shift_ir_power(build)
 
-    def current(milliwatts):
-        return [f"{milliwatts / SUPPLY_VOLTS:.1f} mA", f"{1.25 * milliwatts / SUPPLY_VOLTS:.1f} mA"]
+    def listed(values, digits, unit):
+        texts = [f"{value:.{digits}f}" for value in values]
+        return (", ".join(texts[:-1]) + " and " if len(texts) > 1 else "") + f"{texts[-1]} {unit}"
+
+    def row(load, milliwatts, digits):
+        return [load, listed(milliwatts, digits, "mW"), listed([value / SUPPLY_VOLTS for value in milliwatts], 1, "mA"),
+                listed([1.25 * value / SUPPLY_VOLTS for value in milliwatts], 1, "mA")]
 
     rows = [
-        ["full load, whole block", f"{total:.1f} mW", *current(total)],
-        ["full load, top's own cells and SRAMs", f"{total - 4 * partition:.2f} mW", "", ""],
-        ["full load, one partition", f"{partition:.2f} mW", "", ""],
-        ["shift, whole block", f"{shift['total']:.3f} mW", *current(shift["total"])],
-        ["shift, top's own", f"{shift['own']:.3f} mW", "", ""],
+        row("full load, whole block", [total], 1),
+        row("full load, top's own cells and SRAMs", [total - 4 * partition], 2),
+        row("full load, one partition", [partition], 2),
+        row("shift, whole block", [shift["total"]], 3),
+        row("shift, top's own", [shift["own"]], 3),
+        row("shift, partitions", list(shift["partitions"].values()), 3),
     ]
-    values = [f"{value:.3f}" for value in shift["partitions"].values()]
-    rows.append(["shift, partitions", ", ".join(values[:-1]) + f" and {values[-1]} mW", "", ""])
     header = ["load", "power", "current", "at 1.25 times"]
     return list_table(header, rows, [40, 20, 20, 20]), [
         "signoff/fhg_top/report.json", "signoff/fhg_link/report.json", "checks/shift_ir/fhg_top.log", "checks/shift_ir/fhg_link.log"]
@@ -330,7 +372,7 @@ def signoff_drop(build, level, net):
     match = re.match(r"^([\d.e+-]+) % \(at most [\d.]+\), ([\d.e+-]+) mV at (\S+) \(([-\d.]+), ([-\d.]+)\)$", item["text"])
     if not match:
         raise ValueError(f"unread item ir:drop/{net} of {level}: {item['text']}")
-    return float(match[1]), match[3], float(match[4]), float(match[5])
+    return decimal.Decimal(match[1]).quantize(decimal.Decimal("0.001"), decimal.ROUND_HALF_UP), match[3], float(match[4]), float(match[5])
 
 
 def shift_drop(build, level, net):
@@ -349,7 +391,7 @@ def ir_drop_table(build):
         shift = {net: shift_drop(build, level, net) for net in ("VDD", "VSS")}
         rows.append([name,
                      f"{full['VDD'][0]:.3f}% ``VDD``, {full['VSS'][0]:.3f}% ``VSS``",
-                     "; ".join(f"``{net}`` at ``{full[net][1]}`` ({full[net][2]:,.2f}, {full[net][3]:,.2f} um)" for net in ("VDD", "VSS")),
+                     "; ".join(f"``{net}`` at ``{full[net][1]}`` ({full[net][2]:.2f}, {full[net][3]:.2f} um)" for net in ("VDD", "VSS")),
                      f"{shift['VDD']:.3f}% ``VDD``, {shift['VSS']:.3f}% ``VSS``"])
     header = ["level", "full load, measured power", "worst node, full load", "shift, 1.25 times shift power"]
     return list_table(header, rows, [12, 24, 40, 24]), [
@@ -617,7 +659,9 @@ def arrival_table(build):
         skews[(match[3], match[1])] = (float(text[1]), int(text[2]))
 
     rows = []
-    keys = sorted({(clock, mode) for clock, mode, corner in means}, key=lambda key: (MODES.index(key[1]), key[0] not in ("core_clk", "axil_aclk"), key[0]))
+    first = ["core_clk", "axil_aclk"]
+    keys = sorted({(clock, mode) for clock, mode, corner in means},
+                  key=lambda key: (MODES.index(key[1]), first.index(key[0]) if key[0] in first else len(first), key[0]))
     for clock, mode in keys:
         cells = []
         for prefix, corner in CORNERS:
@@ -801,7 +845,7 @@ def stagger_shares_table(build):
             name, clock, difference, following, mean_share = found["means"][index]
             way = "after" if float(difference) >= 0 else "before"
             rows.append([literal(group), corner, f"{late} ns (share {late_share} ns)", f"{early} ns (share {early_share} ns)",
-                         f"{abs(float(difference)):.3f} ns {way} ``{following}`` (share {mean_share} ns after)"])
+                         f"{abs(float(difference)):.3f} ns {way} ``{following}`` (share {mean_share} ns)"])
     header = ["clock", "corner", "late side", "early side", "mean against the next group's mean"]
     if verdicts["slow"] == verdicts["fast"]:
         summary = f"At both corners {verdicts['slow']}."
@@ -814,6 +858,7 @@ def stagger_shares_table(build):
 TABLES = {
     "pins": pins_table,
     "supply_taps": taps_table,
+    "shift_taps": shift_taps_table,
     "power": power_table,
     "ir_drop": ir_drop_table,
     "clock_arrival": arrival_table,

@@ -26,6 +26,7 @@ proc microns {values} {
   lmap value $values { format %.3f [expr {double($value) / $units}] }
 }
 
+record units $units
 set die [$block getDieArea]
 record die {*}[microns [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]]]
 
