@@ -287,3 +287,4 @@ FORCE:
 include checks/checks.mk
 include flow/handoff.mk
 include eco/eco.mk
+include doc/tables.mk
