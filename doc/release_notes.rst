@@ -1,6 +1,44 @@
 Lapwing-FHG release notes
 =========================
 
+Release 1.0.1 (in preparation)
+------------------------------
+
+Release 1.0.1 corrects the hand-off of release 1.0 and changes no function. It is
+not released yet: its parts are built and checked on the build of run 21 (release
+1.0 rebuilt from an empty build at commit 718a335), and the clean ``make signoff``
+and ``make handoff`` of its commit and the ``--release`` runs of
+``signoff/fhg_link.toml``, ``signoff/fhg_top.toml`` and
+``signoff/fhg_top_antenna.toml`` are still to be made.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - state
+   * - hand-off SDC
+     - Plain SDC from the final databases, one file for each mode and corner,
+       capture for the flat netlist. Each times the final database as its source
+       does (run 21). The read-back sessions source nothing outside the hand-off
+       folder, and the read-back fails a file that names a path outside it; it
+       failed every copied SDC of release 1.0.
+   * - antennas at the partitions' edges
+     - The project's check with the kit's deck made stricter finds the partition
+       clean and five nets of release 1.0's top over the rule (200.0 to 217.0).
+       The release 1.0.1 ECO on the routed top adds a diode beside each of their
+       six gates and routes those nets again. The pending row
+       ``antenna_partition_edges`` says why sign-off cannot judge this.
+   * - electromigration
+     - ``make check-em``: 0.76 of the process specification's limit at the worst,
+       on a top ``VSS`` Metal1 rail, 0.11 at most on taps, bars, straps and via
+       arrays (run 21). The specification rates its limits at 105 C only (pending
+       row ``em_125C``).
+   * - integration manual
+     - The tables of pins, clock arrivals, port budgets, taps, power, IR drop,
+       stagger and scan come from a build by ``make doc-tables``; they are from run
+       21's build until the release run.
+
 Release 1.0
 -----------
 

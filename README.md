@@ -19,63 +19,54 @@ the east, with the top's cells and fill around them. The routed partition is in
 
 ## Status
 
-The design is signed off. Release 1.0 (`doc/release_notes.rst`) is run 20: one
-`make -j3 signoff` from an empty `build/` on a clean clone of commit 43ca6a0, which
-gave `SIGNOFF PASS fhg_link: 30 passed` and `SIGNOFF PASS fhg_top: 31 passed` and
-passed every one of the project's own checks. At commit e610a32, which records run
-20, `signoff run signoff/fhg_link.toml --release` gave `SIGNOFF PASS fhg_link: 30
-passed` and `signoff run signoff/fhg_top.toml --release` gave `SIGNOFF PASS fhg_top:
-31 passed` on run 20's build. The figures are recorded in the sign-off record (`runs/signoff.csv`),
-and `signoff/pending` is empty.
+Release 1.0 (`doc/release_notes.rst`) is run 20 and is signed off: one `make -j3
+signoff` from an empty `build/` on a clean clone of commit 43ca6a0 gave `SIGNOFF PASS
+fhg_link: 30 passed` and `SIGNOFF PASS fhg_top: 31 passed`, and the `--release` runs
+at commit e610a32 gave the same. Run 21 rebuilt release 1.0 from an empty build at
+commit 718a335 and gave both verdicts and every figure again.
 
-The project's own checks pass on run 20: reset, scan shift on all 20 chains,
-stagger (6.648 ns slow, 7.361 ns fast at the least, every term within its share of
-the specification), hold buffers, shift IR, utilization and flat timing across the
-hierarchy in every mode at both corners (least hold +0.006 ns, fast; least setup
-+0.026 ns, slow). Run 20 built the same layout as run 19, from the same flow, with the
-same figures at every stage that both printed.
+Release 1.0.1 corrects the hand-off and is in progress. Its parts are built and run
+on run 21's build, but it is not yet recorded from one clean run, and neither its
+`make handoff` nor its `--release` runs have been made:
 
-Flat timing failed on run 19 by 13 ps and 4 ps of hold, and that was a fault of the
-check, not of the design: it read the partitions' parasitics before the top's, and
-OpenSTA then left every net across a partition's edge without wire (631 of 1,132),
-the partitions' clock nets among them. The check now reads the top first, and fails
-if any net across the edge carries no wire. What flat timing and the top's sign-off
-still read differently on the top's own paths (0.035 ns of hold on the worst one,
-fast) is the Liberty: sign-off reads revision 0.1.3 of the kit's standard-cell
-Liberty from the flow platform, the flow and the project's checks revision 0.1.4 from
-the kit. The run 20 record gives both findings with the tools' lines.
+- The hand-off SDC is plain SDC written from the final databases, one file for each
+  mode and corner, and the read-back fails any hand-off file that names a path
+  outside the hand-off folder. Each file times the final database as its source
+  constraints do (the same worst setup, worst hold and unconstrained endpoints).
+- The project's antenna check (`make check-antenna`) runs the kit's deck made
+  stricter on both GDS. The partition is clean. Release 1.0's top broke the rule on
+  five of its own nets (ratios 200.0 to 217.0), and the release 1.0.1 ECO
+  (`eco/antenna_1_0_1`) puts a diode beside each of their gates on the routed top
+  and routes only those nets again. Its own sign-off configuration
+  (`signoff/fhg_top_antenna.toml`) keeps release 1.0's ports, logic, placement,
+  pins, pin order and outline.
+- The electromigration check (`make check-em`) passes at both levels at the process
+  specification's limits, with 0.76 of the limit at the worst, on a Metal1 rail.
+- The integration manual's tables come from the build by script (`make doc-tables`).
+
+Two items stand in `signoff/pending`. `antenna_partition_edges` is a `tool:` row:
+sign-off's antenna check reads the partition's abstract, which has no gate area, so
+the project's antenna check stands in for it at the partitions' edges.
+`em_125C` says that the process specification gives its current limits for 105 C
+only, so the electromigration check judges at those, and an estimate that is not the kit's for
+125 C would put the worst Metal1 rail over the limit.
+
+Findings that no check fails on: with the hand-off views (the flow's SPEF, whose
+slow corner is its extraction with capacitance times 1.12, and the kit's Liberty
+revision 0.1.4) the partition reads -0.052 ns of setup at the slow corner, where its
+sign-off, with its own extraction and the flow platform's Liberty revision 0.1.3,
+reads +0.020 ns. Flat timing of run 20 read +0.006 ns of hold on the top's worst
+path, against +0.041 ns in sign-off, and that difference is the Liberty revision
+alone. The record of run 21 gives the checks' lines.
 
 The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
 again only at the next one, a known limitation that keeps a link out of the uplink
 sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
-K28.5 (integration manual, section Known limitations).
+K28.5 (integration manual, section Known limitations). The check of `ALIGN_STATUS`
+under traffic in the testbench assumes that every link is in sync.
 
-A weakness of the testbench, found by a probe, is settled and fixed after the
-release (commit f6b295e). With the whole core's reset one cycle later (a change that
-was tried and withdrawn; see the record of runs 18 and 19), the framer sent one K28.5
-before its reset took effect, the radio model looped it back, and the deframer took
-sync on it, lost sync at the true K28.5 and measured no round trip for a
-hyperframe, as the specification requires. The bench counted K28.5 words put on the
-line rather than received in sync, and so expected a delay where none was measured.
-The current RTL resets the partitions one cycle earlier and does not send that word
-(2,000 random starts passed), but a core reset while a K28.5 of the old timing is
-still on the line gives the same sequence. The delay check now waits for a K28.5
-received in sync and fails if a link never gets one. Checks for five surviving
-mutants followed (e45e899); the survivors left are equivalent or not observable at
-the ports, each listed with its reason in the run 20 record. Still open: the check of
-`ALIGN_STATUS` under traffic assumes that every link is in sync, so the same
-sequence would fail it falsely. Release 1.0 was signed off with the earlier bench;
-the run 20 record gives the trace and the sign-off runs of the new bench.
-
-The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152. Two changes came
-after, each with its reason from a report. The SRAM wrapper's check of the `BIST_EN`
-rule is armed by a reset held two cycles (the top's gate-level runs of run 09; see
-the record of run 11); the check's registers are read only by the
-assertion, so neither synthesized netlist holds them. The partition's boundary reset
-register moved to the top, one copy beside each partition's `rst_n` pin, because
-flat timing read -0.158 ns of setup on the synchronized reset that crossed the top
-and the partition's input delay in one cycle (run 17; see the record of runs 18 and 19).
-Every register leaves reset on the same cycle as before. Both outlines are fixed: the
+The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152, with the two later
+changes that the records of runs 11 and 18 give. Both outlines are fixed: the
 partition's core is 1190.88 x 808.92 um and the top's 2107.20 x 4214.70 um, each
 derived in its floorplan script and in the specification.
 
@@ -102,6 +93,8 @@ own checks that it ran.
 | scan shift | every chain flushed | 20 chains on the final netlists of both levels | 20, own check |
 | reset | no control output unknown after reset | pass on the final netlists | 20, own check |
 | DRC and LVS | clean | clean at both levels | 20 |
+| antennas across the partitions' edges | no violation of the kit's rule | partition clean; release 1.0's top five nets at 200.0 to 217.0, repaired by the release 1.0.1 ECO (see Status) | 21, own check |
+| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.76 of the limit (a top Metal1 rail), 0.11 on taps, bars, straps and via arrays, at the specification's 105 C figures | 21, own check |
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
 | gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 20 |
 | coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 20 |
@@ -120,7 +113,9 @@ own checks that it ran.
 ## Tools
 
 The project needs the `signoff` command installed on the machine: it is the project's
-sign-off, and only SIGNOFF PASS from it counts as signed off. The flow uses Yosys
+sign-off, and only SIGNOFF PASS from it counts as signed off. Where it cannot judge an
+item (the antenna rule at the partitions' edges), the item stands in
+`signoff/pending` as a `tool:` row, and the project's own check stands in. The flow uses Yosys
 (with `read_slang`), OpenROAD, Verilator, Icarus Verilog, KLayout, Tcl and the IHP
 SG13G2 kit in `$PDK_ROOT`. The grid model `flow/ir_model.py` needs numpy.
 
@@ -137,12 +132,17 @@ runs the testbench and its mutants through
 `make link` and `make top` build each level under `build/` through clock tree,
 routing, the top's routed ECO stage, fill, GDS and, for the partition, its timing
 views and abstract. A stage is rebuilt when the content of its inputs changes.
-`make check-reset`, `check-scan`, `check-stagger`, `check-hold-buffers`,
-`check-flat-timing`, `check-shift-ir` and `check-utilization` run the project's own
-checks, which cover what `signoff` does not. `make -j3 signoff` builds both levels,
-runs `signoff run signoff/fhg_link.toml` beside the top's flow, then
-`signoff run signoff/fhg_top.toml` beside the own checks, and flat timing last. Run
-20 took 1 h 47 min on 15 cores; it runs outside CI.
+`make eco-antenna` applies the release 1.0.1 ECO to the routed top under
+`build/eco/antenna_1_0_1/fhg_top/`. `make check-reset`, `check-scan`,
+`check-stagger`, `check-hold-buffers`, `check-flat-timing`, `check-shift-ir`,
+`check-utilization`, `check-antenna` and `check-em` run the project's own checks,
+which cover what `signoff` does not. `make -j3 signoff` builds both levels and the
+ECO, runs `signoff run signoff/fhg_link.toml` beside the top's flow, then
+`signoff run signoff/fhg_top_antenna.toml` on the top's last database beside the own
+checks, and flat timing and electromigration last, which read both sign-off runs.
+Run 20 took 1 h 47 min on 15 cores without the antenna and electromigration checks;
+it runs outside CI. `make doc-tables` writes the integration manual's tables from a
+build.
 
 `make handoff` writes the hard-macro views of both levels under `build/handoff/`
 from the final databases, and reads each back once (OpenROAD for LEF, Liberty,
@@ -155,4 +155,12 @@ netlists, SPEF and SDC, KLayout for GDS) into `build/handoff/readback.log`:
 | timing | `LEVEL_slow.lib`, `LEVEL_typ.lib`, `LEVEL_fast.lib` |
 | netlist | `LEVEL.v`, and `LEVEL_physical.v` with fill and diode cells |
 | parasitics | `LEVEL_slow.spef`, `LEVEL_typ.spef`, `LEVEL_fast.spef` |
-| constraints | `LEVEL_func.sdc`, `LEVEL_shift.sdc`, `LEVEL_bist.sdc`, and `fhg_top_capture.sdc` |
+| constraints | `LEVEL_MODE_CORNER.sdc` for `func`, `bist` and `shift` at `slow`, `typ` and `fast`, and `fhg_top_capture_GROUP_CORNER.sdc` for each stagger group, for the flat netlist |
+
+Each SDC is plain SDC written by a session on the final database, with every port
+budget's reference register pin and every case value's pin by name. The read-back
+sessions source nothing outside `build/handoff/` and fail any hand-off file that
+names a path outside it, and `make handoff` also times the final database with each
+written SDC and with its source and fails unless worst setup, worst hold and the
+unconstrained endpoints agree (`build/handoff/readback.log`). The top's views come
+from its last database, after the release 1.0.1 ECO.
