@@ -270,3 +270,4 @@ FORCE:
 
 include checks/checks.mk
 include flow/handoff.mk
+include eco/eco.mk

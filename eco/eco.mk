@@ -1,0 +1,43 @@
+# Release 1.1, hyperframe sync with hysteresis. Release 1.0's sources stay as they are; the
+# patch is applied to a copy whose design files point into it, for signoff/fhg_*_sync.toml.
+SYNC := $(B)/eco/sync_1_1
+SYNC_PATCH := eco/sync_1_1/deframer_sync.patch
+SYNC_CASES := ride_one ride_two third false_search false_sync slip stall reset_confirm bist_confirm
+ECO_SOURCES := $(wildcard rtl/*.sv tb/*.sv model/*.py tests/cases/*.hex) design.json designs/fhg_link.json \
+  eco/eco.mk eco/design_copy.py
+
+.PHONY: eco-sync eco-sync-compare
+
+eco-sync: $(SYNC)/src/design.json
+
+# $(1) the copy, $(2) not empty to put release 1.0's RTL back after the patch
+define eco_copy
+	@echo "== eco sync_1_1 $(notdir $(1))"
+	@rm -rf $(1)
+	@mkdir -p $(1)/tests $(1)/designs
+	@cp -r rtl tb model $(1)/
+	@cp -r tests/cases $(1)/tests/
+	@patch -p1 -s --no-backup-if-mismatch -d $(1) < $(SYNC_PATCH)
+	$(if $(2),@cp rtl/*.sv $(1)/rtl/)
+	@sed -i 's|"tests/cases/|"$(1)/tests/cases/|' $(1)/tb/fhg_tb.sv
+	@test $$(grep -c '"$(1)/tests/cases/' $(1)/tb/fhg_tb.sv) -eq 4 || { echo "eco: the bench does not read its vectors from $(1)"; exit 1; }
+	@python3 $(1)/model/fhg_selftest.py
+	@python3 $(1)/model/fhg_vectors.py
+	@python3 eco/design_copy.py designs/fhg_link.json $(1)/designs/fhg_link.json $(1) --add +test=sync
+	@python3 eco/design_copy.py design.json $(1)/design.json $(1) --add +test=sync
+endef
+
+$(SYNC)/src/design.json: $(SYNC_PATCH) $(ECO_SOURCES)
+	$(call eco_copy,$(SYNC)/src)
+
+# the patched bench and model on release 1.0's RTL
+$(SYNC)/rel10/design.json: $(SYNC_PATCH) $(ECO_SOURCES)
+	$(call eco_copy,$(SYNC)/rel10,release)
+
+# Every sync case alone, on the patched RTL and on release 1.0's: each must pass on the first
+# and fail on the second.
+eco-sync-compare: $(SYNC)/src/design.json $(SYNC)/rel10/design.json
+	@python3 eco/compare_runs.py --limits signoff/fhg_top.limits.toml --out $(SYNC)/compare \
+	  --run "+test=sync +fails=100000 +case=" --cases $(SYNC_CASES) --skip "matches no decision" \
+	  --pass $(SYNC)/src/design.json --fail $(SYNC)/rel10/design.json \
+	  --macros RM_IHPSG13_2P_256x32_c2_bm_bist fhg_link

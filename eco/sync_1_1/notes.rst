@@ -1,0 +1,168 @@
+Release 1.1, hyperframe sync with hysteresis
+============================================
+
+Release 1.0's deframer takes hyperframe sync on the first K28.5 and drops it on one bad
+control character. One line error on a K28.5 therefore costs a link 257 basic frames,
+and a false K28.5 out of sync publishes misframed frames (integration manual, section
+Known limitations). Release 1.1 searches, confirms a position one hyperframe later,
+rides through two bad expected K28.5 and tells a slip from a single false K28.5. The
+rules are drafted in ``doc_draft.rst`` beside this file.
+
+Scope
+-----
+
+``deframer_sync.patch`` changes ``rtl/fhg_deframer.sv``, the reference model
+(``model/fhg_model.py``, its self-test and the vector generator) and the testbench.
+The partition's ports, the register map and the uplink latency are unchanged. Make
+applies the patch to a copy, so release 1.0's sources and rules stay as they are.
+
+==============================  ===========================================================
+target                          result
+==============================  ===========================================================
+``make eco-sync``               ``build/eco/sync_1_1/src`` with the patched sources, the
+                                model's self-test run, the vectors written again, and both
+                                design files pointing into the copy
+``make eco-sync-compare``       each sync case alone through signoff's bench check, on the
+                                patched RTL and on release 1.0's RTL with the patched bench
+==============================  ===========================================================
+
+The sign-off configurations are ``signoff/fhg_link_sync.toml`` and
+``signoff/fhg_top_sync.toml``.
+
+Registers
+---------
+
+Every register of release 1.0's deframer keeps its name. ``word_count`` and
+``frame_count`` now also run after a misplaced K28.5, as the count of the old position.
+
+===================  ====  =====  ==========================================================
+register             bits  reset  function
+===================  ====  =====  ==========================================================
+``confirming``       1     0      a position is being confirmed
+``old_position``     1     0      the old count is still tried after a misplaced K28.5
+``confirm_count``    13    none   words since the K28.5 under confirm, 0 at the confirm point
+``bad_hyperframes``  2     none   bad expected K28.5 in a row
+===================  ====  =====  ==========================================================
+
+``confirm_count`` and ``bad_hyperframes`` are not reset, to keep loads off ``rst_n``.
+Each is loaded before it is read: the count when a confirm starts, the bad count when
+sync is taken.
+
+Synthesized with ``flow/synth.tcl`` on its own, the deframer grows from 307 to 463 cells
+(6,592 to 8,675 um2) and from 97 to 114 flops. The whole partition grows from 4,287 to
+4,436 cells (464,723 to 466,095 um2). The 17 flops with their enables and loads, the
+13-bit incrementer and its compare make most of it, and ABC maps the rest of the cone
+differently. Holding the
+misplaced K28.5's position and comparing it with the old count in place of a second
+counter gave 452 cells, so it was not taken.
+
+Testbench
+---------
+
+The bench's deframer model follows release 1.1, and the vectors cover the first two
+hyperframes that the model publishes (hyperframes 1 and 2). ``ALIGN_STATUS`` is checked
+against the models' sync and join state in ``test=workload`` and ``test=stall``.
+``test=resync`` now expects its flagged K28.5 to be ridden through, and adds a false
+K28.5 two cycles after the last word of frame 199 on link 2, which must withdraw that
+frame. After a BIST exit the transmit monitor takes the hyperframe number from the
+line within its skip window, since the longer runs reach the second hyperframe after
+the exit.
+
+Sign-off allows twelve runs and release 1.0 has eleven, so the cases share one run,
+``test=sync``. ``+case=NAME`` runs one case alone. Every idle word in these cases is a
+clean K28.5, which the deframer must ignore.
+
+=================  ==========================================================================
+case               what it shows
+=================  ==========================================================================
+``ride_one``       one flagged K28.5 on link 0 costs no sample and no loss
+``ride_two``       on every link a flagged K28.5, a good one, then a missing and a flagged one
+``third``          the third bad K28.5 in a row drops sync, which returns two hyperframes later
+``false_search``   two false K28.5 out of sync publish nothing, the flagged true K28.5 after
+                   them ends the confirm, and the next true one is taken
+``false_sync``     a false K28.5 in sync on every link, then a second one, costs only the
+                   frames up to the old position, where sync returns
+``slip``           an early and then a late K28.5 after a word slip, each taken a
+                   hyperframe later
+``stall``          a gap of 72 cycles between frames keeps sync, 73 lose it
+``reset_confirm``  a K28.5 sent before a core reset lands on the cut-short confirm's
+                   point, and only starts a new confirm
+``bist_confirm``   the same across a BIST exit
+=================  ==========================================================================
+
+Results
+-------
+
+``make eco-sync-compare`` on the patched sources writes
+``build/eco/sync_1_1/compare/results.txt``. It fails unless every case passes on the
+patched RTL and fails on release 1.0's. Given the patched RTL for both copies, it
+reported every case as passing on both and exited 1. Each case fails on release 1.0's RTL
+first through the earlier acquisition (the first uplink frames match no decision of the
+model), and the column gives the first other failure, the case's own.
+
+=================  =======  ===========  ================================================
+case               patched  release 1.0  first failure of the case's own checks on 1.0
+=================  =======  ===========  ================================================
+``ride_one``       PASS     FAIL         ``LINK_STATUS0`` after a flagged K28.5 reads
+                                         sync 0, expected 1
+``ride_two``       PASS     FAIL         ``LINK_STATUS0`` after a missing and a flagged
+                                         K28.5 reads sync 0, expected 1
+``third``          PASS     FAIL         ``LINK_STATUS0`` a hyperframe after the third
+                                         bad K28.5 reads sync 1, expected 0
+``false_search``   PASS     FAIL         ``LINK_STATUS0`` after a false K28.5 out of
+                                         sync reads 1, expected 0
+``false_sync``     PASS     FAIL         ``LINK_STATUS0`` after a second false K28.5
+                                         reads 1, expected 0
+``slip``           PASS     FAIL         ``LINK_STATUS0`` after a late K28.5 reads 1,
+                                         expected 0
+``stall``          PASS     FAIL         ``LINK_STATUS0`` at the K28.5 after the
+                                         time-out reads 1, expected 0
+``reset_confirm``  PASS     FAIL         ``LINK_STATUS0`` after a K28.5 sent before the
+                                         core reset reads 1, expected 0
+``bist_confirm``   PASS     FAIL         the same after the BIST exit
+=================  =======  ===========  ================================================
+
+``signoff run signoff/fhg_*_sync.toml --only design,bench,mutants,coverage`` gives
+``SIGNOFF PARTIAL`` with all four checks passed at both levels. Release 1.0's figures
+are from the partition's sign-off of run 20.
+
+=======================  ===================  ===================  ===================
+figure                   partition, 1.0       partition, 1.1       top, 1.1
+=======================  ===================  ===================  ===================
+bench runs               11 of 11             12 of 12             12 of 12
+bench cycles, workload   11,659               20,875               20,875
+longest run, cycles      21,271               310,385              310,385
+RTL simulation           2.1 s                7.1 s                7.1 s
+lines                    97.0%                97.2%                99.0%
+branches                 95.2%                95.5%                97.4%
+mutants, all             28 of 30             28 of 30             28 of 30
+mutants, control         18 of 20             18 of 20             19 of 20
+=======================  ===================  ===================  ===================
+
+A first draw had two survivors in the new logic. ``rx_valid`` stuck at 1 in
+``returned`` (partition) lets an idle word end the wait at the old position, and the
+bench's idle words held K28.5 only by chance, so the sync cases now fill every idle
+word with a clean K28.5. ``!sync_lost`` stuck at 1 in ``u_link2``'s unpacker (top) had
+been caught by release 1.0's flagged K28.5 two cycles after a frame, which release 1.1
+rides through, so ``test=resync`` now puts a false K28.5 there. Both are caught.
+
+The survivors left are those of release 1.0 (record of run 20, section Surviving
+mutants): partition 5, 26, 94 and 106, and top 14, 22 and 94. Top 94, the reset value
+of ``word_count``, stays equivalent, because the count runs only in sync or after a
+misplaced K28.5 in sync, and taking sync loads it.
+
+Open
+----
+
+- The layout ECO of the partition and the top's timing with the new views are not done.
+  The sync configurations have no ``[files]``, ``[frozen]`` or modes yet. Sign-off needs
+  none of them for design, bench, mutants and coverage. It needs the ``[[macro]]``
+  entry of the SRAM, or the bench does not elaborate.
+- Gatesim, the four-state reset simulation and the timing of the new logic were not
+  run, since no netlist of the patched partition has been laid out.
+- The bench's model publishes a frame at its last word, while the RTL withdraws it when
+  sync is lost in the next two words. The cases keep such a frame out of the sum that
+  is read (a loss there on one link only, or on a leading link). A loss at that point on
+  every link at once leaves a decision in the model that the RTL never makes.
+- The manuals are not edited; ``doc_draft.rst`` holds the text. The specification's test
+  plan needs a row for ``test=sync``.
