@@ -23,7 +23,6 @@ $(ECO_ANTENNA)/final.png: $(ECO_ANTENNA)/final.odb flow/image.py
 eco-antenna: $(ECO_ANTENNA)/final.gds $(ECO_ANTENNA)/reports/final.typ.spef $(ECO_ANTENNA)/final.png
 
 # Release 1.1, hyperframe sync with hysteresis. Release 1.0's sources stay as they are; the
-# Release 1.1, hyperframe sync with hysteresis. Release 1.0's sources stay as they are; the
 # patch is applied to a copy whose design files point into it, for signoff/fhg_*_sync.toml.
 SYNC := $(B)/eco/sync_1_1
 SYNC_PATCH := eco/sync_1_1/deframer_sync.patch
