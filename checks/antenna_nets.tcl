@@ -71,8 +71,8 @@ set nets {}
 set file [open $::env(VIOLATIONS)]
 set items 0
 while {[gets $file line] >= 0} {
-  if {[llength [split $line \t]] != 5} { fail "violation line not understood: $line" }
-  lassign [split $line \t] rule layer x y ratio
+  if {[llength [split $line \t]] != 6} { fail "violation line not understood: $line" }
+  lassign [split $line \t] rule layer x y ratio traced
   incr items
   set dbx [expr {round($x * $units)}]
   set dby [expr {round($y * $units)}]
@@ -86,14 +86,21 @@ while {[gets $file line] >= 0} {
     set inst [cell_at $link_block $dbx $dby]
     if {$inst eq "NULL"} { fail "no cell of the partition holds the gate at ($x, $y) of rule $rule" }
   }
-  set iterm [nearest_input $inst $dbx $dby]
-  if {$iterm eq "NULL"} { fail "cell [$inst getName] at ($x, $y) has no connected input" }
-  set net $where[[$iterm getNet] getName]
-  set pin "$where[$inst getName]/[[$iterm getMTerm] getName]"
-  # inside a macro, the gate is taken as its input pin nearest to the gate
+  set master [[$inst getMaster] getName]
   if {[[$inst getMaster] isBlock]} {
-    append pin " (nearest pin of the macro)"
+    if {$traced eq "-"} { fail "the gate at ($x, $y) lies in macro $where[$inst getName] ($master), and the layout trace gave it no pin" }
+    set iterm [$inst findITerm $traced]
+    if {$iterm eq "NULL"} { fail "macro $where[$inst getName] ($master) has no pin $traced, traced from the gate at ($x, $y)" }
+    if {[$iterm getNet] eq "NULL"} { fail "pin $where[$inst getName]/$traced, traced from the gate at ($x, $y), is on no net" }
+    set note " (traced in the layout)"
+  } else {
+    if {$traced ne "-"} { fail "the layout trace put the gate at ($x, $y) inside a macro, but it lies in cell $where[$inst getName] ($master)" }
+    set iterm [nearest_input $inst $dbx $dby]
+    if {$iterm eq "NULL"} { fail "cell [$inst getName] at ($x, $y) has no connected input" }
+    set note ""
   }
+  set net $where[[$iterm getNet] getName]
+  set pin "$where[$inst getName]/[[$iterm getMTerm] getName]$note"
   set rank [lsearch $order $layer]
   set pins [expr {[dict exists $nets $net] ? [dict get $nets $net pins] : {}}]
   if {$pin ni $pins} { lappend pins $pin }
