@@ -63,6 +63,9 @@ grep "^antenna:" "$work/${level}_gates.log"
 
 # then each gate's net
 LEVEL=$level DB=$database LINK_DB=$link_database VIOLATIONS=$work/$level.gates.tsv \
-  openroad -no_init -threads 4 -exit "$checks/antenna_nets.tcl" > "$work/${level}_nets.log" 2>&1 \
-  || { grep "^antenna:" "$work/${level}_nets.log" || tail -20 "$work/${level}_nets.log"; fail "violations not traced to nets"; }
-grep "^antenna:" "$work/${level}_nets.log"
+  openroad -no_init -threads 4 -exit "$checks/antenna_nets.tcl" > "$work/${level}_nets.log" 2>&1 && status=0 || status=$?
+grep "^antenna:" "$work/${level}_nets.log" || tail -20 "$work/${level}_nets.log"
+
+# the session ends on its verdict line, PASS or the count of failing nets
+grep -q "^antenna: $level \(PASS\|FAIL [0-9]* nets\)" "$work/${level}_nets.log" || fail "violations not traced to nets"
+exit $status

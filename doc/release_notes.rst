@@ -39,6 +39,15 @@ and ``make handoff`` of its commit and the ``--release`` runs of
        stagger and scan come from a build by ``make doc-tables``; they are from run
        21's build until the release run.
 
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 will give the deframer hyperframe sync with hysteresis. Its RTL, model
+and testbench change is a patch in ``eco/sync_1_1`` with nine new cases, each
+passing on the patched RTL and failing on release 1.0's; bench, coverage and mutants
+pass at both levels (``eco/sync_1_1/notes.rst``). The functional ECO on the routed
+partition and the documents' release 1.1 rules are still to come.
+
 Release 1.0
 -----------
 

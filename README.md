@@ -65,6 +65,15 @@ sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
 K28.5 (integration manual, section Known limitations). The check of `ALIGN_STATUS`
 under traffic in the testbench assumes that every link is in sync.
 
+Release 1.1's change of function, the deframer's hyperframe sync with hysteresis,
+is prepared as a patch that make applies to a copy (`eco/sync_1_1`, `make eco-sync`),
+with its reference model, testbench cases and sign-off configurations
+(`signoff/fhg_link_sync.toml`, `signoff/fhg_top_sync.toml`). Each new case passes
+on the patched RTL and fails on release 1.0's (`make eco-sync-compare`), and bench,
+coverage and mutants pass at both levels. The layout ECO of release 1.1 is not
+started; it begins from release 1.0.1's databases. The patched deframer is 156
+cells larger than release 1.0's, not about 40 as planned (`eco/sync_1_1/notes.rst`).
+
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152, with the two later
 changes that the records of runs 11 and 18 give. Both outlines are fixed: the
 partition's core is 1190.88 x 808.92 um and the top's 2107.20 x 4214.70 um, each
