@@ -97,14 +97,30 @@ is reached only through TopMetal1. The per-layer ratios of the deck reproduce fr
 those areas (Metal2 56.5, Metal5 142.0). The other three playout SRAMs have a pin
 buffer on ``B_ADDR[1]`` a few microns from the pin and no Metal5 on that net. The
 diode now goes on ``net18189`` beside ``B_ADDR[1]``, and the check names a macro's
-gate by the pin that the traced net reaches.
+gate by the pin that the traced net reaches (``checks/antenna_gates.py``, KLayout
+extraction of the macro's own layout to its pin labels). Run on the deck's report of
+release 1.0's top, it names the fifth net ``net18189`` at
+``g_playout3.u_playout3.u_macro/B_ADDR[1] (traced in the layout)``; a gate placed
+by hand on a transistor of the SRAM array fails it (``reaches no pin of the macro
+in its layout``).
+
+The second ECO took 5 min and routed the five nets again with no violation left
+(11, 4, 5, then 0 in the rounds of the bounded route). On its GDS the deck reports
+nothing::
+
+    antenna: 0 report items in .../run_eco2/fhg_top.lyrdb
+    antenna: fhg_top PASS no net breaks the rule
+
+The own checks on the ECO's top pass: reset, scan shift on all 20 chains, stagger
+(6.648 ns slow and 7.361 ns fast at the least, as before), hold buffers (3.96%), shift
+IR (0.181% ``VDD``, 0.269% ``VSS``) and utilization (54.80%).
 
 Electromigration
 ----------------
 
 ``make check-em`` on run 21's build (its partition, and release 1.0's top before
 the ECO) passed, with the worst ratio 0.76 of the process specification's limit on
-a top ``VSS`` Metal1 rail beside the via stack at (24.6, 3409.6) um, and 0.11 at
+a top ``VSS`` Metal1 rail beside the via stack at (25.4, 3409.6) um, and 0.11 at
 most on taps, bars, straps and via arrays. With the tap at x = 1,650 um narrowed to
 1 um it fails::
 

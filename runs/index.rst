@@ -44,6 +44,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 19     83fc5e3  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
 20     43ca6a0  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
 20     43ca6a0  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
+21     718a335  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
+21     718a335  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -87,3 +89,5 @@ Records:
   routed ECO stage, and the top's first SIGNOFF PASS
 - ``20_clean_signoff.rst``: one ``make signoff`` from an empty build (release 1.0),
   the flat checks' unstitched partition nets, and the stagger shares
+- ``21_release_1_0_1.rst``: release 1.0 rebuilt, the plain hand-off SDC, the
+  stricter antenna deck and the antenna ECO on the routed top, and electromigration
