@@ -204,17 +204,44 @@ switch $view {
   }
 
   sdc {
-    read_cell_lefs
-    foreach library [corner_libraries typ] { read_liberty $library }
-
     # A session a mode: the SDCs' port budgets refuse a second input delay on
     # a port that has one with a reference pin, even in another mode.
     set mode $::env(MODE)
-    set netlist $handoff/$level/$level.v
     set sdc $handoff/$level/${level}_$mode.sdc
-    lassign [read_netlist $netlist] problems instances physical
-    if {[llength $problems] || !$instances} {
-      set problems [list "[file tail $netlist] did not link"]
+    if {[string match capture_* $mode]} {
+      # Capture files are for the flat design, the top with the partition's
+      # netlist in each instance, kept in its hierarchy so that the partitions'
+      # pins keep their names. link_design warns that -hier is new (ORD-0011);
+      # that warning alone is not held against the file.
+      read_lef $kit/sg13g2_stdcell/lef/sg13g2_tech.lef
+      read_lef $kit/sg13g2_stdcell/lef/sg13g2_stdcell.lef
+      read_lef $kit/sg13g2_sram/lef/$sram.lef
+      set level fhg_link
+      foreach library [corner_libraries typ] { read_liberty $library }
+      set level fhg_top
+      set netlist "fhg_top.v with fhg_link.v"
+      set problems {}
+      foreach file [list $handoff/fhg_link/fhg_link.v $handoff/fhg_top/fhg_top.v] {
+        lappend problems {*}[missing $file]
+        if {![llength $problems]} {
+          lappend problems {*}[attempt [list read_verilog $file]]
+        }
+      }
+      if {![llength $problems]} {
+        lappend problems {*}[lsearch -all -inline -not [attempt [list link_design -hier fhg_top]] {*ORD-0011*}]
+      }
+      set block [ord::get_db_block]
+      if {![llength $problems] && ($block eq "NULL" || [llength [$block getInsts]] == 0)} {
+        lappend problems "the flat netlist did not link"
+      }
+    } else {
+      read_cell_lefs
+      foreach library [corner_libraries typ] { read_liberty $library }
+      set netlist $handoff/$level/$level.v
+      lassign [read_netlist $netlist] problems instances physical
+      if {[llength $problems] || !$instances} {
+        set problems [list "[file tail $netlist] did not link"]
+      }
     }
     lappend problems {*}[missing $sdc]
     set clocks {}
