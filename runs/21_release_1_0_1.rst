@@ -42,8 +42,7 @@ fhg_top    func   0.0256 / 0.1119   1.5120 / 0.0466   2.2576 / 0.0056
 fhg_top    shift  2.0523 / 0.1119   4.3169 / 0.0466   5.5567 / 0.0056
 =========  =====  ================  ================  ================
 
-``bist`` equals ``func`` at both levels. These top figures are release 1.0's top;
-the ECO's come from its own hand-off run. The partition's -0.0516 ns of setup at the
+``bist`` equals ``func`` at both levels. These top figures are release 1.0's top. The partition's -0.0516 ns of setup at the
 slow corner is what the hand-off views give, not what sign-off reads (+0.0196 ns):
 the hand-off's slow SPEF is the flow's extraction with capacitance times 1.12, and
 the kit's Liberty is revision 0.1.4, where sign-off extracts on its own and reads
@@ -66,6 +65,18 @@ output budgets of ``cpri0_tx_data`` taken out of ``fhg_top_capture_link0_slow.sd
     handoff: compare fhg_link_func_slow.sdc: FAIL source [setup -0.0516 hold 0.1747 unconstrained 0] written [setup 0.0608 hold -1.4862 unconstrained 0]
     handoff: compare fhg_link_func_slow.sdc: FAIL source [setup -0.0516 hold 0.1747 unconstrained 0] written [setup INF hold INF unconstrained 2817]
     sdc_compare: fhg_top capture_link0_slow handoff setup 20.1551 hold 0.1914 unconstrained 17579 (32 reached from the pulsed group)
+
+``make handoff`` on run 21's build with the ECO's top (2 min 28 s after the views
+were written) read every view back with nothing sourced from outside the hand-off
+folder::
+
+    handoff: 53 views read back, 53 files name no path outside the hand-off folder, 33 SDC timings equal their sources, 0 failed
+
+Its first run failed the twelve capture files of the partition groups, which name
+pins inside the partitions and were read on the top's netlist with the partitions as
+macros; the read-back now reads capture files on the flat netlist of both hand-off
+netlists. The ECO's top times as release 1.0's within 2 ps (func typical setup
+1.5122 against 1.5120 ns, fast 2.2592 against 2.2576 ns; hold unchanged).
 
 Antennas
 --------
@@ -135,6 +146,7 @@ Not done in run 21
 
 Release 1.0.1 is not recorded from one clean run yet: the clean ``make signoff``
 of the release 1.0.1 commit, its ``make handoff`` and the ``--release`` runs of
-both levels and of the ECO's configuration are still to be run. A clean run started
+both levels and of the ECO's configuration are still to be run. The figures above
+are from run 21's build, on which the release 1.0.1 steps ran one by one. A clean run started
 at 16:52 on commit bc37d35 was stopped, because that commit's ECO put the fifth
 diode on the wrong net.

@@ -33,13 +33,17 @@ on run 21's build, but it is not yet recorded from one clean run, and neither it
   mode and corner, and the read-back fails any hand-off file that names a path
   outside the hand-off folder. Each file times the final database as its source
   constraints do (the same worst setup, worst hold and unconstrained endpoints).
+  `make handoff` on run 21's build with the ECO's top: `handoff: 53 views read
+  back, 53 files name no path outside the hand-off folder, 33 SDC timings equal
+  their sources, 0 failed`.
 - The project's antenna check (`make check-antenna`) runs the kit's deck made
   stricter on both GDS. The partition is clean. Release 1.0's top broke the rule on
   five of its own nets (ratios 200.0 to 217.0), and the release 1.0.1 ECO
   (`eco/antenna_1_0_1`) puts a diode beside each of their gates on the routed top
-  and routes only those nets again. Its own sign-off configuration
-  (`signoff/fhg_top_antenna.toml`) keeps release 1.0's ports, logic, placement,
-  pins, pin order and outline.
+  and routes only those nets again, after which the check reports nothing. Its own
+  sign-off configuration (`signoff/fhg_top_antenna.toml`) keeps release 1.0's
+  ports, logic, placement, pins, pin order and outline. Every own check passes on
+  the ECO's top.
 - The electromigration check (`make check-em`) passes at both levels at the process
   specification's limits, with 0.76 of the limit at the worst, on a Metal1 rail.
 - The integration manual's tables come from the build by script (`make doc-tables`).
