@@ -124,7 +124,18 @@ nothing::
 
 The own checks on the ECO's top pass: reset, scan shift on all 20 chains, stagger
 (6.648 ns slow and 7.361 ns fast at the least, as before), hold buffers (3.96%), shift
-IR (0.181% ``VDD``, 0.269% ``VSS``) and utilization (54.80%).
+IR (0.181% ``VDD``, 0.269% ``VSS``), utilization (54.80%), electromigration (the same
+figures as below) and flat timing in all 16 sessions (least setup +0.026 ns, slow;
+least hold +0.006 ns, fast, as in run 20).
+
+The ECO's own sign-off, ``signoff run signoff/fhg_top_antenna.toml --record`` on run
+21's build at commit 1404dec, wrote its rows into ``runs/signoff.csv``::
+
+    SIGNOFF PASS fhg_top_antenna: 31 passed; not applicable: rebuilt, faults, record
+
+Its frozen check found no start cell added, removed, resized or moved and 6 nets
+routed again; setup +0.169 ns, hold +0.020 ns, 125.16 mW, IR drop 0.7495%, the
+figures of release 1.0's top.
 
 Electromigration
 ----------------

@@ -46,6 +46,7 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 20     43ca6a0  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
 21     718a335  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
 21     718a335  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
+21     1404dec  fhg_top    ECO sign-off    +0.169     0          +0.020     0         0      489,991
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as

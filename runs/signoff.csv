@@ -32,3 +32,20 @@ fhg_top,setup_slack_ns,0.168994
 fhg_top,synth_cells,13259
 fhg_top,timed_endpoints,29601
 fhg_top,wire_length_um,2.12657e+06
+fhg_top_antenna,bench_cycles,11659
+fhg_top_antenna,bench_downlink_samples_per_kcycle,888.9
+fhg_top_antenna,bench_uplink_samples_per_kcycle,888.9
+fhg_top_antenna,cell_area_um2,489991
+fhg_top_antenna,core_area_um2,8.88122e+06
+fhg_top_antenna,die_area_um2,9.03052e+06
+fhg_top_antenna,die_aspect,1.9954
+fhg_top_antenna,excepted_endpoints,12
+fhg_top_antenna,exceptions,22
+fhg_top_antenna,hold_slack_ns,0.020421
+fhg_top_antenna,max_delays_ns,21.7014
+fhg_top_antenna,period_ns,7.2338
+fhg_top_antenna,power_mw,125.16
+fhg_top_antenna,setup_slack_ns,0.169042
+fhg_top_antenna,synth_cells,13259
+fhg_top_antenna,timed_endpoints,29601
+fhg_top_antenna,wire_length_um,2.12583e+06

@@ -14,19 +14,21 @@ None crosses a partition's edge: the diodes that the flow puts beside the
 partitions' pins protect those. Three are nets between the top's own cells, and two
 end at SRAM pins, whose gates lie inside the macro:
 
-============================  ===========================================  ======  =========
-net                           gates                                        ratio   from
-============================  ===========================================  ======  =========
+=============================  ===========================================  ======  =========
+net                            gates                                        ratio   from
+=============================  ===========================================  ======  =========
 ``u_ecpri_tx.input_frame[2]``  ``hold18844/A``                              202.5   Metal2
-``net17509``                  ``place17508/A``                             200.0   Metal2
-``net14278``                  ``_13783_/A2``                               200.5   Metal4
-``net19306``                  ``A_DIN[4]`` of ``u_playout0`` and            217.0   Metal4
-                              ``u_playout1``
-``sram_clock_buffer_1_net``   ``B_CLK`` of ``u_playout3``                  206.7   Metal5
-============================  ===========================================  ======  =========
+``net17509``                   ``place17508/A``                             200.0   Metal2
+``net14278``                   ``_13783_/A2``                               200.5   Metal4
+``net19306``                   ``A_DIN[4]`` of ``u_playout0`` and            217.0   Metal4
+                               ``u_playout1``
+``net18189``                   ``B_ADDR[1]`` of ``u_playout3``              206.7   Metal5
+=============================  ===========================================  ======  =========
 
-An SRAM's gate is named by the macro's input pin nearest to it. Both gates of
-``net19306`` gave the same net, which supports that reading.
+An SRAM's gate is named by the macro pin that its net reaches, traced in the
+layout. The first version of this ECO took the macro's nearest pin instead and put
+the fifth diode on ``B_CLK``, a different net, which left the ratio at 206.7; the
+gate is the D input of the macro's address flop, on ``B_ADDR[1]``.
 
 Change
 ------
@@ -39,4 +41,4 @@ The partition, its views and every start cell are unchanged. The sign-off
 configuration ``signoff/fhg_top_antenna.toml`` holds the result to release 1.0's
 ports, logic, placement, pins, pin order and outline. Its frozen check counts
 neither the filler nor the diodes as cells (no cell added, removed, resized or
-moved) and reports the five nets routed again.
+moved) and reports the nets routed again (6 on run 21's build).
