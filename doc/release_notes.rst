@@ -27,8 +27,11 @@ and ``make handoff`` of its commit and the ``--release`` runs of
      - The project's check with the kit's deck made stricter finds the partition
        clean and five nets of release 1.0's top over the rule (200.0 to 217.0).
        The release 1.0.1 ECO on the routed top adds a diode beside each of their
-       six gates and routes those nets again. The pending row
-       ``antenna_partition_edges`` says why sign-off cannot judge this.
+       six gates and routes those nets again; the deck then reports nothing.
+       ``signoff run signoff/fhg_top_antenna.toml`` on run 21's build: ``SIGNOFF
+       PASS fhg_top_antenna: 31 passed``, no start cell added, removed, resized or
+       moved, 6 nets routed again. The pending row ``antenna_partition_edges``
+       says why sign-off cannot judge this.
    * - electromigration
      - ``make check-em``: 0.76 of the process specification's limit at the worst,
        on a top ``VSS`` Metal1 rail, 0.11 at most on taps, bars, straps and via

@@ -42,8 +42,9 @@ on run 21's build, but it is not yet recorded from one clean run, and neither it
   (`eco/antenna_1_0_1`) puts a diode beside each of their gates on the routed top
   and routes only those nets again, after which the check reports nothing. Its own
   sign-off configuration (`signoff/fhg_top_antenna.toml`) keeps release 1.0's
-  ports, logic, placement, pins, pin order and outline. Every own check passes on
-  the ECO's top.
+  ports, logic, placement, pins, pin order and outline, and gave `SIGNOFF PASS
+  fhg_top_antenna: 31 passed` on run 21's build. Every own check passes on the
+  ECO's top, flat timing and electromigration among them.
 - The electromigration check (`make check-em`) passes at both levels at the process
   specification's limits, with 0.76 of the limit at the worst, on a Metal1 rail.
 - The integration manual's tables come from the build by script (`make doc-tables`).
