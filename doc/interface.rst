@@ -177,10 +177,25 @@ samples.
 Receive side
 ^^^^^^^^^^^^
 
-Only words with ``cpri_rx_valid`` = 1 count. The deframer looks for K28.5 in byte 0 of
-a word with ``k[0]`` = 1 and ``cpri_rx_err`` = 0. Out of sync, such a word starts the
-count at word 0 of basic frame 0. In sync, the same word is expected exactly every
-8192 words. The link loses sync when:
+Only words with ``cpri_rx_valid`` = 1 count. A clean K28.5 is a word with K28.5 (0xBC)
+in byte 0, ``k[0]`` = 1 and ``cpri_rx_err`` = 0. The deframer counts the words from the
+K28.5 that it takes as word 0 of basic frame 0.
+
+Each sample is written into skew buffer ``n div 8`` at address
+``{X mod 32, n mod 8}`` with the word ``{1'b0, 1'b1, sample[29:0]}`` (bit 30 is the
+valid bit). ``ul_wr_frame`` changes to X in the cycle after the last write of frame X,
+including the delayed write of the second sample of IQ word 29. Words received out of
+sync are not written.
+
+The rules for taking and losing hyperframe sync are given below for each release.
+Release 1.0.1 keeps the rules of release 1.0. Release 1.1 changes no port and no
+register, and its uplink latency is that of release 1.0.
+
+Release 1.0
+~~~~~~~~~~~
+
+Out of sync, a clean K28.5 starts the count at word 0 of basic frame 0. In sync, the
+same word is expected exactly every 8192 words. The link loses sync when:
 
 - the expected K28.5 is missing or flagged by ``cpri_rx_err``,
 - a K28.5 is seen anywhere else, or
@@ -192,11 +207,73 @@ in the cycle in which the first complete basic frame after sync is published in
 ``sts_sync_loss`` pulse. While ``ul_sync`` is 1, ``ul_wr_frame`` advances by exactly one
 (mod 256) for each basic frame.
 
-Each sample is written into skew buffer ``n div 8`` at address
-``{X mod 32, n mod 8}`` with the word ``{1'b0, 1'b1, sample[29:0]}`` (bit 30 is the
-valid bit). ``ul_wr_frame`` changes to X in the cycle after the last write of frame X,
-including the delayed write of the second sample of IQ word 29. Words received out of
-sync are not written.
+Release 1.1
+~~~~~~~~~~~
+
+The deframer is in one of three states.
+
+=========  =============================================  =========  ==========================================
+state      entered                                        publishes  left
+=========  =============================================  =========  ==========================================
+search     at core reset and BIST exit, and at a loss     nothing    at a clean K28.5, to confirm
+           by time-out or by a third bad K28.5
+confirm    at a clean K28.5 in search, or at a            nothing    8192 words after that K28.5, to sync if
+           misplaced K28.5 in sync                                   that word is a clean K28.5 and to search
+                                                                     if not
+sync       at the confirming K28.5, or at the old         every      at a loss of sync, as listed below
+           position after a misplaced K28.5               basic
+                                                          frame
+=========  =============================================  =========  ==========================================
+
+A clean K28.5 at any other word in confirm restarts the confirm from that word. The
+confirming K28.5 is word 0 of basic frame 0. In sync the deframer expects a clean K28.5
+every 8192 words and counts the words between.
+
+- An expected K28.5 that is missing or flagged by ``cpri_rx_err`` is ridden through.
+  The word count goes on and the basic frames are published as usual. The third such
+  K28.5 in a row loses sync, and a clean expected K28.5 clears the count.
+- When no basic frame completes within 72 core cycles (two basic-frame times), sync is
+  lost at once.
+- A clean K28.5 at any other word is misplaced and loses sync at once. The count of the
+  old position goes on, and a confirm of the new position starts at that word. A clean
+  K28.5 at the old expected position returns the link to sync there, and basic frame 0
+  that it starts is published. Otherwise the new position is taken 8192 words after the
+  misplaced K28.5, as in confirm. The old position is tried once, at its next expected
+  K28.5, and a further clean K28.5 before then restarts only the confirm of the new
+  position.
+
+Each loss of sync gives one ``sts_sync_loss`` pulse, and ``ul_sync`` falls in the cycle
+of that pulse. A confirm that fails is not a loss. ``ul_sync`` rises in the cycle in
+which the first complete basic frame after sync is published in ``ul_wr_frame``. While
+``ul_sync`` is 1, ``ul_wr_frame`` advances by exactly one (mod 256) for each basic
+frame. A loss in the three core cycles that follow the last word of a basic frame
+withdraws that frame, so it is never published. These cycles carry the next two words,
+or three when no idle cycle falls among them.
+
+The round-trip delay is measured only on an expected K28.5 received in sync. The K28.5
+that confirms a position and the one that returns the link to its old position are not
+measured. The HFN and BFN are taken from basic frames 1 to 3 in sync.
+
+The first basic frame is published about 67 us after the first clean K28.5, at the end
+of basic frame 0 of the next hyperframe. That K28.5 can come up to 8191 words after the
+words start, so acquisition takes up to 133.6 us.
+
+The basic frames that each event keeps a link from publishing are the following.
+
+================================================  ==========================================
+event                                             frames not published
+================================================  ==========================================
+first acquisition                                 from the words' start to one hyperframe
+                                                  after the first clean K28.5 (256 after it)
+one or two bad expected K28.5 in a row            none
+third bad expected K28.5 in a row                 the last frame before it, and the next 512
+false K28.5 at basic frame X in sync              X to 255, and X - 1 when the K28.5 falls in
+                                                  the three cycles after its last word, and
+                                                  sync returns at frame 0
+word slip, early or late K28.5                    256 or 257, from that K28.5 to the same
+                                                  position one hyperframe later
+no basic frame in 72 cycles                       the rest of the hyperframe, and the next 256
+================================================  ==========================================
 
 Transmit side
 ^^^^^^^^^^^^^

@@ -1,6 +1,63 @@
 Lapwing-FHG release notes
 =========================
 
+Release 1.1 (in preparation)
+----------------------------
+
+Release 1.1 changes the deframer's hyperframe sync. Out of sync the deframer searches
+for a clean K28.5 and confirms its position one hyperframe later before it publishes.
+In sync it rides through two bad expected K28.5 in a row and loses sync on the third.
+A misplaced K28.5 drops sync at once, and the link returns to sync at its old position
+if a clean K28.5 still arrives there, or takes the new position a hyperframe later. The
+ports, the register map and the uplink latency do not change. The interface manual
+gives the rules (section Receive side) and the integration manual what they cost the
+uplink (section Known limitations).
+
+Release 1.1 is made as an ECO on release 1.0.1's databases. Its RTL, model and
+testbench change is ``eco/sync_1_1/deframer_sync.patch``, which ``make eco-sync``
+applies to a copy, so release 1.0's sources stay as they are. The testbench gains the
+run ``test=sync``, nine cases in one run, of which ``+case=NAME`` runs one alone.
+``test=resync`` now rides through its flagged K28.5 and adds a false K28.5 just after
+the last word of a frame, which must withdraw that frame.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - state
+   * - patch
+     - Done. In synthesis the deframer grows from 307 to 463 cells and from 97 to
+       114 flops, and the partition from 4,287 to 4,436 cells.
+   * - new cases
+     - ``make eco-sync-compare``: each of the nine cases passes on the patched RTL
+       and fails on release 1.0's RTL.
+   * - bench, coverage, mutants
+     - ``signoff run signoff/fhg_*_sync.toml --only design,bench,mutants,coverage``
+       gives ``SIGNOFF PARTIAL`` with all four checks passed at both levels. The
+       bench passes 12 of 12 runs. Line coverage is 97.2% on the partition and
+       99.0% on the top, branch coverage 95.5% and 97.4%. Mutants caught are 28 of
+       30 at both levels, and control mutants 18 of 20 on the partition and 19 of
+       20 on the top. Release 1.0's partition gave 97.0%, 95.2%, 28 of 30 and 18 of
+       20 in the sign-off of run 20.
+   * - layout ECO of the partition
+     - Not done. It starts from release 1.0.1's routed partition.
+   * - top with the new views
+     - Not done. The top's timing and sign-off with the patched partition's views
+       wait for the layout ECO.
+   * - gate-level runs
+     - Not run. Gatesim, the four-state reset simulation and the timing of the new
+       logic need a laid-out netlist of the patched partition.
+   * - sign-off
+     - Not done. The sync configurations have no ``[files]``, ``[frozen]`` or modes
+       yet. The full sign-off, the ``--release`` runs and ``make handoff`` are still
+       to be made at both levels.
+   * - testbench model
+     - The model publishes a frame at its last word, while the RTL withdraws it when
+       sync is lost in the next three cycles. The cases keep such a frame out of
+       the sum that is read. A loss at that point on every link at once would leave
+       a decision in the model that the RTL never makes.
+
 Release 1.0.1 (in preparation)
 ------------------------------
 
@@ -41,15 +98,6 @@ and ``make handoff`` of its commit and the ``--release`` runs of
      - The tables of pins, clock arrivals, port budgets, taps, power, IR drop,
        stagger and scan come from a build by ``make doc-tables``; they are from run
        21's build until the release run.
-
-Release 1.1 (in preparation)
-----------------------------
-
-Release 1.1 will give the deframer hyperframe sync with hysteresis. Its RTL, model
-and testbench change is a patch in ``eco/sync_1_1`` with nine new cases, each
-passing on the patched RTL and failing on release 1.0's; bench, coverage and mutants
-pass at both levels (``eco/sync_1_1/notes.rst``). The functional ECO on the routed
-partition and the documents' release 1.1 rules are still to come.
 
 Release 1.0
 -----------

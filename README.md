@@ -64,11 +64,18 @@ reads +0.020 ns. Flat timing of run 20 read +0.006 ns of hold on the top's worst
 path, against +0.041 ns in sign-off, and that difference is the Liberty revision
 alone. The record of run 21 gives the checks' lines.
 
-The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
-again only at the next one, a known limitation that keeps a link out of the uplink
-sum for 257 basic frames (66.9 us) after a single line error on its hyperframe's
-K28.5 (integration manual, section Known limitations). The check of `ALIGN_STATUS`
-under traffic in the testbench assumes that every link is in sync.
+Release 1.1's deframer rides through two bad expected K28.5 in a row and confirms
+each new position one hyperframe later, so a single line error on a K28.5 costs no
+samples. What remains still keeps a link out of the uplink sum: acquisition takes
+one hyperframe longer (up to 133.6 us after the words start), a false K28.5 in sync
+still costs the rest of its hyperframe, a word slip still costs one hyperframe to
+reacquire, and the third bad K28.5 in a row costs 513 basic frames (integration
+manual, section Known limitations). Its testbench checks `ALIGN_STATUS` against the
+models' sync and join state. Releases 1.0 and 1.0.1 behave as before: the deframer
+drops sync on one missing, errored or misplaced K28.5 and takes it again only at the
+next one, which keeps a link out of the uplink sum for 257 basic frames (66.9 us)
+after a single line error on its hyperframe's K28.5, and their testbench's check of
+`ALIGN_STATUS` under traffic assumes that every link is in sync.
 
 Release 1.1's change of function, the deframer's hyperframe sync with hysteresis,
 is prepared as a patch that make applies to a copy (`eco/sync_1_1`, `make eco-sync`),
