@@ -6,7 +6,9 @@ control character. One line error on a K28.5 therefore costs a link 257 basic fr
 and a false K28.5 out of sync publishes misframed frames (integration manual, section
 Known limitations). Release 1.1 searches, confirms a position one hyperframe later,
 rides through two bad expected K28.5 and tells a slip from a single false K28.5. The
-rules are drafted in ``doc_draft.rst`` beside this file.
+rules are in the interface manual (section Receive side), with what they cost the
+uplink in the integration manual and the specification (sections Known limitations),
+each beside the rules of release 1.0.
 
 Scope
 -----
@@ -161,8 +163,11 @@ Open
 - Gatesim, the four-state reset simulation and the timing of the new logic were not
   run, since no netlist of the patched partition has been laid out.
 - The bench's model publishes a frame at its last word, while the RTL withdraws it when
-  sync is lost in the next two words. The cases keep such a frame out of the sum that
-  is read (a loss there on one link only, or on a leading link). A loss at that point on
-  every link at once leaves a decision in the model that the RTL never makes.
-- The manuals are not edited; ``doc_draft.rst`` holds the text. The specification's test
-  plan needs a row for ``test=sync``.
+  sync is lost in the next three cycles (two words, or three with no idle cycle among
+  them). The cases keep such a frame out of the sum that is read (a loss there on one
+  link only, or on a leading link). A loss at that point on every link at once leaves a
+  decision in the model that the RTL never makes.
+- The manuals carry the rules of release 1.1 beside those of release 1.0, and the
+  specification's test plan has the row for ``test=sync``. The integration manual's
+  tables of pins, timing, power and scan are still those of run 21's build and follow
+  the layout ECO.
