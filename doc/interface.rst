@@ -93,15 +93,15 @@ port                                           dir    description
 Test
 ^^^^
 
-==========================================  =====  =========================================
-port                                        dir    description
-==========================================  =====  =========================================
-``test_mode``                               in     1 in scan; selects the shift clocks
-``scan_en``                                 in     1 shifts the chains
-``scan_in[19:0]``, ``scan_out[19:0]``       in/out chains 3:0 on the top, 4N+7:4N+4 in link N
-``scan_clk_top``                            in     top group shift clock, 25 MHz
-``scan_clk_link0`` to ``scan_clk_link3``    in     partition group shift clocks, 25 MHz
-==========================================  =====  =========================================
+==========================================  ======  =========================================
+port                                        dir     description
+==========================================  ======  =========================================
+``test_mode``                               in      1 in scan; selects the shift clocks
+``scan_en``                                 in      1 shifts the chains
+``scan_in[19:0]``, ``scan_out[19:0]``       in/out  chains 3:0 on the top, 4N+7:4N+4 in link N
+``scan_clk_top``                            in      top group shift clock, 25 MHz
+``scan_clk_link0`` to ``scan_clk_link3``    in      partition group shift clocks, 25 MHz
+==========================================  ======  =========================================
 
 The scan outputs are 0 while ``test_mode`` is 0. In test mode they carry the chains,
 which are stitched in the layout; before stitching they are tied to 0.
@@ -113,40 +113,40 @@ The partition has one clock pin ``clk`` and a synchronous active-low reset ``rst
 that the top drives from its core reset synchronizer. Every input except the test ports is
 sampled, and every output is driven, by a register at the partition boundary.
 
-=============================  =====  ===========================================================
-port                           dir    description
-=============================  =====  ===========================================================
-``clk``, ``rst_n``             in     clock and synchronous reset
-``cpri_rx_*``, ``cpri_tx_*``   in/out as ``cpriN_*`` of the top
-``ul_sync``                    out    the link is in hyperframe sync and has completed a basic frame
-``ul_wr_frame[7:0]``           out    index in the hyperframe of the last complete basic frame
-``ul_rd_en``                   in     read strobe for the skew buffers
-``ul_rd_addr[9:0]``            in     ``{axc[1:0], frame[4:0], sample[2:0]}``
-``ul_rd_data[31:0]``           out    skew-buffer word, four clock edges after the address
-``dl_word_valid``              in     transmit word strobe
-``dl_word_index[4:0]``         in     word in the basic frame
-``dl_bf_index[7:0]``           in     basic frame in the hyperframe (X)
-``dl_hfn[7:0]``                in     hyperframe number, 0 to 149
-``dl_bfn[11:0]``               in     radio frame number, 0 to 4095
-``dl_sample_valid``            in     a downlink sample is loaded into the framer this cycle
-``dl_sample[29:0]``            in     the sample, ``{I[14:0], Q[14:0]}``
-``cfg_tx_enable``              in     0 holds the transmitter idle
-``cfg_delay_clear``            in     one-cycle pulse, restarts the delay minimum and maximum
-``sts_delay_last[15:0]``       out    round-trip delay in core cycles
+=============================  ======  ===========================================================
+port                           dir     description
+=============================  ======  ===========================================================
+``clk``, ``rst_n``             in      clock and synchronous reset
+``cpri_rx_*``, ``cpri_tx_*``   in/out  as ``cpriN_*`` of the top
+``ul_sync``                    out     the link is in hyperframe sync and has completed a basic frame
+``ul_wr_frame[7:0]``           out     index in the hyperframe of the last complete basic frame
+``ul_rd_en``                   in      read strobe for the skew buffers
+``ul_rd_addr[9:0]``            in      ``{axc[1:0], frame[4:0], sample[2:0]}``
+``ul_rd_data[31:0]``           out     skew-buffer word, four clock edges after the address
+``dl_word_valid``              in      transmit word strobe
+``dl_word_index[4:0]``         in      word in the basic frame
+``dl_bf_index[7:0]``           in      basic frame in the hyperframe (X)
+``dl_hfn[7:0]``                in      hyperframe number, 0 to 149
+``dl_bfn[11:0]``               in      radio frame number, 0 to 4095
+``dl_sample_valid``            in      a downlink sample is loaded into the framer this cycle
+``dl_sample[29:0]``            in      the sample, ``{I[14:0], Q[14:0]}``
+``cfg_tx_enable``              in      0 holds the transmitter idle
+``cfg_delay_clear``            in      one-cycle pulse, restarts the delay minimum and maximum
+``sts_delay_last[15:0]``       out     round-trip delay in core cycles
 ``sts_delay_min[15:0]``        out
 ``sts_delay_max[15:0]``        out
-``sts_rx_hfn[7:0]``            out    last received HFN
-``sts_rx_bfn[11:0]``           out    last received BFN
-``sts_rx_err``                 out    one-cycle pulse for each word received with ``cpri_rx_err``
-``sts_sync_loss``              out    one-cycle pulse for each loss of sync
-``mbist_en``                   in     memory BIST mode, sequenced entry and exit
-``mbist_start``                in     one-cycle pulse, starts March C-
-``mbist_done``                 out    the engine has finished since the last start
-``mbist_fail[3:0]``            out    one bit per skew buffer, antenna-carrier order
+``sts_rx_hfn[7:0]``            out     last received HFN
+``sts_rx_bfn[11:0]``           out     last received BFN
+``sts_rx_err``                 out     one-cycle pulse for each word received with ``cpri_rx_err``
+``sts_sync_loss``              out     one-cycle pulse for each loss of sync
+``mbist_en``                   in      memory BIST mode, sequenced entry and exit
+``mbist_start``                in      one-cycle pulse, starts March C-
+``mbist_done``                 out     the engine has finished since the last start
+``mbist_fail[3:0]``            out     one bit per skew buffer, antenna-carrier order
 ``test_mode``, ``scan_en``     in
 ``scan_in[3:0]``               in
 ``scan_out[3:0]``              out
-=============================  =====  ===========================================================
+=============================  ======  ===========================================================
 
 The partition holds no event counter. It reports events as pulses and the register
 file counts them.
