@@ -65,3 +65,73 @@ eco-sync-compare: $(SYNC)/src/design.json $(SYNC)/rel10/design.json
 	  --run "+test=sync +fails=100000 +case=" --cases $(SYNC_CASES) --skip "matches no decision" \
 	  --pass $(SYNC)/src/design.json --fail $(SYNC)/rel10/design.json \
 	  --macros RM_IHPSG13_2P_256x32_c2_bm_bist fhg_link
+
+# Release 1.1's partition: the patched RTL synthesized by the release's script,
+# the changed cones found against release 1.0's netlist, and the functional ECO
+# on release 1.0.1's routed partition, repaired, filled, extracted and viewed
+# as the release's own partition is.
+SYNC_LINK := $(SYNC)/fhg_link
+SYNC_VIEW_FILES := $(SYNC_LINK)/views/fhg_link.lef $(SYNC_LINK)/views/fhg_link_slow.lib \
+  $(SYNC_LINK)/views/fhg_link_typ.lib $(SYNC_LINK)/views/fhg_link_fast.lib
+
+$(SYNC_LINK)/synth.stamp: $(SYNC)/src/design.json $(SYNC_PATCH) $(RTL_fhg_link) flow/synth.tcl FORCE
+	$(stamp)
+$(SYNC_LINK)/synth.v: $(SYNC_LINK)/synth.stamp
+	$(call run,eco/sync_1_1/fhg_link,1_synth,LEVEL=fhg_link OUT=$(SYNC_LINK) \
+	  RTL_FILES="$$(python3 -c "import json; print(' '.join(json.load(open('$(SYNC)/src/designs/fhg_link.json'))['files']))")" \
+	  BLACKBOXES="" $(YOSYS) -c flow/synth.tcl)
+
+$(SYNC_LINK)/cones/patch.txt: $(B)/fhg_link/synth.v $(SYNC_LINK)/synth.v eco/cone_patch.py
+	@mkdir -p $(@D)
+	$(call run,eco/sync_1_1/fhg_link,2_cones,python3 eco/cone_patch.py compare $(B)/fhg_link/synth.v $(SYNC_LINK)/synth.v $(SYNC_LINK)/cones)
+
+$(SYNC_LINK)/patch.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/6_scan_chains.odb $(SYNC_LINK)/cones/patch.txt \
+    flow/setup.tcl eco/sync_1_1/partition.tcl eco/sync_1_1/diodes.tcl FORCE
+	$(stamp)
+$(SYNC_LINK)/patch.odb: $(SYNC_LINK)/patch.stamp
+	$(call run,eco/sync_1_1/fhg_link,3_patch,LEVEL=fhg_link OUT=$(SYNC_LINK) START=$(B)/fhg_link/final.odb \
+	  SDC_FLOW=constraints/fhg_link_bist.sdc PATCH=$(SYNC_LINK)/cones/patch.txt SCAN_REPORT=$(B)/fhg_link/logs/6_scan_chains.log \
+	  $(OPENROAD) eco/sync_1_1/partition.tcl)
+	$(call run,eco/sync_1_1/fhg_link,3_diodes,LEVEL=fhg_link OUT=$(SYNC_LINK) NETS=$(SYNC_LINK)/reports/patch_nets.txt \
+	  DIODES_IN=patch_routed DIODES_OUT=patch $(OPENROAD) eco/sync_1_1/diodes.tcl)
+	$(call run,eco/sync_1_1/fhg_link,3_patch_extract,LEVEL=fhg_link OUT=$(SYNC_LINK) STAGE=patch $(OPENROAD) flow/extract.tcl)
+
+$(SYNC_LINK)/repair.stamp: $(SYNC_LINK)/patch.odb flow/setup.tcl flow/figures.tcl flow/extract.tcl flow/route_eco.tcl \
+    $(wildcard constraints/fhg_link_*.sdc) FORCE
+	$(stamp)
+$(SYNC_LINK)/repair.odb: $(SYNC_LINK)/repair.stamp
+	$(call run,eco/sync_1_1/fhg_link,4_repair,LEVEL=fhg_link OUT=$(SYNC_LINK) ROUTE_IN=patch ROUTE_OUT=repair $(OPENROAD) flow/route_eco.tcl)
+
+$(SYNC_LINK)/final.odb: $(SYNC_LINK)/repair.odb eco/sync_1_1/finish.tcl
+	$(call run,eco/sync_1_1/fhg_link,5_finish,LEVEL=fhg_link OUT=$(SYNC_LINK) FINISH_IN=repair \
+	  SWEPT=$(SYNC_LINK)/reports/eco_swept.txt $(OPENROAD) eco/sync_1_1/finish.tcl)
+$(SYNC_LINK)/final.def $(SYNC_LINK)/final.v: $(SYNC_LINK)/final.odb
+$(SYNC_LINK)/reports/final.typ.spef: $(SYNC_LINK)/final.odb flow/setup.tcl flow/extract.tcl
+	$(call run,eco/sync_1_1/fhg_link,final_extract,LEVEL=fhg_link OUT=$(SYNC_LINK) STAGE=final $(OPENROAD) flow/extract.tcl)
+$(SYNC_LINK)/reports/final.slow.spef $(SYNC_LINK)/reports/final.fast.spef: $(SYNC_LINK)/reports/final.typ.spef
+
+# views one corner a session, as for release 1.0
+$(SYNC_LINK)/views/fhg_link_%.lib: $(SYNC_LINK)/final.odb $(SYNC_LINK)/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl constraints/fhg_link_func.sdc
+	$(call run,eco/sync_1_1/fhg_link,abstract_$*,LEVEL=fhg_link OUT=$(SYNC_LINK) CORNER=$* SDC_FUNC=constraints/fhg_link_func.sdc $(OPENROAD) flow/abstract.tcl)
+$(SYNC_LINK)/views/fhg_link.lef: $(SYNC_LINK)/views/fhg_link_slow.lib
+$(SYNC_LINK)/views/fhg_link_%_registers.txt: $(SYNC_LINK)/views/fhg_link_%.lib
+	@test -f $@
+
+$(SYNC_LINK)/final.gds: $(SYNC_LINK)/final.def flow/stream.py
+	$(call run,eco/sync_1_1/fhg_link,stream,DEF=$(SYNC_LINK)/final.def GDS=$@ EXTRA_LEFS="" EXTRA_GDS="" klayout -zz -r flow/stream.py)
+$(SYNC_LINK)/final.png: $(SYNC_LINK)/final.def flow/image.py
+	$(call run,eco/sync_1_1/fhg_link,image,DEF=$(SYNC_LINK)/final.def PNG=$@ EXTRA_LEFS="" klayout -zz -r flow/image.py)
+
+.PHONY: eco-sync-link
+eco-sync-link: $(SYNC_LINK)/final.gds $(SYNC_LINK)/final.png $(SYNC_VIEW_FILES)
+
+# Release 1.1's top is release 1.0.1's routed top as it stands, streamed with
+# the new partition GDS.
+SYNC_TOP := $(SYNC)/fhg_top
+$(SYNC_TOP)/final.gds: $(ECO_ANTENNA)/final.def $(SYNC_LINK)/final.gds $(SYNC_LINK)/views/fhg_link.lef flow/stream.py
+	@mkdir -p $(SYNC_TOP)/logs
+	$(call run,eco/sync_1_1/fhg_top,stream,DEF=$(ECO_ANTENNA)/final.def GDS=$@ EXTRA_LEFS="$(SYNC_LINK)/views/fhg_link.lef" \
+	  EXTRA_GDS="$(SYNC_LINK)/final.gds" klayout -zz -r flow/stream.py)
+
+.PHONY: eco-sync-top
+eco-sync-top: $(SYNC_TOP)/final.gds
