@@ -22,7 +22,9 @@ fail() {
 [[ -s $database ]] || fail "missing database $database"
 [[ -z $link_database || -s $link_database ]] || fail "missing partition database $link_database"
 [[ -s $decks/antenna.drc ]] || fail "missing the kit's antenna deck in $decks"
+# KLayout takes a relative report path from the layout's folder
 mkdir -p "$work"
+work=$(cd "$work" && pwd)
 
 # The kit's deck takes a net as protected when a diode reaches it on any
 # layer, so a gate whose diode joins it only through a higher metal passes.
