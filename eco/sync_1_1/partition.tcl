@@ -115,7 +115,9 @@ set new_ties {}
 foreach entry $patch_registers {
   lassign $entry name master
   set escaped [string map {[ \\[ ] \\]} $name]
-  set inst [odb::dbInst_create $block $scan_master $escaped]
+  # the cell takes a suffix, since a cell and a net of one name confuse the
+  # parasitics reader
+  set inst [odb::dbInst_create $block $scan_master ${escaped}_reg]
   set q [odb::dbNet_create $block $escaped]
   [$inst findITerm Q] connect $q
   set tie [odb::dbInst_create $block $tie_high ${escaped}_tie]
@@ -490,8 +492,10 @@ puts "eco: $moved_pins patch pins moved to a nearer net of their buffer tree"
 global_connect
 detailed_placement
 
-# Fan-out, slew and capacitance are repaired on the new and joined nets
-# alone; every other net keeps its cells.
+# Fan-out, slew, capacitance and setup are repaired on the new and joined
+# nets alone, with buffers where the patch's nets cross the partition (the
+# reset term of sync_lost reaches the skew buffers' write enables); every
+# other net keeps its cells.
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
@@ -506,9 +510,21 @@ foreach net [$block getNets] {
   }
 }
 puts "eco: repair held off $held unchanged nets"
+set masters {}
+foreach inst $locked {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
 repair_design -slew_margin 20 -cap_margin 20
+report_worst_slack -max
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+report_worst_slack -max
 foreach net [$block getNets] {
   $net setDoNotTouch 0
+}
+foreach inst $locked {
+  if {[dict get $masters [$inst getName]] ne [[$inst getMaster] getName]} {
+    $inst setPlacementStatus PLACED
+  }
 }
 detailed_placement
 foreach inst $locked {
@@ -521,13 +537,55 @@ write_db $out/patch_placed.odb
 # Changed nets lose their wires and are routed again. Their antennas are
 # repaired in sessions of their own (diodes.tcl): in this one, the detailed
 # router stopped on the pin of any diode added after its first run (DRT-0106).
-set changed {}
-dict for {name shape} [net_shapes] {
-  if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
-  lappend changed $name
-  set wire [[$block findNet $name] getWire]
-  if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+proc destroy_changed_wires {shapes_before} {
+  set changed {}
+  dict for {name shape} [net_shapes] {
+    if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq $shape} continue
+    lappend changed $name
+    set wire [[[ord::get_db_block] findNet $name] getWire]
+    if {$wire ne "NULL"} { odb::dbWire_destroy $wire }
+  }
+  return $changed
 }
+destroy_changed_wires $shapes_before
+global_route -end_incremental
+
+# Setup again on the global route: nets that cross the partition read up to
+# 0.5 pF there against a much shorter placement estimate, and the routed
+# stage after this one only sizes.
+global_route -start_incremental
+estimate_parasitics -global_routing
+report_worst_slack -max
+foreach net [$block getNets] {
+  if {[$net isSpecial]} continue
+  set name [$net getName]
+  if {[dict exists $shapes_before $name] && [dict get $shapes_before $name] eq [dict get $shapes_patched $name]} {
+    $net setDoNotTouch 1
+  }
+}
+set masters {}
+foreach inst $locked {
+  dict set masters [$inst getName] [[$inst getMaster] getName]
+}
+repair_design -slew_margin 20 -cap_margin 20
+repair_timing -setup -setup_margin 0.1 -repair_tns 100
+report_worst_slack -max
+foreach net [$block getNets] {
+  $net setDoNotTouch 0
+}
+
+# resized cells move with the new ones
+foreach inst $locked {
+  if {[$inst isPlaced] && [dict get $masters [$inst getName]] eq [[$inst getMaster] getName]} {
+    $inst setPlacementStatus LOCKED
+  }
+}
+detailed_placement
+foreach inst $locked {
+  if {[$inst isPlaced]} { $inst setPlacementStatus PLACED }
+}
+check_placement
+set changed [destroy_changed_wires $shapes_before]
 puts "eco: [llength $changed] nets routed again"
 global_route -end_incremental
 route_bounded $out/reports/eco_route_drc.rpt
