@@ -101,9 +101,14 @@ $(SYNC_LINK)/repair.stamp: $(SYNC_LINK)/patch.odb flow/setup.tcl flow/figures.tc
 	$(stamp)
 $(SYNC_LINK)/repair.odb: $(SYNC_LINK)/repair.stamp
 	$(call run,eco/sync_1_1/fhg_link,4_repair,LEVEL=fhg_link OUT=$(SYNC_LINK) ROUTE_IN=patch ROUTE_OUT=repair $(OPENROAD) flow/route_eco.tcl)
+	$(call run,eco/sync_1_1/fhg_link,4_repair_extract,LEVEL=fhg_link OUT=$(SYNC_LINK) STAGE=repair $(OPENROAD) flow/extract.tcl)
 
-$(SYNC_LINK)/final.odb: $(SYNC_LINK)/repair.odb eco/sync_1_1/finish.tcl
-	$(call run,eco/sync_1_1/fhg_link,5_finish,LEVEL=fhg_link OUT=$(SYNC_LINK) FINISH_IN=repair \
+$(SYNC_LINK)/close.odb: $(SYNC_LINK)/repair.odb eco/sync_1_1/close.tcl
+	$(call run,eco/sync_1_1/fhg_link,4_close,LEVEL=fhg_link OUT=$(SYNC_LINK) SDC_FLOW=constraints/fhg_link_bist.sdc \
+	  CLOSE_IN=repair CLOSE_OUT=close $(OPENROAD) eco/sync_1_1/close.tcl)
+
+$(SYNC_LINK)/final.odb: $(SYNC_LINK)/close.odb eco/sync_1_1/finish.tcl
+	$(call run,eco/sync_1_1/fhg_link,5_finish,LEVEL=fhg_link OUT=$(SYNC_LINK) FINISH_IN=close \
 	  SWEPT=$(SYNC_LINK)/reports/eco_swept.txt $(OPENROAD) eco/sync_1_1/finish.tcl)
 $(SYNC_LINK)/final.def $(SYNC_LINK)/final.v: $(SYNC_LINK)/final.odb
 $(SYNC_LINK)/reports/final.typ.spef: $(SYNC_LINK)/final.odb flow/setup.tcl flow/extract.tcl
