@@ -58,15 +58,19 @@ the last word of a frame, which must withdraw that frame.
        the sum that is read. A loss at that point on every link at once would leave
        a decision in the model that the RTL never makes.
 
-Release 1.0.1 (in preparation)
-------------------------------
+Release 1.0.1
+-------------
 
 Release 1.0.1 corrects the hand-off of release 1.0 and changes no function. It is
-not released yet: its parts are built and checked on the build of run 21 (release
-1.0 rebuilt from an empty build at commit 718a335), and the clean ``make signoff``
-and ``make handoff`` of its commit and the ``--release`` runs of
+run 22: one ``make -j3 signoff`` and ``make -j2 handoff`` from an empty build on a
+clean checkout of commit fdefa35, and the ``--release`` runs of
 ``signoff/fhg_link.toml``, ``signoff/fhg_top.toml`` and
-``signoff/fhg_top_antenna.toml`` are still to be made.
+``signoff/fhg_top_antenna.toml`` on that build, each ``SIGNOFF PASS``. The antenna
+check of that ``make signoff`` failed on its own script, which handed KLayout a
+relative report path; commit 8748de8 makes the path absolute, and the check then
+passed on the same build at both levels. Its figures are those of run 21. The
+layout is release 1.0's with six antenna diodes added on the top, and the
+partition is release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -77,7 +81,7 @@ and ``make handoff`` of its commit and the ``--release`` runs of
    * - hand-off SDC
      - Plain SDC from the final databases, one file for each mode and corner,
        capture for the flat netlist. Each times the final database as its source
-       does (run 21). The read-back sessions source nothing outside the hand-off
+       does (runs 21 and 22). The read-back sessions source nothing outside the hand-off
        folder, and the read-back fails a file that names a path outside it; it
        failed every copied SDC of release 1.0.
    * - antennas at the partitions' edges
@@ -85,19 +89,19 @@ and ``make handoff`` of its commit and the ``--release`` runs of
        clean and five nets of release 1.0's top over the rule (200.0 to 217.0).
        The release 1.0.1 ECO on the routed top adds a diode beside each of their
        six gates and routes those nets again; the deck then reports nothing.
-       ``signoff run signoff/fhg_top_antenna.toml`` on run 21's build: ``SIGNOFF
-       PASS fhg_top_antenna: 31 passed``, no start cell added, removed, resized or
-       moved, 6 nets routed again. The pending row ``antenna_partition_edges``
+       ``signoff run signoff/fhg_top_antenna.toml --release`` on run 22's build:
+       ``SIGNOFF PASS fhg_top_antenna: 32 passed``, no start cell added, removed,
+       resized or moved, 6 nets routed again. The pending row ``antenna_partition_edges``
        says why sign-off cannot judge this.
    * - electromigration
      - ``make check-em``: 0.76 of the process specification's limit at the worst,
        on a top ``VSS`` Metal1 rail, 0.11 at most on taps, bars, straps and via
-       arrays (run 21). The specification rates its limits at 105 C only (pending
-       row ``em_125C``).
+       arrays (runs 21 and 22). The specification rates its limits at 105 C only
+       (pending row ``em_125C``).
    * - integration manual
      - The tables of pins, clock arrivals, port budgets, taps, power, IR drop,
-       stagger and scan come from a build by ``make doc-tables``; they are from run
-       21's build until the release run.
+       stagger and scan come from a build by ``make doc-tables``, and are from run
+       22's build.
 
 Release 1.0
 -----------

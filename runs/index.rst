@@ -47,6 +47,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 21     718a335  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
 21     718a335  fhg_top    sign-off        +0.169     0          +0.020     0         0      489,959
 21     1404dec  fhg_top    ECO sign-off    +0.169     0          +0.020     0         0      489,991
+22     fdefa35  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
+22     fdefa35  fhg_top    ECO sign-off    +0.169     0          +0.020     0         0      489,991
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -92,3 +94,5 @@ Records:
   the flat checks' unstitched partition nets, and the stagger shares
 - ``21_release_1_0_1.rst``: release 1.0 rebuilt, the plain hand-off SDC, the
   stricter antenna deck and the antenna ECO on the routed top, and electromigration
+- ``22_release_1_0_1_clean.rst``: release 1.0.1 from an empty build, the antenna
+  check's report path, the ``--release`` runs and the hand-off

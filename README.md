@@ -19,35 +19,36 @@ the east, with the top's cells and fill around them. The routed partition is in
 
 ## Status
 
-Release 1.0 (`doc/release_notes.rst`) is run 20 and is signed off: one `make -j3
-signoff` from an empty `build/` on a clean clone of commit 43ca6a0 gave `SIGNOFF PASS
-fhg_link: 30 passed` and `SIGNOFF PASS fhg_top: 31 passed`, and the `--release` runs
-at commit e610a32 gave the same. Run 21 rebuilt release 1.0 from an empty build at
-commit 718a335 and gave both verdicts and every figure again.
+Release 1.0.1 (`doc/release_notes.rst`) is run 22 and is signed off: one `make -j3
+signoff` and `make -j2 handoff` from an empty `build/` on a clean checkout of commit
+fdefa35 gave `SIGNOFF PASS fhg_link: 30 passed` and `SIGNOFF PASS fhg_top_antenna:
+32 passed`, flat timing and electromigration passed, and the hand-off read back
+clean (`handoff: 53 views read back, 53 files name no path outside the hand-off
+folder, 33 SDC timings equal their sources, 0 failed`). The `--release` runs of
+`signoff/fhg_link.toml`, `signoff/fhg_top.toml` and `signoff/fhg_top_antenna.toml`
+on that build each gave `SIGNOFF PASS`. The antenna check of that `make signoff`
+failed on its own script (a relative report path that KLayout read from the
+layout's folder); commit 8748de8 fixes the path, and the check then passed at both
+levels on the same build. Release 1.0 is run 20 (commit 43ca6a0).
 
-Release 1.0.1 corrects the hand-off and is in progress. Its parts are built and run
-on run 21's build, but it is not yet recorded from one clean run, and neither its
-`make handoff` nor its `--release` runs have been made:
+Release 1.0.1 corrects the hand-off of release 1.0 and changes no function:
 
 - The hand-off SDC is plain SDC written from the final databases, one file for each
   mode and corner, and the read-back fails any hand-off file that names a path
   outside the hand-off folder. Each file times the final database as its source
   constraints do (the same worst setup, worst hold and unconstrained endpoints).
-  `make handoff` on run 21's build with the ECO's top: `handoff: 53 views read
-  back, 53 files name no path outside the hand-off folder, 33 SDC timings equal
-  their sources, 0 failed`.
 - The project's antenna check (`make check-antenna`) runs the kit's deck made
   stricter on both GDS. The partition is clean. Release 1.0's top broke the rule on
   five of its own nets (ratios 200.0 to 217.0), and the release 1.0.1 ECO
   (`eco/antenna_1_0_1`) puts a diode beside each of their gates on the routed top
   and routes only those nets again, after which the check reports nothing. Its own
   sign-off configuration (`signoff/fhg_top_antenna.toml`) keeps release 1.0's
-  ports, logic, placement, pins, pin order and outline, and gave `SIGNOFF PASS
-  fhg_top_antenna: 31 passed` on run 21's build. Every own check passes on the
-  ECO's top, flat timing and electromigration among them.
+  ports, logic, placement, pins, pin order and outline (0 cells added, removed,
+  resized or moved, 6 nets routed again).
 - The electromigration check (`make check-em`) passes at both levels at the process
   specification's limits, with 0.76 of the limit at the worst, on a Metal1 rail.
-- The integration manual's tables come from the build by script (`make doc-tables`).
+- The integration manual's tables come from run 22's build by script (`make
+  doc-tables`).
 
 Two items stand in `signoff/pending`. `antenna_partition_edges` is a `tool:` row:
 sign-off's antenna check reads the partition's abstract, which has no gate area, so
@@ -62,7 +63,7 @@ revision 0.1.4) the partition reads -0.052 ns of setup at the slow corner, where
 sign-off, with its own extraction and the flow platform's Liberty revision 0.1.3,
 reads +0.020 ns. Flat timing of run 20 read +0.006 ns of hold on the top's worst
 path, against +0.041 ns in sign-off, and that difference is the Liberty revision
-alone. The record of run 21 gives the checks' lines.
+alone. The records of runs 21 and 22 give the checks' lines.
 
 Release 1.1's deframer rides through two bad expected K28.5 in a row and confirms
 each new position one hyperframe later, so a single line error on a K28.5 costs no
@@ -114,8 +115,8 @@ own checks that it ran.
 | scan shift | every chain flushed | 20 chains on the final netlists of both levels | 20, own check |
 | reset | no control output unknown after reset | pass on the final netlists | 20, own check |
 | DRC and LVS | clean | clean at both levels | 20 |
-| antennas across the partitions' edges | no violation of the kit's rule | partition clean; release 1.0's top five nets at 200.0 to 217.0, repaired by the release 1.0.1 ECO (see Status) | 21, own check |
-| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.76 of the limit (a top Metal1 rail), 0.11 on taps, bars, straps and via arrays, at the specification's 105 C figures | 21, own check |
+| antennas across the partitions' edges | no violation of the kit's rule | partition clean; release 1.0's top five nets at 200.0 to 217.0, repaired by the release 1.0.1 ECO (see Status) | 21, 22, own check |
+| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.76 of the limit (a top Metal1 rail), 0.11 on taps, bars, straps and via arrays, at the specification's 105 C figures | 21, 22, own check |
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
 | gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 20 |
 | coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 20 |
