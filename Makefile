@@ -8,9 +8,17 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 B := build
-# each level's last database: the partition's own, the top's after its ECOs
-FINAL_fhg_link := $(B)/fhg_link
+# Each level's last database, after the ECOs that follow release 1.0: the
+# partition of release 1.1, and release 1.0.1's top, which release 1.1 keeps
+# and streams with the new partition.
+FINAL_fhg_link := $(B)/eco/sync_1_1/fhg_link
 FINAL_fhg_top := $(B)/eco/antenna_1_0_1/fhg_top
+FINAL_VIEWS := $(FINAL_fhg_link)/views
+FINAL_VIEW_FILES := $(FINAL_VIEWS)/fhg_link.lef $(FINAL_VIEWS)/fhg_link_slow.lib $(FINAL_VIEWS)/fhg_link_typ.lib $(FINAL_VIEWS)/fhg_link_fast.lib
+FINAL_GDS_fhg_top := $(B)/eco/sync_1_1/fhg_top/final.gds
+HANDOFF_VIEWS := $(FINAL_VIEWS)
+HANDOFF_VIEW_FILES := $(FINAL_VIEW_FILES)
+HANDOFF_GDS_fhg_top := $(FINAL_GDS_fhg_top)
 OPENROAD := openroad -no_init -threads 4 -exit
 YOSYS := yosys
 
@@ -236,27 +244,32 @@ early:
 # checks beside the top's sign-off. The top's sign-off takes the partition's
 # power from the partition's report, and the flat timing check reads the
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
-# The last database of each level is signed off: the partition's own, and
-# the top after the ECOs that follow release 1.0 (eco/).
+# The last database of each level is signed off, after the ECOs that follow
+# release 1.0 (eco/): release 1.1's partition, and release 1.0.1's top timed
+# and streamed with it.
 FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
-TOP_SIGNOFF := fhg_top_antenna
+LINK_SIGNOFF := fhg_link_sync
+TOP_SIGNOFF := fhg_top_sync
+ECO_TARGETS := eco-antenna eco-sync eco-sync-link eco-sync-top
 CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINAL_fhg_top)/final.odb \
   SCAN_LINK_DB=$(FINAL_fhg_link)/final.odb SCAN_TOP_DB=$(FINAL_fhg_top)/final.odb \
   SCAN_TOP_REPORT=$(B)/fhg_top/logs/6_scan_chains.log \
   RESET_TOP_NETLIST=$(FINAL_fhg_top)/final.v RESET_LINK_NETLIST=$(FINAL_fhg_link)/final.v \
-  ANTENNA_TOP_GDS=$(FINAL_fhg_top)/final.gds ANTENNA_LINK_GDS=$(FINAL_fhg_link)/final.gds \
-  FLAT_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) EM_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF)
+  ANTENNA_TOP_GDS=$(FINAL_GDS_fhg_top) ANTENNA_LINK_GDS=$(FINAL_fhg_link)/final.gds \
+  SHIFT_IR_LINK_LIB=$(FINAL_VIEWS)/fhg_link_typ.lib \
+  FLAT_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) EM_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) \
+  FLAT_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF) EM_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF)
 .PHONY: signoff-link signoff-top final-checks flat-check em-check
-signoff-link: link
+signoff-link: link eco-sync eco-sync-link
 	@mkdir -p $(STATUS)
-	@signoff run signoff/fhg_link.toml --out $(B)/signoff/fhg_link; echo $$? > $(STATUS)/fhg_link
+	@signoff run signoff/$(LINK_SIGNOFF).toml --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
 
-signoff-top: top eco-antenna signoff-link
+signoff-top: top $(ECO_TARGETS) signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(TOP_SIGNOFF).toml --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top eco-antenna
+final-checks: link top $(ECO_TARGETS)
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \

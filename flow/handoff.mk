@@ -3,6 +3,13 @@
 HANDOFF := $(B)/handoff
 FINAL_fhg_link ?= $(B)/fhg_link
 FINAL_fhg_top ?= $(B)/fhg_top
+# the partition views the top is timed with, and each level's GDS
+HANDOFF_VIEWS ?= $(VIEWS)
+HANDOFF_VIEW_FILES ?= $(VIEW_FILES)
+HANDOFF_GDS_fhg_link ?= $(FINAL_fhg_link)/final.gds
+HANDOFF_GDS_fhg_top ?= $(FINAL_fhg_top)/final.gds
+HANDOFF_VIEWS_fhg_link :=
+HANDOFF_VIEWS_fhg_top = $(HANDOFF_VIEW_FILES)
 HANDOFF_CORNERS := slow typ fast
 
 # One SDC a mode and corner, and a capture mode for each stagger group. Each
@@ -31,7 +38,7 @@ handoff_sdc_session = $(if $(findstring capture_,$(2)),\
     TOP_SPEF=$(FINAL_fhg_top)/reports/final.$(call handoff_corner,$(2)).spef \
     LINK_SPEF=$(FINAL_fhg_link)/reports/final.$(call handoff_corner,$(2)).spef $(4) \
     sta -no_init -exit flow/handoff_capture.tcl,\
-  env LEVEL=$(1) OUT=$(FINAL_$(1)) LINK_VIEWS=$(VIEWS) MODE=$(2) CORNER=$(call handoff_corner,$(2)) \
+  env LEVEL=$(1) OUT=$(FINAL_$(1)) LINK_VIEWS=$(HANDOFF_VIEWS) MODE=$(2) CORNER=$(call handoff_corner,$(2)) \
     SDC=$(call handoff_sdc_file,$(1),$(2),$(3)) $(4) \
     $(OPENROAD) flow/handoff_sdc$(if $(filter write,$(3)),,_compare).tcl)
 
@@ -57,13 +64,13 @@ HANDOFF_READS_fhg_link :=
 HANDOFF_READS_fhg_top := $(HANDOFF)/fhg_link/fhg_link.lef $(foreach corner,$(HANDOFF_CORNERS),$(HANDOFF)/fhg_link/fhg_link_$(corner).lib)
 
 define handoff_rules
-$(HANDOFF)/$(1)/$(1).gds: $(FINAL_$(1))/final.gds
+$(HANDOFF)/$(1)/$(1).gds: $(HANDOFF_GDS_$(1))
 	$$(copy)
 $(HANDOFF)/$(1)/$(1)_%.spef: $(FINAL_$(1))/reports/final.%.spef
 	$$(copy)
 
 $(HANDOFF)/$(1).sdc.stamp: $(FINAL_$(1))/final.odb $(FINAL_$(1))/final.v $(HANDOFF_FLAT_INPUTS_$(1)) flow/handoff_capture.tcl checks/flat_design.tcl $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_$(1))/reports/final.$(corner).spef) \
-    flow/setup.tcl flow/handoff_sdc.tcl $(wildcard constraints/$(1)_*.sdc) $(VIEWS_$(1)) FORCE
+    flow/setup.tcl flow/handoff_sdc.tcl $(wildcard constraints/$(1)_*.sdc) $(HANDOFF_VIEWS_$(1)) FORCE
 	$$(stamp)
 $(HANDOFF)/$(1)/$(1)_%.sdc: $(HANDOFF)/$(1).sdc.stamp
 	@mkdir -p $$(@D) $(B)/handoff/logs
@@ -89,11 +96,11 @@ $(HANDOFF)/$(1).sdc_compare: $(foreach sdc,$(HANDOFF_SDCS_$(1)),$(HANDOFF)/compa
 	@cat $$^ > $$@
 	@sed 's/^/   /' $$@
 
-$(HANDOFF)/$(1).netlist.stamp: $(FINAL_$(1))/final.odb flow/setup.tcl flow/handoff_netlist.tcl $(VIEWS_$(1)) FORCE
+$(HANDOFF)/$(1).netlist.stamp: $(FINAL_$(1))/final.odb flow/setup.tcl flow/handoff_netlist.tcl $(HANDOFF_VIEWS_$(1)) FORCE
 	$$(stamp)
 $(HANDOFF)/$(1)/$(1).v: $(HANDOFF)/$(1).netlist.stamp
 	@mkdir -p $$(@D)
-	$$(call run,handoff,$(1)_netlist,LEVEL=$(1) OUT=$(FINAL_$(1)) LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_netlist.tcl)
+	$$(call run,handoff,$(1)_netlist,LEVEL=$(1) OUT=$(FINAL_$(1)) LINK_VIEWS=$(HANDOFF_VIEWS) HANDOFF=$(HANDOFF) $(OPENROAD) flow/handoff_netlist.tcl)
 $(HANDOFF)/$(1)/$(1)_physical.v: $(HANDOFF)/$(1)/$(1).v
 
 # Every session runs, and its result lines are kept whether they pass or
@@ -127,18 +134,18 @@ endef
 $(foreach level,fhg_link fhg_top,$(eval $(call handoff_rules,$(level))))
 
 # the partition's views are the ones the top was built and timed with
-$(HANDOFF)/fhg_link/fhg_link.lef: $(VIEWS)/fhg_link.lef
+$(HANDOFF)/fhg_link/fhg_link.lef: $(HANDOFF_VIEWS)/fhg_link.lef
 	$(copy)
-$(HANDOFF)/fhg_link/fhg_link_%.lib: $(VIEWS)/fhg_link_%.lib
+$(HANDOFF)/fhg_link/fhg_link_%.lib: $(HANDOFF_VIEWS)/fhg_link_%.lib
 	$(copy)
 
 # the top's own views, one corner a session
 $(HANDOFF)/fhg_top.views.stamp: $(FINAL_fhg_top)/final.odb $(foreach corner,$(HANDOFF_CORNERS),$(FINAL_fhg_top)/reports/final.$(corner).spef) \
-    flow/setup.tcl flow/handoff_views.tcl constraints/fhg_top_func.sdc $(VIEW_FILES) FORCE
+    flow/setup.tcl flow/handoff_views.tcl constraints/fhg_top_func.sdc $(HANDOFF_VIEW_FILES) FORCE
 	$(stamp)
 $(HANDOFF)/fhg_top/fhg_top_%.lib: $(HANDOFF)/fhg_top.views.stamp
 	@mkdir -p $(@D)
-	$(call run,handoff,fhg_top_views_$*,LEVEL=fhg_top OUT=$(FINAL_fhg_top) LINK_VIEWS=$(VIEWS) HANDOFF=$(HANDOFF) CORNER=$* SDC_FUNC=constraints/fhg_top_func.sdc $(OPENROAD) flow/handoff_views.tcl)
+	$(call run,handoff,fhg_top_views_$*,LEVEL=fhg_top OUT=$(FINAL_fhg_top) LINK_VIEWS=$(HANDOFF_VIEWS) HANDOFF=$(HANDOFF) CORNER=$* SDC_FUNC=constraints/fhg_top_func.sdc $(OPENROAD) flow/handoff_views.tcl)
 $(HANDOFF)/fhg_top/fhg_top.lef: $(HANDOFF)/fhg_top/fhg_top_slow.lib
 
 handoff: $(HANDOFF)/fhg_link.readback $(HANDOFF)/fhg_top.readback $(HANDOFF)/fhg_link.sdc_compare $(HANDOFF)/fhg_top.sdc_compare

@@ -9,7 +9,7 @@ related_clocks = [["core_clk", "axil_aclk"]]
 
 [files]
 synth = "build/fhg_top/synth.v"
-odb = "build/eco/antenna_1_0_1/fhg_top/final.odb"
+odb = "build/eco/sync_1_1/fhg_top/final.odb"
 gds = "build/eco/sync_1_1/fhg_top/final.gds"
 
 # Release 1.1 changes only the partition's logic, inside its unchanged

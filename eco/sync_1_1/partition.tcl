@@ -537,6 +537,25 @@ write_db $out/patch_placed.odb
 # Changed nets lose their wires and are routed again. Their antennas are
 # repaired in sessions of their own (diodes.tcl): in this one, the detailed
 # router stopped on the pin of any diode added after its first run (DRT-0106).
+# The incremental global route left one new net of the patch without a guide
+# (eco_sync_net_3, 320 um from the reset's input buffer), so its estimate had
+# no wire, the repair passed it by, and the detailed router left it open. A
+# plain global route of the routed database routes only the nets without
+# wires, and is run when any net of two or more pins has neither.
+proc guide_missing {} {
+  set missing {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net isSpecial] || [$net getWire] ne "NULL" || [llength [$net getGuides]]} continue
+    set pins [llength [$net getBTerms]]
+    foreach iterm [$net getITerms] {
+      if {[$iterm getSigType] ni {POWER GROUND}} { incr pins }
+    }
+    if {$pins >= 2} { lappend missing [$net getName] }
+  }
+  puts "eco: [llength $missing] nets without wires or guides: $missing"
+  if {[llength $missing]} { global_route }
+}
+
 proc destroy_changed_wires {shapes_before} {
   set changed {}
   dict for {name shape} [net_shapes] {
@@ -549,10 +568,15 @@ proc destroy_changed_wires {shapes_before} {
 }
 destroy_changed_wires $shapes_before
 global_route -end_incremental
+guide_missing
+
 
 # Setup again on the global route: nets that cross the partition read up to
 # 0.5 pF there against a much shorter placement estimate, and the routed
-# stage after this one only sizes.
+# stage after this one only sizes. The margin is 0.5 ns, since with 0.1 ns
+# the routed patch read 0.45 ns worse than this estimate (-0.407 ns), and
+# sign-off read -0.339 ns where the sized result's own extraction read
+# +0.038 ns.
 global_route -start_incremental
 estimate_parasitics -global_routing
 report_worst_slack -max
@@ -568,7 +592,7 @@ foreach inst $locked {
   dict set masters [$inst getName] [[$inst getMaster] getName]
 }
 repair_design -slew_margin 20 -cap_margin 20
-repair_timing -setup -setup_margin 0.1 -repair_tns 100
+repair_timing -setup -setup_margin 0.5 -repair_tns 100
 report_worst_slack -max
 foreach net [$block getNets] {
   $net setDoNotTouch 0
@@ -588,6 +612,7 @@ check_placement
 set changed [destroy_changed_wires $shapes_before]
 puts "eco: [llength $changed] nets routed again"
 global_route -end_incremental
+guide_missing
 route_bounded $out/reports/eco_route_drc.rpt
 
 set file [open $out/reports/patch_nets.txt w]
