@@ -41,17 +41,27 @@ the last word of a frame, which must withdraw that frame.
        20 on the top. Release 1.0's partition gave 97.0%, 95.2%, 28 of 30 and 18 of
        20 in the sign-off of run 20.
    * - layout ECO of the partition
-     - Not done. It starts from release 1.0.1's routed partition.
+     - Run 23, on run 21's build: the cones of 37 changed registers and one
+       clock-gate enable replaced and 17 registers added on release 1.0.1's routed
+       partition, with ports, pins, pin order and outline kept and the LEF
+       unchanged (``eco/sync_1_1/notes.rst``). Sign-off passes every check but
+       setup, which misses by 0.160 ns at the slow corner in func and bist on the
+       reset term's paths to ``ul_wr_frame``, and the record, which waits for a
+       pass; both stand in ``signoff/pending``.
    * - top with the new views
-     - Not done. The top's timing and sign-off with the patched partition's views
-       wait for the layout ECO.
+     - Run 23: release 1.0.1's routed top kept byte for byte, timed with the
+       partition's new views and streamed with its GDS. Setup and hold pass in
+       every mode at both corners with the new views. Sign-off's ``frozen``
+       check refuses a start database that is the final layout, so it stands in
+       ``signoff/pending`` as a ``tool:`` row, and ``make eco-sync-top`` checks
+       that the top's database is release 1.0.1's byte for byte.
    * - gate-level runs
-     - Not run. Gatesim, the four-state reset simulation and the timing of the new
-       logic need a laid-out netlist of the patched partition.
+     - Sign-off's gate-level runs pass on the ECO's partition netlist (24 of 24),
+       and the four-state reset simulation passes on both final netlists.
    * - sign-off
-     - Not done. The sync configurations have no ``[files]``, ``[frozen]`` or modes
-       yet. The full sign-off, the ``--release`` runs and ``make handoff`` are still
-       to be made at both levels.
+     - Not signed off. ``make signoff`` builds release 1.1 but has not been run
+       from an empty build, and the ``--release`` runs and ``make handoff`` of
+       release 1.1 are still to be made.
    * - testbench model
      - The model publishes a frame at its last word, while the RTL withdraws it when
        sync is lost in the next three cycles. The cases keep such a frame out of

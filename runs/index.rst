@@ -49,6 +49,7 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 21     1404dec  fhg_top    ECO sign-off    +0.169     0          +0.020     0         0      489,991
 22     fdefa35  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
 22     fdefa35  fhg_top    ECO sign-off    +0.169     0          +0.020     0         0      489,991
+23     5122233  fhg_link   ECO sign-off    -0.160     -0.314     +0.027     0         0      137,025
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -96,3 +97,5 @@ Records:
   stricter antenna deck and the antenna ECO on the routed top, and electromigration
 - ``22_release_1_0_1_clean.rst``: release 1.0.1 from an empty build, the antenna
   check's report path, the ``--release`` runs and the hand-off
+- ``23_sync_partition_eco.rst``: release 1.1's functional ECO of the partition on
+  run 21's build, the top timed with its views, and the own checks on both

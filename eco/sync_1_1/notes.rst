@@ -26,6 +26,9 @@ target                          result
                                 design files pointing into the copy
 ``make eco-sync-compare``       each sync case alone through signoff's bench check, on the
                                 patched RTL and on release 1.0's RTL with the patched bench
+``make eco-sync-link``          the partition's functional ECO on release 1.0.1's routed
+                                partition, its views one corner a session, and its GDS
+``make eco-sync-top``           release 1.0.1's routed top streamed with the new partition
 ==============================  ===========================================================
 
 The sign-off configurations are ``signoff/fhg_link_sync.toml`` and
@@ -153,21 +156,125 @@ mutants): partition 5, 26, 94 and 106, and top 14, 22 and 94. Top 94, the reset 
 of ``word_count``, stays equivalent, because the count runs only in sync or after a
 misplaced K28.5 in sync, and taking sync loads it.
 
+Layout ECO of the partition
+---------------------------
+
+The ECO starts from release 1.0.1's routed and filled partition
+(``build/fhg_link/final.odb``) and runs as make stages under
+``build/eco/sync_1_1/fhg_link``:
+
+==================  ==========================================================================
+stage               what it does
+==================  ==========================================================================
+``1_synth``         the patched RTL through the release's synthesis script (4,436 cells)
+``2_cones``         ``eco/cone_patch.py``: both synthesized netlists cut at their registers,
+                    clock gates, SRAMs and ports, and each endpoint's function compared by
+                    random vectors and SAT; the fan-in cones of the changed and new
+                    endpoints of the patched netlist are written as a patch
+``3_patch``         ``partition.tcl``: filler out, the patch's cells and registers in, the
+                    released cells that drive nothing any more swept, placement, repair on
+                    the new and joined nets alone, and routing of the changed nets
+``3_diodes``        ``diodes.tcl``: a diode beside each gate of a rerouted net over the
+                    antenna rule, one round a session
+``4_repair``        the release's routed ECO stage (``flow/route_eco.tcl``): setup by sizing,
+                    hold, one mode at a time
+``4_close``         ``close.tcl``: a buffer beside any SRAM output over 64 fF, and any net
+                    left without wires routed
+``5_finish``        ``finish.tcl``: the swept cells removed, fill
+==================  ==========================================================================
+
+``2_cones`` found 37 registers and one clock-gate enable
+(``u_deframer.u_control_gate``) whose next state differs, and 17 new registers. The
+changed registers outside the deframer (the skew buffers' write enables,
+``u_unpacker.hold_pending`` and ``publish_pending``, ``ul_sync``, ``ul_wr_frame``
+and the sync-loss pulse) all load ``sync_lost``, whose terms the patch changes. The
+3,503 other endpoints were proved equal, and the patched release 1.0 netlist was
+proved equal to the patched synthesis on every endpoint. The patch has 338 cells.
+
+In the routed partition the patch swept 114 released cells and added 357 cells and
+17 registers, all at the free sites left by the filler, with every released cell
+fixed. The new registers are ``sg13g2_sdfrbpq_1`` scan flops, each with its own tie
+cell on ``RESET_B`` as every register of the release has. No clock leaf within
+60 um that traces to ``clk`` through buffers only had room under the fan-out of
+eight, so three leaf buffers were added on ``clknet_5_15_0_clk_regs`` (8, 8 and 1
+loads). The registers joined scan chain 3 after ``u_deframer.word_count[1]``, which
+now has 283 flops; the ECO writes the chain lengths beside its database
+(``logs/6_scan_chains.log``) for the scan check. Repair touched only the new nets
+and the released nets that the patch joined, the others being held with
+``dont_touch``: at placement, and again on the global route, where the patch's nets
+that cross the partition read up to 0.5 pF. 684 nets were routed again, and 18
+antenna diodes were added in the next session.
+
+Three faults of the tools were met and worked round in the scripts:
+
+- A cell created where a destroyed cell stood in the database's tables kept the old
+  cell's pin access, and the detailed router stopped on its pin (``DRT-0106``). The
+  swept cells are therefore only cut from their nets, and are destroyed after the
+  last route.
+- The incremental global route gave one new net (``eco_sync_net_3``, 320 um from the
+  reset's input buffer) no guide, so it was left without wires and its parasitics
+  were missing from the flow's timing. A plain global route of the routed database
+  routes only the nets without wires, and runs when such a net is found.
+- A new register named exactly as its output net made the parasitics reader take
+  the net's nodes for the cell's pins; new registers take a ``_reg`` suffix.
+
+Results on run 21's build
+~~~~~~~~~~~~~~~~~~~~~~~~~
+
+The ECO was developed on run 21's build, whose partition is release 1.0.1's (run 23).
+``signoff run signoff/fhg_link_sync.toml`` on its result::
+
+    FAIL  slack        43 of 45 items passed
+        fail setup/func/slow_1p08V_125C: -0.16036 ns (at least 0), rst_n to ul_wr_frame[4]$_SDFFE_PN0P_/D; 7 of 2701 endpoints miss, by 0.3142 ns in all
+    ERROR record       0 of 1 items passed
+        error run: runs/signoff.csv has no row for fhg_link_sync: run once with --record, and commit it
+
+Every other check passed, ``equiv`` against the patched synthesis, ``frozen``,
+``gatesim`` (24 of 24), the bench (15 of 15), DRC and LVS among them. The run's
+``design`` check stopped on a file that a make of the copy removed at that moment;
+run again alone it passed 14 of 14. ``frozen`` counts 459 cells added, 114 removed,
+5 resized and 2 moved, and 852 nets routed again, with ports, pins, pin order and
+outline unchanged. Hold is +0.027 ns (fast), the cell area 137,025 um2 (54.20%).
+
+=========================================  ===========  ==========
+partition, slow corner, func               setup (ns)   endpoints
+=========================================  ===========  ==========
+routed patch, first placement repair       -4.663       
+after sizing (routed ECO stage)            -0.245       
+with repair on the global route            -0.407       
+after sizing                               +0.038 *     
+margin 0.5 ns, every net guided            -0.259       
+after sizing                               -0.227       
+sign-off of that result                    -0.160       7
+=========================================  ===========  ==========
+
+The rows are the flow's own extraction but the last. The row marked * read no wire
+on ``eco_sync_net_3``, which the incremental global route had left without a guide;
+sign-off read -0.339 ns on that result. The miss stands in ``signoff/pending``.
+
 Open
 ----
 
-- The layout ECO of the partition and the top's timing with the new views are not done.
-  The sync configurations have no ``[files]``, ``[frozen]`` or modes yet. Sign-off needs
-  none of them for design, bench, mutants and coverage. It needs the ``[[macro]]``
-  entry of the SRAM, or the bench does not elaborate.
-- Gatesim, the four-state reset simulation and the timing of the new logic were not
-  run, since no netlist of the patched partition has been laid out.
+- The partition misses setup by 0.160 ns on the reset term's paths (above). The
+  term's cone runs from the reset's input buffer to the deframer and back out to the
+  output registers, and the routed ECO stage only sizes. Placing that cone beside the
+  deframer with the input buffer driving the long wire, and buffering on the routed
+  wires, are the next attempts. A run that kept the reset's buffer from pulling the
+  patch's cells and asked 0.8 ns of margin on the global route read -0.554 ns routed,
+  worse, and was dropped.
+- The patched bench's workload run takes 20,875 cycles against 11,659, because
+  acquisition takes one hyperframe longer, and sign-off averages the partition's power
+  over it: 15.9 mW against release 1.0's 19.7 mW, most likely for that longer time
+  before the links publish (not yet confirmed). Power, IR drop and
+  electromigration of release 1.1 therefore do not stand for full load until the
+  sync configurations' power window starts after acquisition.
+- ``make signoff`` builds release 1.1 since the commit after this record, but has not
+  been run from an empty build; the results above are from run 21's build with the
+  stages run one by one.
 - The bench's model publishes a frame at its last word, while the RTL withdraws it when
   sync is lost in the next three cycles (two words, or three with no idle cycle among
   them). The cases keep such a frame out of the sum that is read (a loss there on one
   link only, or on a leading link). A loss at that point on every link at once leaves a
   decision in the model that the RTL never makes.
-- The manuals carry the rules of release 1.1 beside those of release 1.0, and the
-  specification's test plan has the row for ``test=sync``. The integration manual's
-  tables of pins, timing, power and scan are still those of run 21's build and follow
-  the layout ECO.
+- The integration manual's tables are those of release 1.0.1 (run 22's build) until
+  release 1.1 is built from an empty build.

@@ -79,13 +79,23 @@ after a single line error on its hyperframe's K28.5, and their testbench's check
 `ALIGN_STATUS` under traffic assumes that every link is in sync.
 
 Release 1.1's change of function, the deframer's hyperframe sync with hysteresis,
-is prepared as a patch that make applies to a copy (`eco/sync_1_1`, `make eco-sync`),
-with its reference model, testbench cases and sign-off configurations
-(`signoff/fhg_link_sync.toml`, `signoff/fhg_top_sync.toml`). Each new case passes
-on the patched RTL and fails on release 1.0's (`make eco-sync-compare`), and bench,
-coverage and mutants pass at both levels. The layout ECO of release 1.1 is not
-started; it begins from release 1.0.1's databases. The patched deframer is 156
-cells larger than release 1.0's, not about 40 as planned (`eco/sync_1_1/notes.rst`).
+is a patch that make applies to a copy (`eco/sync_1_1`, `make eco-sync`), with its
+reference model and testbench cases; each new case passes on the patched RTL and
+fails on release 1.0's (`make eco-sync-compare`). Its layout is a functional ECO on
+release 1.0.1's routed partition (`make eco-sync-link`): the patched RTL is
+synthesized by the release's script, the changed cones are found by comparing the
+two netlists (`eco/cone_patch.py`), and only those cones are replaced, with the new
+registers in a scan chain and on clean clock leaves. The top keeps release 1.0.1's
+layout and is timed with the new partition views (`make eco-sync-top`). Since the
+commit after release 1.0.1's record, `make signoff` builds and signs off release
+1.1 (`signoff/fhg_link_sync.toml`, `signoff/fhg_top_sync.toml`). Release 1.1 is not
+signed off: on run 21's build (run 23) its partition passes every check but setup,
+0.160 ns short at the slow corner on the reset term's paths to `ul_wr_frame`, and
+flat timing misses by 0.042 ns inside the partition on the same cone. Its top
+passes setup and hold with the new views; sign-off's `frozen` check refuses a top
+that is release 1.0.1's layout unchanged, which `make eco-sync-top` checks instead
+(a `tool:` row in `signoff/pending`). Every other own check passes on the ECO's
+databases. Release 1.1 has not been built from an empty build.
 
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152, with the two later
 changes that the records of runs 11 and 18 give. Both outlines are fixed: the
