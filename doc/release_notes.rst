@@ -51,7 +51,8 @@ the last word of a frame, which must withdraw that frame.
    * - top with the new views
      - Run 23: release 1.0.1's routed top kept byte for byte, timed with the
        partition's new views and streamed with its GDS. Setup and hold pass in
-       every mode at both corners with the new views. Sign-off's ``frozen``
+       every mode at both corners with the new views (+0.169 ns, +0.015 ns), and
+       sign-off fails only ``levels``, after the partition, and ``record``. Sign-off's ``frozen``
        check refuses a start database that is the final layout, so it stands in
        ``signoff/pending`` as a ``tool:`` row, and ``make eco-sync-top`` checks
        that the top's database is release 1.0.1's byte for byte.

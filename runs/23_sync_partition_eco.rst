@@ -24,16 +24,21 @@ Every other check of ``signoff/fhg_link_sync.toml`` passed on it but ``record``,
 which waits for a pass. Release 1.0.1's routed top, timed with the partition's new
 views and streamed with its GDS, is signed off by ``signoff/fhg_top_sync.toml``:
 
-Every check of ``signoff/fhg_top_sync.toml`` that has ended passed, setup and hold
-in every mode at both corners (``slack`` 45 of 45), ``equiv``, gate-level runs and
-LVS among them, except ``frozen``::
+``signoff run signoff/fhg_top_sync.toml`` (1 h 3 min, most of it DRC)::
 
     ERROR frozen       0 of 1 items passed
         error run: frozen.start is the final layout itself
+    FAIL  levels       0 of 1 items passed
+        fail fhg_link: build/signoff/fhg_link_sync/report.json says FAIL
+    SIGNOFF FAIL fhg_top_sync (not signed off): 29 passed; failed: frozen, levels, record; not applicable: rebuilt, faults
 
-Sign-off refuses a start database that is the final layout, and release 1.1's top
-is release 1.0.1's unchanged (byte for byte, checked by ``make eco-sync-top``); the
-item stands in ``signoff/pending`` as a ``tool:`` row. The run's DRC check of the top had not ended when this record was written, so the top has no verdict here.
+Setup and hold pass in every mode at both corners with the new views (+0.169 ns and
++0.015 ns; release 1.0.1's top read +0.169 ns and +0.020 ns), and DRC, LVS,
+``equiv`` and the gate-level runs pass. Sign-off refuses a start database that is
+the final layout, and release 1.1's top is release 1.0.1's unchanged (byte for
+byte, checked by ``make eco-sync-top``), so ``frozen`` stands in
+``signoff/pending`` as a ``tool:`` row. ``levels`` follows the partition's setup
+miss, and ``record`` waits for a pass.
 
 The own checks on the ECO's databases:
 

@@ -92,7 +92,9 @@ commit after release 1.0.1's record, `make signoff` builds and signs off release
 signed off: on run 21's build (run 23) its partition passes every check but setup,
 0.160 ns short at the slow corner on the reset term's paths to `ul_wr_frame`, and
 flat timing misses by 0.042 ns inside the partition on the same cone. Its top
-passes setup and hold with the new views; sign-off's `frozen` check refuses a top
+passes setup and hold with the new views (`SIGNOFF FAIL fhg_top_sync: 29 passed;
+failed: frozen, levels, record`, the partition's miss failing `levels`); sign-off's
+`frozen` check refuses a top
 that is release 1.0.1's layout unchanged, which `make eco-sync-top` checks instead
 (a `tool:` row in `signoff/pending`). Every other own check passes on the ECO's
 databases. Release 1.1 has not been built from an empty build.
