@@ -131,12 +131,12 @@ $(SYNC_LINK)/final.png: $(SYNC_LINK)/final.def flow/image.py
 eco-sync-link: $(SYNC_LINK)/final.gds $(SYNC_LINK)/final.png $(SYNC_VIEW_FILES)
 
 # Release 1.1's top is release 1.0.1's routed top as it stands, in a database
-# of its own, streamed with the new partition GDS.
+# of its own (a block property names the release), streamed with the new
+# partition GDS; sign-off's [frozen] compares the two databases.
 SYNC_TOP := $(SYNC)/fhg_top
 $(SYNC_TOP)/final.odb: $(ECO_ANTENNA)/final.odb eco/sync_1_1/top.tcl
 	@mkdir -p $(SYNC_TOP)/logs
 	$(call run,eco/sync_1_1/fhg_top,keep,START=$(ECO_ANTENNA)/final.odb OUT=$(SYNC_TOP) $(OPENROAD) eco/sync_1_1/top.tcl)
-	@cmp -s $(ECO_ANTENNA)/final.odb $@ || { echo "eco: release 1.1's top database is not release 1.0.1's"; exit 1; }
 $(SYNC_TOP)/final.def $(SYNC_TOP)/final.v: $(SYNC_TOP)/final.odb
 $(SYNC_TOP)/final.gds: $(SYNC_TOP)/final.def $(SYNC_LINK)/final.gds $(SYNC_LINK)/views/fhg_link.lef flow/stream.py
 	$(call run,eco/sync_1_1/fhg_top,stream,DEF=$(SYNC_TOP)/final.def GDS=$@ EXTRA_LEFS="$(SYNC_LINK)/views/fhg_link.lef" \

@@ -18,6 +18,12 @@ start = "build/fhg_link/final.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
 reason = "release 1.1 is a functional ECO of the deframer on release 1.0.1's routed partition, whose abstract stays as it is"
 
+# Release 1.1 publishes a link only once its hyperframe is confirmed, one
+# hyperframe after its first K28.5, so the window starts where the workload
+# prints that every link is in sync and summed.
+[power]
+from_ns = "synced_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fhg_link_func.sdc"]

@@ -17,7 +17,8 @@ gds = "build/eco/sync_1_1/fhg_top/final.gds"
 # partition's new views and streamed with its new GDS.
 [frozen]
 start = "build/eco/antenna_1_0_1/fhg_top/final.odb"
-keep = ["ports", "netlist", "placement", "pins", "pin_order", "outline", "clock_tree"]
+keep = ["ports", "netlist", "placement", "base_layers", "pins", "pin_order", "outline", "clock_tree"]
+layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
 reason = "release 1.1 changes the partition's deframer only, and the top keeps release 1.0.1's netlist and layout"
 
 [[mode]]
@@ -103,7 +104,11 @@ reason = "lockup latches that scan stitching puts where a chain passes from a la
 # the six TopMetal2 taps of each rail from the chip's ring, three north and
 # three south, at the middle of each 20 x 4 um tap as the power grid script
 # draws them; the check_floorplan script holds the two lists together
+# Release 1.1 publishes a link only once its hyperframe is confirmed, one
+# hyperframe after its first K28.5, so the window starts where the workload
+# prints that every link is in sync and summed.
 [power]
+from_ns = "synced_ns"
 sources.VDD = [["TopMetal2", 1300.0, 2.0], ["TopMetal2", 1650.0, 2.0], ["TopMetal2", 2000.0, 2.0],
                ["TopMetal2", 740.0, 4242.94], ["TopMetal2", 1490.0, 4242.94], ["TopMetal2", 1990.0, 4242.94]]
 sources.VSS = [["TopMetal2", 1340.0, 2.0], ["TopMetal2", 1690.0, 2.0], ["TopMetal2", 2040.0, 2.0],

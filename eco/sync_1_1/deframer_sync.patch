@@ -388,7 +388,7 @@ index 49d4402..0d924d8 100644
    always_ff @(posedge clk) begin
      if (!rst_n) begin
 diff --git a/tb/fhg_tb.sv b/tb/fhg_tb.sv
-index 7e92598..7f55915 100644
+index 7e92598..515a1ba 100644
 --- a/tb/fhg_tb.sv
 +++ b/tb/fhg_tb.sv
 @@ -7,6 +7,8 @@ module fhg_tb;
@@ -628,7 +628,15 @@ index 7e92598..7f55915 100644
        if (tm_pos == 0) begin
          case (tm_x)
            0: begin
-@@ -1527,6 +1606,20 @@ module fhg_tb;
+@@ -1207,6 +1286,7 @@ module fhg_tb;
+       $display("BENCH FAIL watchdog at cycle %0d", cycle);
+       $finish;
+     end
++    power_window();
+     ->tick;
+   end
+ 
+@@ -1527,6 +1607,20 @@ module fhg_tb;
               pm_played_frames, pm_ok, pm_format, pm_late, pm_early, pm_duplicate, pm_underflow);
    endtask
  
@@ -649,7 +657,31 @@ index 7e92598..7f55915 100644
    task automatic start_traffic(input int shift, input logic [3:0] links, input int late_limit, input int first_seq,
                                 input logic [31:0] dl_cfg = 32'h0804);
      shadow_reset();
-@@ -1598,7 +1691,7 @@ module fhg_tb;
+@@ -1571,6 +1665,23 @@ module fhg_tb;
+     final_counters(1'b0);
+   endtask
+ 
++  // Release 1.1 publishes nothing until a link's hyperframe is confirmed, a
++  // hyperframe after its first K28.5, so the workload prints the time from
++  // which every link is in sync and summed: sign-off's power window starts there.
++  bit window_shown = 1'b0;
++  function automatic void power_window();
++    bit all_in;
++    if (test_name != "workload" || window_shown)
++      return;
++    all_in = 1'b1;
++    for (int n = 0; n < NL; n++)
++      all_in &= df_ul_sync[n] && al_joined[model_index()][n];
++    if (all_in) begin
++      window_shown = 1'b1;
++      $display("FIGURE synced_ns %0.1f", $realtime);
++    end
++  endfunction
++
+   task automatic run_workload();
+     int window;
+     int from;
+@@ -1598,7 +1709,7 @@ module fhg_tb;
        fail($sformatf("downlink rate %0.1f samples per 1000 cycles, full rate is 888.9", dl_rate));
  
      // status under traffic
@@ -658,7 +690,7 @@ index 7e92598..7f55915 100644
      expect_read(A_DL_STATUS, 32'h3, 32'h3, "DL_STATUS in traffic");
  
      // The delay is measured on a K28.5 received in sync. A K28.5 looped back from before
-@@ -1769,6 +1862,21 @@ module fhg_tb;
+@@ -1769,6 +1880,21 @@ module fhg_tb;
      else if (tm_pos == 1 && tm_x == 0 && tm_w0 == cycle)
        hf_start = tm_w0;
  
@@ -680,7 +712,7 @@ index 7e92598..7f55915 100644
    task automatic bist_run(input bit mid_traffic);
      logic [31:0] data;
      int march_start;
-@@ -1808,17 +1916,7 @@ module fhg_tb;
+@@ -1808,17 +1934,7 @@ module fhg_tb;
      wait_start = cycle;
      while (!quiet_for_commas(cycle, 300, 200) && cycle < wait_start + 20000)
        @(tick);
@@ -699,7 +731,7 @@ index 7e92598..7f55915 100644
      expect_read(A_BIST_DONE, 32'h1F, 32'h1F, "BIST_DONE after exit");
      expect_read(A_BIST_FAIL, 32'hFFFFF, 32'h0, "BIST_FAIL after exit");
      dl_stream = 1'b1;
-@@ -1929,7 +2027,7 @@ module fhg_tb;
+@@ -1929,7 +2045,7 @@ module fhg_tb;
        fail($sformatf("uplink rate fell to %0d frames in 32 frame times with one link stopped",
                       count_in(ul_last_cycle, from, 36 * 32)));
      expect_read(A_LINK + 12'h0C0, 32'h1, 32'h0, "LINK_STATUS3 sync after its words stopped");
@@ -708,7 +740,7 @@ index 7e92598..7f55915 100644
      // link 0 falls behind while in sync and counts late
      axil_write(A_ALIGN_CFG, 32'h0);
      wait_cycles(100);
-@@ -1958,7 +2056,6 @@ module fhg_tb;
+@@ -1958,7 +2074,6 @@ module fhg_tb;
  
    task automatic run_resync();
      int t;
@@ -716,7 +748,7 @@ index 7e92598..7f55915 100644
      // link 2 leads the others by nine frames
      set_delays(629, 641, 300, 652);
      start_traffic(2, 4'h7, 29, 90);
-@@ -1973,31 +2070,38 @@ module fhg_tb;
+@@ -1973,31 +2088,38 @@ module fhg_tb;
        err_iq[n] = 1'b1;
        err_idle[n] = 1'b1;
      end
@@ -767,7 +799,7 @@ index 7e92598..7f55915 100644
        @(tick);
      wait_ul_frames(10);
      final_counters(1'b0);
-@@ -2260,12 +2364,347 @@ module fhg_tb;
+@@ -2260,12 +2382,347 @@ module fhg_tb;
        end
    endtask
  
@@ -1115,7 +1147,7 @@ index 7e92598..7f55915 100644
      if (!$value$plusargs("test=%s", test_name))
        test_name = "workload";
      python_check = 1'b0;
-@@ -2275,6 +2714,9 @@ module fhg_tb;
+@@ -2275,6 +2732,9 @@ module fhg_tb;
        err_word1[n] = 1'b0;
        err_iq[n] = 1'b0;
        err_idle[n] = 1'b0;
@@ -1125,7 +1157,7 @@ index 7e92598..7f55915 100644
        tx_pos[n] = -1;
        tx_g[n] = -1;
        last_sent[n] = -1;
-@@ -2307,6 +2749,7 @@ module fhg_tb;
+@@ -2307,6 +2767,7 @@ module fhg_tb;
        "skew_29_9": run_skew(400, 700, 1100, 1476, 2);
        "skew_30_5": run_skew_early();
        "round_trip": run_round_trip();
