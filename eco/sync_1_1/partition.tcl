@@ -601,8 +601,10 @@ proc straighten {cells threshold rounds} {
       set net [$iterm getNet]
       set best $net
       set best_distance [expr {abs($bx - $lx) + abs($by - $ly)}]
+      # never a net that the cell itself drives through the tree: a loop
+      set own [tree_nets [$output getNet]]
       foreach candidate [patch_tree $net] {
-        if {$candidate eq $net} continue
+        if {$candidate eq $net || [lsearch -exact $own $candidate] >= 0} continue
         set room [expr {$max_fanout - [signal_loads $candidate] - ([dict exists $added [$candidate getName]] ? [dict get $added [$candidate getName]] : 0)}]
         if {$room <= 0} continue
         set driver [$candidate getFirstOutput]
@@ -645,8 +647,26 @@ set combinational [lmap inst $new_cells {
   if {[[$inst getMaster] isSequential]} continue
   set inst
 }]
+# A cell that reads a net it drives through its tree is a loop (a first
+# version of the straightening made seven, which sign-off's structure check
+# found); the ECO stops on one.
+proc self_loops {cells} {
+  set found {}
+  foreach inst $cells {
+    set output [$inst getFirstOutput]
+    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
+    set own [tree_nets [$output getNet]]
+    foreach iterm [$inst getITerms] {
+      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $own [$iterm getNet]] >= 0} {
+        lappend found [$inst getName]
+      }
+    }
+  }
+  return $found
+}
 report_worst_slack -max
 straighten $combinational 0.3 8
+if {[llength [set loops [self_loops $combinational]]]} { error "eco: patch cells read nets that they drive: $loops" }
 set shapes_patched [net_shapes]
 set held 0
 foreach net [$block getNets] {
