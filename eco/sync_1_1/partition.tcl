@@ -499,174 +499,6 @@ detailed_placement
 set ::clock_tree_built 1
 read_flow_constraints
 estimate_parasitics -placement
-# Patch cells on paths short of setup by the placement estimate are drawn,
-# round by round, to the midpoint of their latest input's driver and their
-# most critical load, and that input takes the net of its buffer tree in the
-# patch whose driver stands nearest the load. Pulled by their connections
-# alone, the cells that join the reset term of sync_lost to the unpacker's
-# frame sat in the deframer, so the term went from the reset's input buffer
-# there and back to the output registers beside it (run 23: -0.160 ns at
-# sign-off on ul_wr_frame[4]).
-proc sta_location {pin} {
-  set object [sta::sta_to_db_pin $pin]
-  if {$object ne "NULL" && $object ne ""} { return [location_of $object] }
-  set box [[sta::sta_to_db_port [get_ports [get_full_name $pin]]] getBBox]
-  list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]
-}
-proc net_driver_location {net} {
-  foreach pin [get_pins -quiet -of_objects $net -filter "direction==output"] { return [sta_location $pin] }
-  foreach port [get_ports -quiet -of_objects $net -filter "direction==input"] {
-    set box [[sta::sta_to_db_port $port] getBBox]
-    return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
-  }
-  return {}
-}
-# the patch's buffer tree above and below a patch net
-proc patch_tree {net} {
-  global shapes_before
-  set root $net
-  while {1} {
-    set driver [$root getFirstOutput]
-    if {$driver eq "NULL"} break
-    set inst [$driver getInst]
-    if {![string match sg13g2_buf_* [[$inst getMaster] getName]] || ![string match eco_sync_* [$inst getName]]} break
-    set input [[$inst findITerm A] getNet]
-    if {$input eq "NULL" || [dict exists $shapes_before [$input getName]]} break
-    set root $input
-  }
-  lmap candidate [tree_nets $root] {
-    if {[dict exists $shapes_before [$candidate getName]]} continue
-    set candidate
-  }
-}
-proc patch_snapshot {cells} {
-  set snapshot {}
-  foreach inst $cells {
-    set inputs {}
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal]} { lappend inputs $iterm [$iterm getNet] }
-    }
-    lappend snapshot [list $inst [$inst getLocation] $inputs]
-  }
-  return $snapshot
-}
-proc patch_restore {snapshot} {
-  foreach item $snapshot {
-    lassign $item inst location inputs
-    $inst setLocation {*}$location
-    foreach {iterm net} $inputs {
-      if {[$iterm getNet] ne $net} {
-        $iterm disconnect
-        if {$net ne "NULL"} { $iterm connect $net }
-      }
-    }
-  }
-}
-# the rounds swing as cells pass each other, so the best round is kept
-proc straighten {cells threshold rounds} {
-  global max_fanout
-  set best_slack [sta::worst_slack -max]
-  set best_round start
-  set kept [patch_snapshot $cells]
-  for {set round 0} {$round < $rounds} {incr round} {
-    estimate_parasitics -placement
-    # moves are found on one timing and made together
-    set moves {}
-    set added {}
-    foreach inst $cells {
-      set name [$inst getName]
-      set output [$inst getFirstOutput]
-      if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-      set out_pin [get_pins $name/[[$output getMTerm] getName]]
-      set slack [get_property $out_pin slack_max]
-      if {$slack eq "INF" || $slack > $threshold} continue
-      set load {}
-      set load_slack 1e30
-      foreach pin [get_pins -quiet -of_objects [get_nets -of_objects $out_pin] -filter "direction==input"] {
-        set s [get_property $pin slack_max]
-        if {$s ne "INF" && $s < $load_slack} { set load $pin; set load_slack $s }
-      }
-      if {$load eq {}} continue
-      set input {}
-      set input_slack 1e30
-      foreach pin [get_pins -of_objects [get_cells $name] -filter "direction==input"] {
-        set s [get_property $pin slack_max]
-        if {$s ne "INF" && $s < $input_slack} { set input $pin; set input_slack $s }
-      }
-      if {$input eq {}} continue
-      lassign [sta_location $load] lx ly
-      lassign [net_driver_location [get_nets -of_objects $input]] bx by
-      if {$bx eq {}} continue
-      set iterm [sta::sta_to_db_pin $input]
-      set net [$iterm getNet]
-      set best $net
-      set best_distance [expr {abs($bx - $lx) + abs($by - $ly)}]
-      # never a net that the cell itself drives through the tree: a loop
-      set own [tree_nets [$output getNet]]
-      foreach candidate [patch_tree $net] {
-        if {$candidate eq $net || [lsearch -exact $own $candidate] >= 0} continue
-        set room [expr {$max_fanout - [signal_loads $candidate] - ([dict exists $added [$candidate getName]] ? [dict get $added [$candidate getName]] : 0)}]
-        if {$room <= 0} continue
-        set driver [$candidate getFirstOutput]
-        if {$driver eq "NULL"} continue
-        lassign [location_of $driver] dx dy
-        set distance [expr {abs($dx - $lx) + abs($dy - $ly)}]
-        if {$distance < $best_distance} { set best $candidate; set best_distance $distance; set bx $dx; set by $dy }
-      }
-      if {$best ne $net} { dict incr added [$best getName] }
-      lappend moves [list $inst $iterm $best [expr {($bx + $lx) / 2}] [expr {($by + $ly) / 2}]]
-    }
-    set joined 0
-    foreach move $moves {
-      lassign $move inst iterm net x y
-      if {[$iterm getNet] ne $net} {
-        $iterm disconnect
-        $iterm connect $net
-        incr joined
-      }
-      $inst setLocation $x $y
-    }
-    detailed_placement
-    estimate_parasitics -placement
-    set slack [sta::worst_slack -max]
-    puts "eco: straightening round $round: [llength $moves] cells moved, $joined inputs to a nearer net of their tree, worst slack [format %.3f $slack] ns"
-    if {$slack > $best_slack} {
-      set best_slack $slack
-      set best_round $round
-      set kept [patch_snapshot $cells]
-    }
-    if {[llength $moves] == 0} break
-  }
-  patch_restore $kept
-  detailed_placement
-  estimate_parasitics -placement
-  puts "eco: straightening kept round $best_round"
-  report_worst_slack -max
-}
-set combinational [lmap inst $new_cells {
-  if {[[$inst getMaster] isSequential]} continue
-  set inst
-}]
-# A cell that reads a net it drives through its tree is a loop (a first
-# version of the straightening made seven, which sign-off's structure check
-# found); the ECO stops on one.
-proc self_loops {cells} {
-  set found {}
-  foreach inst $cells {
-    set output [$inst getFirstOutput]
-    if {$output eq "NULL" || [$output getNet] eq "NULL"} continue
-    set own [tree_nets [$output getNet]]
-    foreach iterm [$inst getITerms] {
-      if {[$iterm isInputSignal] && [$iterm getNet] ne "NULL" && [lsearch -exact $own [$iterm getNet]] >= 0} {
-        lappend found [$inst getName]
-      }
-    }
-  }
-  return $found
-}
-report_worst_slack -max
-straighten $combinational 0.3 8
-if {[llength [set loops [self_loops $combinational]]]} { error "eco: patch cells read nets that they drive: $loops" }
 set shapes_patched [net_shapes]
 set held 0
 foreach net [$block getNets] {
