@@ -261,13 +261,17 @@ CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINA
   FLAT_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) EM_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) \
   FLAT_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF) EM_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF)
 .PHONY: signoff-link signoff-top final-checks flat-check em-check
+# SIGNOFF_FLAGS passes options to both sign-off runs, for example --record to
+# renew their rows in runs/signoff.csv (CI records nothing)
+SIGNOFF_FLAGS ?=
+
 signoff-link: link eco-sync eco-sync-link
 	@mkdir -p $(STATUS)
-	@signoff run signoff/$(LINK_SIGNOFF).toml --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
+	@signoff run signoff/$(LINK_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
 
 signoff-top: top $(ECO_TARGETS) signoff-link
 	@mkdir -p $(STATUS)
-	@signoff run signoff/$(TOP_SIGNOFF).toml --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
+	@signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
 final-checks: link top $(ECO_TARGETS)
 	@mkdir -p $(STATUS)

@@ -488,6 +488,73 @@ foreach inst $patch {
 }
 puts "eco: $moved_pins patch pins moved to a nearer net of their buffer tree"
 
+# The four SRAMs stand in a stack across the partition, and no signal layer
+# crosses them upright (Metal5, the partition's top signal layer, runs across
+# and Metal4 is theirs), so a net from the channel of the reset pin to the
+# deframer's goes round the stack: in run 23 the reset term of sync_lost, from
+# its gates beside rst_n, was routed 1,121 um for a span of 418 um to reach the
+# deframer's channel, where the gates that join it to each bit's next state had
+# been drawn by their other inputs, and came back to the output registers in
+# the reset pin's channel (-0.160 ns at sign-off on ul_wr_frame[4]). A gate that
+# joins the term to a gate driving a register therefore stands beside that gate,
+# and reads the term from the root of the term's buffer tree; the term's roots
+# are the outputs of the patch's gates one gate and its buffers after the
+# reset's input buffer. The gates' other inputs come from registers, early.
+proc patch_outputs_reading {nets patch} {
+  set found {}
+  foreach net $nets {
+    foreach iterm [$net getITerms] {
+      set inst [$iterm getInst]
+      if {![$iterm isInputSignal] || [lsearch -exact $patch $inst] < 0} continue
+      if {[string match sg13g2_buf_* [[$inst getMaster] getName]]} continue
+      set output [$inst getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL"} { lappend found [$output getNet] }
+    }
+  }
+  return [lsort -unique $found]
+}
+set reset_buffered {}
+foreach iterm [[[$block findBTerm rst_n] getNet] getITerms] {
+  if {[$iterm isInputSignal]} { lappend reset_buffered [[[$iterm getInst] findITerm X] getNet] }
+}
+set term_roots {}
+foreach net [patch_outputs_reading $reset_buffered $patch] {
+  lappend term_roots {*}[patch_outputs_reading [tree_nets $net] $patch]
+}
+set term_roots [lsort -unique $term_roots]
+puts "eco: reset term roots: [lmap net $term_roots {$net getName}]"
+set joined_gates 0
+foreach inst $patch {
+  if {[[$inst getMaster] isSequential]} continue
+  set output [$inst getFirstOutput]
+  if {$output eq "NULL" || [set out_net [$output getNet]] eq "NULL"} continue
+  set loads [lmap iterm [$out_net getITerms] { if {![$iterm isInputSignal]} continue; set iterm }]
+  if {[llength $loads] != 1 || [llength [$out_net getBTerms]]} continue
+  set next [[lindex $loads 0] getInst]
+  if {[lsearch -exact $patch $next] < 0 || [$next getFirstOutput] eq "NULL"} continue
+  set drives_register 0
+  foreach iterm [[[$next getFirstOutput] getNet] getITerms] {
+    if {[$iterm isInputSignal] && [[[$iterm getInst] getMaster] isSequential]} { set drives_register 1 }
+  }
+  if {!$drives_register} continue
+  set term_pin {}
+  foreach iterm [$inst getITerms] {
+    if {![$iterm isInputSignal] || [set net [$iterm getNet]] eq "NULL"} continue
+    foreach root $term_roots {
+      if {[lsearch -exact [tree_nets $root] $net] >= 0} { set term_pin $iterm; set term_root $root }
+    }
+  }
+  if {$term_pin eq {}} continue
+  $inst setLocation {*}[$next getLocation]
+  if {[$term_pin getNet] ne $term_root} {
+    $term_pin disconnect
+    $term_pin connect $term_root
+  }
+  incr joined_gates
+  puts "eco: [$inst getName] beside [$next getName], reading the reset term from [$term_root getName]"
+}
+puts "eco: $joined_gates gates that join the reset term moved beside the gate they feed"
+
 # legalize the new cells only
 global_connect
 detailed_placement
