@@ -50,6 +50,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 22     fdefa35  fhg_link   sign-off        +0.020     0          +0.030     0         0      132,054
 22     fdefa35  fhg_top    ECO sign-off    +0.169     0          +0.020     0         0      489,991
 23     5122233  fhg_link   ECO sign-off    -0.160     -0.314     +0.027     0         0      137,025
+24     1bc083b  fhg_link   ECO sign-off    -0.194     -0.456     +0.028     0         0      136,878
+25     5499792  fhg_link   ECO sign-off    +0.106     0          +0.033     0         0      136,884
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -99,3 +101,5 @@ Records:
   check's report path, the ``--release`` runs and the hand-off
 - ``23_sync_partition_eco.rst``: release 1.1's functional ECO of the partition on
   run 21's build, the top timed with its views, and the own checks on both
+- ``24_sync_closure.rst``: runs 24 to 26, the cause of release 1.1's setup miss (the
+  reset term routed round the SRAM stack), the trials, and the change that closes it

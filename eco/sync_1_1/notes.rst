@@ -252,6 +252,70 @@ The rows are the flow's own extraction but the last. The row marked * read no wi
 on ``eco_sync_net_3``, which the incremental global route had left without a guide;
 sign-off read -0.339 ns on that result. The miss stands in ``signoff/pending``.
 
+Closing setup: the SRAM stack
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+All seven endpoints that missed in run 23 are reached from ``rst_n`` through the
+patch's two gates of the reset term (``eco_sync_6532``, ``eco_sync_6534``) beside
+the reset pin. The partition's four SRAMs stand in a stack from x = 458 to 1160 um
+(y = 7 to 144, 204 to 341, 351 to 488 and 548 to 685 um), Metal5, its top signal
+layer, runs across, and Metal4 is the SRAMs', so no signal crosses the stack
+upright: a net between two channels goes round its end. The reset pin and the
+``ul_wr_frame`` registers stand in the channel between the first two SRAMs, and
+the deframer in the channel between the third and the fourth. The gates that join
+the term to each bit's next state (``eco_sync_4151`` and the like, ``o21ai``) had
+been drawn into the deframer's channel by their other inputs, so the term went
+there and back. Read from the routed databases (``report_wire_length``, run 24's
+partition)::
+
+    net       span (um)  global route guides (um)  routed (um)
+    net4659   418        1,102                     1,121        (the term, to the deframer)
+    net4696   401        1,310                     1,304        (a fan-out buffer's net of the BIST address)
+
+The flow's estimate on the global route had read +0.36 ns after repair for the
+same patch; routed, the flow's extraction read -0.259 ns. ``partition.tcl`` now
+places each gate that joins the reset term to a gate driving a register beside
+that gate, and has it read the term from the root of the term's buffer tree (the
+output of the patch's gate one gate and its buffers after the reset's input
+buffer). On run 21's build nine gates move.
+
+Trials, each on run 21's build with the stages run one by one (four threads), and
+the first clean build:
+
+============================================  ==============  ==============  =============
+change to the patch stage                     flow, routed    after sizing    sign-off
+============================================  ==============  ==============  =============
+none (run 23)                                 -0.259          -0.227          -0.160
+critical cells drawn to the midpoint of       loops           loops           structure
+driver and load, tree nets re-chosen (v1)                                     fails (7)
+the same without loops (v2, 1bc083b; run 24,  -0.259          -0.240          -0.194, and
+clean build; no round kept)                                                   electrical
+cells moved onto the driver-load box within   -0.244          -0.234          not run
+their inputs' slack (v3, one round kept)
+the same within their inputs' arrival         global route    not routed      not run
+margins, every round kept                     -1.35
+1.0 ns of margin on the global route (0.5 in  -0.226          -0.226          not run
+run 23)
+layer capacitance doubled on the global       -0.160          -0.156          -0.078
+route
+reset term's joining gates beside their       -0.099          +0.046          passes
+loads (5499792)                                                               (slack 45/45)
+============================================  ==============  ==============  =============
+
+Figures are setup in ns at the slow corner: the flow's own extraction of the routed
+patch, then after the routed ECO stage's sizing, then sign-off. The first version of
+the straightening re-chose a buffer's input from its own tree and made seven loops,
+which sign-off's ``structure`` check found (``loop: 7 combinational loops``); a
+check in the patch stage then found the same seven on that database, and the later
+versions excluded them. The straightening was withdrawn (7dcb5c3): its rounds,
+judged on the unbuffered placement estimate, never improved the start, and its
+clean build failed ``electrical`` where ``fanout4701`` (``sg13g2_buf_1``) drove the
+BIST address net of 1,304 um, 302.9 fF against 300 fF, with 2.55 ns of slew at
+``g_skew[1].u_buffer.u_macro/B_BIST_ADDR[3]``. Run 23's database has the same
+buffer on the same net and passed; the net's route depends on the patch's
+placement, and the move of the reset term's gates leaves it within its limits on
+run 21's build (``electrical`` 28 of 28).
+
 Power window and the top's database
 ~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
 
@@ -279,13 +343,10 @@ rerouted. The byte compare that stood in for the check (``make eco-sync-top``) a
 Open
 ----
 
-- The partition misses setup by 0.160 ns on the reset term's paths (above). The
-  term's cone runs from the reset's input buffer to the deframer and back out to the
-  output registers, and the routed ECO stage only sizes. Placing that cone beside the
-  deframer with the input buffer driving the long wire, and buffering on the routed
-  wires, are the next attempts. A run that kept the reset's buffer from pulling the
-  patch's cells and asked 0.8 ns of margin on the global route read -0.554 ns routed,
-  worse, and was dropped.
+- ``fanout4701``, a buffer of the ECO's repair on the BIST address net, drives 1,304 um
+  of wire round the SRAM stack as a ``sg13g2_buf_1``; it met its limits on run 23's
+  and run 21's builds but not on run 24's. The ECO's estimates see none of the
+  detour, so a change of the patch's placement can break it again.
 - ``make signoff`` builds release 1.1 since the commit after this record, but has not
   been run from an empty build; the results above are from run 21's build with the
   stages run one by one.
