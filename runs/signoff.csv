@@ -15,6 +15,23 @@ fhg_link,setup_slack_ns,0.019559
 fhg_link,synth_cells,4283
 fhg_link,timed_endpoints,7920
 fhg_link,wire_length_um,651146
+fhg_link_sync,bench_cycles,20875
+fhg_link_sync,bench_downlink_samples_per_kcycle,888.9
+fhg_link_sync,bench_synced_ns,71674.5
+fhg_link_sync,bench_uplink_samples_per_kcycle,888.9
+fhg_link_sync,cell_area_um2,136884
+fhg_link_sync,core_area_um2,963327
+fhg_link_sync,die_area_um2,997945
+fhg_link_sync,die_aspect,1.46964
+fhg_link_sync,excepted_endpoints,0
+fhg_link_sync,exceptions,9
+fhg_link_sync,hold_slack_ns,0.03305
+fhg_link_sync,period_ns,7.2338
+fhg_link_sync,power_mw,20.5343
+fhg_link_sync,setup_slack_ns,0.105508
+fhg_link_sync,synth_cells,4432
+fhg_link_sync,timed_endpoints,8022
+fhg_link_sync,wire_length_um,700466
 fhg_top,bench_cycles,11659
 fhg_top,bench_downlink_samples_per_kcycle,888.9
 fhg_top,bench_uplink_samples_per_kcycle,888.9
