@@ -41,28 +41,35 @@ the last word of a frame, which must withdraw that frame.
        20 on the top. Release 1.0's partition gave 97.0%, 95.2%, 28 of 30 and 18 of
        20 in the sign-off of run 20.
    * - layout ECO of the partition
-     - Run 23, on run 21's build: the cones of 37 changed registers and one
-       clock-gate enable replaced and 17 registers added on release 1.0.1's routed
-       partition, with ports, pins, pin order and outline kept and the LEF
-       unchanged (``eco/sync_1_1/notes.rst``). Sign-off passes every check but
-       setup, which misses by 0.160 ns at the slow corner in func and bist on the
-       reset term's paths to ``ul_wr_frame``, and the record, which waits for a
-       pass; both stand in ``signoff/pending``.
+     - Run 27, ``make signoff`` from an empty build at commit 5499792: the cones of
+       37 changed registers and one clock-gate enable replaced and 17 registers
+       added on release 1.0.1's routed partition (450 cells added, 114 removed, 4
+       resized, 2 moved, 815 nets rerouted), with ports, pins, pin order and
+       outline kept and the LEF unchanged (``eco/sync_1_1/notes.rst``). The gates
+       that join the reset term to a register's next state stand beside the gate
+       they feed, since the term otherwise went round the SRAM stack and back (run
+       23: -0.160 ns). ``SIGNOFF PASS fhg_link_sync: 29 passed``, setup +0.106 ns,
+       hold +0.033 ns, 20.53 mW from the time every link is in sync; ``--release``
+       on that build passed 31.
    * - top with the new views
-     - Run 23: release 1.0.1's routed top kept byte for byte, timed with the
-       partition's new views and streamed with its GDS. Setup and hold pass in
-       every mode at both corners with the new views (+0.169 ns, +0.015 ns), and
-       sign-off fails only ``levels``, after the partition, and ``record``. Sign-off's ``frozen``
-       check refuses a start database that is the final layout, so it stands in
-       ``signoff/pending`` as a ``tool:`` row, and ``make eco-sync-top`` checks
-       that the top's database is release 1.0.1's byte for byte.
+     - Run 27: release 1.0.1's routed top written again with one block property
+       naming the release, timed with the partition's new views and streamed
+       with its GDS. ``frozen`` passes 22 of 22 items against release 1.0.1's
+       database (netlist, placement, clock tree, pins, outline and every layer's
+       wires, vias and fill; 0 cells or nets changed). Setup +0.169 ns, hold
+       +0.017 ns, 129.2 mW, IR drop 0.771%. ``SIGNOFF PASS fhg_top_sync: 31 passed`` in run 27's make; its ``--release``
+       run passed every check but ``record``, made before the rows were written.
    * - gate-level runs
      - Sign-off's gate-level runs pass on the ECO's partition netlist (24 of 24),
        and the four-state reset simulation passes on both final netlists.
    * - sign-off
-     - Not signed off. ``make signoff`` builds release 1.1 but has not been run
-       from an empty build, and the ``--release`` runs and ``make handoff`` of
-       release 1.1 are still to be made.
+     - Not released. Run 27 (``make signoff`` from an empty build at 5499792)
+       signed off the partition (``SIGNOFF PASS fhg_link_sync``, ``--release``
+       passed 31). ``SIGNOFF PASS fhg_top_sync: 31 passed`` with its rows recorded; the top's
+       ``--release`` is still to be run on the recorded rows. Flat timing stops on
+       two patch buffers per partition left without loads. The own antenna check fails on one partition
+       net (ratio 200.5 against 200), ``make handoff`` of release 1.1 has not been
+       run, and release 1.1 is not recorded as released.
    * - testbench model
      - The model publishes a frame at its last word, while the RTL withdraws it when
        sync is lost in the next three cycles. The cases keep such a frame out of

@@ -52,6 +52,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 23     5122233  fhg_link   ECO sign-off    -0.160     -0.314     +0.027     0         0      137,025
 24     1bc083b  fhg_link   ECO sign-off    -0.194     -0.456     +0.028     0         0      136,878
 25     5499792  fhg_link   ECO sign-off    +0.106     0          +0.033     0         0      136,884
+27     5499792  fhg_link   ECO sign-off    +0.106     0          +0.033     0         0      136,884
+27     5499792  fhg_top    ECO sign-off    +0.169     0          +0.017     0         0      489,991
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -103,3 +105,6 @@ Records:
   run 21's build, the top timed with its views, and the own checks on both
 - ``24_sync_closure.rst``: runs 24 to 26, the cause of release 1.1's setup miss (the
   reset term routed round the SRAM stack), the trials, and the change that closes it
+- ``27_release_1_1_clean.rst``: release 1.1 from an empty build, both sync
+  configurations signed off and recorded, the partition's ``--release``, and the own
+  checks that fail (antenna, flat timing)

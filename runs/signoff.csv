@@ -66,3 +66,21 @@ fhg_top_antenna,setup_slack_ns,0.169042
 fhg_top_antenna,synth_cells,13259
 fhg_top_antenna,timed_endpoints,29601
 fhg_top_antenna,wire_length_um,2.12583e+06
+fhg_top_sync,bench_cycles,20875
+fhg_top_sync,bench_downlink_samples_per_kcycle,888.9
+fhg_top_sync,bench_synced_ns,71674.5
+fhg_top_sync,bench_uplink_samples_per_kcycle,888.9
+fhg_top_sync,cell_area_um2,489991
+fhg_top_sync,core_area_um2,8.88122e+06
+fhg_top_sync,die_area_um2,9.03052e+06
+fhg_top_sync,die_aspect,1.9954
+fhg_top_sync,excepted_endpoints,12
+fhg_top_sync,exceptions,22
+fhg_top_sync,hold_slack_ns,0.01727
+fhg_top_sync,max_delays_ns,21.7014
+fhg_top_sync,period_ns,7.2338
+fhg_top_sync,power_mw,129.201
+fhg_top_sync,setup_slack_ns,0.169042
+fhg_top_sync,synth_cells,13259
+fhg_top_sync,timed_endpoints,29601
+fhg_top_sync,wire_length_um,2.12583e+06

@@ -343,17 +343,22 @@ rerouted. The byte compare that stood in for the check (``make eco-sync-top``) a
 Open
 ----
 
-- ``fanout4701``, a buffer of the ECO's repair on the BIST address net, drives 1,304 um
-  of wire round the SRAM stack as a ``sg13g2_buf_1``; it met its limits on run 23's
-  and run 21's builds but not on run 24's. The ECO's estimates see none of the
-  detour, so a change of the patch's placement can break it again.
-- ``make signoff`` builds release 1.1 since the commit after this record, but has not
-  been run from an empty build; the results above are from run 21's build with the
-  stages run one by one.
+- The own antenna check fails on run 27's partition: ``eco_sync_net_268``, which now
+  runs from the deframer's channel to the joining gates beside the output
+  registers, reads a ratio of 200.5 against 200 at ``eco_sync_4147/A2`` with the
+  stricter deck, while OpenROAD's ``check_antennas`` in the diode stage and
+  sign-off's antenna check pass it. A diode stage that judges with a margin (for
+  example ``repair_antennas -ratio_margin``) is the next change; it needs the ECO
+  and both sign-offs run again.
+- ``fanout4701``, a buffer of the ECO's repair on the BIST address net, drives about
+  1.3 mm of wire round the SRAM stack as a ``sg13g2_buf_1``; it met its limits in
+  runs 23, 25 and 27 but not in run 24. The ECO's estimates see none of the detour,
+  so a change of the patch's placement can break it again.
 - The bench's model publishes a frame at its last word, while the RTL withdraws it when
   sync is lost in the next three cycles (two words, or three with no idle cycle among
   them). The cases keep such a frame out of the sum that is read (a loss there on one
   link only, or on a leading link). A loss at that point on every link at once leaves a
   decision in the model that the RTL never makes.
-- The integration manual's tables are those of release 1.0.1 (run 22's build) until
-  release 1.1 is built from an empty build.
+- The integration manual's tables are those of release 1.0.1 (run 22's build);
+  ``make doc-tables`` has not been run on run 27's build, and ``make handoff`` of
+  release 1.1 has not been run.

@@ -88,16 +88,22 @@ two netlists (`eco/cone_patch.py`), and only those cones are replaced, with the 
 registers in a scan chain and on clean clock leaves. The top keeps release 1.0.1's
 layout and is timed with the new partition views (`make eco-sync-top`). Since the
 commit after release 1.0.1's record, `make signoff` builds and signs off release
-1.1 (`signoff/fhg_link_sync.toml`, `signoff/fhg_top_sync.toml`). Release 1.1 is not
-signed off: on run 21's build (run 23) its partition passes every check but setup,
-0.160 ns short at the slow corner on the reset term's paths to `ul_wr_frame`, and
-flat timing misses by 0.042 ns inside the partition on the same cone. Its top
-passes setup and hold with the new views (`SIGNOFF FAIL fhg_top_sync: 29 passed;
-failed: frozen, levels, record`, the partition's miss failing `levels`); sign-off's
-`frozen` check refuses a top
-that is release 1.0.1's layout unchanged, which `make eco-sync-top` checks instead
-(a `tool:` row in `signoff/pending`). Every other own check passes on the ECO's
-databases. Release 1.1 has not been built from an empty build.
+1.1 (`signoff/fhg_link_sync.toml`, `signoff/fhg_top_sync.toml`). Run 27 is one
+`make -j3 signoff SIGNOFF_FLAGS=--record` from an empty `build/` on a clean checkout
+of commit 5499792: `SIGNOFF PASS fhg_link_sync: 29 passed` (setup +0.106 ns, hold
++0.033 ns, 20.53 mW from the time every link is in sync), and `--release` on that
+build passed 31. The top, release 1.0.1's layout kept, gave `SIGNOFF
+PASS fhg_top_sync: 31 passed` with `frozen` passing against release 1.0.1's
+database. Release 1.1 is not yet released: the own antenna check fails on one
+partition net (ratio 200.5 against 200), flat timing stops on two patch buffers in
+each partition that the ECO left without loads, the top's `--release` is still to
+be run on its recorded rows, and `make handoff` of 1.1 has not been run
+(`runs/27_release_1_1_clean.rst`). The partition's setup
+miss of run 23 (-0.160 ns) came from the SRAM stack: no signal layer crosses it
+upright, and the reset term went round it to the deframer's channel and back; the
+gates that join the term to a register's next state now stand beside the gate they
+feed (`eco/sync_1_1/notes.rst`, section Closing setup, and `runs/24_sync_closure.rst`).
+The routed ECO partition is in `doc/images/fhg_link_sync_final.png` (run 27).
 
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152, with the two later
 changes that the records of runs 11 and 18 give. Both outlines are fixed: the
