@@ -555,6 +555,47 @@ foreach inst $patch {
 }
 puts "eco: $joined_gates gates that join the reset term moved beside the gate they feed"
 
+# The term's buffers that fed only the moved gates now drive nothing (in run
+# 27, eco_sync_4150 and eco_sync_4042 stood without loads or wires, and the
+# flat check found no parasitics on their outputs). Patch cells that drive
+# nothing are left out, as before placement, with the patch nets they leave
+# empty.
+set left_out {}
+set unloaded 1
+while {$unloaded} {
+  set unloaded 0
+  foreach inst $patch {
+    if {[lsearch -exact $left_out $inst] >= 0 || [[$inst getMaster] isSequential]} continue
+    set outputs 0
+    set used 0
+    set nets {}
+    foreach iterm [$inst getITerms] {
+      if {[$iterm getSigType] in {POWER GROUND} || [set net [$iterm getNet]] eq "NULL"} continue
+      lappend nets $net
+      if {[$iterm isOutputSignal]} {
+        incr outputs
+        if {[signal_loads $net] > 0} { set used 1 }
+      }
+    }
+    if {$outputs == 0 || $used} continue
+    puts "eco: patch cell [$inst getName] drives nothing after the move and is left out"
+    lappend left_out $inst
+    odb::dbInst_destroy $inst
+    foreach net [lsort -unique $nets] {
+      if {[lsearch -exact $new_nets $net] >= 0 && [llength [$net getITerms]] == 0 && [llength [$net getBTerms]] == 0} {
+        set new_nets [lsearch -all -inline -not -exact $new_nets $net]
+        odb::dbNet_destroy $net
+      }
+    }
+    set unloaded 1
+  }
+}
+foreach inst $left_out {
+  set patch [lsearch -all -inline -not -exact $patch $inst]
+  set new_cells [lsearch -all -inline -not -exact $new_cells $inst]
+}
+puts "eco: [llength $left_out] patch cells left out after the move"
+
 # legalize the new cells only
 global_connect
 detailed_placement
