@@ -48,13 +48,24 @@ if {$step eq "round"} {
   set changed [split [string trim [read $file]] \n]
   close $file
 
+  # Every net over the rule, not only the ECO's: the detailed router also
+  # moves wires of nets it was not asked to route. In a trial on run 27's
+  # build the patch's route left read_select[1], which the ECO had not
+  # changed, over the rule, and a round that read only the changed nets kept
+  # it.
   set violated {}
-  if {[check_antennas] > 0} {
-    foreach name $changed {
-      if {[$block findNet $name] ne "NULL" && [check_antennas -net $name] > 0} { lappend violated $name }
+  set report $out/reports/antenna_round_$round.rpt
+  file delete -force $report
+  set count [check_antennas -report_file $report]
+  if {$count > 0} {
+    set file [open $report]
+    foreach line [split [read $file] \n] {
+      if {[regexp {^Net:\s+(\S+)} $line -> name]} { lappend violated $name }
     }
+    close $file
+    if {[llength $violated] == 0} { error "eco: check_antennas found $count violations and its report names no net" }
   }
-  puts "eco: round $round, [llength $violated] rerouted nets over the antenna rule: $violated"
+  puts "eco: round $round, [llength $violated] nets over the antenna rule: $violated"
 
   # check_antennas passes a gate up to its limit, and the own check's stricter
   # deck reads some gates a little higher: in run 27 it read eco_sync_net_268
