@@ -19,19 +19,19 @@ fhg_link_sync,bench_cycles,20875
 fhg_link_sync,bench_downlink_samples_per_kcycle,888.9
 fhg_link_sync,bench_synced_ns,71674.5
 fhg_link_sync,bench_uplink_samples_per_kcycle,888.9
-fhg_link_sync,cell_area_um2,136884
+fhg_link_sync,cell_area_um2,137080
 fhg_link_sync,core_area_um2,963327
 fhg_link_sync,die_area_um2,997945
 fhg_link_sync,die_aspect,1.46964
 fhg_link_sync,excepted_endpoints,0
 fhg_link_sync,exceptions,9
-fhg_link_sync,hold_slack_ns,0.03305
+fhg_link_sync,hold_slack_ns,0.02904
 fhg_link_sync,period_ns,7.2338
-fhg_link_sync,power_mw,20.5343
-fhg_link_sync,setup_slack_ns,0.105508
+fhg_link_sync,power_mw,20.5036
+fhg_link_sync,setup_slack_ns,0.150544
 fhg_link_sync,synth_cells,4432
 fhg_link_sync,timed_endpoints,8022
-fhg_link_sync,wire_length_um,700466
+fhg_link_sync,wire_length_um,701450
 fhg_top,bench_cycles,11659
 fhg_top,bench_downlink_samples_per_kcycle,888.9
 fhg_top,bench_uplink_samples_per_kcycle,888.9
@@ -76,10 +76,10 @@ fhg_top_sync,die_area_um2,9.03052e+06
 fhg_top_sync,die_aspect,1.9954
 fhg_top_sync,excepted_endpoints,12
 fhg_top_sync,exceptions,22
-fhg_top_sync,hold_slack_ns,0.01727
+fhg_top_sync,hold_slack_ns,0.01868
 fhg_top_sync,max_delays_ns,21.7014
 fhg_top_sync,period_ns,7.2338
-fhg_top_sync,power_mw,129.201
+fhg_top_sync,power_mw,129.078
 fhg_top_sync,setup_slack_ns,0.169042
 fhg_top_sync,synth_cells,13259
 fhg_top_sync,timed_endpoints,29601
