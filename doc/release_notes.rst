@@ -1,8 +1,8 @@
 Lapwing-FHG release notes
 =========================
 
-Release 1.1 (in preparation)
-----------------------------
+Release 1.1
+-----------
 
 Release 1.1 changes the deframer's hyperframe sync. Out of sync the deframer searches
 for a clean K28.5 and confirms its position one hyperframe later before it publishes.
@@ -12,6 +12,12 @@ if a clean K28.5 still arrives there, or takes the new position a hyperframe lat
 ports, the register map and the uplink latency do not change. The interface manual
 gives the rules (section Receive side) and the integration manual what they cost the
 uplink (section Known limitations).
+
+Release 1.1 is run 28: one ``make -j3 signoff SIGNOFF_FLAGS=--record`` and ``make
+-j2 handoff`` from an empty build on a clean checkout of commit b1c9f64, and the
+``--release`` runs of ``signoff/fhg_link_sync.toml`` and
+``signoff/fhg_top_sync.toml`` on that build, each ``SIGNOFF PASS``. The figures
+below are run 28's unless a row names another run.
 
 Release 1.1 is made as an ECO on release 1.0.1's databases. Its RTL, model and
 testbench change is ``eco/sync_1_1/deframer_sync.patch``, which ``make eco-sync``
@@ -34,47 +40,56 @@ the last word of a frame, which must withdraw that frame.
        and fails on release 1.0's RTL.
    * - bench, coverage, mutants
      - ``signoff run signoff/fhg_*_sync.toml --only design,bench,mutants,coverage``
-       gives ``SIGNOFF PARTIAL`` with all four checks passed at both levels. The
-       bench passes 12 of 12 runs. Line coverage is 97.2% on the partition and
-       99.0% on the top, branch coverage 95.5% and 97.4%. Mutants caught are 28 of
-       30 at both levels, and control mutants 18 of 20 on the partition and 19 of
-       20 on the top. Release 1.0's partition gave 97.0%, 95.2%, 28 of 30 and 18 of
-       20 in the sign-off of run 20.
+       gave ``SIGNOFF PARTIAL`` with all four checks passed at both levels. The bench passes 12 of 12 runs. Line coverage is 97.2% on the
+       partition and 99.0% on the top, branch coverage 95.5% and 97.4%. Mutants
+       caught are 28 of 30 at both levels, and control mutants 18 of 20 on the
+       partition and 19 of 20 on the top. Release 1.0's partition gave 97.0%,
+       95.2%, 28 of 30 and 18 of 20 in the sign-off of run 20. Run 28's sign-off
+       runs passed ``bench``, ``coverage`` and ``mutants`` at both levels.
    * - layout ECO of the partition
-     - Run 27, ``make signoff`` from an empty build at commit 5499792: the cones of
-       37 changed registers and one clock-gate enable replaced and 17 registers
-       added on release 1.0.1's routed partition (450 cells added, 114 removed, 4
-       resized, 2 moved, 815 nets rerouted), with ports, pins, pin order and
-       outline kept and the LEF unchanged (``eco/sync_1_1/notes.rst``). The gates
-       that join the reset term to a register's next state stand beside the gate
-       they feed, since the term otherwise went round the SRAM stack and back (run
-       23: -0.160 ns). ``SIGNOFF PASS fhg_link_sync: 29 passed``, setup +0.106 ns,
-       hold +0.033 ns, 20.53 mW from the time every link is in sync; ``--release``
-       on that build passed 31.
+     - The cones of 37 changed registers and one clock-gate enable replaced and 17
+       registers added on release 1.0.1's routed partition (456 cells added, 114
+       removed, 5 resized, 3 moved, 822 nets rerouted), with ports, pins, pin
+       order and outline kept and the LEF unchanged (``eco/sync_1_1/notes.rst``).
+       The gates that join the reset term to a register's next state stand beside
+       the gate they feed, since the term otherwise went round the SRAM stack and
+       back (run 23: -0.160 ns); patch cells that this move leaves driving nothing
+       are left out, and 8 antenna diodes stand on the rerouted nets, each gate
+       within a tenth of its limit included. ``SIGNOFF PASS fhg_link_sync: 31
+       passed`` with ``--release``: setup +0.151 ns, hold +0.029 ns, 20.50 mW from
+       the time every link is in sync, IR drop 0.118%.
    * - top with the new views
-     - Run 27: release 1.0.1's routed top written again with one block property
-       naming the release, timed with the partition's new views and streamed
-       with its GDS. ``frozen`` passes 22 of 22 items against release 1.0.1's
-       database (netlist, placement, clock tree, pins, outline and every layer's
-       wires, vias and fill; 0 cells or nets changed). Setup +0.169 ns, hold
-       +0.017 ns, 129.2 mW, IR drop 0.771%. ``SIGNOFF PASS fhg_top_sync: 31 passed`` in run 27's make; its ``--release``
-       run passed every check but ``record``, made before the rows were written.
+     - Release 1.0.1's routed top written again with one block property naming the
+       release, timed with the partition's new views and streamed with its GDS.
+       ``frozen`` passes 22 of 22 items against release 1.0.1's database
+       (netlist, placement, clock tree, pins, outline and every layer's wires,
+       vias and fill; 0 cells or nets changed). ``SIGNOFF PASS fhg_top_sync: 32
+       passed`` with ``--release``: setup +0.169 ns, hold +0.019 ns, 129.1 mW, IR
+       drop 0.770%.
+   * - own checks
+     - All pass on the ECO databases: four-state reset, scan shift through all 20
+       chains (283 flops on each partition's chain that holds the deframer),
+       stagger (least gap 6.612 ns), hold buffers (2.22% and 3.96%), shift IR
+       (0.080% and 0.271%), utilization (54.20% and 54.80%), antenna at both
+       levels, flat timing in 16 of 16 sessions (setup +0.026 ns, hold +0.006 ns)
+       and electromigration (0.79 of the 105 C limit at the worst).
    * - gate-level runs
-     - Sign-off's gate-level runs pass on the ECO's partition netlist (24 of 24),
-       and the four-state reset simulation passes on both final netlists.
-   * - sign-off
-     - Not released. Run 27 (``make signoff`` from an empty build at 5499792)
-       signed off the partition (``SIGNOFF PASS fhg_link_sync``, ``--release``
-       passed 31). ``SIGNOFF PASS fhg_top_sync: 31 passed`` with its rows recorded; the top's
-       ``--release`` is still to be run on the recorded rows. Flat timing stops on
-       two patch buffers per partition left without loads. The own antenna check fails on one partition
-       net (ratio 200.5 against 200), ``make handoff`` of release 1.1 has not been
-       run, and release 1.1 is not recorded as released.
+     - Sign-off's gate-level runs pass on the ECO's partition netlist (24 of 24) and
+       on the top, and the four-state reset simulation passes on both final
+       netlists.
+   * - hand-off
+     - ``make handoff``: 53 views read back, 33 SDC timings equal their sources, 0
+       failed. With the hand-off views the partition reads +0.082 ns of setup at
+       slow and +0.0045 ns of hold at fast. The integration manual's tables are
+       run 28's.
    * - testbench model
      - The model publishes a frame at its last word, while the RTL withdraws it when
        sync is lost in the next three cycles. The cases keep such a frame out of
        the sum that is read. A loss at that point on every link at once would leave
        a decision in the model that the RTL never makes.
+   * - pending
+     - ``antenna_partition_edges`` (``tool:``) and ``em_125C`` stand as in release
+       1.0.1; the worst rail reads 0.79 of its 105 C limit in release 1.1.
 
 Release 1.0.1
 -------------

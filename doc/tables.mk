@@ -9,4 +9,5 @@ DOC_OPENROAD ?= openroad -no_init -threads 4 -exit
 doc-tables:
 	@echo "== doc tables from $(B)"
 	@python3 flow/integration_tables.py --build $(B) --run "$(RUN)" --work $(DOC_WORK) --out doc/tables --openroad "$(DOC_OPENROAD)" \
-	  --top $(patsubst $(B)/%,%,$(FINAL_fhg_top)) --top-signoff $(TOP_SIGNOFF)
+	  --top $(patsubst $(B)/%,%,$(FINAL_fhg_top)) --top-signoff $(TOP_SIGNOFF) \
+	  --link $(patsubst $(B)/%,%,$(FINAL_fhg_link)) --link-signoff $(LINK_SIGNOFF)

@@ -58,15 +58,19 @@ class Build:
         self.constraints = Path(arguments.constraints)
         self.top = arguments.top
         self.top_signoff = arguments.top_signoff
+        self.link = arguments.link
+        self.link_signoff = arguments.link_signoff
         self._facts = {}
         self._reports = {}
 
     def place(self, relative):
-        """the top's files lie in its last database's folder and sign-off run"""
-        if relative.startswith("fhg_top/"):
-            relative = self.top + relative[len("fhg_top"):]
-        elif relative.startswith("signoff/fhg_top/"):
-            relative = f"signoff/{self.top_signoff}/" + relative[len("signoff/fhg_top/"):]
+        """each level's files lie in its last database's folder and sign-off run"""
+        for level, folder, signoff in (("fhg_top", self.top, self.top_signoff),
+                                       ("fhg_link", self.link, self.link_signoff)):
+            if relative.startswith(f"{level}/"):
+                return folder + relative[len(level):]
+            if relative.startswith(f"signoff/{level}/"):
+                return f"signoff/{signoff}/" + relative[len(f"signoff/{level}/"):]
         return relative
 
     def file(self, relative):
@@ -903,6 +907,8 @@ def main():
     parser.add_argument("--constraints", default=str(ROOT / "constraints"))
     parser.add_argument("--top", default="fhg_top", help="the top's last database folder in the build")
     parser.add_argument("--top-signoff", default="fhg_top", help="the sign-off run of that database")
+    parser.add_argument("--link", default="fhg_link", help="the partition's last database folder in the build")
+    parser.add_argument("--link-signoff", default="fhg_link", help="the sign-off run of that database")
     parser.add_argument("--only", nargs="+", choices=sorted(TABLES))
     arguments = parser.parse_args()
     build = Build(arguments)

@@ -54,6 +54,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 25     5499792  fhg_link   ECO sign-off    +0.106     0          +0.033     0         0      136,884
 27     5499792  fhg_link   ECO sign-off    +0.106     0          +0.033     0         0      136,884
 27     5499792  fhg_top    ECO sign-off    +0.169     0          +0.017     0         0      489,991
+28     b1c9f64  fhg_link   ECO sign-off    +0.151     0          +0.029     0         0      137,080
+28     b1c9f64  fhg_top    ECO sign-off    +0.169     0          +0.019     0         0      489,991
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -108,3 +110,6 @@ Records:
 - ``27_release_1_1_clean.rst``: release 1.1 from an empty build, both sync
   configurations signed off and recorded, the partition's ``--release``, and the own
   checks that fail (antenna, flat timing)
+- ``28_release_1_1.rst``: release 1.1 from an empty build with every own check
+  passing, the ``--release`` runs of both sync configurations, the hand-off and the
+  integration manual's tables

@@ -340,25 +340,48 @@ top passed 22 of 22 items with 0 cells added, removed, resized or moved and 0 ne
 rerouted. The byte compare that stood in for the check (``make eco-sync-top``) and the
 ``tool:`` row ``fhg_top_sync:frozen`` are withdrawn.
 
+Antenna margin and unloaded patch buffers
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Run 27 failed two own checks on a partition that sign-off passed. The stricter
+antenna deck read ``eco_sync_net_268`` at ``eco_sync_4147/A2`` as 200.5 against 200
+on Metal4, where OpenROAD's ``check_antennas`` in the diode stage read a cumulative
+ratio of 199.93 (read with ``check_antennas -verbose`` on run 27's database). Flat
+timing stopped on ``eco_sync_4150`` and ``eco_sync_4042``: buffers of the reset
+term's tree whose every load had moved to the term's root with the joining gates,
+so they drove nets without loads or wires, and had no parasitics.
+
+Changes (ad65c6b, b1c9f64):
+
+- ``partition.tcl``: after the joining gates move, patch cells that drive nothing
+  are left out with the patch nets they leave empty, until none is left; three
+  go (``eco_sync_4150``, ``eco_sync_4042`` and ``eco_sync_3386``, which fed them).
+- ``diodes.tcl``: each round gives a diode to every gate of the ECO's rerouted
+  nets whose partial or cumulative ratio on some layer reaches nine tenths of its
+  limit (read from ``check_antennas -verbose``; an unparsed report line or a net
+  whose report names no gate stops the stage). Each round also reads the nets
+  over the rule from ``check_antennas``' report for the whole partition, not only
+  among the rerouted nets: in a trial of ad65c6b on a copy of run 27's build, the
+  patch's route left ``read_select[1]``, which the ECO did not change, over the
+  rule, and the round that read only the changed nets kept it (``1 antenna
+  violations left``).
+
+The trial of b1c9f64 on that copy (stages run one by one, four threads) and run 28's
+make gave the same stage logs: 8 diodes in two rounds, 0 violations left; the routed
+ECO stage at +0.080 ns setup (run 27: +0.046 ns); ``SIGNOFF PASS fhg_link_sync``
+with setup +0.151 ns and hold +0.029 ns; the own antenna check on the partition GDS
+``fhg_link PASS no net breaks the rule``; flat timing 16 of 16 sessions (setup
++0.026 ns at slow, hold +0.006 ns at fast, the top's own paths).
+
 Open
 ----
 
-- The own antenna check fails on run 27's partition: ``eco_sync_net_268``, which now
-  runs from the deframer's channel to the joining gates beside the output
-  registers, reads a ratio of 200.5 against 200 at ``eco_sync_4147/A2`` with the
-  stricter deck, while OpenROAD's ``check_antennas`` in the diode stage and
-  sign-off's antenna check pass it. A diode stage that judges with a margin (for
-  example ``repair_antennas -ratio_margin``) is the next change; it needs the ECO
-  and both sign-offs run again.
 - ``fanout4701``, a buffer of the ECO's repair on the BIST address net, drives about
   1.3 mm of wire round the SRAM stack as a ``sg13g2_buf_1``; it met its limits in
-  runs 23, 25 and 27 but not in run 24. The ECO's estimates see none of the detour,
+  runs 23, 25, 27 and 28 but not in run 24. The ECO's estimates see none of the detour,
   so a change of the patch's placement can break it again.
 - The bench's model publishes a frame at its last word, while the RTL withdraws it when
   sync is lost in the next three cycles (two words, or three with no idle cycle among
   them). The cases keep such a frame out of the sum that is read (a loss there on one
   link only, or on a leading link). A loss at that point on every link at once leaves a
   decision in the model that the RTL never makes.
-- The integration manual's tables are those of release 1.0.1 (run 22's build);
-  ``make doc-tables`` has not been run on run 27's build, and ``make handoff`` of
-  release 1.1 has not been run.

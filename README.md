@@ -19,7 +19,22 @@ the east, with the top's cells and fill around them. The routed partition is in
 
 ## Status
 
-Release 1.0.1 (`doc/release_notes.rst`) is run 22 and is signed off: one `make -j3
+Release 1.1 (`doc/release_notes.rst`) is run 28 and is signed off: one `make -j3
+signoff SIGNOFF_FLAGS=--record` and `make -j2 handoff` from an empty `build/` on a
+clean checkout of commit b1c9f64 gave `SIGNOFF PASS fhg_link_sync: 29 passed` and
+`SIGNOFF PASS fhg_top_sync: 30 passed`, every own check passed on the ECO databases
+(four-state reset, scan shift through all 20 chains, stagger, hold buffers, shift
+IR, utilization, antenna at both levels, flat timing in 16 of 16 sessions and
+electromigration), and the hand-off read back clean (`handoff: 53 views read back,
+53 files name no path outside the hand-off folder, 33 SDC timings equal their
+sources, 0 failed`). The `--release` runs of `signoff/fhg_link_sync.toml` and
+`signoff/fhg_top_sync.toml` on that build, with the recorded rows, gave `SIGNOFF
+PASS fhg_link_sync: 31 passed` and `SIGNOFF PASS fhg_top_sync: 32 passed`
+(`runs/28_release_1_1.rst`). The partition reads setup +0.151 ns and hold +0.029
+ns, the top +0.169 ns and +0.019 ns; the flat check's least setup is +0.026 ns and
+least hold +0.006 ns.
+
+Release 1.0.1 is run 22 and is signed off: one `make -j3
 signoff` and `make -j2 handoff` from an empty `build/` on a clean checkout of commit
 fdefa35 gave `SIGNOFF PASS fhg_link: 30 passed` and `SIGNOFF PASS fhg_top_antenna:
 32 passed`, flat timing and electromigration passed, and the hand-off read back
@@ -86,24 +101,18 @@ release 1.0.1's routed partition (`make eco-sync-link`): the patched RTL is
 synthesized by the release's script, the changed cones are found by comparing the
 two netlists (`eco/cone_patch.py`), and only those cones are replaced, with the new
 registers in a scan chain and on clean clock leaves. The top keeps release 1.0.1's
-layout and is timed with the new partition views (`make eco-sync-top`). Since the
-commit after release 1.0.1's record, `make signoff` builds and signs off release
-1.1 (`signoff/fhg_link_sync.toml`, `signoff/fhg_top_sync.toml`). Run 27 is one
-`make -j3 signoff SIGNOFF_FLAGS=--record` from an empty `build/` on a clean checkout
-of commit 5499792: `SIGNOFF PASS fhg_link_sync: 29 passed` (setup +0.106 ns, hold
-+0.033 ns, 20.53 mW from the time every link is in sync), and `--release` on that
-build passed 31. The top, release 1.0.1's layout kept, gave `SIGNOFF
-PASS fhg_top_sync: 31 passed` with `frozen` passing against release 1.0.1's
-database. Release 1.1 is not yet released: the own antenna check fails on one
-partition net (ratio 200.5 against 200), flat timing stops on two patch buffers in
-each partition that the ECO left without loads, the top's `--release` is still to
-be run on its recorded rows, and `make handoff` of 1.1 has not been run
-(`runs/27_release_1_1_clean.rst`). The partition's setup
+layout and is timed with the new partition views (`make eco-sync-top`). `make
+signoff` builds and signs off release 1.1 (`signoff/fhg_link_sync.toml`,
+`signoff/fhg_top_sync.toml`); release 1.0's and 1.0.1's configurations stay in
+`signoff/` for their records. Run 27, the first such run from an empty build, failed
+two own checks that run 28 passes: the antenna check on one partition net (ratio
+200.5 against 200) and flat timing on patch buffers left without loads
+(`eco/sync_1_1/notes.rst`, section Antenna margin and unloaded patch buffers). The partition's setup
 miss of run 23 (-0.160 ns) came from the SRAM stack: no signal layer crosses it
 upright, and the reset term went round it to the deframer's channel and back; the
 gates that join the term to a register's next state now stand beside the gate they
 feed (`eco/sync_1_1/notes.rst`, section Closing setup, and `runs/24_sync_closure.rst`).
-The routed ECO partition is in `doc/images/fhg_link_sync_final.png` (run 27).
+The routed ECO partition of run 28 is in `doc/images/fhg_link_sync_final.png`.
 
 The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152, with the two later
 changes that the records of runs 11 and 18 give. Both outlines are fixed: the
@@ -134,11 +143,32 @@ own checks that it ran.
 | reset | no control output unknown after reset | pass on the final netlists | 20, own check |
 | DRC and LVS | clean | clean at both levels | 20 |
 | antennas across the partitions' edges | no violation of the kit's rule | partition clean; release 1.0's top five nets at 200.0 to 217.0, repaired by the release 1.0.1 ECO (see Status) | 21, 22, own check |
-| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.76 of the limit (a top Metal1 rail), 0.11 on taps, bars, straps and via arrays, at the specification's 105 C figures | 21, 22, own check |
+| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.76 of the limit (a top Metal1 rail), 0.11 on taps, bars, straps and via arrays, at the specification's 105 C figures; release 1.1: 0.79 and 0.11 | 21, 22, 28, own check |
 | testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
 | gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 20 |
 | coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 20 |
 | mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 90.0%, top 93.3% and 90.0% with the bench of e45e899 (75.0% and 80.0% in control with the release's bench) | 20 |
+
+Release 1.1's figures where they differ from release 1.0's, from run 28 (commit
+b1c9f64): its `make -j3 signoff` with the sign-off runs of both sync configurations
+and the own checks on the ECO databases.
+
+| target | limit | measured in release 1.1 | run |
+|---|---|---|---|
+| core clock, setup at the slow corner | no negative slack | partition +0.151 ns, top +0.169 ns | 28 |
+| hold, slow and fast corners, every mode | no negative slack | partition +0.029 ns, top +0.019 ns | 28 |
+| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow); hold +0.006 ns (fast), +0.048 ns in a partition group's capture | 28, own check |
+| cells | as release 1.0 | partition 4,436 at synthesis of the patched RTL; 456 cells added and 114 removed by the layout ECO | 28 |
+| utilization | partition 53%, top 52% | partition 54.20%, top 54.80% (own check allows 3 points) | 28, own check |
+| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% at 20.5 mW; top 0.648% VDD, 0.770% VSS at 129.1 mW | 28 |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.080%, top 0.271% (VSS) at 1.25 times the 30.5 mW shift power | 28, own check |
+| hold buffers | under 10% of cell area | partition 2.22%, top 3.96% | 28, own check |
+| shift stagger | at least 6 ns between groups, both corners | 6.612 ns slow, 7.349 ns fast, every term within its share | 28, own check |
+| scan shift | every chain flushed | 20 chains; 283 flops on each partition's chain that holds the deframer | 28, own check |
+| reset | no control output unknown after reset | pass on the final netlists | 28, own check |
+| DRC and LVS | clean | clean at both levels | 28 |
+| antennas across the partitions' edges | no violation of the kit's rule | clean at both levels with the stricter deck | 28, own check |
+| frozen layout | ports, pins, pin order and outline kept; the top's layout kept | partition 0 changes of each; top 22 of 22 items with 0 changes | 28 |
 
 ## Documents
 
@@ -147,7 +177,7 @@ own checks that it ran.
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from
 - `doc/integration.rst`: what chip integration must provide and may assume
 - `doc/design_review.rst`: the review findings and the test or run that covers each
-- `doc/release_notes.rst`: release 1.0, its run, verdicts and open items
+- `doc/release_notes.rst`: releases 1.0, 1.0.1 and 1.1, their runs, verdicts and open items
 - `runs/`: the run table and a record of each run that decided something
 
 ## Tools
