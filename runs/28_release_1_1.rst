@@ -59,6 +59,11 @@ and ``--release`` on this build (``--out build/signoff/rel_top``)::
 
     SIGNOFF PASS fhg_top_sync: 32 passed; not applicable: rebuilt, faults
 
+Both ``--release`` runs were made again on the same build at commit 2b4b739, which
+adds this record, the documents and the new text of the pending row ``em_125C``,
+with their own ``--out``: ``SIGNOFF PASS fhg_link_sync: 31 passed`` and ``SIGNOFF
+PASS fhg_top_sync: 32 passed``, with the same figures.
+
 Setup +0.169 ns and hold +0.019 ns, 129.1 mW (each partition counted with its own
 run's 20.5 mW), IR drop 0.770% (VSS; VDD 0.648%). ``frozen`` passed 22 of 22 items
 (netlist, placement, clock tree, pins, pin order, outline and every layer from
