@@ -8,23 +8,39 @@ Release 1.1 changes the deframer's hyperframe sync. Out of sync the deframer sea
 for a clean K28.5 and confirms its position one hyperframe later before it publishes.
 In sync it rides through two bad expected K28.5 in a row and loses sync on the third.
 A misplaced K28.5 drops sync at once, and the link returns to sync at its old position
-if a clean K28.5 still arrives there, or takes the new position a hyperframe later. The
-ports, the register map and the uplink latency do not change. The interface manual
+if a clean K28.5 still arrives there, or takes the new position a hyperframe later. A
+single line error on a K28.5 therefore costs no samples. Acquisition takes one
+hyperframe longer (up to 133.6 us after the words start), a false K28.5 in sync still
+costs the rest of its hyperframe, a word slip still costs one hyperframe to reacquire,
+and the third bad K28.5 in a row costs 513 basic frames. The ports, the register map
+and the uplink latency do not change. The interface manual
 gives the rules (section Receive side) and the integration manual what they cost the
 uplink (section Known limitations).
 
 Release 1.1 is run 28: one ``make -j3 signoff SIGNOFF_FLAGS=--record`` and ``make
 -j2 handoff`` from an empty build on a clean checkout of commit b1c9f64, and the
 ``--release`` runs of ``signoff/fhg_link_sync.toml`` and
-``signoff/fhg_top_sync.toml`` on that build, each ``SIGNOFF PASS``. The figures
-below are run 28's unless a row names another run.
+``signoff/fhg_top_sync.toml`` on that build, each ``SIGNOFF PASS``. The make's own
+sign-off runs gave ``SIGNOFF PASS fhg_link_sync: 29 passed`` and ``SIGNOFF PASS
+fhg_top_sync: 30 passed``, and every part of it ended with exit status 0. Both
+``--release`` runs were made again at commit 2b4b739, which adds the record and the
+documents, and gave the same figures. The figures below are run 28's unless a row
+names another run.
 
 Release 1.1 is made as an ECO on release 1.0.1's databases. Its RTL, model and
 testbench change is ``eco/sync_1_1/deframer_sync.patch``, which ``make eco-sync``
 applies to a copy, so release 1.0's sources stay as they are. The testbench gains the
 run ``test=sync``, nine cases in one run, of which ``+case=NAME`` runs one alone.
 ``test=resync`` now rides through its flagged K28.5 and adds a false K28.5 just after
-the last word of a frame, which must withdraw that frame.
+the last word of a frame, which must withdraw that frame. The bench checks
+``ALIGN_STATUS`` against the models' sync and join state.
+
+The layout is a functional ECO on release 1.0.1's routed partition (``make
+eco-sync-link``). The patched RTL is synthesized by the release's script, the changed
+cones are found by comparing the two netlists (``eco/cone_patch.py``), and only those
+cones are replaced, with the new registers in a scan chain and on clean clock leaves.
+The top keeps release 1.0.1's layout and is timed with the new partition views
+(``make eco-sync-top``).
 
 .. list-table::
    :header-rows: 1
@@ -65,14 +81,16 @@ the last word of a frame, which must withdraw that frame.
        (netlist, placement, clock tree, pins, outline and every layer's wires,
        vias and fill; 0 cells or nets changed). ``SIGNOFF PASS fhg_top_sync: 32
        passed`` with ``--release``: setup +0.169 ns, hold +0.019 ns, 129.1 mW, IR
-       drop 0.770%.
+       drop 0.770% ``VSS`` and 0.648% ``VDD``.
    * - own checks
-     - All pass on the ECO databases: four-state reset, scan shift through all 20
-       chains (283 flops on each partition's chain that holds the deframer),
-       stagger (least gap 6.612 ns), hold buffers (2.22% and 3.96%), shift IR
-       (0.080% and 0.271%), utilization (54.20% and 54.80%), antenna at both
-       levels, flat timing in 16 of 16 sessions (setup +0.026 ns, hold +0.006 ns)
-       and electromigration (0.79 of the 105 C limit at the worst).
+     - All pass on the ECO databases: four-state reset, scan shift through all
+       20 chains (283 flops on each partition's chain that holds the deframer),
+       stagger (least gap 6.612 ns slow, 7.349 ns fast), hold buffers (2.22%
+       and 3.96%), shift IR (0.080% and 0.271% at 1.25 times the 30.5 mW shift
+       power), utilization (54.20% and 54.80%), antenna at both levels, flat
+       timing in 16 of 16 sessions (setup +0.026 ns, hold +0.006 ns on the
+       top's own paths and +0.048 ns in a partition group's capture) and
+       electromigration (0.79 of the 105 C limit at the worst).
    * - gate-level runs
      - Sign-off's gate-level runs pass on the ECO's partition netlist (24 of 24) and
        on the top, and the four-state reset simulation passes on both final
@@ -91,6 +109,39 @@ the last word of a frame, which must withdraw that frame.
      - ``antenna_partition_edges`` (``tool:``) and ``em_125C`` stand as in release
        1.0.1; the worst rail reads 0.79 of its 105 C limit in release 1.1.
 
+Runs before the release
+^^^^^^^^^^^^^^^^^^^^^^^
+
+Run 23 developed the partition ECO on run 21's build. The partition passed every
+sign-off check but setup, which missed by 0.160 ns on the reset term's paths to
+``ul_wr_frame``, and its record. Flat timing missed by 0.042 ns on the same cone, and
+every other own check passed on the ECO's databases. The top passed timing with the
+new views (+0.169 ns and +0.015 ns), and ``frozen`` stood in the pending list as a
+``tool:`` row, because sign-off refuses a start database that is the final layout
+itself. The top's database now names its release in a block property, and the row is
+withdrawn.
+
+Runs 24 to 26 traced the setup miss to the SRAM stack, which no signal layer crosses
+upright. The reset term's net to the deframer spans 418 um and was routed 1,121 um
+round the stack. A straightening of the patch's critical cells read -0.194 ns in a
+clean build of 1bc083b (run 24) and was withdrawn. The joining gates placed beside
+the gates they feed (5499792) read +0.106 ns in a trial on run 21's build (run 25).
+The record of runs 24 to 26 gives each trial.
+
+Run 27, the first ``make signoff`` of release 1.1 from an empty build (commit
+5499792), gave ``SIGNOFF PASS fhg_link_sync: 29 passed`` (31 with ``--release``) and
+``SIGNOFF PASS fhg_top_sync: 31 passed`` with ``--record``. The top's ``--release``
+run had started before the make wrote its rows and failed only its record check on
+``die_aspect``, and it was not run again. Two own checks failed. The stricter antenna
+deck read ``eco_sync_net_268`` at 200.5 against the limit of 200, where OpenROAD's
+``check_antennas`` in the diode stage read 199.93, and flat timing stopped in all 16
+sessions on two patch buffers in each partition, which the move of the joining gates
+had left without loads and so without parasitics. Commits ad65c6b and b1c9f64 give a
+diode to every gate of a rerouted net within a tenth of its limit, read the whole
+partition's antenna report in each round, and leave out patch cells that drive
+nothing, and run 28 passes both checks (``eco/sync_1_1/notes.rst``, section Antenna
+margin and unloaded patch buffers). The hand-off of run 27 was stopped unfinished.
+
 Release 1.0.1
 -------------
 
@@ -98,12 +149,16 @@ Release 1.0.1 corrects the hand-off of release 1.0 and changes no function. It i
 run 22: one ``make -j3 signoff`` and ``make -j2 handoff`` from an empty build on a
 clean checkout of commit fdefa35, and the ``--release`` runs of
 ``signoff/fhg_link.toml``, ``signoff/fhg_top.toml`` and
-``signoff/fhg_top_antenna.toml`` on that build, each ``SIGNOFF PASS``. The antenna
-check of that ``make signoff`` failed on its own script, which handed KLayout a
+``signoff/fhg_top_antenna.toml`` on that build, each ``SIGNOFF PASS``. The make took
+3 h 16 min and gave ``SIGNOFF PASS fhg_link: 30 passed`` and ``SIGNOFF PASS
+fhg_top_antenna: 32 passed``, its flat timing and electromigration checks passed, and
+the hand-off read back clean (``handoff: 53 views read back, 53 files name no path
+outside the hand-off folder, 33 SDC timings equal their sources, 0 failed``). The
+antenna check of that ``make signoff`` failed on its own script, which handed KLayout a
 relative report path; commit 8748de8 makes the path absolute, and the check then
 passed on the same build at both levels. Its figures are those of run 21. The
 layout is release 1.0's with six antenna diodes added on the top, and the
-partition is release 1.0's.
+partition and its deframer are release 1.0's.
 
 .. list-table::
    :header-rows: 1
@@ -114,18 +169,22 @@ partition is release 1.0's.
    * - hand-off SDC
      - Plain SDC from the final databases, one file for each mode and corner,
        capture for the flat netlist. Each times the final database as its source
-       does (runs 21 and 22). The read-back sessions source nothing outside the hand-off
+       does, with the same worst setup, worst hold and unconstrained endpoints
+       (runs 21 and 22). The read-back sessions source nothing outside the hand-off
        folder, and the read-back fails a file that names a path outside it; it
        failed every copied SDC of release 1.0.
    * - antennas at the partitions' edges
-     - The project's check with the kit's deck made stricter finds the partition
-       clean and five nets of release 1.0's top over the rule (200.0 to 217.0).
-       The release 1.0.1 ECO on the routed top adds a diode beside each of their
-       six gates and routes those nets again; the deck then reports nothing.
-       ``signoff run signoff/fhg_top_antenna.toml --release`` on run 22's build:
-       ``SIGNOFF PASS fhg_top_antenna: 32 passed``, no start cell added, removed,
-       resized or moved, 6 nets routed again. The pending row ``antenna_partition_edges``
-       says why sign-off cannot judge this.
+     - The project's check (``make check-antenna``) with the kit's deck made
+       stricter, run on both GDS, finds the partition clean and five nets of
+       release 1.0's top over the rule (200.0 to 217.0). The release 1.0.1 ECO
+       (``eco/antenna_1_0_1``) on the routed top adds a diode beside each of
+       their six gates and routes those nets again; the deck then reports
+       nothing. The ECO's configuration (``signoff/fhg_top_antenna.toml``)
+       keeps release 1.0's ports, logic, placement, pins, pin order and
+       outline. ``signoff run signoff/fhg_top_antenna.toml --release`` on run
+       22's build: ``SIGNOFF PASS fhg_top_antenna: 32 passed``, no start cell
+       added, removed, resized or moved, 6 nets routed again. The pending row
+       ``antenna_partition_edges`` says why sign-off cannot judge this.
    * - electromigration
      - ``make check-em``: 0.76 of the process specification's limit at the worst,
        on a top ``VSS`` Metal1 rail, 0.11 at most on taps, bars, straps and via
@@ -136,6 +195,14 @@ partition is release 1.0's.
        stagger and scan come from a build by ``make doc-tables``, and are from run
        22's build.
 
+A finding stands without a failing check. With the hand-off views (the flow's SPEF,
+whose slow corner is its extraction with capacitance times 1.12, and the kit's
+Liberty revision 0.1.4) the partition reads -0.052 ns of setup at the slow corner,
+where its sign-off, with its own extraction and the flow platform's Liberty revision
+0.1.3, reads +0.020 ns. The difference between flat timing and the top's sign-off in
+hold is that of release 1.0 (Open items below). The records of runs 21 and 22 give
+the checks' lines.
+
 Release 1.0
 -----------
 
@@ -143,9 +210,13 @@ Release 1.0 hands over the block as built by run 20: one ``make -j3 signoff`` fr
 an empty ``build/`` on a clean clone of commit 43ca6a0, whose flow, constraints and
 RTL are those of commit 83fc5e3. That run gave ``SIGNOFF PASS`` at both levels and
 passed every one of the project's own checks, flat timing across the hierarchy
-included. The ``--release`` runs of both levels were made on run 20's build at commit
-e610a32, which adds the record and documents of run 20. Chip
-integration should read the integration manual before using the views.
+included. The make took 1 h 47 min on 15 cores, without the antenna and
+electromigration checks of release 1.0.1. The ``--release`` runs of both levels were
+made on run 20's build at commit e610a32, which adds the record and documents of run
+20. Chip integration should read the integration manual before using the views.
+
+The RTL of release 1.0 is frozen at the RTL of commit 6831f29, merged in 0c04152,
+with the two later changes that the records of runs 11 and 18 give.
 
 An earlier issue of these notes named run 19 as release 1.0. Run 19 was built by
 ``make`` in steps on one build (runs 18 and 19), and its flat timing check failed
@@ -174,6 +245,8 @@ Verdicts
 Figures
 ^^^^^^^
 
+The figures are run 20's unless a row names another run.
+
 .. list-table::
    :header-rows: 1
    :widths: 40 30 30
@@ -200,7 +273,9 @@ Figures
      -
      - 6.648 ns slow, 7.361 ns fast
    * - flat timing, every mode
-     - both levels flat: setup +0.026 ns (slow), hold +0.006 ns (fast)
+     - both levels flat: setup +0.026 ns (slow), hold +0.006 ns (fast) on the
+       top's own paths, +0.037 ns at ``m_axis_ul_tready`` and +0.052 ns inside
+       the partitions
      -
    * - utilization, routed
      - 53.68%
@@ -211,6 +286,38 @@ Figures
    * - gate-level runs, ``mbist`` included
      - 22 of 22
      - 22 of 22
+   * - cells at synthesis
+     - 4,298 in the first synthesis (run 01), 4,283 in run 18
+     - 13,243 in the first synthesis (run 01), 13,259 in run 18
+   * - outline and die
+     - 1.47:1, 997,945 um2
+     - 2.00:1, 9,030,516 um2
+   * - supply taps
+     -
+     - six a rail on slotted TopMetal2 bars
+   * - scan shift and four-state reset
+     - both levels: 20 chains flushed and no control output unknown after reset,
+       on the final netlists
+     -
+   * - DRC and LVS
+     - clean
+     - clean
+   * - uplink and downlink throughput, bench ``test=workload``
+     - both levels: 888.9 samples per 1000 cycles
+     -
+   * - uplink latency
+     -
+     - 8 cycles, held by an assertion in ``fhg_top``
+   * - testbench on RTL
+     - both levels pass, 15 of 15 and 14 of 14 items with ``signoff --only
+       bench`` at f6b295e on run 20's build
+     -
+   * - coverage, lines and branches
+     - 97.0% and 95.2%
+     - 98.96% and 97.37%
+   * - mutants, all and in control
+     - 93.3% and 75.0%, 90.0% in control with the bench of e45e899
+     - 93.3% and 80.0%, 90.0% in control with the bench of e45e899
 
 Views
 ^^^^^
@@ -232,7 +339,8 @@ that stand without a failing check:
 - Flat timing and the top's sign-off read different revisions of the kit's
   standard-cell Liberty (0.1.4 from the kit, 0.1.3 from the flow platform). On the
   worst flat hold path (``combined_frame[7]`` to the scan data pin of
-  ``dl_pc_id[2]``, fast) that is +0.006 ns flat against +0.041 ns in sign-off.
+  ``dl_pc_id[2]``, fast) that is +0.006 ns flat against +0.041 ns in sign-off, and
+  the whole difference is the Liberty.
 - A testbench weakness found by a probe, settled after the release: the round-trip
   delay check counted K28.5 words put on the line rather than received in sync, so
   a K28.5 that leaves before a core reset takes effect, and takes the deframer's
@@ -242,5 +350,8 @@ that stand without a failing check:
   and is not changed. Checks for five surviving mutants were added after the
   release as well (e45e899), which raise the control mutants caught to 90% at both
   levels.
-- The deframer's resynchronization after a line error at the hyperframe boundary
-  (integration manual, section Known limitations).
+- The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
+  again only at the next one. This keeps a link out of the uplink sum for 257 basic
+  frames (66.9 us) after a single line error on its hyperframe's K28.5 (integration
+  manual, section Known limitations). Release 1.0.1 keeps this deframer, and release
+  1.1 replaces it.

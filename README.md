@@ -12,163 +12,114 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top after routing](doc/images/fhg_top_final.png)
 
-The picture shows the routed top of run 20 (the same layout as run 19's): the four
-partitions in a column on the west edge and the playout SRAM column at mid-height in
-the east, with the top's cells and fill around them. The routed partition is in
-`doc/images/fhg_link_final.png`.
+The picture shows the routed top of run 20 (the same layout as run 19's), with the
+four partitions in a column on the west edge and the playout SRAM column at
+mid-height in the east, and the top's cells and fill around them. Release 1.0.1 adds
+six antenna diodes to this layout, and release 1.1 keeps it. The routed partition of
+release 1.0 is in `doc/images/fhg_link_final.png`, and release 1.1's routed ECO
+partition of run 28 in `doc/images/fhg_link_sync_final.png`.
 
-## Status
+Both outlines are fixed. The partition's core is 1190.88 x 808.92 um and the top's
+2107.20 x 4214.70 um, each derived in its floorplan script and in the specification.
 
-Release 1.1 (`doc/release_notes.rst`) is run 28 and is signed off: one `make -j3
-signoff SIGNOFF_FLAGS=--record` and `make -j2 handoff` from an empty `build/` on a
-clean checkout of commit b1c9f64 gave `SIGNOFF PASS fhg_link_sync: 29 passed` and
-`SIGNOFF PASS fhg_top_sync: 30 passed`, every own check passed on the ECO databases
-(four-state reset, scan shift through all 20 chains, stagger, hold buffers, shift
-IR, utilization, antenna at both levels, flat timing in 16 of 16 sessions and
-electromigration), and the hand-off read back clean (`handoff: 53 views read back,
-53 files name no path outside the hand-off folder, 33 SDC timings equal their
-sources, 0 failed`). The `--release` runs of `signoff/fhg_link_sync.toml` and
-`signoff/fhg_top_sync.toml` on that build, with the recorded rows, gave `SIGNOFF
-PASS fhg_link_sync: 31 passed` and `SIGNOFF PASS fhg_top_sync: 32 passed`
-(`runs/28_release_1_1.rst`). The partition reads setup +0.151 ns and hold +0.029
-ns, the top +0.169 ns and +0.019 ns; the flat check's least setup is +0.026 ns and
-least hold +0.006 ns.
+## Release 1.1
 
-Release 1.0.1 is run 22 and is signed off: one `make -j3
-signoff` and `make -j2 handoff` from an empty `build/` on a clean checkout of commit
-fdefa35 gave `SIGNOFF PASS fhg_link: 30 passed` and `SIGNOFF PASS fhg_top_antenna:
-32 passed`, flat timing and electromigration passed, and the hand-off read back
-clean (`handoff: 53 views read back, 53 files name no path outside the hand-off
-folder, 33 SDC timings equal their sources, 0 failed`). The `--release` runs of
-`signoff/fhg_link.toml`, `signoff/fhg_top.toml` and `signoff/fhg_top_antenna.toml`
-on that build each gave `SIGNOFF PASS`. The antenna check of that `make signoff`
-failed on its own script (a relative report path that KLayout read from the
-layout's folder); commit 8748de8 fixes the path, and the check then passed at both
-levels on the same build. Release 1.0 is run 20 (commit 43ca6a0).
+Release 1.1 changes the deframer's hyperframe sync. The deframer rides through two
+bad expected K28.5 in a row and confirms each new position one hyperframe later, so
+a single line error on a K28.5 costs no samples. Acquisition takes one hyperframe
+longer (up to 133.6 us after the words start). A false K28.5 in sync still costs the
+rest of its hyperframe, a word slip still costs one hyperframe to reacquire, and the
+third bad K28.5 in a row costs 513 basic frames (integration manual, section Known
+limitations). The ports, the register map and the uplink latency do not change. The
+testbench gains the sync cases and checks `ALIGN_STATUS` against the models' sync
+and join state.
 
-Release 1.0.1 corrects the hand-off of release 1.0 and changes no function:
+The release is built as ECOs on release 1.0.1's databases. Its RTL, model and
+testbench change is a patch (`eco/sync_1_1/deframer_sync.patch`) that make applies
+to a copy, so release 1.0's sources stay as they are. The partition's layout is a
+functional ECO on release 1.0.1's routed partition, in which only the changed cones
+are replaced and the new registers join a scan chain on clean clock leaves. Its
+ports, pins, pin order, outline and LEF are kept. The top is release 1.0.1's routed
+top, timed with the new partition views and streamed with the new partition GDS.
 
-- The hand-off SDC is plain SDC written from the final databases, one file for each
-  mode and corner, and the read-back fails any hand-off file that names a path
-  outside the hand-off folder. Each file times the final database as its source
-  constraints do (the same worst setup, worst hold and unconstrained endpoints).
-- The project's antenna check (`make check-antenna`) runs the kit's deck made
-  stricter on both GDS. The partition is clean. Release 1.0's top broke the rule on
-  five of its own nets (ratios 200.0 to 217.0), and the release 1.0.1 ECO
-  (`eco/antenna_1_0_1`) puts a diode beside each of their gates on the routed top
-  and routes only those nets again, after which the check reports nothing. Its own
-  sign-off configuration (`signoff/fhg_top_antenna.toml`) keeps release 1.0's
-  ports, logic, placement, pins, pin order and outline (0 cells added, removed,
-  resized or moved, 6 nets routed again).
-- The electromigration check (`make check-em`) passes at both levels at the process
-  specification's limits, with 0.76 of the limit at the worst, on a Metal1 rail.
-- The integration manual's tables come from run 22's build by script (`make
-  doc-tables`).
+### Status
 
-Two items stand in `signoff/pending`. `antenna_partition_edges` is a `tool:` row:
-sign-off's antenna check reads the partition's abstract, which has no gate area, so
-the project's antenna check stands in for it at the partitions' edges.
-`em_125C` says that the process specification gives its current limits for 105 C
-only, so the electromigration check judges at those, and an estimate that is not the kit's for
-125 C would put the worst Metal1 rail over the limit.
+Release 1.1 is run 28 and is signed off. One `make -j3 signoff
+SIGNOFF_FLAGS=--record` and `make -j2 handoff` from an empty `build/` on a clean
+checkout of commit b1c9f64 gave `SIGNOFF PASS fhg_link_sync: 29 passed` and
+`SIGNOFF PASS fhg_top_sync: 30 passed`, every own check passed on the ECO
+databases, and the hand-off read back clean (`handoff: 53 views read back, 53 files
+name no path outside the hand-off folder, 33 SDC timings equal their sources, 0
+failed`). The `--release` runs of `signoff/fhg_link_sync.toml` and
+`signoff/fhg_top_sync.toml` on that build, after the recorded rows were committed,
+gave `SIGNOFF PASS fhg_link_sync: 31 passed` and `SIGNOFF PASS fhg_top_sync: 32
+passed`, and the same again at commit 2b4b739 (`runs/28_release_1_1.rst`). The
+integration manual's tables are run 28's.
 
-Findings that no check fails on: with the hand-off views (the flow's SPEF, whose
-slow corner is its extraction with capacitance times 1.12, and the kit's Liberty
-revision 0.1.4) the partition reads -0.052 ns of setup at the slow corner, where its
-sign-off, with its own extraction and the flow platform's Liberty revision 0.1.3,
-reads +0.020 ns. Flat timing of run 20 read +0.006 ns of hold on the top's worst
-path, against +0.041 ns in sign-off, and that difference is the Liberty revision
-alone. The records of runs 21 and 22 give the checks' lines.
-
-Release 1.1's deframer rides through two bad expected K28.5 in a row and confirms
-each new position one hyperframe later, so a single line error on a K28.5 costs no
-samples. What remains still keeps a link out of the uplink sum: acquisition takes
-one hyperframe longer (up to 133.6 us after the words start), a false K28.5 in sync
-still costs the rest of its hyperframe, a word slip still costs one hyperframe to
-reacquire, and the third bad K28.5 in a row costs 513 basic frames (integration
-manual, section Known limitations). Its testbench checks `ALIGN_STATUS` against the
-models' sync and join state. Releases 1.0 and 1.0.1 behave as before: the deframer
-drops sync on one missing, errored or misplaced K28.5 and takes it again only at the
-next one, which keeps a link out of the uplink sum for 257 basic frames (66.9 us)
-after a single line error on its hyperframe's K28.5, and their testbench's check of
-`ALIGN_STATUS` under traffic assumes that every link is in sync.
-
-Release 1.1's change of function, the deframer's hyperframe sync with hysteresis,
-is a patch that make applies to a copy (`eco/sync_1_1`, `make eco-sync`), with its
-reference model and testbench cases; each new case passes on the patched RTL and
-fails on release 1.0's (`make eco-sync-compare`). Its layout is a functional ECO on
-release 1.0.1's routed partition (`make eco-sync-link`): the patched RTL is
-synthesized by the release's script, the changed cones are found by comparing the
-two netlists (`eco/cone_patch.py`), and only those cones are replaced, with the new
-registers in a scan chain and on clean clock leaves. The top keeps release 1.0.1's
-layout and is timed with the new partition views (`make eco-sync-top`). `make
-signoff` builds and signs off release 1.1 (`signoff/fhg_link_sync.toml`,
-`signoff/fhg_top_sync.toml`); release 1.0's and 1.0.1's configurations stay in
-`signoff/` for their records. Run 27, the first such run from an empty build, failed
-two own checks that run 28 passes: the antenna check on one partition net (ratio
-200.5 against 200) and flat timing on patch buffers left without loads
-(`eco/sync_1_1/notes.rst`, section Antenna margin and unloaded patch buffers). The partition's setup
-miss of run 23 (-0.160 ns) came from the SRAM stack: no signal layer crosses it
-upright, and the reset term went round it to the deframer's channel and back; the
-gates that join the term to a register's next state now stand beside the gate they
-feed (`eco/sync_1_1/notes.rst`, section Closing setup, and `runs/24_sync_closure.rst`).
-The routed ECO partition of run 28 is in `doc/images/fhg_link_sync_final.png`.
-
-The RTL is frozen at the RTL of commit 6831f29, merged in 0c04152, with the two later
-changes that the records of runs 11 and 18 give. Both outlines are fixed: the
-partition's core is 1190.88 x 808.92 um and the top's 2107.20 x 4214.70 um, each
-derived in its floorplan script and in the specification.
-
-Every figure in the table below that names run 20 comes from its `make -j3 signoff`
-(commit 43ca6a0, with the flow of 83fc5e3): the sign-off runs of both levels and the
-own checks that it ran.
+### Figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | no negative slack | partition +0.020 ns, top +0.169 ns (func and bist) | 20 |
-| hold, slow and fast corners, every mode | no negative slack | partition +0.030 ns, top +0.020 ns (shift, fast) | 20 |
-| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow); hold +0.006 ns (fast), +0.037 ns at `m_axis_ul_tready`, +0.052 ns inside the partitions | 20, own check |
-| uplink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
-| downlink throughput | at least 888 samples per 1000 cycles | 888.9 | bench `test=workload` |
-| uplink latency | at most 9 cycles | 8 cycles, held by an assertion in `fhg_top` | bench, every run |
-| cells | partition 15,000 and top 13,000 planned, corrected to the first synthesis | partition 4,298 and top 13,243 at the first synthesis (4,283 and 13,259 in run 18) | 01, 18 |
-| utilization | partition 53%, top 52% | partition 53.68%, top 54.80% routed (own check allows 3 points) | 20, own check |
-| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2 | 20 |
-| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% at 19.7 mW; top 0.63% VDD, 0.75% VSS at 125.2 mW | 20 |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.083%, top 0.269% (VSS) at 1.25 times the 30.2 mW shift power | 20, own check |
-| supply taps | three a rail north and three south | six a rail on slotted TopMetal2 bars, held by the CI check | 20 |
-| hold buffers | under 10% of cell area | partition 2.30%, top 3.96% | 20, own check |
-| shift stagger | at least 6 ns between groups, both corners | 6.648 ns slow, 7.361 ns fast on the routed clocks, every term within its share | 20, own check |
-| scan shift | every chain flushed | 20 chains on the final netlists of both levels | 20, own check |
-| reset | no control output unknown after reset | pass on the final netlists | 20, own check |
-| DRC and LVS | clean | clean at both levels | 20 |
-| antennas across the partitions' edges | no violation of the kit's rule | partition clean; release 1.0's top five nets at 200.0 to 217.0, repaired by the release 1.0.1 ECO (see Status) | 21, 22, own check |
-| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.76 of the limit (a top Metal1 rail), 0.11 on taps, bars, straps and via arrays, at the specification's 105 C figures; release 1.1: 0.79 and 0.11 | 21, 22, 28, own check |
-| testbench on RTL | every run passes | 15 of 15 | `signoff --only bench` |
-| gate-level runs, mbist on the final netlist | every run passes | partition 22 of 22, top 22 of 22 | 20 |
-| coverage | 90% of lines and branches | partition 97.0% and 95.2%, top 98.96% and 97.37% | 20 |
-| mutants | 26 of 30, 14 of 20 in control | partition 93.3% and 90.0%, top 93.3% and 90.0% with the bench of e45e899 (75.0% and 80.0% in control with the release's bench) | 20 |
-
-Release 1.1's figures where they differ from release 1.0's, from run 28 (commit
-b1c9f64): its `make -j3 signoff` with the sign-off runs of both sync configurations
-and the own checks on the ECO databases.
-
-| target | limit | measured in release 1.1 | run |
-|---|---|---|---|
 | core clock, setup at the slow corner | no negative slack | partition +0.151 ns, top +0.169 ns | 28 |
 | hold, slow and fast corners, every mode | no negative slack | partition +0.029 ns, top +0.019 ns | 28 |
-| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func, slow); hold +0.006 ns (fast), +0.048 ns in a partition group's capture | 28, own check |
-| cells | as release 1.0 | partition 4,436 at synthesis of the patched RTL; 456 cells added and 114 removed by the layout ECO | 28 |
-| utilization | partition 53%, top 52% | partition 54.20%, top 54.80% (own check allows 3 points) | 28, own check |
-| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% at 20.5 mW; top 0.648% VDD, 0.770% VSS at 129.1 mW | 28 |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.080%, top 0.271% (VSS) at 1.25 times the 30.5 mW shift power | 28, own check |
+| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func and bist, slow), hold +0.006 ns (fast, the top's own paths) and +0.048 ns in a partition group's capture, 16 of 16 sessions | 28, own check |
+| uplink throughput | at least 888 samples per 1000 cycles | 888.9 (bench `test=workload`) | 28 |
+| downlink throughput | at least 888 samples per 1000 cycles | 888.9 (bench `test=workload`) | 28 |
+| uplink latency | at most 9 cycles | 8 cycles, held by an assertion in `fhg_top` in every bench run | 28 |
+| cells | partition 15,000 and top 13,000 planned, corrected to the first synthesis (4,298 and 13,243) | partition 4,436 at synthesis of the patched RTL (4,432 in sign-off's row), 456 added and 114 removed by the layout ECO; top 13,259 | 01, 28 |
+| utilization | partition 53%, top 52% | partition 54.20%, top 54.80% routed (own check allows 3 points) | 28, own check |
+| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2, unchanged by the ECO | 20, 28 |
+| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% (VSS) at 20.5 mW, top 0.648% VDD and 0.770% VSS at 129.1 mW | 28 |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.080% (VDD), top 0.271% (VSS) at 1.25 times the 30.5 mW shift power | 28, own check |
+| supply taps | three a rail north and three south | six a rail on slotted TopMetal2 bars, held by the CI check | 20 |
 | hold buffers | under 10% of cell area | partition 2.22%, top 3.96% | 28, own check |
 | shift stagger | at least 6 ns between groups, both corners | 6.612 ns slow, 7.349 ns fast, every term within its share | 28, own check |
-| scan shift | every chain flushed | 20 chains; 283 flops on each partition's chain that holds the deframer | 28, own check |
+| scan shift | every chain flushed | 20 chains, 283 flops on each partition's chain that holds the deframer | 28, own check |
 | reset | no control output unknown after reset | pass on the final netlists | 28, own check |
 | DRC and LVS | clean | clean at both levels | 28 |
+| frozen layout | ports, pins, pin order and outline kept, and the top's layout kept | partition 0 changes of each, top 22 of 22 items with 0 changes | 28 |
 | antennas across the partitions' edges | no violation of the kit's rule | clean at both levels with the stricter deck | 28, own check |
-| frozen layout | ports, pins, pin order and outline kept; the top's layout kept | partition 0 changes of each; top 22 of 22 items with 0 changes | 28 |
+| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.79 of the 105 C limit (a top VSS Metal1 rail), 0.11 on taps, bars, straps and via arrays | 28, own check |
+| testbench on RTL | every run passes | 12 of 12 runs at both levels | `--only`, 28 |
+| gate-level runs on the final netlists | every run passes | partition 24 of 24 on the ECO netlist, top every run | 28 |
+| coverage | 90% of lines and branches | partition 97.2% and 95.5%, top 99.0% and 97.4% | `--only`, 28 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 at both levels, 18 of 20 in control in the partition and 19 of 20 at the top | `--only`, 28 |
+
+Run 01 is the first synthesis at commit dcc269f. Run 20 is the `make -j3 signoff`
+of commit 43ca6a0 (with the flow of 83fc5e3) that built release 1.0, and run 28 the
+`make -j3 signoff` of commit b1c9f64 that built release 1.1. A figure marked "own
+check" comes from the project's check, not from sign-off. The counts marked
+`--only` come from `signoff run signoff/fhg_*_sync.toml --only
+design,bench,mutants,coverage` on the patched RTL (`eco/sync_1_1/notes.rst`,
+section Results), and run 28's sign-off runs passed the same checks at both levels.
+
+### Open items
+
+Two rows stand in `signoff/pending`:
+
+| row | reason |
+|---|---|
+| `antenna_partition_edges` | This is a `tool:` row. Sign-off's antenna check reads the partition's abstract, which carries no gate area, so it cannot see the gates across a partition's edge. The project's check (`make check-antenna`, a stricter copy of the kit's deck on the partition GDS and on the top GDS with the partitions in it) stands in. |
+| `em_125C` | The process specification gives its DC current limits for 105 C only, so `make check-em` judges at those (0.79 of the limit at the worst in run 28). An estimate by Black's equation that is not the kit's would put the worst rail at 1.4 to 1.6 of a 125 C limit. |
+
+Other open items:
+
+- `fanout4701`, a buffer of the ECO's repair on the BIST address net, drives about
+  1.3 mm of wire round the SRAM stack as a `sg13g2_buf_1`. It met its limits in run
+  28, but the ECO's estimates see none of the detour, and a change of the patch's
+  placement can break it again (`eco/sync_1_1/notes.rst`, section Open).
+- The bench's model publishes a frame at its last word, while the RTL withdraws
+  it when sync is lost in the next three cycles. The cases keep such a frame out of
+  the sum that is read. A loss at that point on every link at once would leave a
+  decision in the model that the RTL never makes.
+- With the hand-off views the partition reads +0.082 ns of setup at the slow corner
+  and +0.0045 ns of hold at fast, where its sign-off reads +0.151 ns and +0.029 ns.
+  The top reads +0.026 ns and +0.006 ns. No check fails on this (run 28).
+
+## Older releases
+
+Releases 1.0 and 1.0.1, with their runs, figures and findings, are described in the
+release notes (`doc/release_notes.rst`).
 
 ## Documents
 
@@ -177,7 +128,10 @@ and the own checks on the ECO databases.
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from
 - `doc/integration.rst`: what chip integration must provide and may assume
 - `doc/design_review.rst`: the review findings and the test or run that covers each
-- `doc/release_notes.rst`: releases 1.0, 1.0.1 and 1.1, their runs, verdicts and open items
+- `doc/release_notes.rst`: releases 1.1, 1.0.1 and 1.0, their runs, verdicts, figures
+  and open items
+- `eco/antenna_1_0_1/notes.rst` and `eco/sync_1_1/notes.rst`: the ECOs of releases
+  1.0.1 and 1.1, their method and results
 - `runs/`: the run table and a record of each run that decided something
 
 ## Tools
@@ -202,17 +156,50 @@ runs the testbench and its mutants through
 `make link` and `make top` build each level under `build/` through clock tree,
 routing, the top's routed ECO stage, fill, GDS and, for the partition, its timing
 views and abstract. A stage is rebuilt when the content of its inputs changes.
+
 `make eco-antenna` applies the release 1.0.1 ECO to the routed top under
-`build/eco/antenna_1_0_1/fhg_top/`. `make check-reset`, `check-scan`,
-`check-stagger`, `check-hold-buffers`, `check-flat-timing`, `check-shift-ir`,
-`check-utilization`, `check-antenna` and `check-em` run the project's own checks,
-which cover what `signoff` does not. `make -j3 signoff` builds both levels and the
-ECO, runs `signoff run signoff/fhg_link.toml` beside the top's flow, then
-`signoff run signoff/fhg_top_antenna.toml` on the top's last database beside the own
-checks, and flat timing and electromigration last, which read both sign-off runs.
-Run 20 took 1 h 47 min on 15 cores without the antenna and electromigration checks;
-it runs outside CI. `make doc-tables` writes the integration manual's tables from a
-build.
+`build/eco/antenna_1_0_1/fhg_top/`. `make eco-sync` applies release 1.1's patch to a
+copy of the RTL, model, testbench and vectors under `build/eco/sync_1_1/src/`, and
+`make eco-sync-compare` runs each sync case alone on that copy and on release 1.0's
+RTL, where it must pass and fail. `make eco-sync-link` synthesizes the patched RTL
+with the release's script, finds the changed cones against release 1.0's netlist
+(`eco/cone_patch.py`) and replaces them on release 1.0.1's routed partition, then
+adds antenna diodes and runs the routed ECO stage, the closing stage, the sweep and
+fill, extraction, the partition views, the GDS and its picture under
+`build/eco/sync_1_1/fhg_link/`. `make eco-sync-top` writes release 1.0.1's routed top
+again in a database of its own, with a block property naming the release, and streams
+it with the new partition GDS under `build/eco/sync_1_1/fhg_top/`.
+
+`make check-reset`, `check-scan`, `check-stagger`, `check-hold-buffers`,
+`check-flat-timing`, `check-shift-ir`, `check-utilization`, `check-antenna` and
+`check-em` run the project's own checks, which cover what `signoff` does not.
+
+`make -j3 signoff` builds release 1.0's partition and top, the release 1.0.1 antenna
+ECO of the top, release 1.1's patched copy, its synthesis, cone ECO and partition
+views, and release 1.1's top. It then runs five parts, and each records its exit
+status:
+
+| part | what runs |
+|---|---|
+| `fhg_link` | `signoff run signoff/fhg_link_sync.toml` on release 1.1's partition |
+| `fhg_top` | `signoff run signoff/fhg_top_sync.toml` on release 1.1's top, after the partition's sign-off, whose power it reads |
+| `checks` | `check-reset`, `check-scan`, `check-stagger`, `check-hold-buffers`, `check-shift-ir`, `check-utilization` and `check-antenna` |
+| `flat` | `check-flat-timing` on the netlists and parasitics that both sign-off runs wrote |
+| `em` | `check-em` on the grid currents of both sign-off runs and of the shift IR check |
+
+The make prints `signoff: PART exit status N` for each part and fails if any of them
+is not 0. With `-j3` the partition's sign-off runs beside the top's flow, and the own
+checks beside the top's sign-off. `SIGNOFF_FLAGS` passes options to both sign-off
+runs, for example `--record` to renew their rows in `runs/signoff.csv`. The own
+checks read release 1.1's partition (`build/eco/sync_1_1/fhg_link/`) and release
+1.0.1's routed top (`build/eco/antenna_1_0_1/fhg_top/`), which release 1.1 keeps,
+and the antenna check reads the top's GDS streamed with the new partition. The
+configurations of releases 1.0 and 1.0.1 stay in `signoff/` for their records, and
+`make signoff` does not run them. The duration of run 28 is not recorded (its record
+gives the start only). Release 1.0.1's `make -j3 signoff` (run 22), which built
+neither of release 1.1's ECOs, took 3 h 16 min. The make runs outside CI. `make
+doc-tables` writes the integration manual's tables from a build, reading each
+level's last database and sign-off run.
 
 `make handoff` writes the hard-macro views of both levels under `build/handoff/`
 from the final databases, and reads each back once (OpenROAD for LEF, Liberty,
@@ -232,5 +219,9 @@ budget's reference register pin and every case value's pin by name. The read-bac
 sessions source nothing outside `build/handoff/` and fail any hand-off file that
 names a path outside it, and `make handoff` also times the final database with each
 written SDC and with its source and fails unless worst setup, worst hold and the
-unconstrained endpoints agree (`build/handoff/readback.log`). The top's views come
-from its last database, after the release 1.0.1 ECO.
+unconstrained endpoints agree (`build/handoff/readback.log`).
+
+The partition's views and GDS are those of release 1.1's ECO partition, the same
+views that the top is timed with. The top's netlist, parasitics and timing views
+come from release 1.0.1's routed top, which release 1.1 keeps, and its GDS is the
+one streamed with the new partition.
