@@ -9,13 +9,13 @@ export QT_QPA_PLATFORM := offscreen
 
 B := build
 # Each level's last database, after the ECOs that follow release 1.0: the
-# partition of release 1.1, and release 1.0.1's top, which release 1.1 keeps
-# and streams with the new partition.
+# partition of release 1.1, and release 1.2's top, which is release 1.1's
+# routed top with supply metal added, streamed with the release 1.1 partition.
 FINAL_fhg_link := $(B)/eco/sync_1_1/fhg_link
-FINAL_fhg_top := $(B)/eco/antenna_1_0_1/fhg_top
+FINAL_fhg_top := $(B)/eco/em_1_2/fhg_top
 FINAL_VIEWS := $(FINAL_fhg_link)/views
 FINAL_VIEW_FILES := $(FINAL_VIEWS)/fhg_link.lef $(FINAL_VIEWS)/fhg_link_slow.lib $(FINAL_VIEWS)/fhg_link_typ.lib $(FINAL_VIEWS)/fhg_link_fast.lib
-FINAL_GDS_fhg_top := $(B)/eco/sync_1_1/fhg_top/final.gds
+FINAL_GDS_fhg_top := $(FINAL_fhg_top)/final.gds
 HANDOFF_VIEWS := $(FINAL_VIEWS)
 HANDOFF_VIEW_FILES := $(FINAL_VIEW_FILES)
 HANDOFF_GDS_fhg_top := $(FINAL_GDS_fhg_top)
@@ -245,13 +245,13 @@ early:
 # power from the partition's report, and the flat timing check reads the
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
 # The last database of each level is signed off, after the ECOs that follow
-# release 1.0 (eco/): release 1.1's partition, and release 1.0.1's top timed
-# and streamed with it.
+# release 1.0 (eco/): release 1.1's partition, and release 1.2's top timed and
+# streamed with it.
 FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
 LINK_SIGNOFF := fhg_link_sync
-TOP_SIGNOFF := fhg_top_sync
-ECO_TARGETS := eco-antenna eco-sync eco-sync-link eco-sync-top
+TOP_SIGNOFF := fhg_top_em
+ECO_TARGETS := eco-antenna eco-sync eco-sync-link eco-sync-top eco-em
 CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINAL_fhg_top)/final.odb \
   SCAN_LINK_DB=$(FINAL_fhg_link)/final.odb SCAN_TOP_DB=$(FINAL_fhg_top)/final.odb \
   SCAN_TOP_REPORT=$(B)/fhg_top/logs/6_scan_chains.log \

@@ -150,6 +150,6 @@ check-em:
 	$(call check_session,em,LEVEL=fhg_link DB=$(EM_LINK_DB) OUT=$(CHECK_WORK)/em/fhg_link.geometry $(OPENROAD) checks/em_geometry.tcl,$(CHECK_WORK)/em/geometry_fhg_link.log); \
 	$(call check_session,em,LEVEL=fhg_top DB=$(EM_TOP_DB) OUT=$(CHECK_WORK)/em/fhg_top.geometry $(OPENROAD) checks/em_geometry.tcl,$(CHECK_WORK)/em/geometry_fhg_top.log); \
 	[[ $$status == 0 ]] || { echo "em: FAIL geometry"; exit 1; }
-	@python3 checks/em.py --sources signoff/fhg_top.toml \
+	@python3 checks/em.py --sources signoff/fhg_top.toml --over-bound $(CHECK_WORK)/em/over_bound.csv --worst $(CHECK_WORK)/em/worst.csv \
 	  --level fhg_link $(CHECK_WORK)/em/fhg_link.geometry $(EM_LINK_OUT)/ir $(EM_SHIFT) \
 	  --level fhg_top $(CHECK_WORK)/em/fhg_top.geometry $(EM_TOP_OUT)/ir $(EM_SHIFT) | tee $(CHECK_WORK)/em/em.log

@@ -6,27 +6,8 @@ import re
 import sys
 import tomllib
 
-# DC limits for average current from the kit's process specification (SG13G2
-# Process Specification, section 2.15 Maximum Current Densities). A line
-# wider than the narrow range takes the density per um of width, a narrower
-# one the fixed current. Attachment A (Measurement Conditions, A.v) rates the
-# figures for 11 years at 105 C and gives no rule for another temperature, so
-# they are used as printed and the margin to 125 C is stated in the manual.
-LINE_LIMITS = {
-    # layer: (mA per um of width, widest narrow line in um, mA in a narrow line)
-    "Metal1": (1.0, 0.36, 0.36),
-    "Metal2": (2.0, 0.30, 0.60),
-    "Metal3": (2.0, 0.30, 0.60),
-    "Metal4": (2.0, 0.30, 0.60),
-    "Metal5": (2.0, 0.30, 0.60),
-    "TopMetal1": (15.0, 0.0, 0.0),
-    "TopMetal2": (16.0, 0.0, 0.0),
-}
-# mA per cut
-CUT_LIMITS = {"Via1": 0.4, "Via2": 0.4, "Via3": 0.4, "Via4": 0.4, "TopVia1": 1.4, "TopVia2": 10.0}
+from em_rule import CUT_LIMITS, FACTOR_125C, FACTOR_BOUND, LINE_LIMITS, SCALE, Failure, line_limit, ratios
 
-# margin over the measured power, as for the IR limits
-SCALE = 1.25
 # the grid model merges nodes closer than this, or ten layer pitches
 NODE_PITCH_UM = 10.0
 CELL = 50000
@@ -34,17 +15,6 @@ CELL = 50000
 # EM_NARROW_TAP=NET:X:WIDTH (um) narrows the top's tap of NET at x = X to WIDTH, to see the check fail
 NARROW_TAP = os.environ.get("EM_NARROW_TAP", "")
 narrowed = []
-
-
-class Failure(Exception):
-    pass
-
-
-def line_limit(layer, width_um):
-    if layer not in LINE_LIMITS:
-        raise Failure(f"no current limit for layer {layer}")
-    density, narrow, narrow_ma = LINE_LIMITS[layer]
-    return narrow_ma if width_um <= narrow else density * width_um
 
 
 class Geometry:
@@ -165,11 +135,14 @@ class Worst:
     def __init__(self):
         self.items = {}
         self.counts = collections.Counter()
+        self.over_bound = []
 
     def add(self, key, ratio, text):
         self.counts[key] += 1
         if key not in self.items or ratio > self.items[key][0]:
             self.items[key] = (ratio, text)
+        if ratio > FACTOR_BOUND:
+            self.over_bound.append((key, ratio, text))
 
 
 def micron(value, units):
@@ -402,7 +375,7 @@ ORDER = ["tap", "pin", "TopMetal2", "TopVia2", "TopMetal1", "TopVia1", "Metal5",
          "Metal3", "Via2", "Metal2", "Via1", "Metal1"]
 
 
-def check_level(level, geometry_path, load_folder, shift_folder, taps):
+def check_level(level, geometry_path, load_folder, shift_folder, taps, worst_rows):
     geometry = Geometry(geometry_path)
     units = geometry.units
     worst = Worst()
@@ -431,17 +404,33 @@ def check_level(level, geometry_path, load_folder, shift_folder, taps):
                 if abs(total - load) > 0.01 * load:
                     problems.append(f"{net}: the feeds carry {total * 1e3:.2f} mA, the model's power {load * 1e3:.2f} mA")
     failures = 0
+    over_bound = []
     for net in ("VDD", "VSS"):
         layers = sorted({layer for on, layer in worst.items if on == net}, key=lambda name: ORDER.index(name) if name in ORDER else -1)
         for layer in layers:
             ratio, text = worst.items[net, layer]
+            at_105, at_125, at_bound = ratios(ratio)
             name = {"tap": "taps", "pin": "TopMetal1 pins"}.get(layer, layer)
-            print(f"em: {level} {net} {name} worst {ratio:.2f} of limit {text} ({worst.counts[net, layer]} checked)")
-            if ratio > 1.0:
+            print(f"em: {level} {net} {name} worst {at_105:.2f} at 105 C, {at_125:.2f} at 125 C, {at_bound:.2f} at the bound, "
+                  f"{text} ({worst.counts[net, layer]} checked)")
+            worst_rows.append((level, net, name, ratio, text, worst.counts[net, layer]))
+            if at_125 > 1.0:
                 failures += 1
+    for (net, layer), ratio, text in sorted(worst.over_bound, key=lambda item: -item[1]):
+        name = {"tap": "tap", "pin": "TopMetal1 pin"}.get(layer, layer)
+        over_bound.append((level, net, name, ratio, text))
     for text in problems:
         print(f"em: {level} {text}")
-    return failures, len(problems)
+    return failures, len(problems), over_bound
+
+
+def write_parts(path, parts):
+    """parts with their three ratios, one a row"""
+    with open(path, "w", newline="") as stream:
+        writer = csv.writer(stream)
+        writer.writerow(["level", "rail", "layer", "ratio_105C", "ratio_125C", "ratio_bound", "where", "checked"])
+        for level, net, layer, ratio, text, *checked in parts:
+            writer.writerow([level, net, layer, *(f"{value:.3f}" for value in ratios(ratio)), text, *checked])
 
 
 def main():
@@ -449,8 +438,14 @@ def main():
     parser.add_argument("--level", nargs=4, action="append", required=True,
                         metavar=("NAME", "GEOMETRY", "LOAD_FOLDER", "SHIFT_FOLDER"))
     parser.add_argument("--sources", required=True, help="sign-off configuration with the top's taps")
+    parser.add_argument("--over-bound", required=True, help="CSV of every part over 1 at the bound")
+    parser.add_argument("--worst", required=True, help="CSV of the worst part of each layer and rail")
     arguments = parser.parse_args()
     over = problems = 0
+    over_bound = []
+    worst_rows = []
+    print(f"em: limits at 125 C are {FACTOR_125C:.3f} of the 105 C figures, {FACTOR_BOUND:.3f} at the bound; "
+          f"currents at {SCALE} times the power")
     try:
         with open(arguments.sources, "rb") as stream:
             sources = tomllib.load(stream)["power"]["sources"]
@@ -458,9 +453,12 @@ def main():
         if NARROW_TAP:
             print(f"em: tap narrowed by EM_NARROW_TAP={NARROW_TAP}")
         for level, geometry, load, shift in arguments.level:
-            result = check_level(level, geometry, load, shift, taps)
+            result = check_level(level, geometry, load, shift, taps, worst_rows)
             over += result[0]
             problems += result[1]
+            over_bound += result[2]
+        write_parts(arguments.over_bound, over_bound)
+        write_parts(arguments.worst, worst_rows)
     except (Failure, OSError, KeyError, ValueError, tomllib.TOMLDecodeError) as error:
         print(f"em: FAIL {error}")
         return 1
@@ -470,8 +468,13 @@ def main():
     if NARROW_TAP and not narrowed:
         print(f"em: FAIL EM_NARROW_TAP={NARROW_TAP} matches no tap")
         return 1
+    counts = collections.Counter((level, net, layer) for level, net, layer, _, _ in over_bound)
+    for (level, net, layer), count in sorted(counts.items()):
+        worst = max(ratio for part in over_bound if part[:3] == (level, net, layer) for ratio in [part[3]])
+        print(f"em: {level} {net} {layer} {count} parts over 1 at the bound, worst {ratios(worst)[2]:.2f}")
+    print(f"em: {len(over_bound)} parts over 1 at the bound, listed in {arguments.over_bound}")
     if over or problems:
-        print(f"em: FAIL {over} layers over the limit, {problems} inputs not matched")
+        print(f"em: FAIL {over} layers over the 125 C limit, {problems} inputs not matched")
         return 1
     print("em: PASS")
     return 0

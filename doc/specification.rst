@@ -590,6 +590,36 @@ model reads 37.880 mV (3.157%) for run 14 and, for the new grid, 8.500 mV (0.708
 those, 6.2 and 7.2 mV are the vertical path and 1.2 and 1.4 mV the crossing, inside
 their shares.
 
+Electromigration
+^^^^^^^^^^^^^^^^
+
+The kit's process specification (section Maximum Current Densities) gives DC limits
+for average current, rated for less than 0.01% of failures in 11 years at 105 C, and
+no rule for another temperature. The block is signed off at 125 C, so the project
+derates every limit to that temperature by Black's equation. This is an engineering
+estimate and not the kit's. The time to failure goes as J^-n exp(Ea / kT), so the
+current density that keeps the same lifetime at 125 C is
+
+    J(125 C) = J(105 C) exp(Ea / (n k) (1 / 398.15 K - 1 / 378.15 K))
+
+with k = 8.617e-5 eV/K. The project takes the terms that JEDEC gives for
+aluminium-copper lines, a current exponent n of 2 and the top of their activation
+energy range, Ea = 0.9 eV, which makes each limit at 125 C 0.50 of the kit's 105 C
+figure. Beside a via stack, where void growth can govern, n may fall towards 1, and
+the factor then falls to 0.25. That bound is printed with every result and is not a
+pass criterion.
+
+Every tap, bar, strap, rail, pin and via of both rails, at both levels, must carry
+no more than its 125 C limit at 1.25 times the full-load power and at 1.25 times the
+shift power. The currents come from the grid model of the IR analysis at typical
+power and 1.20 V, and the factor of 1.25 also covers the fast corner's 1.32 V (10%
+more current). The clock nets and the signal nets of largest switched charge are
+judged as well. The average current of one direction (the switched charge times the
+rate of rising edges) must stay under the 125 C limit of every wire, via and driver
+pin of the net. The RMS current, from the charge, the routed slew and the toggle
+rate, must stay under the 105 C figure, a stand-in since the kit gives no RMS limit.
+The peak current is printed and not judged, for want of a kit figure.
+
 TopMetal1 for signals
 ^^^^^^^^^^^^^^^^^^^^^
 

@@ -144,3 +144,33 @@ $(SYNC_TOP)/final.gds: $(SYNC_TOP)/final.def $(SYNC_LINK)/final.gds $(SYNC_LINK)
 
 .PHONY: eco-sync-top
 eco-sync-top: $(SYNC_TOP)/final.gds
+
+# Release 1.2: supply metal and vias on release 1.1's routed top, which sign-off's
+# [frozen] in signoff/fhg_top_em.toml compares with it. The sites session lists
+# the signal nets that the new shapes would move, with their slack on release
+# 1.1's parasitics and their antenna ratio, and fails on any that keeps too
+# little margin; the grid session then draws the shapes and routes those nets
+# again.
+EM_TOP := $(B)/eco/em_1_2/fhg_top
+EM_SESSION := LEVEL=fhg_top OUT=$(EM_TOP) START=$(SYNC_TOP)/final.odb LINK_VIEWS=$(SYNC_LINK)/views \
+  SPEF_SLOW=$(ECO_ANTENNA)/reports/final.slow.spef SPEF_FAST=$(ECO_ANTENNA)/reports/final.fast.spef
+$(EM_TOP)/eco.stamp: $(SYNC_TOP)/final.odb $(ECO_ANTENNA)/reports/final.slow.spef $(ECO_ANTENNA)/reports/final.fast.spef \
+    $(SYNC_VIEW_FILES) flow/setup.tcl eco/em_1_2/grid.tcl constraints/fhg_top_func.sdc constraints/fhg_top_bist.sdc \
+    constraints/fhg_top_shift.sdc FORCE
+	$(stamp)
+$(EM_TOP)/final.odb: $(EM_TOP)/eco.stamp
+	$(foreach mode,func bist shift,$(call run,eco/em_1_2/fhg_top,1_sites_$(mode),$(EM_SESSION) ECO_STEP=sites ECO_MODE=$(mode) $(OPENROAD) eco/em_1_2/grid.tcl)
+)	$(call run,eco/em_1_2/fhg_top,2_grid,$(EM_SESSION) ECO_STEP=grid $(OPENROAD) eco/em_1_2/grid.tcl)
+$(EM_TOP)/final.def $(EM_TOP)/final.v: $(EM_TOP)/final.odb
+$(EM_TOP)/reports/final.typ.spef: $(EM_TOP)/final.odb flow/setup.tcl flow/extract.tcl
+	$(call run,eco/em_1_2/fhg_top,final_extract,LEVEL=fhg_top OUT=$(EM_TOP) STAGE=final $(OPENROAD) flow/extract.tcl)
+$(EM_TOP)/reports/final.slow.spef $(EM_TOP)/reports/final.fast.spef: $(EM_TOP)/reports/final.typ.spef
+$(EM_TOP)/final.gds: $(EM_TOP)/final.def $(SYNC_LINK)/final.gds $(SYNC_LINK)/views/fhg_link.lef flow/stream.py
+	$(call run,eco/em_1_2/fhg_top,stream,DEF=$(EM_TOP)/final.def GDS=$@ EXTRA_LEFS="$(SYNC_LINK)/views/fhg_link.lef" \
+	  EXTRA_GDS="$(SYNC_LINK)/final.gds" klayout -zz -r flow/stream.py)
+$(EM_TOP)/final.png: $(EM_TOP)/final.def $(SYNC_LINK)/views/fhg_link.lef flow/image.py
+	$(call run,eco/em_1_2/fhg_top,image,DEF=$(EM_TOP)/final.def PNG=$@ EXTRA_LEFS="$(SYNC_LINK)/views/fhg_link.lef" \
+	  HIDE_CELLS="sg13g2_fill_*" klayout -zz -r flow/image.py)
+
+.PHONY: eco-em
+eco-em: $(EM_TOP)/final.gds $(EM_TOP)/reports/final.typ.spef $(EM_TOP)/final.png

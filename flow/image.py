@@ -1,3 +1,4 @@
+import fnmatch
 import os
 import pya
 
@@ -14,6 +15,15 @@ lefdef.macro_resolution_mode = 1
 view = pya.LayoutView()
 view.load_layout(os.environ["DEF"], options, True)
 view.max_hier()
+
+# HIDE_CELLS: masters left out of the picture, such as the filler
+layout = view.cellview(0).layout()
+for pattern in os.environ.get("HIDE_CELLS", "").split():
+    hidden = [cell for cell in layout.each_cell() if fnmatch.fnmatch(cell.name, pattern)]
+    if not hidden:
+        raise RuntimeError(f"HIDE_CELLS pattern {pattern} matches no cell")
+    for cell in hidden:
+        view.hide_cell(cell.cell_index(), 0)
 
 # cells, macros, pins and outlines; the supply grid and vias would hide them
 shown = ("Metal1", "Metal1.OBS", "Metal2.PIN", "Metal3.PIN", "Metal4.OBS", "OUTLINE")
