@@ -159,8 +159,10 @@ $(EM_TOP)/eco.stamp: $(SYNC_TOP)/final.odb $(ECO_ANTENNA)/reports/final.slow.spe
     constraints/fhg_top_shift.sdc FORCE
 	$(stamp)
 $(EM_TOP)/final.odb: $(EM_TOP)/eco.stamp
-	$(foreach mode,func bist shift,$(call run,eco/em_1_2/fhg_top,1_sites_$(mode),$(EM_SESSION) ECO_STEP=sites ECO_MODE=$(mode) $(OPENROAD) eco/em_1_2/grid.tcl)
-)	$(call run,eco/em_1_2/fhg_top,2_grid,$(EM_SESSION) ECO_STEP=grid $(OPENROAD) eco/em_1_2/grid.tcl)
+	$(call run,eco/em_1_2/fhg_top,1_sites_func,$(EM_SESSION) ECO_STEP=sites ECO_MODE=func $(OPENROAD) eco/em_1_2/grid.tcl)
+	$(call run,eco/em_1_2/fhg_top,1_sites_bist,$(EM_SESSION) ECO_STEP=sites ECO_MODE=bist $(OPENROAD) eco/em_1_2/grid.tcl)
+	$(call run,eco/em_1_2/fhg_top,1_sites_shift,$(EM_SESSION) ECO_STEP=sites ECO_MODE=shift $(OPENROAD) eco/em_1_2/grid.tcl)
+	$(call run,eco/em_1_2/fhg_top,2_grid,$(EM_SESSION) ECO_STEP=grid $(OPENROAD) eco/em_1_2/grid.tcl)
 $(EM_TOP)/final.def $(EM_TOP)/final.v: $(EM_TOP)/final.odb
 $(EM_TOP)/reports/final.typ.spef: $(EM_TOP)/final.odb flow/setup.tcl flow/extract.tcl
 	$(call run,eco/em_1_2/fhg_top,final_extract,LEVEL=fhg_top OUT=$(EM_TOP) STAGE=final $(OPENROAD) flow/extract.tcl)

@@ -12,11 +12,13 @@ synth = "build/fhg_top/synth.v"
 odb = "build/eco/em_1_2/fhg_top/final.odb"
 gds = "build/eco/em_1_2/fhg_top/final.gds"
 
-# Release 1.2 changes only the top's supply grid, and the signal wires that
-# collide with its new shapes are routed again.
+# Release 1.2 adds supply metal and vias on TopMetal1, TopVia2 and TopMetal2
+# only, and routes again the signal nets that collide with the new shapes, so
+# every layer below TopMetal1 keeps release 1.1's wires, vias and fill.
 [frozen]
 start = "build/eco/sync_1_1/fhg_top/final.odb"
 keep = ["ports", "netlist", "placement", "clock_tree", "pins", "pin_order", "outline", "base_layers"]
+layers = ["Cont", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5", "TopVia1"]
 reason = "release 1.2 adds supply grid metal and vias to release 1.1's routed top and routes again only the signal nets that collide with them; no cell is added, removed, resized or moved"
 
 [[mode]]
