@@ -153,3 +153,28 @@ check-em:
 	@python3 checks/em.py --sources signoff/fhg_top.toml \
 	  --level fhg_link $(CHECK_WORK)/em/fhg_link.geometry $(EM_LINK_OUT)/ir $(EM_SHIFT) \
 	  --level fhg_top $(CHECK_WORK)/em/fhg_top.geometry $(EM_TOP_OUT)/ir $(EM_SHIFT) | tee $(CHECK_WORK)/em/em.log
+
+# Electromigration of signal nets at both levels: every clock net and the
+# data nets of most switched charge, on the typical parasitics and the
+# workload activity that sign-off wrote for its power check
+EM_SIGNAL_LINK_SPEF ?= $(EM_LINK_OUT)/parasitics/typ_1p20V_25C.spef
+EM_SIGNAL_TOP_SPEF ?= $(EM_TOP_OUT)/parasitics/typ_1p20V_25C.spef
+EM_SIGNAL_LINK_ACTIVITY ?= $(EM_LINK_OUT)/activity/activity.tcl
+EM_SIGNAL_TOP_ACTIVITY ?= $(EM_TOP_OUT)/activity/activity.tcl
+EM_SIGNAL_LINK_LIB ?= $(CHECK_BUILD)/fhg_link/views/fhg_link_typ.lib
+EM_SIGNAL_DATA_NETS ?= 200
+.PHONY: check-em-signal
+check-em-signal:
+	@echo "== check em signal"
+	@mkdir -p $(CHECK_WORK)/em
+	@rm -f $(CHECK_WORK)/em/fhg_link.signal $(CHECK_WORK)/em/fhg_top.signal $(CHECK_WORK)/em/em_signal.csv
+	@status=0; \
+	$(call check_session,em_signal,LEVEL=fhg_link DB=$(EM_LINK_DB) SPEF=$(EM_SIGNAL_LINK_SPEF) ACTIVITY=$(EM_SIGNAL_LINK_ACTIVITY) \
+	  SDC=constraints/fhg_link_func.sdc SHIFT_SDC=constraints/fhg_link_shift.sdc DATA_NETS=$(EM_SIGNAL_DATA_NETS) \
+	  OUT=$(CHECK_WORK)/em/fhg_link.signal $(OPENROAD) checks/em_signal.tcl,$(CHECK_WORK)/em/signal_fhg_link.log); \
+	$(call check_session,em_signal,LEVEL=fhg_top DB=$(EM_TOP_DB) SPEF=$(EM_SIGNAL_TOP_SPEF) ACTIVITY=$(EM_SIGNAL_TOP_ACTIVITY) \
+	  SDC=constraints/fhg_top_func.sdc SHIFT_SDC=constraints/fhg_top_shift.sdc DATA_NETS=$(EM_SIGNAL_DATA_NETS) \
+	  LINK_LIB=$(EM_SIGNAL_LINK_LIB) OUT=$(CHECK_WORK)/em/fhg_top.signal $(OPENROAD) checks/em_signal.tcl,$(CHECK_WORK)/em/signal_fhg_top.log); \
+	[[ $$status == 0 ]] || { echo "em_signal: FAIL nets not read"; exit 1; }
+	@python3 checks/em_signal.py --csv $(CHECK_WORK)/em/em_signal.csv \
+	  --level $(CHECK_WORK)/em/fhg_link.signal --level $(CHECK_WORK)/em/fhg_top.signal | tee $(CHECK_WORK)/em/em_signal.log

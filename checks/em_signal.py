@@ -1,0 +1,274 @@
+import argparse
+import collections
+import csv
+import math
+import os
+import re
+import sys
+
+from em_rule import FACTOR_125C, FACTOR_BOUND, SCALE, Failure, cut_limit, line_limit, ratios
+
+# EM_SIGNAL_TOGGLE_SCALE=N multiplies every toggle rate, to see the check fail
+TOGGLE_SCALE = os.environ.get("EM_SIGNAL_TOGGLE_SCALE", "")
+
+ORDER = ["driver pin", "driver via", "Metal1", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4",
+         "Metal5", "TopVia1", "TopMetal1", "TopVia2", "TopMetal2"]
+
+
+class Net:
+    def __init__(self, words):
+        (self.name, self.kind, self.driver, self.key, pin_ff, wire_ff, self.annotated, slew,
+         hertz, self.clock, self.mode, toggles) = words
+        self.pin_ff = float(pin_ff)
+        self.wire_ff = float(wire_ff)
+        self.slew_ns = None if slew == "-" else float(slew)
+        self.hertz = None if hertz == "-" else float(hertz)
+        self.toggles = None if toggles == "-" else float(toggles)
+        if self.kind not in ("clock", "data"):
+            raise ValueError
+        self.elements = []
+
+
+class Level:
+    def __init__(self, path):
+        self.header = {}
+        self.nets = {}
+        self.mismatched = []
+        self.problems = []
+        self.unjudged = collections.Counter()
+        self.end = None
+        if not os.path.isfile(path):
+            raise Failure(f"missing {path}")
+        with open(path) as stream:
+            for number, line in enumerate(stream, 1):
+                words = line.split()
+                kind = words[0] if words else ""
+                try:
+                    if kind in ("level", "parasitics"):
+                        self.header[kind] = words[1]
+                    elif kind in ("units", "supply"):
+                        self.header[kind] = float(words[1])
+                    elif kind == "activity":
+                        self.header[kind] = (words[1], int(words[2]))
+                    elif kind == "clocks":
+                        self.header[kind] = (int(words[1]), int(words[2]))
+                    elif kind == "mismatch":
+                        self.mismatched.append(" ".join(words[1:3]))
+                    elif kind == "problem" and words[1] in ("clock", "data"):
+                        self.problems.append(" ".join(words[2:]))
+                        self.unjudged[words[1]] += 1
+                    elif kind == "net" and len(words) == 13:
+                        net = Net(words[1:])
+                        if net.name in self.nets:
+                            raise ValueError
+                        self.nets[net.name] = net
+                    elif kind == "pin" and len(words) == 6:
+                        self.nets[words[1]].elements.append(("pin", words[2], int(words[3]), (int(words[4]), int(words[5]))))
+                    elif kind == "wire" and len(words) == 7:
+                        self.nets[words[1]].elements.append(("wire", words[2], int(words[3]), (int(words[5]), int(words[6]))))
+                    elif kind in ("via", "first") and len(words) == 7:
+                        element = (kind, words[2], int(words[3]), (int(words[5]), int(words[6])), words[4])
+                        self.nets[words[1]].elements.append(element)
+                    elif kind == "end" and len(words) == 3:
+                        self.end = (int(words[1]), int(words[2]))
+                    else:
+                        raise ValueError
+                except (ValueError, KeyError, IndexError):
+                    raise Failure(f"unread line {number} of {path}: {line.strip()}")
+        missing = [key for key in ("level", "units", "supply", "parasitics", "activity", "clocks") if key not in self.header]
+        if missing or self.end is None:
+            raise Failure(f"{path} is cut short (no {', '.join(missing) or 'end line'})")
+        self.name = self.header["level"]
+        self.units = self.header["units"]
+        counts = collections.Counter(net.kind for net in self.nets.values()) + self.unjudged
+        if (counts["clock"], counts["data"]) != self.end:
+            self.problems.append(f"{counts['clock']} clock and {counts['data']} data nets written, the end line gives {self.end}")
+
+
+def spef_totals(path, names):
+    """each named net's total capacitance in fF, as the file gives it"""
+    if not os.path.isfile(path):
+        raise Failure(f"missing {path}")
+    wanted = {name.replace("\\", ""): name for name in names}
+    index = {}
+    totals = {}
+    unit = None
+    with open(path) as stream:
+        for line in stream:
+            if line.startswith("*C_UNIT"):
+                words = line.split()
+                unit = float(words[1]) * {"PF": 1e3, "FF": 1.0}[words[2].upper()]
+            elif line.startswith("*D_NET"):
+                words = line.split()
+                name = index.get(words[1], words[1]).replace("\\", "")
+                if name in wanted:
+                    totals[wanted[name]] = float(words[2]) * unit
+            elif line.startswith("*") and line[1:2].isdigit():
+                words = line.split()
+                if len(words) == 2:
+                    index[words[0]] = words[1]
+    if unit is None:
+        raise Failure(f"{path} gives no capacitance unit")
+    return totals
+
+
+class Worst:
+    def __init__(self):
+        self.average = {}
+        self.rms = {}
+        self.counts = collections.Counter()
+
+    def add(self, kind, average, rms):
+        self.counts[kind] += 1
+        if kind not in self.average or average[0] > self.average[kind][0]:
+            self.average[kind] = average
+        if kind not in self.rms or rms[0] > self.rms[kind][0]:
+            self.rms[kind] = rms
+
+
+def describe(element, net, units):
+    kind, layer, size, (x, y) = element[:4]
+    where = f"({x / units:.2f}, {y / units:.2f})"
+    if kind == "pin":
+        return f"{layer} pin of {net.driver} {size / units:.2f} um wide at {where}"
+    if kind == "wire":
+        return f"{layer} wire {size / units:.2f} um wide at {where}"
+    first = " (the driver's first)" if kind == "first" else ""
+    return f"{layer} {element[4]}, {size} cut{'s' if size > 1 else ''}{first} at {where}"
+
+
+def judge(level, scale, rows):
+    units = level.units
+    supply = level.header["supply"]
+    worst = Worst()
+    problems = list(level.problems)
+    problems += [f"clock net {text.replace('_', ' ', 1)}" for text in level.mismatched]
+    totals = {}
+    if level.header["parasitics"] == "extracted":
+        print(f"em_signal: {level.name} parasitics extracted in the session, not read from sign-off")
+    else:
+        totals = spef_totals(level.header["parasitics"], level.nets)
+    peak = None
+    for net in level.nets.values():
+        lost = []
+        if net.annotated != "yes" or net.name not in totals and level.header["parasitics"] != "extracted":
+            lost.append("no parasitics")
+        elif net.name in totals and abs(totals[net.name] - net.wire_ff) > 0.01 * totals[net.name] + 0.01:
+            lost.append(f"wire capacitance {net.wire_ff:.3f} fF in timing, {totals[net.name]:.3f} fF in the parasitics")
+        if net.slew_ns is None or net.slew_ns <= 0:
+            lost.append("no slew")
+        if not any(element[0] in ("wire", "via", "first") for element in net.elements):
+            lost.append("no wire")
+        if not any(element[0] == "pin" for element in net.elements):
+            lost.append("no driver pin shape")
+        if net.kind == "clock" and not net.hertz:
+            lost.append("no clock rate")
+        if net.kind == "data" and net.toggles is None:
+            lost.append(f"no activity for {net.key}")
+        if lost:
+            problems.append(f"{net.name}: {', '.join(lost)}")
+            continue
+
+        # a clock rises once a period; a data net's toggles are both edges
+        charge = (net.pin_ff + net.wire_ff) * 1e-15 * supply
+        transitions = scale * (2 * net.hertz if net.kind == "clock" else net.toggles)
+        seconds = net.slew_ns * 1e-9
+        average = charge * transitions / 2 * SCALE * 1e3
+        rms = charge * math.sqrt(transitions / seconds) * SCALE * 1e3
+        spike = charge / seconds * SCALE * 1e3
+        if peak is None or spike > peak[0]:
+            peak = (spike, net)
+
+        top_average = top_rms = None
+        for element in net.elements:
+            kind, layer, size = element[:3]
+            if kind in ("pin", "wire"):
+                limit = line_limit(layer, size / units)
+            else:
+                limit = cut_limit(layer) * size
+            ratio_105, ratio_125, ratio_bound = ratios(average / limit)
+            text = describe(element, net, units)
+            found = (ratio_125, ratio_bound, net.name, text, average, limit)
+            found_rms = (rms / limit, net.name, text, rms, limit)
+            kinds = {"pin": ["driver pin"], "first": ["driver via", layer]}.get(kind, [layer])
+            for name in kinds:
+                worst.add(name, found, found_rms)
+            if top_average is None or ratio_125 > top_average[0]:
+                top_average = (ratio_125, ratio_bound, text)
+            if top_rms is None or found_rms[0] > top_rms[0]:
+                top_rms = (found_rms[0], text)
+        rows.append([level.name, net.name, net.kind, net.clock if net.kind == "clock" else "",
+                     f"{charge * 1e15:.3f}", f"{transitions:.6g}", f"{net.slew_ns:.4f}", f"{average:.5f}", f"{rms:.5f}",
+                     f"{spike:.4f}", top_average[2], f"{top_average[0]:.4f}", f"{top_average[1]:.4f}", top_rms[1], f"{top_rms[0]:.4f}"])
+    return worst, peak, problems
+
+
+def report(level, worst, peak):
+    counts = collections.Counter(net.kind for net in level.nets.values())
+    reached, typed = level.header["clocks"]
+    path, pins = level.header["activity"]
+    print(f"em_signal: {level.name} {counts['clock']} clock nets ({reached} reached by a clock in timing, "
+          f"{typed} of type CLOCK in the database), {counts['data']} data nets")
+    print(f"em_signal: {level.name} activity of {pins} pins from {path}, parasitics from {level.header['parasitics']}")
+    over = 0
+    kinds = sorted(worst.average, key=lambda name: ORDER.index(name) if name in ORDER else len(ORDER))
+    for kind in kinds:
+        ratio_125, ratio_bound, net, text, average, limit = worst.average[kind]
+        print(f"em_signal: {level.name} {kind} average {ratio_125:.3f} of the 125 C limit ({ratio_bound:.3f} at the bound) "
+              f"on {net}, {text}, {average:.4f} mA against {limit * FACTOR_125C:.4f} mA ({worst.counts[kind]} checked)")
+        ratio, net, text, rms, limit = worst.rms[kind]
+        print(f"em_signal: {level.name} {kind} rms {ratio:.3f} of the 105 C figure on {net}, {text}, {rms:.4f} mA against {limit:.4f} mA")
+        over += (ratio_125 > 1.0) + (ratio > 1.0)
+    if peak:
+        spike, net = peak
+        print(f"em_signal: {level.name} worst peak {spike:.3f} mA (charge over slew, not judged) on {net.name}, "
+              f"{(net.pin_ff + net.wire_ff):.1f} fF in {net.slew_ns * 1e3:.1f} ps")
+    return over
+
+
+def main():
+    parser = argparse.ArgumentParser()
+    parser.add_argument("--level", action="append", required=True, help="a file that em_signal.tcl wrote")
+    parser.add_argument("--csv", required=True)
+    arguments = parser.parse_args()
+    over = 0
+    problems = []
+    rows = []
+    try:
+        scale = float(TOGGLE_SCALE) if TOGGLE_SCALE else 1.0
+        if scale <= 0:
+            raise Failure(f"EM_SIGNAL_TOGGLE_SCALE={TOGGLE_SCALE} is not a positive number")
+        if TOGGLE_SCALE:
+            print(f"em_signal: every toggle rate scaled by EM_SIGNAL_TOGGLE_SCALE={TOGGLE_SCALE}")
+        print(f"em_signal: currents at {SCALE} times the charge's; average against the 105 C limit times {FACTOR_125C:.3f} "
+              f"(bound {FACTOR_BOUND:.3f}), rms against the 105 C limit")
+        for path in arguments.level:
+            level = Level(path)
+            worst, peak, found = judge(level, scale, rows)
+            over += report(level, worst, peak)
+            problems += [f"{level.name} {text}" for text in found]
+        with open(arguments.csv, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["level", "net", "kind", "clock", "charge_fc", "toggles_per_s", "slew_ns", "iavg_ma", "irms_ma",
+                             "ipeak_ma", "worst_average_element", "average_ratio_125c", "average_ratio_bound",
+                             "worst_rms_element", "rms_ratio"])
+            writer.writerows(rows)
+    except (Failure, OSError, ValueError) as error:
+        print(f"em_signal: FAIL {error}")
+        return 1
+    except Exception as error:
+        print(f"em_signal: FAIL {type(error).__name__}: {error}")
+        raise
+    for text in problems[:20]:
+        print(f"em_signal: {text}")
+    if len(problems) > 20:
+        print(f"em_signal: {len(problems) - 20} more problems")
+    if over or problems:
+        print(f"em_signal: FAIL {over} element kinds over a limit, {len(problems)} nets or inputs not judged")
+        return 1
+    print("em_signal: PASS")
+    return 0
+
+
+if __name__ == "__main__":
+    sys.exit(main())
