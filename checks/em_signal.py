@@ -50,8 +50,8 @@ class Level:
                         self.header[kind] = float(words[1])
                     elif kind == "activity":
                         self.header[kind] = (words[1], int(words[2]))
-                    elif kind == "clocks":
-                        self.header[kind] = (int(words[1]), int(words[2]))
+                    elif kind == "clocks" and len(words) == 4:
+                        self.header[kind] = tuple(map(int, words[1:]))
                     elif kind == "mismatch":
                         self.mismatched.append(" ".join(words[1:3]))
                     elif kind == "problem" and words[1] in ("clock", "data"):
@@ -142,7 +142,7 @@ def judge(level, scale, rows):
     supply = level.header["supply"]
     worst = Worst()
     problems = list(level.problems)
-    problems += [f"clock net {text.replace('_', ' ', 1)}" for text in level.mismatched]
+    problems += [f"clock net found by {text.replace('_only', ' only:')}" for text in level.mismatched]
     totals = {}
     if level.header["parasitics"] == "extracted":
         print(f"em_signal: {level.name} parasitics extracted in the session, not read from sign-off")
@@ -205,10 +205,10 @@ def judge(level, scale, rows):
 
 def report(level, worst, peak):
     counts = collections.Counter(net.kind for net in level.nets.values())
-    reached, typed = level.header["clocks"]
+    reached, traced, typed = level.header["clocks"]
     path, pins = level.header["activity"]
-    print(f"em_signal: {level.name} {counts['clock']} clock nets ({reached} reached by a clock in timing, "
-          f"{typed} of type CLOCK in the database), {counts['data']} data nets")
+    print(f"em_signal: {level.name} {counts['clock']} clock nets ({reached} reached by a clock in timing, {traced} in the "
+          f"netlist trace, {typed} of type CLOCK), {counts['data']} data nets")
     print(f"em_signal: {level.name} activity of {pins} pins from {path}, parasitics from {level.header['parasitics']}")
     over = 0
     kinds = sorted(worst.average, key=lambda name: ORDER.index(name) if name in ORDER else len(ORDER))

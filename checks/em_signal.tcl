@@ -106,19 +106,67 @@ foreach scene {func shift} {
   }
 }
 
-# clock nets counted a second way, from the net types the tree builder set
+# clock nets counted a second way: the netlist traced from the clocks' source
+# ports through the combinational arcs of each cell's Liberty, under neither
+# mode's constants
+proc combinational {master} {
+  global arcs_of
+  if {![info exists arcs_of($master)]} {
+    set arcs {}
+    set cell [get_lib_cells -quiet */$master]
+    if {$cell ne ""} {
+      foreach arc_set [$cell timing_arc_sets] {
+        if {[$arc_set role] ne "combinational" || [$arc_set from] eq "NULL"} continue
+        dict lappend arcs [get_name [$arc_set from]] [get_name [$arc_set to]]
+      }
+    }
+    set arcs_of($master) $arcs
+  }
+  return $arcs_of($master)
+}
+set queue {}
+foreach scene {func shift} {
+  sta::set_cmd_scene [sta::find_scene $scene]
+  foreach clock [all_clocks] {
+    foreach source [get_property $clock sources] {
+      set bterm [$block findBTerm [get_full_name $source]]
+      if {$bterm eq "NULL"} { fail "clock [get_full_name $clock] has its source on [get_full_name $source], not on a port" }
+      lappend queue [$bterm getNet]
+    }
+  }
+}
+set traced {}
+while {[llength $queue]} {
+  set queue [lassign $queue net]
+  if {$net eq "NULL" || [dict exists $traced [$net getName]]} continue
+  dict set traced [$net getName] 1
+  foreach iterm [$net getITerms] {
+    if {[$iterm getIoType] ne "INPUT"} continue
+    set inst [$iterm getInst]
+    set arcs [combinational [[$inst getMaster] getName]]
+    set from [[$iterm getMTerm] getName]
+    if {![dict exists $arcs $from]} continue
+    foreach to [dict get $arcs $from] { lappend queue [[$inst findITerm $to] getNet] }
+  }
+}
+
+# and a third, from the net types the tree builder set; it types only the
+# nets it builds, so a clock net of any other origin is missing there
 set typed {}
 foreach net [$block getNets] {
   if {[$net getSigType] eq "CLOCK"} { dict set typed [$net getName] 1 }
 }
 set mismatched {}
-foreach name [dict keys $typed] {
-  if {![dict exists $rate_of $name]} { lappend mismatched "database_only $name" }
-}
 foreach name [dict keys $rate_of] {
-  if {![dict exists $typed $name]} { lappend mismatched "timing_only $name" }
+  if {![dict exists $traced $name]} { lappend mismatched "timing_only $name" }
 }
-puts "em_signal: $level clock nets: [dict size $rate_of] reached by a clock, [dict size $typed] of type CLOCK"
+foreach name [dict keys $traced] {
+  if {![dict exists $rate_of $name]} { lappend mismatched "trace_only $name" }
+}
+foreach name [dict keys $typed] {
+  if {![dict exists $rate_of $name]} { lappend mismatched "typed_only $name" }
+}
+puts "em_signal: $level clock nets: [dict size $rate_of] reached by a clock in timing, [dict size $traced] in the netlist trace, [dict size $typed] of type CLOCK"
 
 # switched charge of every other signal net
 sta::set_cmd_scene [sta::find_scene func]
@@ -168,7 +216,7 @@ puts $out "units [$block getDbUnitsPerMicron]"
 puts $out "supply $supply"
 puts $out "parasitics $spef"
 puts $out "activity $activity $read"
-puts $out "clocks [dict size $rate_of] [dict size $typed]"
+puts $out "clocks [dict size $rate_of] [dict size $traced] [dict size $typed]"
 foreach item $mismatched { puts $out "mismatch $item" }
 
 set path [odb::dbWirePath]
