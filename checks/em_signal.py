@@ -112,11 +112,24 @@ def spef_totals(path, names):
     return totals
 
 
+def window(path):
+    """the power check's window, as its sign-off report notes it"""
+    report = os.path.join(os.path.dirname(os.path.dirname(path)), "report.json")
+    if os.path.isfile(report):
+        with open(report) as stream:
+            found = re.search(r"activity is counted from [^\"]*", stream.read())
+        if found:
+            return found.group()
+    return "no window noted beside it"
+
+
 class Worst:
     def __init__(self):
         self.average = {}
         self.rms = {}
         self.counts = collections.Counter()
+        self.over = collections.Counter()
+        self.nets_over = collections.defaultdict(set)
 
     def add(self, kind, average, rms):
         self.counts[kind] += 1
@@ -186,13 +199,17 @@ def judge(level, scale, rows):
                 limit = line_limit(layer, size / units)
             else:
                 limit = cut_limit(layer) * size
-            ratio_105, ratio_125, ratio_bound = ratios(average / limit)
+            _, ratio_125, ratio_bound = ratios(average / limit)
             text = describe(element, net, units)
             found = (ratio_125, ratio_bound, net.name, text, average, limit)
             found_rms = (rms / limit, net.name, text, rms, limit)
             kinds = {"pin": ["driver pin"], "first": ["driver via", layer]}.get(kind, [layer])
             for name in kinds:
                 worst.add(name, found, found_rms)
+            for case, ratio in (("average", ratio_125), ("rms", found_rms[0])):
+                if ratio > 1.0:
+                    worst.over[case] += 1
+                    worst.nets_over[case].add(net.name)
             if top_average is None or ratio_125 > top_average[0]:
                 top_average = (ratio_125, ratio_bound, text)
             if top_rms is None or found_rms[0] > top_rms[0]:
@@ -209,8 +226,7 @@ def report(level, worst, peak):
     path, pins = level.header["activity"]
     print(f"em_signal: {level.name} {counts['clock']} clock nets ({reached} reached by a clock in timing, {traced} in the "
           f"netlist trace, {typed} of type CLOCK), {counts['data']} data nets")
-    print(f"em_signal: {level.name} activity of {pins} pins from {path}, parasitics from {level.header['parasitics']}")
-    over = 0
+    print(f"em_signal: {level.name} activity of {pins} pins from {path} ({window(path)}), parasitics from {level.header['parasitics']}")
     kinds = sorted(worst.average, key=lambda name: ORDER.index(name) if name in ORDER else len(ORDER))
     for kind in kinds:
         ratio_125, ratio_bound, net, text, average, limit = worst.average[kind]
@@ -218,11 +234,15 @@ def report(level, worst, peak):
               f"on {net}, {text}, {average:.4f} mA against {limit * FACTOR_125C:.4f} mA ({worst.counts[kind]} checked)")
         ratio, net, text, rms, limit = worst.rms[kind]
         print(f"em_signal: {level.name} {kind} rms {ratio:.3f} of the 105 C figure on {net}, {text}, {rms:.4f} mA against {limit:.4f} mA")
-        over += (ratio_125 > 1.0) + (ratio > 1.0)
     if peak:
         spike, net = peak
         print(f"em_signal: {level.name} worst peak {spike:.3f} mA (charge over slew, not judged) on {net.name}, "
               f"{(net.pin_ff + net.wire_ff):.1f} fF in {net.slew_ns * 1e3:.1f} ps")
+    over = []
+    for case, limit in (("average", "the 125 C limit"), ("rms", "the 105 C figure")):
+        if worst.over[case]:
+            over.append(f"{level.name} {worst.over[case]} elements of {len(worst.nets_over[case])} nets over {limit} for {case} current")
+            print(f"em_signal: {over[-1]}")
     return over
 
 
@@ -231,7 +251,7 @@ def main():
     parser.add_argument("--level", action="append", required=True, help="a file that em_signal.tcl wrote")
     parser.add_argument("--csv", required=True)
     arguments = parser.parse_args()
-    over = 0
+    over = []
     problems = []
     rows = []
     try:
@@ -240,8 +260,9 @@ def main():
             raise Failure(f"EM_SIGNAL_TOGGLE_SCALE={TOGGLE_SCALE} is not a positive number")
         if TOGGLE_SCALE:
             print(f"em_signal: every toggle rate scaled by EM_SIGNAL_TOGGLE_SCALE={TOGGLE_SCALE}")
-        print(f"em_signal: currents at {SCALE} times the charge's; average against the 105 C limit times {FACTOR_125C:.3f} "
-              f"(bound {FACTOR_BOUND:.3f}), rms against the 105 C limit")
+        print(f"em_signal: each net's whole current in each of its elements, at {SCALE} times the switched charge's; "
+              f"average of one direction against the 105 C limit times {FACTOR_125C:.3f} (bound {FACTOR_BOUND:.3f}), "
+              f"rms of a rectangle as long as the driver's slew each transition against the 105 C limit, peak not judged")
         for path in arguments.level:
             level = Level(path)
             worst, peak, found = judge(level, scale, rows)
@@ -264,7 +285,8 @@ def main():
     if len(problems) > 20:
         print(f"em_signal: {len(problems) - 20} more problems")
     if over or problems:
-        print(f"em_signal: FAIL {over} element kinds over a limit, {len(problems)} nets or inputs not judged")
+        unjudged = [f"{len(problems)} nets or inputs not judged"] if problems else []
+        print(f"em_signal: FAIL {', '.join(over + unjudged)}")
         return 1
     print("em_signal: PASS")
     return 0
