@@ -226,6 +226,10 @@ def report(level, worst, peak):
     path, pins = level.header["activity"]
     print(f"em_signal: {level.name} {counts['clock']} clock nets ({reached} reached by a clock in timing, {traced} in the "
           f"netlist trace, {typed} of type CLOCK), {counts['data']} data nets")
+    bare = [net.name for net in level.nets.values() if not any(element[0] == "first" for element in net.elements)]
+    if bare:
+        print(f"em_signal: {level.name} {len(bare)} nets leave their driver on its own layer, with no via on its shape "
+              f"(first {bare[0]}); their wire is judged from there")
     print(f"em_signal: {level.name} activity of {pins} pins from {path} ({window(path)}), parasitics from {level.header['parasitics']}")
     kinds = sorted(worst.average, key=lambda name: ORDER.index(name) if name in ORDER else len(ORDER))
     for kind in kinds:
