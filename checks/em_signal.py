@@ -46,6 +46,8 @@ class Level:
                 try:
                     if kind in ("level", "parasitics"):
                         self.header[kind] = words[1]
+                    elif kind == "tied":
+                        self.header[kind] = int(words[1])
                     elif kind in ("units", "supply"):
                         self.header[kind] = float(words[1])
                     elif kind == "activity":
@@ -75,7 +77,7 @@ class Level:
                         raise ValueError
                 except (ValueError, KeyError, IndexError):
                     raise Failure(f"unread line {number} of {path}: {line.strip()}")
-        missing = [key for key in ("level", "units", "supply", "parasitics", "activity", "clocks") if key not in self.header]
+        missing = [key for key in ("level", "units", "supply", "parasitics", "activity", "clocks", "tied") if key not in self.header]
         if missing or self.end is None:
             raise Failure(f"{path} is cut short (no {', '.join(missing) or 'end line'})")
         self.name = self.header["level"]
@@ -225,7 +227,7 @@ def report(level, worst, peak):
     reached, traced, typed = level.header["clocks"]
     path, pins = level.header["activity"]
     print(f"em_signal: {level.name} {counts['clock']} clock nets ({reached} reached by a clock in timing, {traced} in the "
-          f"netlist trace, {typed} of type CLOCK), {counts['data']} data nets")
+          f"netlist trace, {typed} of type CLOCK), {counts['data']} data nets, {level.header['tied']} tie cell nets left out")
     bare = [net.name for net in level.nets.values() if not any(element[0] == "first" for element in net.elements)]
     if bare:
         print(f"em_signal: {level.name} {len(bare)} nets leave their driver on its own layer, with no via on its shape "

@@ -168,16 +168,24 @@ foreach name [dict keys $typed] {
 }
 puts "em_signal: $level clock nets: [dict size $rate_of] reached by a clock in timing, [dict size $traced] in the netlist trace, [dict size $typed] of type CLOCK"
 
-# switched charge of every other signal net
+# switched charge of every other signal net; a tie cell's net never switches
+# and has no slew, so it is counted apart
 sta::set_cmd_scene [sta::find_scene func]
 set scene [sta::cmd_scene]
 set charges {}
+set tied 0
 foreach net [get_nets *] {
   if {[$net is_power] || [$net is_ground]} continue
   set name [[sta::sta_to_db_net $net] getName]
   if {[dict exists $rate_of $name] || ![dict exists $driver_of $name]} continue
+  set driver [lindex [dict get $driver_of $name] 0]
+  set port [$driver liberty_port]
+  if {$port ne "NULL" && [$port function] in {0 1}} {
+    incr tied
+    continue
+  }
   set farads [expr {[$net pin_capacitance $scene max] + [$net wire_capacitance $scene max]}]
-  set key [activity_key [lindex [dict get $driver_of $name] 0]]
+  set key [activity_key $driver]
   set toggles [expr {[info exists ::so::activity($key)] ? [lindex $::so::activity($key) 0] : 0}]
   lappend charges [list $name $farads [expr {$farads * $toggles}]]
 }
@@ -217,6 +225,7 @@ puts $out "supply $supply"
 puts $out "parasitics $spef"
 puts $out "activity $activity $read"
 puts $out "clocks [dict size $rate_of] [dict size $traced] [dict size $typed]"
+puts $out "tied $tied"
 foreach item $mismatched { puts $out "mismatch $item" }
 
 set path [odb::dbWirePath]
