@@ -36,6 +36,7 @@ class Level:
         self.mismatched = []
         self.problems = []
         self.unjudged = collections.Counter()
+        self.matched = None
         self.end = None
         if not os.path.isfile(path):
             raise Failure(f"missing {path}")
@@ -163,6 +164,7 @@ def judge(level, scale, rows):
         print(f"em_signal: {level.name} parasitics extracted in the session, not read from sign-off")
     else:
         totals = spef_totals(level.header["parasitics"], level.nets)
+        level.matched = sum(abs(total - level.nets[name].wire_ff) <= 0.01 * total + 0.01 for name, total in totals.items())
     peak = None
     for net in level.nets.values():
         lost = []
@@ -228,6 +230,12 @@ def report(level, worst, peak):
     path, pins = level.header["activity"]
     print(f"em_signal: {level.name} {counts['clock']} clock nets ({reached} reached by a clock in timing, {traced} in the "
           f"netlist trace, {typed} of type CLOCK), {counts['data']} data nets, {level.header['tied']} tie cell nets left out")
+    rates = collections.Counter((net.clock, net.hertz) for net in level.nets.values() if net.kind == "clock")
+    print(f"em_signal: {level.name} clock rates: " + ", ".join(f"{clock} {hertz / 1e6:.2f} MHz on {count} nets"
+                                                          for (clock, hertz), count in sorted(rates.items())))
+    if level.matched is not None:
+        print(f"em_signal: {level.name} wire capacitance in timing within 1% of the parasitics' total on {level.matched} "
+              f"of {len(level.nets)} nets")
     bare = [net.name for net in level.nets.values() if not any(element[0] == "first" for element in net.elements)]
     if bare:
         print(f"em_signal: {level.name} {len(bare)} nets leave their driver on its own layer, with no via on its shape "
