@@ -37,6 +37,7 @@ class Level:
         self.problems = []
         self.unjudged = collections.Counter()
         self.matched = None
+        self.extracted = False
         self.end = None
         if not os.path.isfile(path):
             raise Failure(f"missing {path}")
@@ -45,8 +46,11 @@ class Level:
                 words = line.split()
                 kind = words[0] if words else ""
                 try:
-                    if kind in ("level", "parasitics"):
+                    if kind == "level":
                         self.header[kind] = words[1]
+                    elif kind == "parasitics" and words[2] in ("signoff", "extracted"):
+                        self.header[kind] = words[1]
+                        self.extracted = words[2] == "extracted"
                     elif kind == "tied":
                         self.header[kind] = int(words[1])
                     elif kind in ("units", "supply"):
@@ -159,16 +163,12 @@ def judge(level, scale, rows):
     worst = Worst()
     problems = list(level.problems)
     problems += [f"clock net found by {text.replace('_only', ' only:')}" for text in level.mismatched]
-    totals = {}
-    if level.header["parasitics"] == "extracted":
-        print(f"em_signal: {level.name} parasitics extracted in the session, not read from sign-off")
-    else:
-        totals = spef_totals(level.header["parasitics"], level.nets)
-        level.matched = sum(abs(total - level.nets[name].wire_ff) <= 0.01 * total + 0.01 for name, total in totals.items())
+    totals = spef_totals(level.header["parasitics"], level.nets)
+    level.matched = sum(abs(total - level.nets[name].wire_ff) <= 0.01 * total + 0.01 for name, total in totals.items())
     peak = None
     for net in level.nets.values():
         lost = []
-        if net.annotated != "yes" or net.name not in totals and level.header["parasitics"] != "extracted":
+        if net.annotated != "yes" or net.name not in totals:
             lost.append("no parasitics")
         elif net.name in totals and abs(totals[net.name] - net.wire_ff) > 0.01 * totals[net.name] + 0.01:
             lost.append(f"wire capacitance {net.wire_ff:.3f} fF in timing, {totals[net.name]:.3f} fF in the parasitics")
@@ -233,6 +233,8 @@ def report(level, worst, peak):
     rates = collections.Counter((net.clock, net.hertz) for net in level.nets.values() if net.kind == "clock")
     print(f"em_signal: {level.name} clock rates: " + ", ".join(f"{clock} {hertz / 1e6:.2f} MHz on {count} nets"
                                                           for (clock, hertz), count in sorted(rates.items())))
+    if level.extracted:
+        print(f"em_signal: {level.name} no parasitics from sign-off, extracted in the session with the kit's rules")
     if level.matched is not None:
         print(f"em_signal: {level.name} wire capacitance in timing within 1% of the parasitics' total on {level.matched} "
               f"of {len(level.nets)} nets")

@@ -39,19 +39,23 @@ foreach scene {shift func} {
 }
 
 # parasitics: sign-off's typical file, or extracted here with the same rules
-# as export_parasitics.tcl where none is given
+# as export_parasitics.tcl where none is given. Timing does not see what
+# extract_parasitics keeps in the database, so the extraction is written out
+# and read back.
+set origin signoff
 if {$spef eq ""} {
   define_process_corner -ext_model_index 0 typ
   extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
-  puts "em_signal: $level no typical parasitics given, extracted in this session"
-  set spef extracted
-} else {
-  if {![file exists $spef]} { fail "missing $spef" }
-  # sign-off writes a flat layout's parasitics with | as divider
-  sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
-  read_spef $spef
-  sta::set_path_divider /
+  set spef [file rootname $out_file]_typ.spef
+  write_spef $spef
+  set origin extracted
+  puts "em_signal: $level no typical parasitics given, extracted in this session into $spef"
 }
+if {![file exists $spef]} { fail "missing $spef" }
+# sign-off writes a flat layout's parasitics with | as divider
+sta::set_path_divider [lindex [exec grep -m1 DIVIDER $spef] 1]
+read_spef $spef
+sta::set_path_divider /
 
 # nets whose driver has no parasitics
 tee -quiet -variable annotation {report_parasitic_annotation -report_unannotated}
@@ -222,7 +226,7 @@ set out [open $out_file.part w]
 puts $out "level $level"
 puts $out "units [$block getDbUnitsPerMicron]"
 puts $out "supply $supply"
-puts $out "parasitics $spef"
+puts $out "parasitics $spef $origin"
 puts $out "activity $activity $read"
 puts $out "clocks [dict size $rate_of] [dict size $traced] [dict size $typed]"
 puts $out "tied $tied"
