@@ -90,6 +90,8 @@ class Level:
         counts = collections.Counter(net.kind for net in self.nets.values()) + self.unjudged
         if (counts["clock"], counts["data"]) != self.end:
             self.problems.append(f"{counts['clock']} clock and {counts['data']} data nets written, the end line gives {self.end}")
+        if not counts["clock"] or not counts["data"]:
+            self.problems.append(f"{counts['clock']} clock and {counts['data']} data nets, so nothing of one kind is judged")
 
 
 def spef_totals(path, names):
@@ -170,7 +172,7 @@ def judge(level, scale, rows):
         lost = []
         if net.annotated != "yes" or net.name not in totals:
             lost.append("no parasitics")
-        elif net.name in totals and abs(totals[net.name] - net.wire_ff) > 0.01 * totals[net.name] + 0.01:
+        elif abs(totals[net.name] - net.wire_ff) > 0.01 * totals[net.name] + 0.01:
             lost.append(f"wire capacitance {net.wire_ff:.3f} fF in timing, {totals[net.name]:.3f} fF in the parasitics")
         if net.slew_ns is None or net.slew_ns <= 0:
             lost.append("no slew")

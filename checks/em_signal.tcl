@@ -38,10 +38,9 @@ foreach scene {shift func} {
   set_propagated_clock [all_clocks]
 }
 
-# parasitics: sign-off's typical file, or extracted here with the same rules
-# as export_parasitics.tcl where none is given. Timing does not see what
-# extract_parasitics keeps in the database, so the extraction is written out
-# and read back.
+# parasitics: sign-off's typical file, or where none is given an extraction
+# with the kit's rules. Timing does not see what extract_parasitics keeps in
+# the database, so the extraction is written out and read back.
 set origin signoff
 if {$spef eq ""} {
   define_process_corner -ext_model_index 0 typ
