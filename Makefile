@@ -259,7 +259,8 @@ CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINA
   ANTENNA_TOP_GDS=$(FINAL_GDS_fhg_top) ANTENNA_LINK_GDS=$(FINAL_fhg_link)/final.gds \
   SHIFT_IR_LINK_LIB=$(FINAL_VIEWS)/fhg_link_typ.lib \
   FLAT_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) EM_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) \
-  FLAT_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF) EM_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF)
+  FLAT_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF) EM_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF) \
+  EM_SIGNAL_LINK_LIB=$(FINAL_VIEWS)/fhg_link_typ.lib
 .PHONY: signoff-link signoff-top final-checks flat-check em-check
 # SIGNOFF_FLAGS passes options to both sign-off runs, for example --record to
 # renew their rows in runs/signoff.csv (CI records nothing)
@@ -286,10 +287,13 @@ flat-check: signoff-link signoff-top
 	@$(MAKE) --no-print-directory check-flat-timing $(CHECK_DATABASES); echo $$? > $(STATUS)/flat
 
 # electromigration reads the grid currents of both sign-off runs and those of
-# the shift IR check
+# the shift IR check, and the parasitics and activity of both sign-off runs
 em-check: signoff-link signoff-top final-checks
 	@mkdir -p $(STATUS)
-	@$(MAKE) --no-print-directory check-em $(CHECK_DATABASES); echo $$? > $(STATUS)/em
+	@status=0; \
+	$(MAKE) --no-print-directory check-em $(CHECK_DATABASES) || status=1; \
+	$(MAKE) --no-print-directory check-em-signal $(CHECK_DATABASES) || status=1; \
+	echo $$status > $(STATUS)/em
 
 signoff: signoff-link signoff-top final-checks flat-check em-check
 	@for part in fhg_link fhg_top checks flat em; do echo "signoff: $$part exit status $$(cat $(STATUS)/$$part)"; done
