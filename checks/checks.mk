@@ -176,5 +176,5 @@ check-em-signal:
 	  SDC=constraints/fhg_top_func.sdc SHIFT_SDC=constraints/fhg_top_shift.sdc DATA_NETS=$(EM_SIGNAL_DATA_NETS) \
 	  LINK_LIB=$(EM_SIGNAL_LINK_LIB) OUT=$(CHECK_WORK)/em/fhg_top.signal $(OPENROAD) checks/em_signal.tcl,$(CHECK_WORK)/em/signal_fhg_top.log); \
 	[[ $$status == 0 ]] || { echo "em_signal: FAIL nets not read"; exit 1; }
-	@python3 checks/em_signal.py --csv $(CHECK_WORK)/em/em_signal.csv --listed checks/em_signal_listed.csv $(EM_SIGNAL_WRITE) \
+	@python3 checks/em_signal.py --csv $(CHECK_WORK)/em/em_signal.csv --worst $(CHECK_WORK)/em/signal_worst.csv --listed checks/em_signal_listed.csv $(EM_SIGNAL_WRITE) \
 	  --level $(CHECK_WORK)/em/fhg_link.signal --level $(CHECK_WORK)/em/fhg_top.signal | tee $(CHECK_WORK)/em/em_signal.log

@@ -259,7 +259,7 @@ def judge(level, scale, span, rows):
     return worst, peak, problems
 
 
-def report(level, worst, peak):
+def report(level, worst, peak, table):
     counts = collections.Counter(net.kind for net in level.nets.values())
     reached, traced, typed = level.header["clocks"]
     path, pins = level.header["activity"]
@@ -283,8 +283,9 @@ def report(level, worst, peak):
         ratio_125, ratio_bound, net, text, average, limit = worst.average[kind]
         print(f"em_signal: {level.name} {kind} average {ratio_125:.3f} of the 125 C limit ({ratio_bound:.3f} at the bound) "
               f"on {net}, {text}, {average:.4f} mA against {limit * FACTOR_125C:.4f} mA ({worst.counts[kind]} checked)")
-        ratio, net, text, rms, limit = worst.rms[kind]
-        print(f"em_signal: {level.name} {kind} rms {ratio:.3f} of the 105 C figure on {net}, {text}, {rms:.4f} mA against {limit:.4f} mA")
+        ratio, net_rms, text, rms, limit = worst.rms[kind]
+        print(f"em_signal: {level.name} {kind} rms {ratio:.3f} of the 105 C figure on {net_rms}, {text}, {rms:.4f} mA against {limit:.4f} mA")
+        table.append([level.name, kind, f"{ratio_125:.3f}", f"{ratio_bound:.3f}", net, f"{ratio:.3f}", net_rms, worst.counts[kind]])
     if peak:
         spike, net = peak
         print(f"em_signal: {level.name} worst peak {spike:.3f} mA (charge over slew, not judged) on {net.name}, "
@@ -349,6 +350,7 @@ def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--level", action="append", required=True, help="a file that em_signal.tcl wrote")
     parser.add_argument("--csv", required=True)
+    parser.add_argument("--worst", required=True, help="CSV of the worst element of each kind")
     parser.add_argument("--listed", required=True, help="nets over the rms stand-in, listed with their figure")
     parser.add_argument("--write-listed", help="write the nets over the rms stand-in to this file and stop")
     arguments = parser.parse_args()
@@ -357,6 +359,7 @@ def main():
     rows = []
     levels = []
     unlisted = stale = []
+    table = []
     try:
         scale = float(TOGGLE_SCALE) if TOGGLE_SCALE else 1.0
         if scale <= 0:
@@ -371,7 +374,7 @@ def main():
         for path in arguments.level:
             level = Level(path)
             worst, peak, found = judge(level, scale, span, rows)
-            over += report(level, worst, peak)
+            over += report(level, worst, peak, table)
             problems += [f"{level.name} {text}" for text in found]
             levels.append(level)
         if arguments.write_listed:
@@ -385,6 +388,10 @@ def main():
                              "ipeak_ma", "worst_average_element", "average_ratio_125c", "average_ratio_bound",
                              "worst_rms_element", "rms_ratio"])
             writer.writerows(rows)
+        with open(arguments.worst, "w", newline="") as stream:
+            writer = csv.writer(stream)
+            writer.writerow(["level", "kind", "average_ratio_125c", "average_ratio_bound", "average_net", "rms_ratio", "rms_net", "checked"])
+            writer.writerows(table)
     except (Failure, OSError, ValueError) as error:
         print(f"em_signal: FAIL {error}")
         return 1

@@ -62,11 +62,44 @@ def over_bound_table(rows, run):
     return "\n".join(lines) + "\n"
 
 
+def signal_table(rows, run):
+    kinds = ["driver pin", "driver via", "Via1", "Metal2", "Via2", "Metal3", "Via3", "Metal4", "Via4", "Metal5",
+             "TopVia1", "TopMetal1"]
+    figures = {(row["level"], row["kind"]): row for row in rows}
+    lines = [header(run, "checks/em/signal_worst.csv"),
+             f"Worst signal-net element of each kind, average at 125 C and RMS against the 105 C figure, {run}:", "",
+             ".. list-table::", "   :header-rows: 1", "", "   * - element", "     - top average", "     - top RMS",
+             "     - partition average", "     - partition RMS"]
+    for kind in kinds:
+        cells = []
+        for level in ("fhg_top", "fhg_link"):
+            row = figures.get((level, kind))
+            cells += [f"{float(row['average_ratio_125c']):.2f}", f"{float(row['rms_ratio']):.2f}"] if row else ["", ""]
+        if any(cells):
+            lines += [f"   * - {kind}"] + [f"     - {cell}" if cell else "     -" for cell in cells]
+    return "\n".join(lines) + "\n"
+
+
+def listed_table(path, run):
+    with open(path) as stream:
+        rows = list(csv.DictReader(line for line in stream if not line.startswith("#")))
+    lines = [header(run, path), f"Clock nets over the rms stand-in (the 105 C DC figure), listed with their figure, {run}:", ""]
+    if not rows:
+        return "\n".join(lines + ["None.", ""])
+    lines += [".. list-table::", "   :header-rows: 1", "", "   * - level", "     - net", "     - rms ratio",
+              "     - elements over", "     - worst element", "     - reason"]
+    for row in rows:
+        lines += [f"   * - {LEVELS[row['level']]}", f"     - ``{row['net']}``", f"     - {float(row['rms_ratio']):.2f}",
+                  f"     - {row['elements_over']}", f"     - {row['worst_element']}", f"     - {row['reason']}"]
+    return "\n".join(lines) + "\n"
+
+
 def main():
     parser = argparse.ArgumentParser()
     parser.add_argument("--work", required=True, help="make check-em's folder")
     parser.add_argument("--run", required=True, help="the run that the tables come from")
     parser.add_argument("--out", required=True)
+    parser.add_argument("--listed", required=True, help="the signal check's list of nets over the rms stand-in")
     arguments = parser.parse_args()
     try:
         worst = read_rows(os.path.join(arguments.work, "worst.csv"))
@@ -79,8 +112,10 @@ def main():
             "em_grid_top.rst": grid_table(worst, "fhg_top", arguments.run),
             "em_grid_partition.rst": grid_table(worst, "fhg_link", arguments.run),
             "em_over_bound.rst": over_bound_table(over, arguments.run),
+            "em_signal_listed.rst": listed_table(arguments.listed, arguments.run),
+            "em_signal_worst.rst": signal_table(read_rows(os.path.join(arguments.work, "signal_worst.csv")), arguments.run),
         }
-    except (Missing, KeyError, ValueError) as error:
+    except (Missing, OSError, KeyError, ValueError) as error:
         print(f"em_tables: FAIL {error}")
         return 1
     for name, text in tables.items():

@@ -409,7 +409,8 @@ of the inner rail reaches its bar through a 20 um feed in a 30 um gap of the out
 bar. TopMetal1 straps 10 um wide every 50 um per rail run from bar to bar over the
 region east of the partition column and over the region north of it. The CPRI
 buffer strip holds one ``VDD`` strap of 8 um over the full height and one ``VSS``
-strap of 10 um beside each partition. TopMetal2 straps 8 um wide every 60 um per rail
+strap of 10 um, drawn beside each partition and made whole over the column in
+release 1.2. TopMetal2 straps 8 um wide every 60 um per rail
 cross the whole width. They join the top's TopMetal1 straps and the partitions'
 TopMetal1 supply pins (2.2 um wide, every 50.4 um), and each partition carries its
 own grid from those pins down to its standard-cell rails. The cell rails reach the
@@ -593,32 +594,29 @@ their shares.
 Electromigration
 ^^^^^^^^^^^^^^^^
 
-The kit's process specification (section Maximum Current Densities) gives DC limits
-for average current, rated for less than 0.01% of failures in 11 years at 105 C, and
-no rule for another temperature. The block is signed off at 125 C, so the project
-derates every limit to that temperature by Black's equation. This is an engineering
-estimate and not the kit's. The time to failure goes as J^-n exp(Ea / kT), so the
-current density that keeps the same lifetime at 125 C is
-
-    J(125 C) = J(105 C) exp(Ea / (n k) (1 / 398.15 K - 1 / 378.15 K))
-
-with k = 8.617e-5 eV/K. The project takes the terms that JEDEC gives for
-aluminium-copper lines, a current exponent n of 2 and the top of their activation
-energy range, Ea = 0.9 eV, which makes each limit at 125 C 0.50 of the kit's 105 C
-figure. Beside a via stack, where void growth can govern, n may fall towards 1, and
-the factor then falls to 0.25. That bound is printed with every result and is not a
-pass criterion.
+The kit's process specification rates its DC current limits at 105 C and gives no
+rule for another temperature. The block is signed off at 125 C, so each limit at
+125 C is taken as the kit's 105 C figure times 0.50. That factor is Black's equation
+with a current exponent of 2 and an activation energy of 0.9 eV, an engineering
+estimate that is not the kit's, and the integration manual (section
+Electromigration) gives the equation, its terms and the kit's rating conditions.
+With an exponent of 1, which can hold beside a via stack, the factor is 0.25, and
+every result is also given at that bound.
 
 Every tap, bar, strap, rail, pin and via of both rails, at both levels, must carry
 no more than its 125 C limit at 1.25 times the full-load power and at 1.25 times the
 shift power. The currents come from the grid model of the IR analysis at typical
-power and 1.20 V, and the factor of 1.25 also covers the fast corner's 1.32 V (10%
-more current). The clock nets and the signal nets of largest switched charge are
-judged as well. The average current of one direction (the switched charge times the
-rate of rising edges) must stay under the 125 C limit of every wire, via and driver
-pin of the net. The RMS current, from the charge, the routed slew and the toggle
-rate, must stay under the 105 C figure, a stand-in since the kit gives no RMS limit.
-The peak current is printed and not judged, for want of a kit figure.
+power and 1.20 V, and the factor of 1.25 also covers the fast corner's 1.32 V. Every
+clock net and the signal nets of largest switched charge are judged as well: the
+average current of one direction against the 125 C limit of every wire, via and
+driver pin of the net, and the RMS current against the 105 C figure as a stand-in,
+since the kit gives no RMS limit. The peak current is printed and not judged.
+
+Release 1.1 read 0.79 of the 105 C figure on one ``VSS`` Metal1 rail beside the CPRI
+strip's ``VSS`` strap at the top of the partition column, where the strip's strap
+ended and met the north region's grid only through that rail. Release 1.2 makes the
+strip's ``VSS`` strap whole over the column and joins its top to the north region's
+first ``VSS`` TopMetal2 strap, with TopMetal1, TopMetal2 and one TopVia2 array only.
 
 TopMetal1 for signals
 ^^^^^^^^^^^^^^^^^^^^^

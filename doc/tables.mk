@@ -11,4 +11,4 @@ doc-tables:
 	@python3 flow/integration_tables.py --build $(B) --run "$(RUN)" --work $(DOC_WORK) --out doc/tables --openroad "$(DOC_OPENROAD)" \
 	  --top $(patsubst $(B)/%,%,$(FINAL_fhg_top)) --top-signoff $(TOP_SIGNOFF) \
 	  --link $(patsubst $(B)/%,%,$(FINAL_fhg_link)) --link-signoff $(LINK_SIGNOFF)
-	@python3 checks/em_tables.py --work $(B)/checks/em --run "$(RUN)" --out doc/tables
+	@python3 checks/em_tables.py --work $(B)/checks/em --listed checks/em_signal_listed.csv --run "$(RUN)" --out doc/tables
