@@ -172,7 +172,7 @@ $(EM_TOP)/final.gds: $(EM_TOP)/final.def $(SYNC_LINK)/final.gds $(SYNC_LINK)/vie
 	  EXTRA_GDS="$(SYNC_LINK)/final.gds" klayout -zz -r flow/stream.py)
 $(EM_TOP)/final.png: $(EM_TOP)/final.def $(SYNC_LINK)/views/fhg_link.lef flow/image.py
 	$(call run,eco/em_1_2/fhg_top,image,DEF=$(EM_TOP)/final.def PNG=$@ EXTRA_LEFS="$(SYNC_LINK)/views/fhg_link.lef" \
-	  HIDE_CELLS="sg13g2_fill_*" klayout -zz -r flow/image.py)
+	  HIDE_CELLS="sg13g2_fill_* VIA_*" CELLS_ONLY=1 klayout -zz -r flow/image.py)
 
 .PHONY: eco-em
 eco-em: $(EM_TOP)/final.gds $(EM_TOP)/reports/final.typ.spef $(EM_TOP)/final.png
