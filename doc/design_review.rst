@@ -247,3 +247,71 @@ manual and the requirements.
        early, so a single far link is left out and the others are summed.
      - ``test=skew_30_5`` (one link 30.5 frames ahead of the latest)
      - fixed
+
+Review of release 1.2's electromigration plan
+---------------------------------------------
+
+The plan for release 1.2 was read against the process specification's current
+limits, the routed top of release 1.1 and the keep list of a metal-only ECO.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R20
+     - A 125 C rule that varies only the activation energy misses the current
+       exponent. With an exponent of 1, which can hold beside a via stack, the
+       limit at 125 C is 0.25 of the 105 C figure, so the partition's Metal1 rails
+       (0.25 at 105 C) and the top's ``VDD`` rail (0.23) stand at 1.0 and 0.92, and
+       a repair sized to 0.50 leaves the failing rail at 2.0 of that bound.
+     - serious
+     - The rule states both terms (an exponent of 2 and 0.9 eV, a factor of 0.50),
+       every result is also printed at the bound of 0.25, the parts over 1 there
+       are listed, and the repaired rail is brought to the level of the top's other
+       rails (0.25 at 105 C).
+     - ``make check-em`` failing on release 1.1's top at 125 C (run 29) and passing
+       on release 1.2's databases; the integration manual's tables at all three
+       ratios
+   * - R21
+     - A clock leaf with eight scan-flop sinks (2.94 fF each) and 20 fF of wire
+       switches 43.5 fF, but the extracted capacitance alone gives 20 fF. The
+       driver's single Via1 cut and narrow Metal1 pin are tighter than the Metal2
+       wire, and RMS current, about five times the average at the routed clock
+       slew, goes unjudged because the kit gives only DC figures.
+     - serious
+     - The charge is wire and pin capacitance, every segment and via of a net is
+       judged with the driver's pin and first via, one direction's average against
+       the 125 C limit, RMS against the 105 C figure as a stated stand-in, and the
+       peak is printed and not judged.
+     - ``make check-em-signal``, seen to fail with ``EM_SIGNAL_TOGGLE_SCALE=3``;
+       its results and the nets over the RMS stand-in in the integration manual
+   * - R22
+     - New grid shapes move signal wires, while netlist and placement are kept. A
+       rerouted net of release 1.1 met 200.5 against an antenna limit of 200, and
+       flat timing keeps +0.026 ns of setup and +0.006 ns of hold, so a net moved
+       at the wrong place could break either with no cell allowed to mend it.
+     - serious
+     - The nets that a shape would move are listed with their slack and antenna
+       ratio before it is drawn, and a site is used only where each keeps 50 ps of
+       setup and hold and a ratio under 180. An antenna is mended by a layer jump,
+       and if a cell is still needed the keep changes to logic and placement.
+     - the ECO's sites sessions (``eco/em_1_2/notes.rst``), flat timing and the
+       antenna check on release 1.2's top
+   * - R23
+     - The first suspected cause does not fit the grid: a ``VSS`` TopMetal2 strap
+       joins the strip's strap to the north straps within 30 um of the rail, and
+       the ``VDD`` rail at the same place reads 0.23. The keep list named layers
+       below Metal1, which compare nothing on a database that holds no wires there,
+       and the currents are taken at typical power and 1.20 V.
+     - minor
+     - The ``VSS`` stack and its TopVia2 are compared with the ``VDD`` ones first,
+       the keep uses the names of the release 1.1 configuration with the layers
+       that the ECO leaves alone, and the factor of 1.25 is stated to cover the
+       fast corner's 1.32 V.
+     - the cause in the integration manual and the ECO's notes; ``frozen`` of
+       ``signoff/fhg_top_em.toml``

@@ -1,6 +1,27 @@
 Lapwing-FHG release notes
 =========================
 
+Release 1.2
+-----------
+
+Release 1.2 shows the supply grid's electromigration margin at the operating
+temperature and changes nothing but metal of the top's supply grid. The process
+specification rates its DC current limits at 105 C, and the project now judges
+every part of both levels' grids and the signal nets against its own 125 C rule,
+0.50 of those limits by Black's equation with a current exponent of 2 and an
+activation energy of 0.9 eV (integration manual, section Electromigration). Release
+1.1's worst grid part, a top ``VSS`` Metal1 rail beside the CPRI strip's strap at the
+top of the partition column, stood at 1.58 of that rule. Release 1.2 makes the
+strip's ``VSS`` strap whole over the column and joins its top to the north region's
+TopMetal2 strap (``eco/em_1_2/notes.rst``), after which the rail reads 0.46 of the
+rule, as the top's other rails do. The function, the partition, every cell of the
+top and every wire below TopMetal1 are release 1.1's.
+
+Release 1.2 is run 30: one ``make -j3 signoff SIGNOFF_FLAGS=--record`` and ``make
+-j2 handoff`` from an empty build on a clean checkout of commit COMMIT30, and the
+``--release`` runs of ``signoff/fhg_link_sync.toml`` and ``signoff/fhg_top_em.toml``
+on that build (``runs/30_release_1_2.rst``).
+
 Release 1.1
 -----------
 
