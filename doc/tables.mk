@@ -1,7 +1,7 @@
 # integration manual tables from one build's databases, check outputs and
 # sign-off reports; RUN names that build's run in the manual
 B ?= build
-RUN ?= release 1.0, run 20 (the clean rebuild of commit 718a335)
+RUN ?= release 1.2, run 30 (the clean rebuild of commit b1fb090)
 DOC_WORK ?= build/doc_tables
 DOC_OPENROAD ?= openroad -no_init -threads 4 -exit
 

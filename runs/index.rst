@@ -113,3 +113,8 @@ Records:
 - ``28_release_1_1.rst``: release 1.1 from an empty build with every own check
   passing, the ``--release`` runs of both sync configurations, the hand-off and the
   integration manual's tables
+- ``29_release_1_1_rebuild.rst``: release 1.1 rebuilt from an empty build as the start
+  of release 1.2, and the grid check's 125 C rule failing on its top
+- ``30_release_1_2.rst``: release 1.2 from an empty build, the grid ECO of the top,
+  the signal-net check, the ``--release`` runs of ``fhg_link_sync`` and ``fhg_top_em``
+  and the hand-off

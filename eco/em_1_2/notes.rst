@@ -80,21 +80,29 @@ at work::
 Results
 -------
 
-On a copy of run 29's build (release 1.1 rebuilt from an empty build), with
-sign-off's IR scripts run again on the new database:
+Release 1.1's figures are those of run 29, and release 1.2's those of run 30, each
+the make's own sign-off runs and own checks from an empty build:
 
 ================================================  =============  =============
 figure                                            release 1.1    release 1.2
 ================================================  =============  =============
 ``VSS`` Metal1 at (25.4, 3409.6), 105 C            0.79           0.23
 the same at 125 C                                 1.58           0.46
-``VSS`` Metal1 at (32.3, 861.8), 105 C             0.39           0.23 or less
-worst top ``VSS`` part at the bound (0.25)        3.16           0.91
-IR drop ``VSS``, full load                        0.77%          0.70%
-IR drop ``VDD``, full load                        0.65%          0.65%
-new TopVia2 array, 105 C                          none           0.05 (9.35 mA in 20 cuts)
-signal nets routed again                          none           none
+``VSS`` Metal1 at (32.3, 861.8), 105 C             0.39           under 0.23
+worst part of the top at the bound (0.25)         3.16           0.93
+new TopVia2 array, 105 C                                         0.05 (9.35 mA)
+static IR drop ``VSS``, full load                 0.770%         0.70%
+static IR drop ``VDD``, full load                 0.648%         0.65%
+shift IR drop of the top, ``VSS``                 0.271%         0.249%
+signal nets routed again                                         none
+setup and hold of the moved nets                                 none moved
 ================================================  =============  =============
 
-The strip's strap now carries up to 9.45 mA on TopMetal1 (0.06 of its limit) from
-the north region down to the TopMetal2 strap at y = 3363 um.
+The strip's strap now carries up to 9.45 mA on TopMetal1 (0.06 of its 105 C limit)
+from the north region down to the TopMetal2 strap at y = 3363 um. Sign-off's
+``frozen`` check passes 19 of 19 items against release 1.1's top: ports, netlist,
+placement, clock tree, pins, pin order, outline, base layers and the wires, vias and
+fill of every layer from ``Cont`` to ``TopVia1``, with 0 cells added, removed,
+resized or moved and one net routed again, ``VSS``. DRC of the new top passes.
+Flat timing, the antenna check, stagger, scan, reset, hold buffers and utilization
+read as in release 1.1, since no signal wire moved (``runs/30_release_1_2.rst``).

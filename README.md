@@ -128,10 +128,10 @@ release notes (`doc/release_notes.rst`).
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from
 - `doc/integration.rst`: what chip integration must provide and may assume
 - `doc/design_review.rst`: the review findings and the test or run that covers each
-- `doc/release_notes.rst`: releases 1.1, 1.0.1 and 1.0, their runs, verdicts, figures
-  and open items
-- `eco/antenna_1_0_1/notes.rst` and `eco/sync_1_1/notes.rst`: the ECOs of releases
-  1.0.1 and 1.1, their method and results
+- `doc/release_notes.rst`: releases 1.2, 1.1, 1.0.1 and 1.0, their runs, verdicts,
+  figures and open items
+- `eco/antenna_1_0_1/notes.rst`, `eco/sync_1_1/notes.rst` and `eco/em_1_2/notes.rst`:
+  the ECOs of releases 1.0.1, 1.1 and 1.2, their method and results
 - `runs/`: the run table and a record of each run that decided something
 
 ## Tools
@@ -168,38 +168,40 @@ adds antenna diodes and runs the routed ECO stage, the closing stage, the sweep 
 fill, extraction, the partition views, the GDS and its picture under
 `build/eco/sync_1_1/fhg_link/`. `make eco-sync-top` writes release 1.0.1's routed top
 again in a database of its own, with a block property naming the release, and streams
-it with the new partition GDS under `build/eco/sync_1_1/fhg_top/`.
+it with the new partition GDS under `build/eco/sync_1_1/fhg_top/`. `make eco-em`
+lists the signal nets that release 1.2's grid shapes would move, with their slack and
+antenna ratio, draws the shapes on release 1.1's routed top, routes those nets again,
+and extracts, streams and pictures the result under `build/eco/em_1_2/fhg_top/`.
 
 `make check-reset`, `check-scan`, `check-stagger`, `check-hold-buffers`,
-`check-flat-timing`, `check-shift-ir`, `check-utilization`, `check-antenna` and
-`check-em` run the project's own checks, which cover what `signoff` does not.
+`check-flat-timing`, `check-shift-ir`, `check-utilization`, `check-antenna`,
+`check-em` and `check-em-signal` run the project's own checks, which cover what
+`signoff` does not.
 
 `make -j3 signoff` builds release 1.0's partition and top, the release 1.0.1 antenna
 ECO of the top, release 1.1's patched copy, its synthesis, cone ECO and partition
-views, and release 1.1's top. It then runs five parts, and each records its exit
-status:
+views, release 1.1's top and release 1.2's grid ECO of the top. It then runs five
+parts, and each records its exit status:
 
 | part | what runs |
 |---|---|
-| `fhg_link` | `signoff run signoff/fhg_link_sync.toml` on release 1.1's partition |
-| `fhg_top` | `signoff run signoff/fhg_top_sync.toml` on release 1.1's top, after the partition's sign-off, whose power it reads |
+| `fhg_link` | `signoff run signoff/fhg_link_sync.toml` on release 1.1's partition, which release 1.2 keeps |
+| `fhg_top` | `signoff run signoff/fhg_top_em.toml` on release 1.2's top, after the partition's sign-off, whose power it reads |
 | `checks` | `check-reset`, `check-scan`, `check-stagger`, `check-hold-buffers`, `check-shift-ir`, `check-utilization` and `check-antenna` |
 | `flat` | `check-flat-timing` on the netlists and parasitics that both sign-off runs wrote |
-| `em` | `check-em` on the grid currents of both sign-off runs and of the shift IR check |
+| `em` | `check-em` on the grid currents of both sign-off runs and of the shift IR check, and `check-em-signal` on the parasitics and activity of both sign-off runs |
 
 The make prints `signoff: PART exit status N` for each part and fails if any of them
 is not 0. With `-j3` the partition's sign-off runs beside the top's flow, and the own
 checks beside the top's sign-off. `SIGNOFF_FLAGS` passes options to both sign-off
 runs, for example `--record` to renew their rows in `runs/signoff.csv`. The own
 checks read release 1.1's partition (`build/eco/sync_1_1/fhg_link/`) and release
-1.0.1's routed top (`build/eco/antenna_1_0_1/fhg_top/`), which release 1.1 keeps,
-and the antenna check reads the top's GDS streamed with the new partition. The
-configurations of releases 1.0 and 1.0.1 stay in `signoff/` for their records, and
-`make signoff` does not run them. The duration of run 28 is not recorded (its record
-gives the start only). Release 1.0.1's `make -j3 signoff` (run 22), which built
-neither of release 1.1's ECOs, took 3 h 16 min. The make runs outside CI. `make
-doc-tables` writes the integration manual's tables from a build, reading each
-level's last database and sign-off run.
+1.2's top (`build/eco/em_1_2/fhg_top/`), and the antenna check reads the top's GDS
+streamed with the partition. The configurations of releases 1.0, 1.0.1 and 1.1 stay
+in `signoff/` for their records, and `make signoff` does not run them. The last run
+from an empty build, run 30, took RUN30_TIME on 15 cores. The make runs outside CI.
+`make doc-tables` writes the integration manual's tables from a build, reading each
+level's last database and sign-off run and the electromigration checks' results.
 
 `make handoff` writes the hard-macro views of both levels under `build/handoff/`
 from the final databases, and reads each back once (OpenROAD for LEF, Liberty,
@@ -222,6 +224,5 @@ written SDC and with its source and fails unless worst setup, worst hold and the
 unconstrained endpoints agree (`build/handoff/readback.log`).
 
 The partition's views and GDS are those of release 1.1's ECO partition, the same
-views that the top is timed with. The top's netlist, parasitics and timing views
-come from release 1.0.1's routed top, which release 1.1 keeps, and its GDS is the
-one streamed with the new partition.
+views that the top is timed with. The top's netlist, parasitics, timing views and
+GDS come from release 1.2's top.
