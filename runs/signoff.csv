@@ -66,6 +66,24 @@ fhg_top_antenna,setup_slack_ns,0.169042
 fhg_top_antenna,synth_cells,13259
 fhg_top_antenna,timed_endpoints,29601
 fhg_top_antenna,wire_length_um,2.12583e+06
+fhg_top_em,bench_cycles,20875
+fhg_top_em,bench_downlink_samples_per_kcycle,888.9
+fhg_top_em,bench_synced_ns,71674.5
+fhg_top_em,bench_uplink_samples_per_kcycle,888.9
+fhg_top_em,cell_area_um2,489991
+fhg_top_em,core_area_um2,8.88122e+06
+fhg_top_em,die_area_um2,9.03052e+06
+fhg_top_em,die_aspect,1.9954
+fhg_top_em,excepted_endpoints,12
+fhg_top_em,exceptions,22
+fhg_top_em,hold_slack_ns,0.01868
+fhg_top_em,max_delays_ns,21.7014
+fhg_top_em,period_ns,7.2338
+fhg_top_em,power_mw,129.078
+fhg_top_em,setup_slack_ns,0.169042
+fhg_top_em,synth_cells,13259
+fhg_top_em,timed_endpoints,29601
+fhg_top_em,wire_length_um,2.12583e+06
 fhg_top_sync,bench_cycles,20875
 fhg_top_sync,bench_downlink_samples_per_kcycle,888.9
 fhg_top_sync,bench_synced_ns,71674.5
