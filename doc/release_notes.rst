@@ -18,9 +18,62 @@ rule, as the top's other rails do. The function, the partition, every cell of th
 top and every wire below TopMetal1 are release 1.1's.
 
 Release 1.2 is run 30: one ``make -j3 signoff SIGNOFF_FLAGS=--record`` and ``make
--j2 handoff`` from an empty build on a clean checkout of commit COMMIT30, and the
+-j2 handoff`` from an empty build on a clean checkout of commit b1fb090, and the
 ``--release`` runs of ``signoff/fhg_link_sync.toml`` and ``signoff/fhg_top_em.toml``
-on that build (``runs/30_release_1_2.rst``).
+on that build (``runs/30_release_1_2.rst``). The make's own sign-off runs gave
+``SIGNOFF PASS fhg_link_sync: 29 passed`` and ``SIGNOFF PASS fhg_top_em: 30 passed``,
+and every part of it ended with exit status 0.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 26 74
+
+   * - item
+     - state
+   * - the 125 C rule
+     - Written in the specification (section Power) and the integration manual
+       (section Electromigration) with the equation, its terms, the kit's rating
+       conditions and the bound of 0.25. ``checks/em_rule.py`` holds it for both
+       checks.
+   * - grid check
+     - ``make check-em`` prints every part's worst ratio at 105 C, at 125 C and at
+       the bound and fails over 1 at 125 C. On release 1.1's top (run 29) it fails
+       on the ``VSS`` Metal1 rail at 1.58. On release 1.2 every part of both levels
+       is under 1 at 125 C, worst 0.51 on the partition's ``VSS`` Metal1 rails and
+       0.46 at the top. One partition rail part stands at 1.02 at the bound.
+   * - signal check
+     - ``make check-em-signal`` judges 322 clock and 355 data nets of the partition
+       and 1,227 clock and 340 data nets of the top. Every average is under 1 at
+       125 C (worst 0.40). RMS current exceeds the 105 C DC figure, the stand-in
+       for the RMS limit that the kit does not give, on 14 clock nets of the
+       partition and 22 of the top (worst 2.03, a clock driver's 0.16 um Metal1
+       pin). Those nets are listed with their figures in
+       ``checks/em_signal_listed.csv``, and the check fails on any miss that is not
+       listed. ``EM_SIGNAL_TOGGLE_SCALE=3`` shows it fail.
+   * - grid ECO of the top
+     - The CPRI strip's ``VSS`` strap made whole across the three channels and
+       joined at the top of the column to the north region's TopMetal2 strap with
+       one TopVia2 array (``eco/em_1_2/notes.rst``). No signal net lay within
+       spacing of the new shapes, so none was routed again. ``frozen`` passes 19 of
+       19 items against release 1.1's top, with every layer from ``Cont`` to
+       ``TopVia1`` unchanged and one net routed again, ``VSS``. The rail reads 0.23
+       of the 105 C figure, as the top's other rails do, and the top's ``VSS`` drop
+       falls from 0.770% to 0.704%.
+   * - sign-off
+     - ``SIGNOFF PASS fhg_top_em: 30 passed`` (setup +0.169 ns, hold +0.019 ns,
+       129.1 mW) and ``SIGNOFF PASS fhg_link_sync: 29 passed``, unchanged from
+       release 1.1.
+   * - own checks
+     - All pass on the release 1.2 databases: four-state reset, scan shift through
+       all 20 chains, stagger (6.612 ns slow, 7.349 ns fast), hold buffers (2.22%
+       and 3.96%), shift IR (0.080% and 0.249%), utilization (54.20% and 54.80%),
+       antenna at both levels, flat timing in 16 of 16 sessions (setup +0.026 ns,
+       hold +0.006 ns) and both electromigration checks.
+   * - pending
+     - ``antenna_partition_edges`` (``tool:``, tried again with signoff 1.6d, whose
+       antenna check still notes the partition's inputs unchecked) and ``em_125C``,
+       which stays because of the RMS stand-in's 36 listed clock nets.
+
 
 Release 1.1
 -----------
@@ -129,6 +182,116 @@ The top keeps release 1.0.1's layout and is timed with the new partition views
    * - pending
      - ``antenna_partition_edges`` (``tool:``) and ``em_125C`` stand as in release
        1.0.1; the worst rail reads 0.79 of its 105 C limit in release 1.1.
+
+Release 1.1 figures
+^^^^^^^^^^^^^^^^^^^
+
+The figures of release 1.1 as the README gave them while it was the current release.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 22 22 44 12
+
+   * - target
+     - limit
+     - measured
+     - run
+   * - core clock, setup at the slow corner
+     - no negative slack
+     - partition +0.151 ns, top +0.169 ns
+     - 28
+   * - hold, slow and fast corners, every mode
+     - no negative slack
+     - partition +0.029 ns, top +0.019 ns
+     - 28
+   * - flat timing across the hierarchy
+     - no negative slack
+     - setup +0.026 ns (func and bist, slow), hold +0.006 ns (fast, the top's own paths) and +0.048 ns in a partition group's capture, 16 of 16 sessions
+     - 28, own check
+   * - uplink throughput
+     - at least 888 samples per 1000 cycles
+     - 888.9 (bench ``test=workload``)
+     - 28
+   * - downlink throughput
+     - at least 888 samples per 1000 cycles
+     - 888.9 (bench ``test=workload``)
+     - 28
+   * - uplink latency
+     - at most 9 cycles
+     - 8 cycles, held by an assertion in ``fhg_top`` in every bench run
+     - 28
+   * - cells
+     - partition 15,000 and top 13,000 planned, corrected to the first synthesis (4,298 and 13,243)
+     - partition 4,436 at synthesis of the patched RTL (4,432 in sign-off's row), 456 added and 114 removed by the layout ECO; top 13,259
+     - 01, 28
+   * - utilization
+     - partition 53%, top 52%
+     - partition 54.20%, top 54.80% routed (own check allows 3 points)
+     - 28, own check
+   * - outline
+     - partition about 1.5:1 wide, top about 2:1 tall
+     - 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2, unchanged by the ECO
+     - 20, 28
+   * - static IR drop, full load
+     - 0.4% partition, 1.2% top at the measured power
+     - partition 0.118% (VSS) at 20.5 mW, top 0.648% VDD and 0.770% VSS at 129.1 mW
+     - 28
+   * - static IR drop, shift
+     - the same shares at 1.25 times shift power
+     - partition 0.080% (VDD), top 0.271% (VSS) at 1.25 times the 30.5 mW shift power
+     - 28, own check
+   * - supply taps
+     - three a rail north and three south
+     - six a rail on slotted TopMetal2 bars, held by the CI check
+     - 20
+   * - hold buffers
+     - under 10% of cell area
+     - partition 2.22%, top 3.96%
+     - 28, own check
+   * - shift stagger
+     - at least 6 ns between groups, both corners
+     - 6.612 ns slow, 7.349 ns fast, every term within its share
+     - 28, own check
+   * - scan shift
+     - every chain flushed
+     - 20 chains, 283 flops on each partition's chain that holds the deframer
+     - 28, own check
+   * - reset
+     - no control output unknown after reset
+     - pass on the final netlists
+     - 28, own check
+   * - DRC and LVS
+     - clean
+     - clean at both levels
+     - 28
+   * - frozen layout
+     - ports, pins, pin order and outline kept, and the top's layout kept
+     - partition 0 changes of each, top 22 of 22 items with 0 changes
+     - 28
+   * - antennas across the partitions' edges
+     - no violation of the kit's rule
+     - clean at both levels with the stricter deck
+     - 28, own check
+   * - electromigration, taps and grid
+     - under the process specification's DC limits at 1.25 times full-load and shift power
+     - 0.79 of the 105 C limit (a top VSS Metal1 rail), 0.11 on taps, bars, straps and via arrays
+     - 28, own check
+   * - testbench on RTL
+     - every run passes
+     - 12 of 12 runs at both levels
+     - ``--only``, 28
+   * - gate-level runs on the final netlists
+     - every run passes
+     - partition 24 of 24 on the ECO netlist, top every run
+     - 28
+   * - coverage
+     - 90% of lines and branches
+     - partition 97.2% and 95.5%, top 99.0% and 97.4%
+     - ``--only``, 28
+   * - mutants
+     - 26 of 30, 14 of 20 in control
+     - 28 of 30 at both levels, 18 of 20 in control in the partition and 19 of 20 at the top
+     - ``--only``, 28
 
 Runs before the release
 ^^^^^^^^^^^^^^^^^^^^^^^

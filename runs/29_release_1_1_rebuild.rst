@@ -1,5 +1,5 @@
 Run 29: release 1.1 rebuilt as the start of release 1.2
-======================================================
+=======================================================
 
 ``make -j3 signoff`` on a clean checkout of commit dd03a14 (release 1.1 as recorded by
 run 28) with ``build/`` linked to an empty folder under ``/var/cache``, from 15:54 to

@@ -165,8 +165,10 @@ if {$step eq "sites"} {
     # via's 20 counts alike
     set ratio 0.0
     set value {}
+    set gates 0
     set file [open $antenna_report]
     foreach line [split [read $file] \n] {
+      if {[regexp {^\s*Pin:} $line]} { incr gates; continue }
       if {[regexp {area ratio:\s+([0-9.]+)} $line -> value]} continue
       if {[regexp {Required ratio:\s+([0-9.]+)} $line -> limit]} {
         if {$value eq {}} { error "eco: unparsed antenna report line for $name: $line" }
@@ -175,6 +177,12 @@ if {$step eq "sites"} {
       }
     }
     close $file
+    # A net whose gates lie inside a macro, such as a partition input, gets no
+    # ratio from the abstract, so its site cannot be judged.
+    if {$gates == 0} {
+      puts "eco: FAIL $name has no gate that check_antennas reads, so its antenna ratio is unknown"
+      incr failed
+    }
     set setup [dict get $figures setup]
     set hold [dict get $figures hold]
     puts $report [format "%s %.3f %.3f %.1f" $name $setup $hold $ratio]

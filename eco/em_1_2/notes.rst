@@ -1,5 +1,5 @@
 Release 1.2, supply grid of the CPRI strip
-=========================================
+==========================================
 
 Release 1.2 changes only metal of the top's supply grid. The partition, every cell of
 the top, its signal wires and every layer below TopMetal1 stay as in release 1.1. The
@@ -35,16 +35,16 @@ Change
 
 ``grid.tcl`` adds ``VSS`` metal only:
 
-==============================  ==============================================  =========
-shape                           where (um)                                      layer
-==============================  ==============================================  =========
-strip strap across channel 0-1  x 19.6 to 29.6, y 846.35 to 862.21              TopMetal1
-strip strap across channel 1-2  x 19.6 to 29.6, y 1700.63 to 1716.49            TopMetal1
-strip strap across channel 2-3  x 19.6 to 29.6, y 2554.91 to 2570.77            TopMetal1
-strip strap north of the column x 19.6 to 29.6, y 3409.19 to 3427.00            TopMetal1
-north TopMetal2 strap, west     x 19.6 to 36.08, y 3419.0 to 3427.0             TopMetal2
-via array at the crossing       (24.6, 3423.0), 20 cuts as at every crossing    TopVia2
-==============================  ==============================================  =========
+===============================  ==============================================  =========
+shape                            where (um)                                      layer
+===============================  ==============================================  =========
+strip strap across channel 0-1   x 19.6 to 29.6, y 846.35 to 862.21              TopMetal1
+strip strap across channel 1-2   x 19.6 to 29.6, y 1700.63 to 1716.49            TopMetal1
+strip strap across channel 2-3   x 19.6 to 29.6, y 2554.91 to 2570.77            TopMetal1
+strip strap north of the column  x 19.6 to 29.6, y 3409.19 to 3427.00            TopMetal1
+north TopMetal2 strap, west      x 19.6 to 36.08, y 3419.0 to 3427.0             TopMetal2
+via array at the crossing        (24.6, 3423.0), 20 cuts as at every crossing    TopVia2
+===============================  ==============================================  =========
 
 The strip's ``VSS`` strap is then one strap over the full height of the column, and
 at its top it joins the north region's TopMetal2 strap as every other crossing
@@ -70,12 +70,27 @@ no slack or antenna ratio changes. Sign-off's frozen check counts one net routed
 again, ``VSS``, and 0 changes on every layer from ``Cont`` to ``TopVia1``.
 ``EM_EXTRA_SHAPE=TopMetal1:1300:2000:1320:2010`` adds a probe shape to the sites
 sessions only, over routed signal wires in the east region, and shows the listing
-at work::
+at work (on run 29's build)::
 
    eco: 3 signal nets within spacing of the new shapes: net15746 net16131 net16122
    eco: func net net15746 setup 2.431 ns hold 0.931 ns antenna ratio 107.1 of 200
    eco: func net net16131 setup 0.631 ns hold 0.951 ns antenna ratio 28.8 of 200
    eco: func net net16122 setup 0.627 ns hold 1.072 ns antenna ratio 30.4 of 200
+
+A probe shape over a wire of ``net18986``, which carries the top's worst hold path in
+``shift`` (+0.019 ns, fast) into a partition input, shows the session fail::
+
+   $ EM_EXTRA_SHAPE=Metal3:31.0:415.6:32.0:416.0 ECO_STEP=sites ECO_MODE=shift ... eco/em_1_2/grid.tcl
+   eco: 1 signal nets within spacing of the new shapes: net18986
+   eco: FAIL net18986 has no gate that check_antennas reads, so its antenna ratio is unknown
+   eco: shift net net18986 setup 35.600 ns hold 0.019 ns antenna ratio 0.0 of 200
+   eco: FAIL net18986 would keep less than 50 ps of setup or hold or an antenna ratio of 180 or more
+
+A net whose gates lie inside a macro gets no ratio from the abstracts that
+``check_antennas`` reads, so such a net fails the session rather than passing at 0.
+That rule was added after run 30. On run 30's build the four sessions of the changed
+script give a database and DEF byte for byte equal to run 30's, since no net was
+listed there.
 
 Results
 -------
@@ -88,11 +103,11 @@ figure                                            release 1.1    release 1.2
 ================================================  =============  =============
 ``VSS`` Metal1 at (25.4, 3409.6), 105 C            0.79           0.23
 the same at 125 C                                 1.58           0.46
-``VSS`` Metal1 at (32.3, 861.8), 105 C             0.39           under 0.23
+``VSS`` Metal1 at (32.3, 861.8), 105 C             0.39           at most 0.23
 worst part of the top at the bound (0.25)         3.16           0.93
 new TopVia2 array, 105 C                                         0.05 (9.35 mA)
-static IR drop ``VSS``, full load                 0.770%         0.70%
-static IR drop ``VDD``, full load                 0.648%         0.65%
+static IR drop ``VSS``, full load                 0.770%         0.704%
+static IR drop ``VDD``, full load                 0.648%         0.648%
 shift IR drop of the top, ``VSS``                 0.271%         0.249%
 signal nets routed again                                         none
 setup and hold of the moved nets                                 none moved

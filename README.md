@@ -10,88 +10,83 @@ downlink it plays eCPRI messages out of a playout buffer to all four CPRI framer
 lockstep. Registers are on AXI4-Lite. The design has 20 two-port 256x32 SRAMs, full
 scan with five staggered shift clocks, and a March C- memory BIST.
 
-![fhg_top after routing](doc/images/fhg_top_final.png)
+![fhg_top of release 1.2 after routing](doc/images/fhg_top_em_final.png)
 
-The picture shows the routed top of run 20 (the same layout as run 19's), with the
-four partitions in a column on the west edge and the playout SRAM column at
-mid-height in the east, and the top's cells and fill around them. Release 1.0.1 adds
-six antenna diodes to this layout, and release 1.1 keeps it. The routed partition of
-release 1.0 is in `doc/images/fhg_link_final.png`, and release 1.1's routed ECO
-partition of run 28 in `doc/images/fhg_link_sync_final.png`.
+The picture shows release 1.2's routed top (run 30) with the filler, the grid's via
+stacks and the top's own wires left out. The four partitions stand in a column on the
+west edge, with 30 um channels between them and the CPRI buffer strip along their west
+side. The playout SRAM column is at mid-height in the east, and the top's cells fill
+the region east of the column and north of it. The routed partition of release 1.1 is
+in `doc/images/fhg_link_sync_final.png`, and release 1.0's top and partition in
+`doc/images/fhg_top_final.png` and `doc/images/fhg_link_final.png`.
 
 Both outlines are fixed. The partition's core is 1190.88 x 808.92 um and the top's
 2107.20 x 4214.70 um, each derived in its floorplan script and in the specification.
 
-## Release 1.1
+## Release 1.2
 
-Release 1.1 changes the deframer's hyperframe sync. The deframer rides through two
-bad expected K28.5 in a row and confirms each new position one hyperframe later, so
-a single line error on a K28.5 costs no samples. Acquisition takes one hyperframe
-longer (up to 133.6 us after the words start). A false K28.5 in sync still costs the
-rest of its hyperframe, a word slip still costs one hyperframe to reacquire, and the
-third bad K28.5 in a row costs 513 basic frames (integration manual, section Known
-limitations). The ports, the register map and the uplink latency do not change. The
-testbench gains the sync cases and checks `ALIGN_STATUS` against the models' sync
-and join state.
+Release 1.2 shows the supply grid's electromigration margin at the operating
+temperature of 125 C and changes nothing but metal of the top's supply grid. The
+process specification rates its DC current limits at 105 C. The project's rule takes
+0.50 of them at 125 C, by Black's equation with a current exponent of 2 and an
+activation energy of 0.9 eV, an engineering estimate that is not the kit's, and every
+result is also given at the bound of 0.25 that an exponent of 1 would give
+(integration manual, section Electromigration). `make check-em` judges every tap,
+bar, strap, rail, pin and via of both levels' grids at 1.25 times full-load and shift
+power, and `make check-em-signal` judges every clock net and the data nets of largest
+switched charge, wire by wire and via by via, with the driver's pin and first via.
 
-The release is built as ECOs on release 1.0.1's databases. Its RTL, model and
-testbench change is a patch (`eco/sync_1_1/deframer_sync.patch`) that make applies
-to a copy, so release 1.0's sources stay as they are. The partition's layout is a
-functional ECO on release 1.0.1's routed partition, in which only the changed cones
-are replaced and the new registers join a scan chain on clean clock leaves. Its
-ports, pins, pin order, outline and LEF are kept. The top is release 1.0.1's routed
-top, timed with the new partition views and streamed with the new partition GDS.
+Release 1.1's worst grid part, the top's `VSS` Metal1 rail at (25.4, 3409.6) um, stood
+at 1.58 of the 125 C rule. The CPRI strip's `VSS` strap was drawn in one piece beside
+each partition, and its top end met the north region's grid only through that rail.
+Release 1.2 makes the strap whole over the column and joins its top to the north
+region's first `VSS` TopMetal2 strap, with TopMetal1, TopMetal2 and one TopVia2 array
+on release 1.1's routed top (`eco/em_1_2/notes.rst`). No signal net lay within
+spacing of the new shapes, so none was routed again, and no cell was added, removed,
+resized or moved. The function, the partition, every cell of the top and every wire
+below TopMetal1 are release 1.1's.
 
 ### Status
 
-Release 1.1 is run 28 and is signed off. One `make -j3 signoff
-SIGNOFF_FLAGS=--record` and `make -j2 handoff` from an empty `build/` on a clean
-checkout of commit b1c9f64 gave `SIGNOFF PASS fhg_link_sync: 29 passed` and
-`SIGNOFF PASS fhg_top_sync: 30 passed`, every own check passed on the ECO
-databases, and the hand-off read back clean (`handoff: 53 views read back, 53 files
-name no path outside the hand-off folder, 33 SDC timings equal their sources, 0
-failed`). The `--release` runs of `signoff/fhg_link_sync.toml` and
-`signoff/fhg_top_sync.toml` on that build, after the recorded rows were committed,
-gave `SIGNOFF PASS fhg_link_sync: 31 passed` and `SIGNOFF PASS fhg_top_sync: 32
-passed`, and the same again at commit 2b4b739 (`runs/28_release_1_1.rst`). The
-integration manual's tables are run 28's.
+Release 1.2 is run 30 and is signed off. One `make -j3 signoff
+SIGNOFF_FLAGS=--record` from an empty `build/` on a clean checkout of commit b1fb090
+(17:52 to 19:16) gave `SIGNOFF PASS fhg_link_sync: 29 passed` and `SIGNOFF PASS
+fhg_top_em: 30 passed`, and all five parts of the make ended with exit status 0, so
+every own check passed on the release 1.2 databases. RELEASE_AND_HANDOFF
 
 ### Figures
 
 | target | limit | measured | run |
 |---|---|---|---|
-| core clock, setup at the slow corner | no negative slack | partition +0.151 ns, top +0.169 ns | 28 |
-| hold, slow and fast corners, every mode | no negative slack | partition +0.029 ns, top +0.019 ns | 28 |
-| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func and bist, slow), hold +0.006 ns (fast, the top's own paths) and +0.048 ns in a partition group's capture, 16 of 16 sessions | 28, own check |
-| uplink throughput | at least 888 samples per 1000 cycles | 888.9 (bench `test=workload`) | 28 |
-| downlink throughput | at least 888 samples per 1000 cycles | 888.9 (bench `test=workload`) | 28 |
-| uplink latency | at most 9 cycles | 8 cycles, held by an assertion in `fhg_top` in every bench run | 28 |
-| cells | partition 15,000 and top 13,000 planned, corrected to the first synthesis (4,298 and 13,243) | partition 4,436 at synthesis of the patched RTL (4,432 in sign-off's row), 456 added and 114 removed by the layout ECO; top 13,259 | 01, 28 |
-| utilization | partition 53%, top 52% | partition 54.20%, top 54.80% routed (own check allows 3 points) | 28, own check |
-| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2, unchanged by the ECO | 20, 28 |
-| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% (VSS) at 20.5 mW, top 0.648% VDD and 0.770% VSS at 129.1 mW | 28 |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.080% (VDD), top 0.271% (VSS) at 1.25 times the 30.5 mW shift power | 28, own check |
+| core clock, setup at the slow corner | no negative slack | partition +0.151 ns, top +0.169 ns | 30 |
+| hold, slow and fast corners, every mode | no negative slack | partition +0.029 ns, top +0.019 ns | 30 |
+| flat timing across the hierarchy | no negative slack | setup +0.026 ns (func and bist, slow), hold +0.006 ns (fast, the top's own paths) and +0.048 ns in a partition group's capture, 16 of 16 sessions | 30, own check |
+| uplink and downlink throughput | at least 888 samples per 1000 cycles | 888.9 each (bench `test=workload`) | 30 |
+| uplink latency | at most 9 cycles | 8 cycles, held by an assertion in `fhg_top` in every bench run | 30 |
+| cells | partition 15,000 and top 13,000 planned, corrected to the first synthesis (4,298 and 13,243) | partition 4,432 and top 13,259 at synthesis; release 1.2 adds no cell | 01, 30 |
+| utilization | partition 53%, top 52% | partition 54.20%, top 54.80% routed (own check allows 3 points) | 30, own check |
+| outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2 | 20, 30 |
+| static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% (`VSS`) at 20.5 mW, top 0.648% `VDD` and 0.704% `VSS` at 129.1 mW | 30 |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.080% (`VDD`), top 0.249% (`VSS`) | 30, own check |
 | supply taps | three a rail north and three south | six a rail on slotted TopMetal2 bars, held by the CI check | 20 |
-| hold buffers | under 10% of cell area | partition 2.22%, top 3.96% | 28, own check |
-| shift stagger | at least 6 ns between groups, both corners | 6.612 ns slow, 7.349 ns fast, every term within its share | 28, own check |
-| scan shift | every chain flushed | 20 chains, 283 flops on each partition's chain that holds the deframer | 28, own check |
-| reset | no control output unknown after reset | pass on the final netlists | 28, own check |
-| DRC and LVS | clean | clean at both levels | 28 |
-| frozen layout | ports, pins, pin order and outline kept, and the top's layout kept | partition 0 changes of each, top 22 of 22 items with 0 changes | 28 |
-| antennas across the partitions' edges | no violation of the kit's rule | clean at both levels with the stricter deck | 28, own check |
-| electromigration, taps and grid | under the process specification's DC limits at 1.25 times full-load and shift power | 0.79 of the 105 C limit (a top VSS Metal1 rail), 0.11 on taps, bars, straps and via arrays | 28, own check |
-| testbench on RTL | every run passes | 12 of 12 runs at both levels | `--only`, 28 |
-| gate-level runs on the final netlists | every run passes | partition 24 of 24 on the ECO netlist, top every run | 28 |
-| coverage | 90% of lines and branches | partition 97.2% and 95.5%, top 99.0% and 97.4% | `--only`, 28 |
-| mutants | 26 of 30, 14 of 20 in control | 28 of 30 at both levels, 18 of 20 in control in the partition and 19 of 20 at the top | `--only`, 28 |
+| electromigration, grid | every part under 1 at the 125 C rule at 1.25 times full-load and shift power | worst 0.51 at 125 C (partition `VSS` Metal1, 0.25 of the 105 C figure), top 0.46; at the bound one partition rail part at 1.02 | 30, own check |
+| electromigration, signal nets | average under 1 at the 125 C rule; RMS against the 105 C figure as a stand-in | worst average 0.40 at 125 C (a top clock driver's pin); RMS over the stand-in on 36 clock nets, worst 2.03, each listed | 30, own check |
+| hold buffers | under 10% of cell area | partition 2.22%, top 3.96% | 30, own check |
+| shift stagger | at least 6 ns between groups, both corners | 6.612 ns slow, 7.349 ns fast | 30, own check |
+| scan shift | every chain flushed | 20 chains, 283 flops on each partition's chain that holds the deframer | 30, own check |
+| reset | no control output unknown after reset | pass on the final netlists | 30, own check |
+| DRC and LVS | clean | clean at both levels | 30 |
+| frozen layout | the top's ports, netlist, placement, clock tree, pins, pin order, outline and base layers kept, and every layer below TopMetal1 | 19 of 19 items with 0 changes, one net routed again (`VSS`); partition's ports, pins, pin order and outline kept | 30 |
+| antennas across the partitions' edges | no violation of the kit's rule | clean at both levels with the stricter deck | 30, own check |
+| testbench on RTL | every run passes | 12 of 12 runs at both levels | 30 |
+| gate-level runs | every run passes | the 12 runs on the synthesized and on the final netlist, 24 of 24 at both levels | 30 |
+| coverage | 90% of lines and branches | partition 97.2% and 95.5%, top 99.0% and 97.4% | 30 |
+| mutants | 26 of 30, 14 of 20 in control | 28 of 30 at both levels, 18 of 20 in control in the partition and 19 of 20 at the top | 30 |
 
-Run 01 is the first synthesis at commit dcc269f. Run 20 is the `make -j3 signoff`
-of commit 43ca6a0 (with the flow of 83fc5e3) that built release 1.0, and run 28 the
-`make -j3 signoff` of commit b1c9f64 that built release 1.1. A figure marked "own
-check" comes from the project's check, not from sign-off. The counts marked
-`--only` come from `signoff run signoff/fhg_*_sync.toml --only
-design,bench,mutants,coverage` on the patched RTL (`eco/sync_1_1/notes.rst`,
-section Results), and run 28's sign-off runs passed the same checks at both levels.
+Run 01 is the first synthesis at commit dcc269f, run 20 the `make -j3 signoff` of
+commit 43ca6a0 that built release 1.0, and run 30 the `make -j3 signoff` of commit
+b1fb090 that built release 1.2. A figure marked "own check" comes from the project's
+check, not from sign-off.
 
 ### Open items
 
@@ -99,27 +94,27 @@ Two rows stand in `signoff/pending`:
 
 | row | reason |
 |---|---|
-| `antenna_partition_edges` | This is a `tool:` row. Sign-off's antenna check reads the partition's abstract, which carries no gate area, so it cannot see the gates across a partition's edge. The project's check (`make check-antenna`, a stricter copy of the kit's deck on the partition GDS and on the top GDS with the partitions in it) stands in. |
-| `em_125C` | The process specification gives its DC current limits for 105 C only, so `make check-em` judges at those (0.79 of the limit at the worst in run 28). An estimate by Black's equation that is not the kit's would put the worst rail at 1.4 to 1.6 of a 125 C limit. |
+| `antenna_partition_edges` | This is a `tool:` row. Sign-off's antenna check reads the partition's abstract, which carries no gate area, so it cannot see the gates across a partition's edge; signoff 1.6d still notes that the inputs of `fhg_link` are not checked for want of gate area in the LEF. The project's check (`make check-antenna`, a stricter copy of the kit's deck on the partition GDS and on the top GDS with the partitions in it) stands in and passes. |
+| `em_125C` | The 125 C rule is the project's estimate, not the kit's. Every grid part and every signal net's average current is under 1 at it, but the kit gives no RMS limit, and 36 clock nets exceed the 105 C DC figure that the signal check takes as a stand-in for one (worst 2.03 on the driver pin of `sram_clock_feeder_net` at the top). Their driver pins are cell metal and the partition is kept as release 1.1, so a metal-only change cannot mend them, and they are listed with their figures in `checks/em_signal_listed.csv` and the integration manual. |
 
 Other open items:
 
-- `fanout4701`, a buffer of the ECO's repair on the BIST address net, drives about
-  1.3 mm of wire round the SRAM stack as a `sg13g2_buf_1`. It met its limits in run
-  28, but the ECO's estimates see none of the detour, and a change of the patch's
-  placement can break it again (`eco/sync_1_1/notes.rst`, section Open).
-- The bench's model publishes a frame at its last word, while the RTL withdraws
-  it when sync is lost in the next three cycles. The cases keep such a frame out of
-  the sum that is read. A loss at that point on every link at once would leave a
-  decision in the model that the RTL never makes.
-- With the hand-off views the partition reads +0.082 ns of setup at the slow corner
-  and +0.0045 ns of hold at fast, where its sign-off reads +0.151 ns and +0.029 ns.
-  The top reads +0.026 ns and +0.006 ns. No check fails on this (run 28).
+- At the bound of 0.25, one part of the partition's `VSS` Metal1 rails stands at 1.02
+  (integration manual, section Electromigration).
+- `fanout4701`, a buffer of release 1.1's repair on the BIST address net, drives
+  about 1.3 mm of wire round the SRAM stack as a `sg13g2_buf_1`. It meets its limits,
+  but the ECO's estimates see none of the detour (`eco/sync_1_1/notes.rst`, section
+  Open).
+- The bench's model publishes a frame at its last word, while the RTL withdraws it
+  when sync is lost in the next three cycles. The cases keep such a frame out of the
+  sum that is read. A loss at that point on every link at once would leave a decision
+  in the model that the RTL never makes.
+- HANDOFF_FINDING
 
 ## Older releases
 
-Releases 1.0 and 1.0.1, with their runs, figures and findings, are described in the
-release notes (`doc/release_notes.rst`).
+Releases 1.0, 1.0.1 and 1.1, with their runs, figures and findings, are described in
+the release notes (`doc/release_notes.rst`).
 
 ## Documents
 
@@ -199,7 +194,7 @@ checks read release 1.1's partition (`build/eco/sync_1_1/fhg_link/`) and release
 1.2's top (`build/eco/em_1_2/fhg_top/`), and the antenna check reads the top's GDS
 streamed with the partition. The configurations of releases 1.0, 1.0.1 and 1.1 stay
 in `signoff/` for their records, and `make signoff` does not run them. The last run
-from an empty build, run 30, took RUN30_TIME on 15 cores. The make runs outside CI.
+from an empty build, run 30, took 1 h 24 min on 15 cores. The make runs outside CI.
 `make doc-tables` writes the integration manual's tables from a build, reading each
 level's last database and sign-off run and the electromigration checks' results.
 
