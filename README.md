@@ -52,7 +52,13 @@ Release 1.2 is run 30 and is signed off. One `make -j3 signoff
 SIGNOFF_FLAGS=--record` from an empty `build/` on a clean checkout of commit b1fb090
 (17:52 to 19:16) gave `SIGNOFF PASS fhg_link_sync: 29 passed` and `SIGNOFF PASS
 fhg_top_em: 30 passed`, and all five parts of the make ended with exit status 0, so
-every own check passed on the release 1.2 databases. RELEASE_AND_HANDOFF
+every own check passed on the release 1.2 databases. The `--release` runs of
+`signoff/fhg_link_sync.toml` and `signoff/fhg_top_em.toml` on that build, with the lock
+in reach and the recorded rows committed (74b5c6c), gave `SIGNOFF PASS fhg_link_sync:
+31 passed` and `SIGNOFF PASS fhg_top_em: 32 passed`, and `make -j2 handoff` read
+release 1.2's views back clean (`handoff: 53 views read back, 53 files name no path
+outside the hand-off folder, 33 SDC timings equal their sources, 0 failed`). The
+integration manual's tables are run 30's (`runs/30_release_1_2.rst`).
 
 ### Figures
 
@@ -109,7 +115,9 @@ Other open items:
   when sync is lost in the next three cycles. The cases keep such a frame out of the
   sum that is read. A loss at that point on every link at once would leave a decision
   in the model that the RTL never makes.
-- HANDOFF_FINDING
+- With the hand-off views the partition reads +0.082 ns of setup at the slow corner
+  and +0.0045 ns of hold at fast, where its sign-off reads +0.151 ns and +0.029 ns,
+  and the top +0.026 ns and +0.006 ns. No check fails on this (run 30).
 
 ## Older releases
 
