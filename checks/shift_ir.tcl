@@ -45,6 +45,17 @@ if {$routed == 0} { fail "$database is not routed" }
 define_process_corner -ext_model_index 0 typ
 extract_parasitics -ext_model_file $::env(PDK_ROOT)/ihp-sg13g2/libs.tech/librelane/openrcx/IHP_rcx_patterns.rules
 
+# Timing does not see what extract_parasitics leaves in the database (8430
+# drivers of the partition read without wire), so the extraction is written
+# out and read back.
+file mkdir $work
+write_spef $work/${level}_typ.spef
+read_spef $work/${level}_typ.spef
+tee -quiet -variable annotation {report_parasitic_annotation}
+if {![regexp {Found (\d+) unannotated drivers} $annotation -> unannotated]} { fail "no parasitic annotation report" }
+if {$unannotated > [llength [get_ports *]]} { fail "$unannotated drivers without parasitics" }
+puts "shift_ir: $level parasitics read back, $unannotated unannotated drivers (ports that drive nothing)"
+
 # supply taps: the partition's TopMetal1 pins, the top's six TopMetal2 taps a rail
 set die [$block getDieArea]
 foreach net_name {VDD VSS} {

@@ -66,7 +66,7 @@ and every part of it ended with exit status 0.
    * - own checks
      - All pass on the release 1.2 databases: four-state reset, scan shift through
        all 20 chains, stagger (6.612 ns slow, 7.349 ns fast), hold buffers (2.22%
-       and 3.96%), shift IR (0.080% and 0.249%), utilization (54.20% and 54.80%),
+       and 3.96%), shift IR (0.080% and 0.249% in the make; 0.112% and 0.329% at 37.7 mW of shift power once the check read its extraction back, after the run), utilization (54.20% and 54.80%),
        antenna at both levels, flat timing in 16 of 16 sessions (setup +0.026 ns,
        hold +0.006 ns) and both electromigration checks.
    * - pending

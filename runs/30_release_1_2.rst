@@ -93,3 +93,23 @@ After the run the ECO's sites sessions learned to fail a moved net whose gates
 ``check_antennas`` cannot see (``eco/em_1_2/notes.rst``). The four sessions of the
 changed script on this build gave a database and DEF byte for byte equal to this
 run's.
+
+Shift IR without wire capacitance
+---------------------------------
+
+The shift IR check extracted the routed layout but timed the shift power without
+the result: timing does not see what ``extract_parasitics`` leaves in the database,
+and a probe read 8,430 of the partition's drivers unannotated. Every shift IR figure
+of releases 1.0 to 1.2, run 30's included, therefore lacks wire capacitance. The
+check now writes its extraction out, reads it back and fails on unannotated drivers
+beyond the ports that drive nothing. Run again on this build::
+
+    shift_ir: fhg_link parasitics read back, 3 unannotated drivers (ports that drive nothing)
+    shift_ir: PASS fhg_link VDD drop 1.08 mV, 0.090% at the shift power, 0.112% at 1.25 times (limit 0.50%)
+    shift_ir: fhg_top shift power 16.969 mW own, 20.718 mW in the partitions, 37.687 mW in all
+    shift_ir: PASS fhg_top VSS drop 3.16 mV, 0.263% at the shift power, 0.329% at 1.25 times (limit 1.50%)
+
+The shift power rises from 30.5 to 37.7 mW and both levels stay within their
+shares. The grid check run again on those shift currents gives the same worst
+figures, all at full load, and ``make doc-tables`` wrote the manual's shift tables
+from them. ``make signoff`` with this check has not been run from an empty build.

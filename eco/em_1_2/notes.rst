@@ -108,7 +108,7 @@ worst part of the top at the bound (0.25)         3.16           0.93
 new TopVia2 array, 105 C                                         0.05 (9.35 mA)
 static IR drop ``VSS``, full load                 0.770%         0.704%
 static IR drop ``VDD``, full load                 0.648%         0.648%
-shift IR drop of the top, ``VSS``                 0.271%         0.249%
+shift IR drop of the top, ``VSS`` (see below)     0.271%         0.249%
 signal nets routed again                                         none
 setup and hold of the moved nets                                 none moved
 ================================================  =============  =============
@@ -121,3 +121,7 @@ fill of every layer from ``Cont`` to ``TopVia1``, with 0 cells added, removed,
 resized or moved and one net routed again, ``VSS``. DRC of the new top passes.
 Flat timing, the antenna check, stagger, scan, reset, hold buffers and utilization
 read as in release 1.1, since no signal wire moved (``runs/30_release_1_2.rst``).
+The shift IR figures of the table come from the shift IR check as it stood in both
+runs, which timed the shift power without wire capacitance. With the extraction
+read back (after run 30, on its build) the top reads 0.329% and the partition
+0.112% at 1.25 times 37.7 mW, and the grid check's figures do not change.

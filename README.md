@@ -73,7 +73,7 @@ integration manual's tables are run 30's (`runs/30_release_1_2.rst`).
 | utilization | partition 53%, top 52% | partition 54.20%, top 54.80% routed (own check allows 3 points) | 30, own check |
 | outline | partition about 1.5:1 wide, top about 2:1 tall | 1.47:1 and 2.00:1, dies 997,945 and 9,030,516 um2 | 20, 30 |
 | static IR drop, full load | 0.4% partition, 1.2% top at the measured power | partition 0.118% (`VSS`) at 20.5 mW, top 0.648% `VDD` and 0.704% `VSS` at 129.1 mW | 30 |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.080% (`VDD`), top 0.249% (`VSS`) | 30, own check |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.112% (`VDD`), top 0.329% (`VSS`) at 1.25 times the 37.7 mW shift power, with the wire parasitics that the check read back from its extraction after run 30 (run 30's make read 0.080% and 0.249% without them) | 30, own check |
 | supply taps | three a rail north and three south | six a rail on slotted TopMetal2 bars, held by the CI check | 20 |
 | electromigration, grid | every part under 1 at the 125 C rule at 1.25 times full-load and shift power | worst 0.51 at 125 C (partition `VSS` Metal1, 0.25 of the 105 C figure), top 0.46; at the bound one partition rail part at 1.02 | 30, own check |
 | electromigration, signal nets | average under 1 at the 125 C rule; RMS against the 105 C figure as a stand-in | worst average 0.40 at 125 C (a top clock driver's pin); RMS over the stand-in on 36 clock nets, worst 2.03, each listed | 30, own check |
@@ -105,6 +105,10 @@ Two rows stand in `signoff/pending`:
 
 Other open items:
 
+- The shift IR check timed the shift power without wire capacitance until after run
+  30 (`runs/30_release_1_2.rst`, section Shift IR without wire capacitance). The
+  corrected check passes on run 30's build, but `make signoff` has not run with it
+  from an empty build.
 - At the bound of 0.25, one part of the partition's `VSS` Metal1 rails stands at 1.02
   (integration manual, section Electromigration).
 - `fanout4701`, a buffer of release 1.1's repair on the BIST address net, drives
