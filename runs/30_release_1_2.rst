@@ -113,3 +113,5 @@ The shift power rises from 30.5 to 37.7 mW and both levels stay within their
 shares. The grid check run again on those shift currents gives the same worst
 figures, all at full load, and ``make doc-tables`` wrote the manual's shift tables
 from them. ``make signoff`` with this check has not been run from an empty build.
+
+``.ci/run`` on a clean clone of commit a0e85b0 with an empty HOME passed in 3 min 13 s.
