@@ -8,17 +8,10 @@ export TMPDIR := /tmp
 export QT_QPA_PLATFORM := offscreen
 
 B := build
-# Each level's last database, after the ECOs that follow release 1.0: the
-# partition of release 1.1, and release 1.2's top, which is release 1.1's
-# routed top with supply metal added, streamed with the release 1.1 partition.
-FINAL_fhg_link := $(B)/eco/sync_1_1/fhg_link
-FINAL_fhg_top := $(B)/eco/em_1_2/fhg_top
+FINAL_fhg_link := $(B)/fhg_link
+FINAL_fhg_top := $(B)/fhg_top
 FINAL_VIEWS := $(FINAL_fhg_link)/views
-FINAL_VIEW_FILES := $(FINAL_VIEWS)/fhg_link.lef $(FINAL_VIEWS)/fhg_link_slow.lib $(FINAL_VIEWS)/fhg_link_typ.lib $(FINAL_VIEWS)/fhg_link_fast.lib
 FINAL_GDS_fhg_top := $(FINAL_fhg_top)/final.gds
-HANDOFF_VIEWS := $(FINAL_VIEWS)
-HANDOFF_VIEW_FILES := $(FINAL_VIEW_FILES)
-HANDOFF_GDS_fhg_top := $(FINAL_GDS_fhg_top)
 OPENROAD := openroad -no_init -threads 4 -exit
 YOSYS := yosys
 
@@ -244,17 +237,14 @@ early:
 # checks beside the top's sign-off. The top's sign-off takes the partition's
 # power from the partition's report, and the flat timing check reads the
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
-# The last database of each level is signed off, after the ECOs that follow
-# release 1.0 (eco/): release 1.1's partition, and release 1.2's top timed and
-# streamed with it.
+# Both configurations hold ports, pins, pin order and outline to release
+# 1.2's floorplan, which release-1.2-floorplan builds from its own commit.
 FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
-LINK_SIGNOFF := fhg_link_sync
-TOP_SIGNOFF := fhg_top_em
-ECO_TARGETS := eco-antenna eco-sync eco-sync-link eco-sync-top eco-em
+LINK_SIGNOFF := fhg_link
+TOP_SIGNOFF := fhg_top
 CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINAL_fhg_top)/final.odb \
   SCAN_LINK_DB=$(FINAL_fhg_link)/final.odb SCAN_TOP_DB=$(FINAL_fhg_top)/final.odb \
-  SCAN_TOP_REPORT=$(B)/fhg_top/logs/6_scan_chains.log \
   RESET_TOP_NETLIST=$(FINAL_fhg_top)/final.v RESET_LINK_NETLIST=$(FINAL_fhg_link)/final.v \
   ANTENNA_TOP_GDS=$(FINAL_GDS_fhg_top) ANTENNA_LINK_GDS=$(FINAL_fhg_link)/final.gds \
   SHIFT_IR_LINK_LIB=$(FINAL_VIEWS)/fhg_link_typ.lib \
@@ -266,15 +256,15 @@ CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINA
 # renew their rows in runs/signoff.csv (CI records nothing)
 SIGNOFF_FLAGS ?=
 
-signoff-link: link eco-sync eco-sync-link
+signoff-link: link release-1.2-floorplan
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(LINK_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
 
-signoff-top: top $(ECO_TARGETS) signoff-link
+signoff-top: top release-1.2-floorplan signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top $(ECO_TARGETS)
+final-checks: link top
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
@@ -307,5 +297,5 @@ FORCE:
 
 include checks/checks.mk
 include flow/handoff.mk
-include eco/eco.mk
+include flow/release.mk
 include doc/tables.mk

@@ -1,6 +1,8 @@
 # ECOs after release 1.0, each on the database of the one before. The
 # released RTL, constraints, flow and rules above are left as they are, so
-# make still rebuilds release 1.0 exactly.
+# make still rebuilds release 1.0 exactly. The Makefile of commit 5ecd329
+# includes this file; later commits build release 2.0 and keep it as the
+# record.
 
 # Release 1.0.1: antenna diodes on the routed top
 ECO_ANTENNA := $(B)/eco/antenna_1_0_1/fhg_top

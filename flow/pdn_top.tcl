@@ -186,6 +186,81 @@ foreach net_name {VDD VSS} {
   puts "pdn: $net_name has [llength [$bterm getBPins]] taps, [llength $straps] TopMetal1 straps, $vias bar vias"
 }
 
+# CPRI strip's VSS strap. pdngen draws it in pieces, one beside each
+# partition, and its top piece ends short of the north region, so each piece
+# would meet the rest of the grid only through one Metal1 rail beside its via
+# stack (0.79 of the 105 C limit in release 1.1). The pieces are joined across
+# the channels, and the top piece runs north to the first VSS TopMetal2 strap
+# above the column, which is carried west over it and tied by one via.
+set column_top 0
+set column_x 0
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] ne "fhg_link"} continue
+  set box [$inst getBBox]
+  if {[$box yMax] > $column_top} {
+    set column_top [$box yMax]
+    set column_x [$box xMin]
+  }
+}
+set vss [$block findNet VSS]
+set pieces {}
+set north {}
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $tm1 || [$box getDY] < [$box getDX]} continue
+    set rect [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    if {[$box xMax] < $column_x} {
+      lappend pieces $rect
+    } elseif {[$box yMin] > $column_top && [$box yMin] < $column_top + 20 * $um
+              && ($north eq "" || [$box xMin] < [lindex $north 0])} {
+      set north $rect
+    }
+  }
+}
+set pieces [lsort -integer -index 1 $pieces]
+if {[llength $pieces] < 2 || $north eq ""} { error "pdn: no strip pieces or north strap of VSS" }
+set strip [lindex $pieces end]
+if {[lindex $strip 1] > $column_top || [lindex $strip 3] < $column_top} { error "pdn: the last strip piece does not reach the column's top" }
+set cross {}
+foreach swire [$vss getSWires] {
+  foreach box [$swire getWires] {
+    if {[$box isVia] || [$box getTechLayer] ne $tm2 || [$box getDX] < [$box getDY]} continue
+    if {[$box xMin] > [lindex $north 0] || [$box xMax] < [lindex $north 2] || [$box yMin] < [lindex $strip 3]} continue
+    if {$cross eq "" || [$box yMin] < [lindex $cross 1]} {
+      set cross [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+}
+if {$cross eq ""} { error "pdn: no VSS TopMetal2 strap over the north strap" }
+
+set joins {}
+foreach lower [lrange $pieces 0 end-1] upper [lrange $pieces 1 end] {
+  lassign $lower x0 - x1 y0
+  lassign $upper ux0 y1 ux1
+  if {$ux0 != $x0 || $ux1 != $x1} { error "pdn: strip pieces at different x" }
+  if {$y1 <= $y0} continue
+  lappend joins [list $tm1 $x0 [expr {$y0 - $um}] $x1 [expr {$y1 + $um}]]
+}
+lassign $strip sx0 sy0 sx1 sy1
+lassign $cross cx0 cy0 cx1 cy1
+lappend joins [list $tm1 $sx0 [expr {$sy1 - $um}] $sx1 $cy1] [list $tm2 $sx0 $cy0 [expr {$cx0 + $um}] $cy1]
+set tie_via {}
+foreach via [$block getVias] {
+  if {[$via getBottomLayer] eq $tm1 && [$via getTopLayer] eq $tm2
+      && [[$via getBBox] getDX] == $sx1 - $sx0 && [[$via getBBox] getDY] == $cy1 - $cy0} {
+    set tie_via $via
+  }
+}
+if {$tie_via eq ""} { error "pdn: no TopMetal1 to TopMetal2 via of the strip strap's size" }
+set swire [odb::dbSWire_create $vss ROUTED]
+foreach join $joins {
+  lassign $join layer x0 y0 x1 y1
+  odb::dbSBox_create $swire $layer $x0 $y0 $x1 $y1 STRIPE
+  puts [format "pdn: VSS strip join %s %.2f %.2f %.2f %.2f" [$layer getName] [expr {$x0 / 1e3}] [expr {$y0 / 1e3}] [expr {$x1 / 1e3}] [expr {$y1 / 1e3}]]
+}
+odb::dbSBox_create $swire $tie_via [expr {($sx0 + $sx1) / 2}] [expr {($cy0 + $cy1) / 2}] STRIPE
+puts [format "pdn: VSS strip tie %s at (%.2f, %.2f)" [$tie_via getName] [expr {($sx0 + $sx1) / 2e3}] [expr {($cy0 + $cy1) / 2e3}]]
+
 # TopMetal1 width a rail along the vertical path, at mid-height
 foreach net_name {VDD VSS} {
   set width 0

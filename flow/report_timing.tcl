@@ -28,3 +28,9 @@ report_checks -path_delay max -scenes slow -group_path_count 5 -endpoint_path_co
   -format full_clock_expanded -fields {slew cap input_pin fanout} -digits 3
 report_checks -path_delay min -scenes slow -group_path_count 2 -digits 3
 report_checks -path_delay min -scenes fast -group_path_count 2 -digits 3
+
+# the ten tightest pins by slew and by capacitance against their limits
+if {$stage eq "final" && $mode eq "func"} {
+  puts "timing: tightest slew and capacitance, slow"
+  report_check_types -max_slew -max_capacitance -max_count 10 -verbose -digits 4
+}

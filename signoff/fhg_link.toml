@@ -6,6 +6,19 @@ synth = "build/fhg_link/synth.v"
 odb = "build/fhg_link/final.odb"
 gds = "build/fhg_link/final.gds"
 
+# Chip integration placed release 1.2's abstract, so release 2.0 keeps its
+# pins where release 1.2's floorplan put them.
+[frozen]
+start = "build/release_1_2/build/fhg_link/2_floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is built again from its sources at every stage, and keeps only the ports, pins, pin order and outline of release 1.2, which chip integration has placed"
+
+# A link is published only once its hyperframe is confirmed, one hyperframe
+# after its first K28.5, so the window starts where the workload prints that
+# every link is in sync and summed.
+[power]
+from_ns = "synced_ns"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fhg_link_func.sdc"]

@@ -11,6 +11,13 @@ synth = "build/fhg_top/synth.v"
 odb = "build/fhg_top/final.odb"
 gds = "build/fhg_top/final.gds"
 
+# Chip integration placed release 1.2's top, so release 2.0 keeps its pins
+# where release 1.2's floorplan put them.
+[frozen]
+start = "build/release_1_2/build/fhg_top/2_floorplan.odb"
+keep = ["ports", "pins", "pin_order", "outline"]
+reason = "release 2.0 is built again from its sources at every stage, and keeps only the ports, pins, pin order and outline of release 1.2, which chip integration has placed"
+
 [[mode]]
 name = "func"
 sdc = ["constraints/fhg_top_func.sdc"]
@@ -91,10 +98,14 @@ what = "latch"
 names = ["scan_lockup_*"]
 reason = "lockup latches that scan stitching puts where a chain passes from a later to an earlier clock branch; they open on the low phase of the shift clock and are transparent in function"
 
-# the six TopMetal2 taps of each rail from the chip's ring, three north and
-# three south, at the middle of each 20 x 4 um tap as the power grid script
-# draws them; the check_floorplan script holds the two lists together
+# A link is published only once its hyperframe is confirmed, one hyperframe
+# after its first K28.5, so the window starts where the workload prints that
+# every link is in sync and summed. The sources are the six TopMetal2 taps of
+# each rail from the chip's ring, three north and three south, at the middle
+# of each 20 x 4 um tap as the power grid script draws them; the
+# check_floorplan script holds the two lists together.
 [power]
+from_ns = "synced_ns"
 sources.VDD = [["TopMetal2", 1300.0, 2.0], ["TopMetal2", 1650.0, 2.0], ["TopMetal2", 2000.0, 2.0],
                ["TopMetal2", 740.0, 4242.94], ["TopMetal2", 1490.0, 4242.94], ["TopMetal2", 1990.0, 4242.94]]
 sources.VSS = [["TopMetal2", 1340.0, 2.0], ["TopMetal2", 1690.0, 2.0], ["TopMetal2", 2040.0, 2.0],

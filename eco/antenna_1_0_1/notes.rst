@@ -1,6 +1,11 @@
 Antenna diodes on the routed top (release 1.0.1)
 ================================================
 
+This ECO runs at commit 5ecd329, the last commit of release 1.2, whose Makefile includes
+``eco/eco.mk`` (``make eco-antenna``, or ``make release-1.2`` on a later commit).
+Release 2.0 places such diodes in its own routing stage, so later commits keep this
+folder only as the record.
+
 Cause
 -----
 

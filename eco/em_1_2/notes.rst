@@ -1,6 +1,11 @@
 Release 1.2, supply grid of the CPRI strip
 ==========================================
 
+This ECO runs at commit 5ecd329, the last commit of release 1.2, whose Makefile includes
+``eco/eco.mk`` (``make eco-em``, or ``make release-1.2`` on a later commit). Release
+2.0 draws the same joins in the top's power grid script, so later commits keep this
+folder only as the record.
+
 Release 1.2 changes only metal of the top's supply grid. The partition, every cell of
 the top, its signal wires and every layer below TopMetal1 stay as in release 1.1. The
 rule that the change meets, 0.50 of the process specification's DC limits at 125 C,

@@ -1,6 +1,11 @@
 Release 1.1, hyperframe sync with hysteresis
 ============================================
 
+This ECO runs at commit 5ecd329, the last commit of release 1.2, whose Makefile includes
+``eco/eco.mk`` (``make eco-sync eco-sync-link eco-sync-top``, or ``make release-1.2``
+on a later commit). Release 2.0 carries the patch in its sources, so later commits
+keep this folder only as the record, and the patch no longer applies to them.
+
 Release 1.0's deframer takes hyperframe sync on the first K28.5 and drops it on one bad
 control character. One line error on a K28.5 therefore costs a link 257 basic frames,
 and a false K28.5 out of sync publishes misframed frames (integration manual, section
