@@ -74,7 +74,8 @@
       "+test=skew_30_5",
       "+test=round_trip",
       "+test=stall",
-      "+test=bist_entry"
+      "+test=bist_entry",
+      "+test=sync"
     ]
   },
   "spec": "doc/specification.rst",

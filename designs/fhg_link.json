@@ -62,7 +62,8 @@
       "+test=skew_30_5",
       "+test=round_trip",
       "+test=stall",
-      "+test=bist_entry"
+      "+test=bist_entry",
+      "+test=sync"
     ],
     "instance": "dut.u_link0"
   },

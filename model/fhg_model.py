@@ -71,6 +71,13 @@ class Deframer:
     cycle its last bit arrives; IQ words 14 and 29 complete two samples and
     the second is written one cycle later. The pointer changes in the cycle
     after the last write of the frame.
+
+    Out of sync the deframer searches for a clean K28.5, confirms it at the
+    same position one hyperframe later and only then publishes. In sync it
+    rides through two bad expected K28.5 and loses sync on the third. A
+    misplaced K28.5 in sync stops publishing at once; the old count runs on
+    beside a confirm of the new position, and a clean K28.5 at the old
+    position returns to sync there.
     """
 
     def __init__(self):
@@ -78,6 +85,10 @@ class Deframer:
         self.ul_sync = False
         self.word = 0
         self.frame = 0
+        self.confirming = False
+        self.old_position = False
+        self.confirm_count = 0
+        self.bad = 0
         self.since_frame = 0
         self.bits = 0
         self.nbits = 0
@@ -87,6 +98,7 @@ class Deframer:
         self.wr_frame = 0
         self.sync_losses = 0
         self.rx_errors = 0
+        self.measured = 0
 
     def lose(self):
         self.in_sync = False
@@ -94,6 +106,12 @@ class Deframer:
         self.sync_losses += 1
         self.held = None
         self.publish = None
+
+    def advance(self):
+        self.word += 1
+        if self.word == WORDS_PER_BF:
+            self.word = 0
+            self.frame = (self.frame + 1) % BF_PER_HF
 
     def step(self, valid, data, k, err):
         writes = []
@@ -116,17 +134,47 @@ class Deframer:
         if err:
             self.rx_errors += 1
         comma = (data & 0xFF) == K28_5 and (k & 1) and not err
+        at_old = self.word == 0 and self.frame == 0
         if not self.in_sync:
-            if comma:
+            confirm_point = self.confirming and self.confirm_count == 0
+            if comma and (confirm_point or (self.old_position and at_old)):
                 self.in_sync = True
+                self.confirming = False
+                self.old_position = False
+                self.bad = 0
+                self.since_frame = 0
                 self.word = 1
                 self.frame = 0
-                self.since_frame = 0
+                self.bits = 0
+                self.nbits = 0
+                self.sample = 0
+                return writes, events
+            if confirm_point:
+                self.confirming = False
+            elif comma:
+                self.confirming = True
+                self.confirm_count = 0
+            self.confirm_count = (self.confirm_count + 1) % (WORDS_PER_BF * BF_PER_HF)
+            if self.old_position:
+                self.old_position = not at_old
+                self.advance()
             return writes, events
-        expect_comma = self.word == 0 and self.frame == 0
-        if expect_comma != bool(comma):
+        if at_old and comma:
+            self.bad = 0
+            self.measured += 1
+        elif at_old:
+            self.bad += 1
+            if self.bad == 3:
+                self.lose()
+                events.append(("loss", None))
+                return writes, events
+        elif comma:
             self.lose()
             events.append(("loss", None))
+            self.confirming = True
+            self.confirm_count = 1
+            self.old_position = True
+            self.advance()
             return writes, events
         if self.word == 0:
             self.bits = 0

@@ -21,33 +21,86 @@ def test_gearbox():
     check([w for w, _ in words[2:]] == m.pack_iq(samples), "framer words")
 
 
-def test_deframer():
-    rng = random.Random(2)
-    frames = [[rng.getrandbits(30) for _ in range(m.READS)] for _ in range(3)]
-    stream = []
-    for x, samples in enumerate(frames):
-        stream += m.basic_frame_words(x, 0, 0, samples)
+def link_words(hyperframes, rng):
+    """(data, k, err) of whole hyperframes with random IQ."""
+    words = []
+    for hfn in range(hyperframes):
+        for x in range(m.BF_PER_HF):
+            samples = [rng.getrandbits(30) for _ in range(m.READS)]
+            words += [(data, k, False) for data, k in m.basic_frame_words(x, hfn, 0, samples)]
+    return words
+
+
+def run_deframer(words, frames=None):
+    """Feeds words on 8 of 9 cycles; returns the pointers, the losses and the deframer."""
     deframer = m.Deframer()
     buffer = {}
     pointers = []
     cycle = 0
     index = 0
-    while index < len(stream) or cycle < 200:
-        valid = cycle % 9 != 8 and index < len(stream)
-        data, k = stream[index] if valid else (0, 0)
-        writes, events = deframer.step(valid, data, k, False)
+    while index < len(words) or cycle % 9 or cycle < 9 * len(words) // 8 + 200:
+        valid = cycle % 9 != 8 and index < len(words)
+        data, k, err = words[index] if valid else (0, 0, False)
+        writes, events = deframer.step(valid, data, k, err)
         for axc, address, word in writes:
             buffer[(axc, address)] = word
         for kind, value in events:
             if kind == "pointer":
                 pointers.append(value)
-                x = value
-                got = [buffer[(n // 8, ((x % 32) << 3) | (n % 8))] & 0x3FFFFFFF for n in range(m.READS)]
-                check(got == frames[x], f"skew buffer contents of frame {x}")
+                if frames is not None:
+                    got = [buffer[(n // 8, ((value % 32) << 3) | (n % 8))] & 0x3FFFFFFF for n in range(m.READS)]
+                    check(got == frames[value], f"skew buffer contents of frame {value}")
         index += valid
         cycle += 1
-    check(pointers == [0, 1, 2], f"pointer sequence {pointers}")
-    check(deframer.sync_losses == 1 and not deframer.ul_sync, "sync lost when the words stop")
+    return pointers, deframer.sync_losses, deframer
+
+
+def test_deframer():
+    rng = random.Random(2)
+    frames = [[rng.getrandbits(30) for _ in range(m.READS)] for _ in range(3)]
+    confirm = link_words(1, rng)
+    stream = []
+    for x, samples in enumerate(frames):
+        stream += [(data, k, False) for data, k in m.basic_frame_words(x, 1, 0, samples)]
+    pointers, losses, deframer = run_deframer(confirm + stream, frames)
+    check(pointers == [0, 1, 2], f"pointers after the confirming hyperframe {pointers}")
+    check(losses == 1 and not deframer.ul_sync, "sync lost when the words stop")
+
+
+def test_sync_rules():
+    hyperframe = m.WORDS_PER_BF * m.BF_PER_HF
+    clean = link_words(7, random.Random(3))
+    frames = list(range(m.BF_PER_HF))
+
+    # two bad K28.5 in a row are ridden through, one flagged and one missing
+    words = list(clean)
+    words[2 * hyperframe] = (m.K28_5, 1, True)
+    words[3 * hyperframe] = (0, 0, False)
+    pointers, losses, _ = run_deframer(words)
+    check(losses == 1 and pointers == frames * 6, f"two bad K28.5: {len(pointers)} frames, {losses} losses")
+
+    # the third drops sync, which returns two hyperframes later
+    words[4 * hyperframe] = (m.K28_5, 1, True)
+    pointers, losses, _ = run_deframer(words)
+    check(losses == 2 and pointers == frames * 4, f"third bad K28.5: {len(pointers)} frames, {losses} losses")
+
+    # a false K28.5 in sync costs the frames up to the true one
+    words = list(clean)
+    words[2 * hyperframe + 100 * 32 + 5] = (m.K28_5, 1, False)
+    pointers, losses, _ = run_deframer(words)
+    check(losses == 2 and pointers == frames + frames[:100] + frames * 4,
+          f"false K28.5 in sync: {len(pointers)} frames, {losses} losses")
+
+    # a slip loses sync at once and takes the new position a hyperframe later
+    words = clean[:2 * hyperframe - 4] + clean[2 * hyperframe:]
+    pointers, losses, _ = run_deframer(words)
+    check(losses == 2 and pointers == frames[:255] + frames * 4, f"slip: {len(pointers)} frames, {losses} losses")
+
+    # a false K28.5 out of sync publishes nothing
+    words = list(clean)
+    words[50 * 32 + 7] = (m.K28_5, 1, False)
+    pointers, losses, _ = run_deframer(words)
+    check(losses == 1 and pointers == frames * 5, f"false K28.5 in search: {len(pointers)} frames, {losses} losses")
 
 
 def run_skew(offsets):
@@ -108,6 +161,7 @@ def test_playout():
 if __name__ == "__main__":
     test_gearbox()
     test_deframer()
+    test_sync_rules()
     test_alignment()
     test_combiner()
     test_playout()
