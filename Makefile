@@ -38,7 +38,7 @@ SHIFT_INPUTS_fhg_link :=
 SHIFT_INPUTS_fhg_top := constraints/fhg_top_shift.sdc flow/shift_trees.tcl
 ROUTE_INPUTS_fhg_link :=
 ROUTE_INPUTS_fhg_top := flow/partition_diodes.tcl
-FINISH_IN_fhg_link := 9_route
+FINISH_IN_fhg_link := 9_eco
 FINISH_IN_fhg_top := 9_eco
 
 .PHONY: all link top ci early signoff check-top clean-link clean-top FORCE
@@ -117,6 +117,18 @@ $(B)/$(1)/9_route.odb: $(B)/$(1)/9_route.stamp
 	$$(call run,$(1),9_repair_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_2_repair $(OPENROAD) flow/extract.tcl)
 	$$(call run,$(1),9_sram_pin_eco,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc ROUTE_IN=9_2_repair ROUTE_OUT=9_route $(OPENROAD) flow/sram_pin_eco.tcl)
 
+# The last hold, slew and load misses are mended on the routed and extracted
+# database, one mode at a time, and only the changed nets are routed again.
+# The post-route repair reroutes some hundred nets, and the router's detours
+# around the SRAMs can then leave a net that it did not touch over its slew
+# or a clock leaf longer than before, so both levels take this stage.
+$(B)/$(1)/9_eco.stamp: $(B)/$(1)/9_route.odb flow/setup.tcl flow/figures.tcl flow/extract.tcl flow/route_eco.tcl \
+    $(wildcard constraints/$(1)_*.sdc) FORCE
+	$$(stamp)
+$(B)/$(1)/9_eco.odb: $(B)/$(1)/9_eco.stamp
+	$$(call run,$(1),9_route_final_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_route $(OPENROAD) flow/extract.tcl)
+	$$(call run,$(1),9_eco,LEVEL=$(1) OUT=$(B)/$(1) ROUTE_IN=9_route ROUTE_OUT=9_eco $(OPENROAD) flow/route_eco.tcl)
+
 $(B)/$(1)/10_finish.stamp: $(B)/$(1)/$(FINISH_IN_$(1)).odb flow/setup.tcl flow/finish.tcl FORCE
 	$$(stamp)
 $(B)/$(1)/final.odb: $(B)/$(1)/10_finish.stamp
@@ -182,16 +194,6 @@ clean-$(SHORT_$(1)):
 endef
 
 $(foreach level,fhg_link fhg_top,$(eval $(call level_rules,$(level))))
-
-# The top's last hold, slew and load misses are mended on the routed and
-# extracted database, one mode at a time, and only the changed nets are routed
-# again. The partition's post-route repair converges, so it has no such stage.
-$(B)/fhg_top/9_eco.stamp: $(B)/fhg_top/9_route.odb flow/setup.tcl flow/figures.tcl flow/extract.tcl flow/route_eco.tcl \
-    $(wildcard constraints/fhg_top_*.sdc) FORCE
-	$(stamp)
-$(B)/fhg_top/9_eco.odb: $(B)/fhg_top/9_eco.stamp
-	$(call run,fhg_top,9_route_final_extract,LEVEL=fhg_top OUT=$(B)/fhg_top STAGE=9_route $(OPENROAD) flow/extract.tcl)
-	$(call run,fhg_top,9_eco,LEVEL=fhg_top OUT=$(B)/fhg_top ROUTE_IN=9_route ROUTE_OUT=9_eco $(OPENROAD) flow/route_eco.tcl)
 
 # partition views for the top, one corner a session
 $(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl constraints/fhg_link_func.sdc FORCE
