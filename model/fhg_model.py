@@ -69,8 +69,9 @@ class Deframer:
     Returns the skew-buffer writes of the cycle as (axc, address, word) and
     the published pointer events. Sample n of IQ word w is written in the
     cycle its last bit arrives; IQ words 14 and 29 complete two samples and
-    the second is written one cycle later. The pointer changes in the cycle
-    after the last write of the frame.
+    the second is written one cycle later. The pointer changes four cycles
+    after the frame's last word, and a loss of sync before then withdraws
+    the frame, as in the unpacker.
 
     Out of sync the deframer searches for a clean K28.5, confirms it at the
     same position one hyperframe later and only then publishes. In sync it
@@ -95,6 +96,7 @@ class Deframer:
         self.sample = 0
         self.held = None
         self.publish = None
+        self.publish_wait = 0
         self.wr_frame = 0
         self.sync_losses = 0
         self.rx_errors = 0
@@ -119,7 +121,9 @@ class Deframer:
         if self.held is not None:
             writes.append(self.held)
             self.held = None
-        if self.publish is not None:
+        if self.publish is not None and self.publish_wait:
+            self.publish_wait -= 1
+        elif self.publish is not None:
             self.wr_frame = self.publish
             self.ul_sync = True
             events.append(("pointer", self.publish))
@@ -197,6 +201,7 @@ class Deframer:
         self.word += 1
         if self.word == WORDS_PER_BF:
             self.publish = self.frame
+            self.publish_wait = 3
             self.since_frame = 0
             self.word = 0
             self.frame = (self.frame + 1) % BF_PER_HF

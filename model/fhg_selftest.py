@@ -79,10 +79,11 @@ def test_sync_rules():
     pointers, losses, _ = run_deframer(words)
     check(losses == 1 and pointers == frames * 6, f"two bad K28.5: {len(pointers)} frames, {losses} losses")
 
-    # the third drops sync, which returns two hyperframes later
+    # the third drops sync, which returns two hyperframes later, and withdraws the frame before it
     words[4 * hyperframe] = (m.K28_5, 1, True)
     pointers, losses, _ = run_deframer(words)
-    check(losses == 2 and pointers == frames * 4, f"third bad K28.5: {len(pointers)} frames, {losses} losses")
+    check(losses == 2 and pointers == frames * 2 + frames[:255] + frames,
+          f"third bad K28.5: {len(pointers)} frames, {losses} losses")
 
     # a false K28.5 in sync costs the frames up to the true one
     words = list(clean)
@@ -90,6 +91,13 @@ def test_sync_rules():
     pointers, losses, _ = run_deframer(words)
     check(losses == 2 and pointers == frames + frames[:100] + frames * 4,
           f"false K28.5 in sync: {len(pointers)} frames, {losses} losses")
+
+    # a false K28.5 just after a frame's last word withdraws that frame
+    words = list(clean)
+    words[2 * hyperframe + 100 * 32] = (m.K28_5, 1, False)
+    pointers, losses, _ = run_deframer(words)
+    check(losses == 2 and pointers == frames + frames[:99] + frames * 4,
+          f"false K28.5 after a frame: {len(pointers)} frames, {losses} losses")
 
     # a slip loses sync at once and takes the new position a hyperframe later
     words = clean[:2 * hyperframe - 4] + clean[2 * hyperframe:]

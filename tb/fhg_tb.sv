@@ -260,6 +260,7 @@ module fhg_tb;
   // deframer and unpacker model per link
   bit df_sync [NL];
   bit df_ul_sync [NL];
+  bit df_ul_sync_before [NL];
   int df_word [NL];
   int df_frame [NL];
   bit df_confirm [NL];
@@ -269,7 +270,9 @@ module fhg_tb;
   int df_last [NL];
   int df_ptr [NL];
   bit df_published [NL];
-  int df_publish_cycle [NL];
+  bit df_pending [NL];
+  int df_pending_frame [NL];
+  int df_complete_cycle [NL];
   int df_losses [NL];
   int df_rx_errors [NL];
   int df_hfn [NL];
@@ -292,6 +295,7 @@ module fhg_tb;
     df_old[n] = 1'b0;
     df_ptr[n] = 0;
     df_published[n] = 1'b0;
+    df_pending[n] = 1'b0;
     delay_measured[n] = 0;
     for (int s = 0; s < 32; s++)
       sb_valid[n][s] = 1'b0;
@@ -338,6 +342,7 @@ module fhg_tb;
   task automatic deframer_lose(input int n);
     df_sync[n] = 1'b0;
     df_ul_sync[n] = 1'b0;
+    df_pending[n] = 1'b0;
     df_losses[n]++;
   endtask
 
@@ -427,10 +432,9 @@ module fhg_tb;
         sb_sample[n][slot][s] = bits[959 - 30 * s -: 30];
       sb_valid[n][slot] = 1'b1;
       sb_g[n][slot] = df_tag[n];
-      df_ptr[n] = df_frame[n];
-      df_published[n] = 1'b1;
-      df_publish_cycle[n] = cycle;
-      df_ul_sync[n] = 1'b1;
+      df_pending[n] = 1'b1;
+      df_pending_frame[n] = df_frame[n];
+      df_complete_cycle[n] = cycle;
       df_last[n] = cycle;
       df_word[n] = 0;
       df_frame[n] = (df_frame[n] + 1) % 256;
@@ -501,6 +505,7 @@ module fhg_tb;
     rx_data[n] = data;
     rx_k[n] = k;
     rx_err[n] = err;
+    df_ul_sync_before[n] = df_ul_sync[n];
     df_published[n] = 1'b0;
     if (model_reset)
       radio_reset_model(n);
@@ -508,6 +513,15 @@ module fhg_tb;
       deframer_word(n, data, k, err);
     else if (df_sync[n] && cycle - df_last[n] > 72)
       deframer_lose(n);
+
+    // Publish three cycles after the frame's last word, as the unpacker does, since a loss of
+    // sync up to then withdraws the frame.
+    if (df_pending[n] && cycle - df_complete_cycle[n] == 3) begin
+      df_pending[n] = 1'b0;
+      df_ptr[n] = df_pending_frame[n];
+      df_published[n] = 1'b1;
+      df_ul_sync[n] = 1'b1;
+    end
   endtask
 
   // ------------------------------------------------------------------
@@ -601,7 +615,9 @@ module fhg_tb;
       enable = reg_link_enable[n] && reg_ul_enable;
       changed = a == 0 ? df_published[n] : df_ptr[n] != al_last[a][n];
       al_last[a][n] = df_ptr[n];
-      if (!(enable && df_ul_sync[n]))
+      // A loss leaves the sum a cycle later than a pointer change reaches it, because the RTL's
+      // joined register follows its registered sync, so keep the link for one more cycle.
+      if (!(enable && (df_ul_sync[n] || df_ul_sync_before[n])))
         al_joined[a][n] = 1'b0;
       else if (changed && !al_joined[a][n]) begin
         al_joined[a][n] = 1'b1;
@@ -1644,8 +1660,8 @@ module fhg_tb;
   // the next cycle at which link n completes a frame in the bench timeline
   task automatic wait_link_frame(input int n);
     int start;
-    start = df_publish_cycle[n];
-    while (df_publish_cycle[n] == start)
+    start = df_complete_cycle[n];
+    while (df_complete_cycle[n] == start)
       @(tick);
   endtask
 
@@ -2636,6 +2652,34 @@ module fhg_tb;
     final_counters(1'b1);
   endtask
 
+  // Every link loses sync within three cycles of the last word of frame 99, so none publishes it and
+  // the aligner goes idle before reading it. A one-cycle slip takes the idle cycle out on link 0, so
+  // its false K28.5 comes in the next cycle. Links 1 and 3 see theirs two cycles on and link 2 three.
+  task automatic case_withdrawn();
+    sync_start(400, 410, 420, 430);
+    wait_frame_of(0, 90);
+    false_at = '{32 * 100, 32 * 100, 32 * 100 + 1, 32 * 100};
+    wait_frame_of(0, 100);
+    delay[0] -= 1;
+    wait_false(3);
+    wait_cycles(36 * 10);
+    for (int n = 0; n < NL; n++)
+      expect_link_sync(n, "after a false K28.5 right after a frame");
+    expect_align_status("ALIGN_STATUS with every link out of sync after a frame");
+    wait_comma(3);
+    wait_cycles(36 * 10);
+    for (int n = 0; n < NL; n++) begin
+      expect_link_sync(n, "at the old position after a withdrawn frame");
+      if (!df_ul_sync[n])
+        fail($sformatf("bench: link %0d did not return after the withdrawn frame", n));
+      left_out[n] = 0;
+    end
+    expect_full_rate("after every link withdrew a frame");
+    for (int n = 0; n < NL; n++)
+      expect_summed(n, "after the withdrawn frame");
+    final_counters(1'b1);
+  endtask
+
   // With a long round trip a K28.5 sent before the restart is still on the line after it, and
   // lands where the confirm cut short by the restart expects it. It must start a new confirm only.
   task automatic restart_in_confirm(input bit bist, input string what);
@@ -2681,8 +2725,8 @@ module fhg_tb;
   // every idle word in these cases is a clean K28.5, which must count for nothing
   task automatic run_sync();
     string only;
-    string names [9] = '{"ride_one", "ride_two", "third", "false_search", "false_sync", "slip", "stall",
-                         "reset_confirm", "bist_confirm"};
+    string names [10] = '{"ride_one", "ride_two", "third", "false_search", "false_sync", "slip", "stall",
+                          "reset_confirm", "bist_confirm", "withdrawn"};
     int earlier;
     bit found;
     if (!$value$plusargs("case=%s", only))
@@ -2707,6 +2751,7 @@ module fhg_tb;
         "stall": case_stall();
         "reset_confirm": restart_in_confirm(1'b0, "core reset");
         "bist_confirm": restart_in_confirm(1'b1, "BIST exit");
+        "withdrawn": case_withdrawn();
         default: ;
       endcase
       $display("bench: %0d case %s %s", cycle, names[i], fails == earlier ? "passed" : "failed");
@@ -2742,7 +2787,7 @@ module fhg_tb;
       df_losses[n] = 0;
       df_rx_errors[n] = 0;
       df_hfn[n] = 0;
-      df_publish_cycle[n] = 0;
+      df_complete_cycle[n] = 0;
       rx_valid[n] = 1'b0;
       rx_data[n] = '0;
       rx_k[n] = '0;
