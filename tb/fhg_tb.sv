@@ -273,6 +273,7 @@ module fhg_tb;
   bit df_pending [NL];
   int df_pending_frame [NL];
   int df_complete_cycle [NL];
+  int df_publish_cycle [NL];
   int df_losses [NL];
   int df_rx_errors [NL];
   int df_hfn [NL];
@@ -520,6 +521,7 @@ module fhg_tb;
       df_pending[n] = 1'b0;
       df_ptr[n] = df_pending_frame[n];
       df_published[n] = 1'b1;
+      df_publish_cycle[n] = cycle;
       df_ul_sync[n] = 1'b1;
     end
   endtask
@@ -1657,11 +1659,11 @@ module fhg_tb;
     delay[3] = d3;
   endtask
 
-  // the next cycle at which link n completes a frame in the bench timeline
+  // the next cycle at which link n publishes a frame in the bench timeline
   task automatic wait_link_frame(input int n);
     int start;
-    start = df_complete_cycle[n];
-    while (df_complete_cycle[n] == start)
+    start = df_publish_cycle[n];
+    while (df_publish_cycle[n] == start)
       @(tick);
   endtask
 
@@ -2787,7 +2789,7 @@ module fhg_tb;
       df_losses[n] = 0;
       df_rx_errors[n] = 0;
       df_hfn[n] = 0;
-      df_complete_cycle[n] = 0;
+      df_publish_cycle[n] = 0;
       rx_valid[n] = 1'b0;
       rx_data[n] = '0;
       rx_k[n] = '0;
