@@ -187,28 +187,8 @@ valid bit). ``ul_wr_frame`` changes to X in the cycle after the last write of fr
 including the delayed write of the second sample of IQ word 29. Words received out of
 sync are not written.
 
-The rules for taking and losing hyperframe sync are given below for each release.
-Release 1.0.1 keeps the rules of release 1.0. Release 1.1 changes no port and no
-register, and its uplink latency is that of release 1.0.
-
-Release 1.0
-~~~~~~~~~~~
-
-Out of sync, a clean K28.5 starts the count at word 0 of basic frame 0. In sync, the
-same word is expected exactly every 8192 words. The link loses sync when:
-
-- the expected K28.5 is missing or flagged by ``cpri_rx_err``,
-- a K28.5 is seen anywhere else, or
-- no basic frame completes within 72 core cycles (two basic-frame times) while in sync.
-
-After a loss the deframer waits for the next K28.5 and starts again. ``ul_sync`` rises
-in the cycle in which the first complete basic frame after sync is published in
-``ul_wr_frame``, and falls in the cycle after sync is lost. Each loss of sync gives one
-``sts_sync_loss`` pulse. While ``ul_sync`` is 1, ``ul_wr_frame`` advances by exactly one
-(mod 256) for each basic frame.
-
-Release 1.1
-~~~~~~~~~~~
+Hyperframe sync
+~~~~~~~~~~~~~~~
 
 The deframer is in one of three states.
 

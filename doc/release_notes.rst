@@ -1,6 +1,99 @@
 Lapwing-FHG release notes
 =========================
 
+Release 2.0
+-----------
+
+Release 2.0 is a respin of the block built from its own sources. The hyperframe sync
+of release 1.1, which make applied as a patch to a copy of the sources for releases 1.1
+and 1.2, is now in the RTL, the reference model and the testbench, and both design
+files list the sync run. The function is release 1.1's. The ports, the register map
+and the uplink latency do not change. No layout of release 2.0 has been built.
+
+Changes
+^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - change
+     - reason
+   * - Release 1.1's patch of the deframer applied to the RTL, the reference model,
+       its self-test, the vector generator and the testbench, the vectors written
+       again, and ``+test=sync`` added after the eleven runs of both design files
+     - Release 1.1's sync becomes the block's own function. The sources, the vectors
+       and both design files equal release 1.2's patched copy of run 30 apart from
+       the copy's paths.
+   * - Sync case ``withdrawn``
+     - Every link loses sync by a false K28.5 within three cycles of the last word
+       of basic frame 99. Link 0 sees it in the next cycle, because a one-cycle slip
+       of its line takes the idle cycle out, links 1 and 3 two cycles on and link 2
+       three. No link publishes frame 99, the alignment controller goes idle without
+       reading it, and every link returns at its old position. The cases of release
+       1.1 kept such a frame out of the sum that is read, so a loss on every link at
+       that point was never run.
+   * - The testbench's deframer model publishes a frame three cycles after its last
+       word, and a loss of sync before then withdraws it
+     - The model published at the last word, so with every link lost it decided to
+       read a frame that the unpacker never publishes.
+   * - The testbench's alignment model drops a link that loses sync one cycle after
+       a pointer change of the same cycle
+     - The RTL's ``joined`` register follows its registered sync, so such a link is
+       still in that decision. With the later publication the case ``slip`` met this
+       tie and failed.
+   * - The testbench waits on a link's publication rather than on its last word
+     - With the later publication, ``test=stall`` enabled link 3 a frame late, so it
+       joined at a frame whose low bits were 0000, and mutant 104 of the top
+       (``first_join_frame`` bit 1 stuck at 0) survived.
+   * - The reference model publishes four cycles after a frame's last word and
+       withdraws the frame on a loss before then, with a self-test of a false K28.5
+       right after a frame
+     - The model takes the RTL's decision. The self-test of the third bad K28.5 now
+       expects the frame before it to be withdrawn, as the interface manual states.
+       The vectors do not change.
+
+Verification
+^^^^^^^^^^^^
+
+The case ``withdrawn`` (``+test=sync +case=withdrawn``) fails on release 1.2's bench
+model, where it leaves ``model 0 expected SEQ_ID 99 links 1000, frame has SEQ_ID 0``
+and 45 failed checks. It also fails on an unpacker that ignores a loss two cycles after
+the last word (``publish_pending`` without ``!sync_lost``), where links 1 and 3 read
+sync 1 and ``ALIGN_STATUS`` reads ``000164aa`` against 0. It passes on the sources of
+this release.
+
+``signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage`` and
+``signoff run signoff/fhg_link.toml --only bench`` at commit 97f49bc gave ``SIGNOFF
+PARTIAL`` with every check run passed. That run shows the case passing, with the other
+nine sync cases.
+
+=============================  ==================  ==================
+figure                         release 1.2         release 2.0
+=============================  ==================  ==================
+bench runs, top                12 of 12            12 of 12
+bench runs, partition          12 of 12            12 of 12
+uplink samples per kcycle      888.9               888.9
+bench cycles, workload         20,875              20,875
+longest run, cycles            310,385             332,003
+lines, top                     99.0%               99.0% (966 of 976)
+branches, top                  97.4%               97.4% (420 of 431)
+mutants, top                   28 of 30            28 of 30
+control mutants, top           19 of 20            19 of 20
+=============================  ==================  ==================
+
+The survivors are top 14, 22 and 94, which run 20's record gives as not observable at
+the ports or equivalent. ``FIGURE synced_ns`` moves from 71,674.5 to 71,696.2 ns,
+three cycles, because the bench's model now publishes three cycles later. Gate-level
+runs, synthesis, equivalence, the partition's coverage and mutants and every layout
+check were not run for this release.
+
+Open items
+^^^^^^^^^^
+
+- ``make eco-sync`` applies release 1.1's patch to a copy of sources that already hold
+  it, so ``patch`` fails, and every ECO target that depends on the copy fails with it.
+
 Release 1.2
 -----------
 
@@ -175,10 +268,9 @@ The top keeps release 1.0.1's layout and is timed with the new partition views
        slow and +0.0045 ns of hold at fast. The integration manual's tables are
        run 28's.
    * - testbench model
-     - The model publishes a frame at its last word, while the RTL withdraws it when
-       sync is lost in the next three cycles. The cases keep such a frame out of
-       the sum that is read. A loss at that point on every link at once would leave
-       a decision in the model that the RTL never makes.
+     - The model published a frame at its last word, while the RTL withdraws it
+       when sync is lost in the next three cycles, and the cases kept such a frame
+       out of the sum that is read. Closed in release 2.0.
    * - pending
      - ``antenna_partition_edges`` (``tool:``) and ``em_125C`` stand as in release
        1.0.1; the worst rail reads 0.79 of its 105 C limit in release 1.1.
@@ -513,6 +605,38 @@ corners, the netlist with and without physical-only cells, SPEF at each extracti
 corner and the SDC of every mode. The partition's LEF and Liberty are the views that
 the top was built and timed with.
 
+Hyperframe sync
+^^^^^^^^^^^^^^^
+
+Release 1.0's deframer, kept by release 1.0.1, has no hysteresis. Out of sync, a clean
+K28.5 starts the count at word 0 of basic frame 0, with no second hyperframe to confirm
+it. In sync the same word is expected exactly every 8192 words, and the link loses sync
+when:
+
+- the expected K28.5 is missing or flagged by ``cpri_rx_err``,
+- a K28.5 is seen anywhere else, or
+- no basic frame completes within 72 core cycles (two basic-frame times).
+
+Errors on the other control words do not drop sync. After a loss the deframer waits for
+the next K28.5, a hyperframe (66.7 us) later, and starts again. ``ul_sync`` rises in the
+cycle in which the first complete basic frame after sync is published in
+``ul_wr_frame`` and falls in the cycle after sync is lost, and each loss gives one
+``sts_sync_loss`` pulse. In synthesis the deframer has 307 cells and 97 flops, and the
+partition 4,287 cells.
+
+In a simulation of the partition RTL, one ``cpri_rx_err`` on the K28.5 word of a
+hyperframe dropped sync before the last basic frame of the previous hyperframe was
+published, with words arriving on 8 of 9 cycles in every one of the nine phases tried.
+That link gave no samples for 257 basic frames (66.9 us) and published again from basic
+frame 0 of the next hyperframe. A K28.5 at word 5 of basic frame 100 cost the rest of
+that hyperframe (156 frames, 40.6 us). A false K28.5 while out of sync is taken as the
+start of a hyperframe. In the same simulation, a K28.5 at word 7 of basic frame 200
+after a loss started a misframed count, and the link published 55 misframed frames with
+``ul_sync`` at 1 until the true K28.5 arrived in a wrong place and dropped sync again.
+It published good frames only from the hyperframe after that, two hyperframes after the
+first error. The alignment controller takes misframed frames like any others, so the
+link can be summed with misframed samples, counted late or ignored until sync drops.
+
 Open items
 ^^^^^^^^^^
 
@@ -536,6 +660,6 @@ that stand without a failing check:
   levels.
 - The deframer drops sync on one missing, errored or misplaced K28.5 and takes it
   again only at the next one. This keeps a link out of the uplink sum for 257 basic
-  frames (66.9 us) after a single line error on its hyperframe's K28.5 (integration
-  manual, section Known limitations). Release 1.0.1 keeps this deframer, and release
-  1.1 replaces it.
+  frames (66.9 us) after a single line error on its hyperframe's K28.5 (section
+  Hyperframe sync above). Release 1.0.1 keeps this deframer, and release 1.1
+  replaces it.

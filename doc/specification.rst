@@ -193,25 +193,19 @@ count gives the basic-frame number that addresses the skew buffers. A wrong coun
 writes samples into the wrong slots, where they are summed with other air time, so a
 link publishes frames only while it is in sync.
 
-Release 1.0 (and 1.0.1) takes sync on the first clean K28.5 and drops it on one bad
-control character, which is the expected K28.5 missing or flagged, or a K28.5 anywhere
-else. One line error on a K28.5 then costs a link a whole hyperframe, and a false
-K28.5 out of sync is taken as a hyperframe start and publishes misframed frames until
-the true K28.5 drops sync.
+Sync has hysteresis. A new position is confirmed by a clean K28.5 at the same word one
+hyperframe later, so a false K28.5 out of sync publishes nothing. Two bad expected
+K28.5 in a row are ridden through and the third loses sync, so a single line error
+costs no samples. A clean K28.5 where none is expected drops sync at once, because it
+can be a word slip in the PCS, and frames counted from the old position would then be
+misframed. It can also be a line error, so the old count runs on beside a confirm of
+the new position, and a clean K28.5 at the old position returns the link to sync
+there. A false K28.5 then costs only the rest of its hyperframe. A loss in the three
+cycles after the last word of a basic frame withdraws that frame, so it is never
+published. In synthesis the deframer has 463 cells and 114 flops.
 
-Release 1.1 adds hysteresis. A new position is confirmed by a clean K28.5 at the same
-word one hyperframe later, so a false K28.5 out of sync publishes nothing. Two bad
-expected K28.5 in a row are ridden through and the third loses sync, so a single line
-error costs no samples. A clean K28.5 where none is expected still drops sync at once,
-because it can be a word slip in the PCS, and frames counted from the old position
-would then be misframed. It can also be a line error, so the old count runs on beside a
-confirm of the new position, and a clean K28.5 at the old position returns the link to
-sync there. A false K28.5 then costs only the rest of its hyperframe. Acquisition takes
-one hyperframe longer in exchange. In synthesis the deframer grows from 307 to 463
-cells and from 97 to 114 flops, and the partition from 4,287 to 4,436 cells.
-
-The rules of both releases are given in the interface manual, section Receive side,
-and what they cost the uplink in the integration manual, section Known limitations.
+The rules are given in the interface manual, section Receive side, and what they cost
+the uplink in the integration manual, section Known limitations.
 
 Read pipeline
 ^^^^^^^^^^^^^
@@ -910,9 +904,9 @@ their plusargs.
        the first cycle after each reset ends, with no write repeated or invented
    * - ``test=resync``
      - a link that loses and regains sync near the pointer wrap, and a link enabled
-       in mid-traffic, with the sum predicted exactly. With release 1.1 its flagged
-       K28.5 is ridden through, and a false K28.5 two cycles after the last word of
-       a frame must withdraw that frame
+       in mid-traffic, with the sum predicted exactly. A flagged K28.5 is ridden
+       through, and a false K28.5 two cycles after the last word of a frame must
+       withdraw that frame
    * - ``test=stall``
      - one link whose words stop in mid-traffic, while the other three keep the full
        rate and the late count rises
@@ -931,14 +925,16 @@ their plusargs.
    * - ``test=registers``
      - reset values, read-back of every read-write field and counter clearing
    * - ``test=sync``
-     - release 1.1 only, on the patched bench. The nine cases share one run, and
-       ``+case=NAME`` runs one alone. ``ride_one`` and ``ride_two`` ride through one and
-       two bad K28.5, ``third`` loses sync on the third and returns two hyperframes
-       later, ``false_search`` and ``false_sync`` give false K28.5 out of sync and in
-       sync, ``slip`` an early and a late K28.5, ``stall`` a gap of 72 cycles that keeps
-       sync and one of 73 that loses it, and ``reset_confirm`` and ``bist_confirm`` a
-       K28.5 that lands on the point of a confirm cut short by a core reset or a BIST
-       exit and only starts a new confirm
+     - ten cases in one run, of which ``+case=NAME`` runs one alone. ``ride_one`` and
+       ``ride_two`` ride through one and two bad K28.5, ``third`` loses sync on the
+       third and returns two hyperframes later, ``false_search`` and ``false_sync``
+       give false K28.5 out of sync and in sync, ``slip`` an early and a late K28.5,
+       ``stall`` a gap of 72 cycles that keeps sync and one of 73 that loses it, and
+       ``reset_confirm`` and ``bist_confirm`` a K28.5 that lands on the point of a
+       confirm cut short by a core reset or a BIST exit and only starts a new
+       confirm. ``withdrawn`` loses sync on every link within three cycles of the
+       same frame's last word, so no link publishes that frame and the alignment
+       controller goes idle without reading it
 
 Sign-off covers the bench on RTL and netlists, coverage, mutants, equivalence,
 clock-domain crossings, timing in every mode at both corners, the power grid and IR
@@ -971,25 +967,14 @@ drop, and DRC and LVS, at each level. The project's own scripts cover the rest.
 Known limitations
 -----------------
 
-The deframer of release 1.1 confirms each new position one hyperframe later and rides
-through two bad expected K28.5 in a row, so one line error on a K28.5 costs no samples
-and a false K28.5 out of sync publishes nothing. What remains costs uplink samples.
-Acquisition takes one hyperframe longer than in release 1.0, about 67 us after the
-first K28.5 and up to 133.6 us after the words start. A false K28.5 in sync still drops
-sync at once and costs the rest of its hyperframe, as in release 1.0, before the link
-returns at its old position. A word slip still costs one hyperframe to reacquire, and
+The deframer confirms each new position one hyperframe later and rides through two
+bad expected K28.5 in a row, so one line error on a K28.5 costs no samples and a false
+K28.5 out of sync publishes nothing. What remains costs uplink samples. Acquisition
+takes about 67 us after the first K28.5 and up to 133.6 us after the words start. A
+false K28.5 in sync drops sync at once and costs the rest of its hyperframe before the
+link returns at its old position. A word slip costs one hyperframe to reacquire, and
 the frames between the slip and the next K28.5 are published misframed. Three bad
-expected K28.5 in a row lose sync and cost the frame before the third and the next 512,
-and a link that stalls returns one hyperframe later than in release 1.0.
+expected K28.5 in a row lose sync and cost the frame before the third and the next
+512, and a link that stalls returns a hyperframe after its next K28.5.
 
-The deframer of release 1.0 (and 1.0.1) takes hyperframe sync on the first K28.5 that
-it sees, with no second hyperframe to confirm it, and drops sync on one bad control
-character, which is the expected K28.5 missing or flagged by ``cpri_rx_err``, or a
-K28.5 anywhere else. After a loss it waits for the next K28.5, a hyperframe (66.7 us)
-later. One line error on the K28.5 word drops sync before the last basic frame of the
-previous hyperframe is published, so that link is out of the uplink sum for 257 basic
-frames (66.9 us) and rejoins with basic frame 0 of the next hyperframe. A false K28.5
-while out of sync starts a misframed count that lasts until the true K28.5, and the
-link returns only a hyperframe after that.
-
-The integration manual, section Known limitations, gives the cases of both releases.
+The integration manual, section Known limitations, gives the cases.

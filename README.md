@@ -115,10 +115,6 @@ Other open items:
   about 1.3 mm of wire round the SRAM stack as a `sg13g2_buf_1`. It meets its limits,
   but the ECO's estimates see none of the detour (`eco/sync_1_1/notes.rst`, section
   Open).
-- The bench's model publishes a frame at its last word, while the RTL withdraws it
-  when sync is lost in the next three cycles. The cases keep such a frame out of the
-  sum that is read. A loss at that point on every link at once would leave a decision
-  in the model that the RTL never makes.
 - With the hand-off views the partition reads +0.082 ns of setup at the slow corner
   and +0.0045 ns of hold at fast, where its sign-off reads +0.151 ns and +0.029 ns,
   and the top +0.026 ns and +0.006 ns. No check fails on this (run 30).
