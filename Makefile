@@ -82,7 +82,7 @@ $(B)/$(1)/4_pdn.stamp: $(B)/$(1)/3_scan.odb flow/setup.tcl flow/pdn_$(SHORT_$(1)
 $(B)/$(1)/4_pdn.odb: $(B)/$(1)/4_pdn.stamp
 	$$(call run,$(1),4_pdn,LEVEL=$(1) OUT=$(B)/$(1) $(OPENROAD) flow/pdn_$(SHORT_$(1)).tcl)
 
-$(B)/$(1)/5_global_place.stamp: $(B)/$(1)/4_pdn.odb flow/setup.tcl flow/global_place.tcl constraints/$(1)_bist.sdc FORCE
+$(B)/$(1)/5_global_place.stamp: $(B)/$(1)/4_pdn.odb flow/setup.tcl flow/global_place.tcl constraints/$(1)_bist.sdc $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/5_global_place.odb: $(B)/$(1)/5_global_place.stamp
 	$$(call run,$(1),5_global_place,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/global_place.tcl)
@@ -92,23 +92,23 @@ $(B)/$(1)/6_scan_chains.stamp: $(B)/$(1)/5_global_place.odb flow/setup.tcl flow/
 $(B)/$(1)/6_scan_chains.odb: $(B)/$(1)/6_scan_chains.stamp
 	$$(call run,$(1),6_scan_chains,LEVEL=$(1) OUT=$(B)/$(1) $(OPENROAD) flow/scan_chains.tcl)
 
-$(B)/$(1)/7_place.stamp: $(B)/$(1)/6_scan_chains.odb flow/setup.tcl flow/place.tcl constraints/$(1)_bist.sdc FORCE
+$(B)/$(1)/7_place.stamp: $(B)/$(1)/6_scan_chains.odb flow/setup.tcl flow/place.tcl constraints/$(1)_bist.sdc $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/7_place.odb: $(B)/$(1)/7_place.stamp
 	$$(call run,$(1),7_place,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/place.tcl)
 
-$(B)/$(1)/8_cts.stamp: $(B)/$(1)/7_place.odb flow/setup.tcl flow/figures.tcl flow/cts.tcl constraints/$(1)_bist.sdc $(SHIFT_INPUTS_$(1)) FORCE
+$(B)/$(1)/8_cts.stamp: $(B)/$(1)/7_place.odb flow/setup.tcl flow/figures.tcl flow/cts.tcl constraints/$(1)_bist.sdc $(SHIFT_INPUTS_$(1)) $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/8_cts.odb: $(B)/$(1)/8_cts.stamp
 	$$(call run,$(1),8_cts,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/cts.tcl)
 	$$(if $(SHIFT_INPUTS_$(1)),$$(call run,$(1),8_shift_trees,LEVEL=$(1) OUT=$(B)/$(1) STAGE=8_cts CORNER=slow BALANCE=1 SDC_SHIFT=constraints/$(1)_shift.sdc $(OPENROAD) flow/shift_trees.tcl))
 
-$(B)/$(1)/9_0_global_route.stamp: $(B)/$(1)/8_cts.odb flow/setup.tcl flow/figures.tcl flow/global_route.tcl constraints/$(1)_bist.sdc $(ROUTE_INPUTS_$(1)) FORCE
+$(B)/$(1)/9_0_global_route.stamp: $(B)/$(1)/8_cts.odb flow/setup.tcl flow/figures.tcl flow/global_route.tcl constraints/$(1)_bist.sdc $(ROUTE_INPUTS_$(1)) $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/9_0_global_route.odb: $(B)/$(1)/9_0_global_route.stamp
 	$$(call run,$(1),9_0_global_route,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/global_route.tcl)
 
-$(B)/$(1)/9_route.stamp: $(B)/$(1)/9_0_global_route.odb flow/setup.tcl flow/figures.tcl flow/route.tcl flow/extract.tcl flow/route_repair.tcl flow/sram_pin_eco.tcl constraints/$(1)_bist.sdc FORCE
+$(B)/$(1)/9_route.stamp: $(B)/$(1)/9_0_global_route.odb flow/setup.tcl flow/figures.tcl flow/route.tcl flow/extract.tcl flow/route_repair.tcl flow/sram_pin_eco.tcl constraints/$(1)_bist.sdc $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/9_route.odb: $(B)/$(1)/9_route.stamp
 	$$(call run,$(1),9_1_route,LEVEL=$(1) OUT=$(B)/$(1) $(OPENROAD) flow/route.tcl)
@@ -123,7 +123,7 @@ $(B)/$(1)/9_route.odb: $(B)/$(1)/9_route.stamp
 # around the SRAMs can then leave a net that it did not touch over its slew
 # or a clock leaf longer than before, so both levels take this stage.
 $(B)/$(1)/9_eco.stamp: $(B)/$(1)/9_route.odb flow/setup.tcl flow/figures.tcl flow/extract.tcl flow/route_eco.tcl \
-    $(wildcard constraints/$(1)_*.sdc) FORCE
+    $(wildcard constraints/$(1)_*.sdc) $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/9_eco.odb: $(B)/$(1)/9_eco.stamp
 	$$(call run,$(1),9_route_final_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_route $(OPENROAD) flow/extract.tcl)
