@@ -201,7 +201,7 @@ $(B)/fhg_top/9_eco.odb: $(B)/fhg_top/9_eco.stamp
 	$(call run,fhg_top,9_eco,LEVEL=fhg_top OUT=$(B)/fhg_top ROUTE_IN=9_route ROUTE_OUT=9_eco $(OPENROAD) flow/route_eco.tcl)
 
 # partition views for the top, one corner a session
-$(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl constraints/fhg_link_func.sdc FORCE
+$(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl flow/abstract_antenna.py constraints/fhg_link_func.sdc FORCE
 	$(stamp)
 $(VIEWS)/fhg_link_%.lib: $(VIEWS)/abstract.stamp
 	$(call run,fhg_link,abstract_$*,LEVEL=fhg_link OUT=$(B)/fhg_link CORNER=$* SDC_FUNC=constraints/fhg_link_func.sdc $(OPENROAD) flow/abstract.tcl)

@@ -16,8 +16,15 @@ file mkdir $out/views
 read_spef $out/reports/final.$corner.spef
 
 write_timing_model -library_name fhg_link_$corner -cell_name fhg_link $out/views/fhg_link_$corner.lib
+# The abstract gets each pin's gate and diffusion area from the routed
+# partition, so that the top's antenna repair and sign-off see them. The odb
+# Tcl commands cannot return those areas, so a Python session adds them.
 if {$corner eq "slow"} {
-  write_abstract_lef -bloat_occupied_layers $out/views/fhg_link.lef
+  write_abstract_lef -bloat_occupied_layers $out/views/fhg_link_abstract.lef
+  set ::env(DB) $out/final.odb
+  set ::env(LEF_IN) $out/views/fhg_link_abstract.lef
+  set ::env(LEF_OUT) $out/views/fhg_link.lef
+  puts [exec openroad -python -no_init -exit [file join [file dirname [info script]] abstract_antenna.py] 2>@1]
 }
 
 # The view's clock tree paths count the SRAM clock pins, which are clocked
