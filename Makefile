@@ -45,8 +45,12 @@ SHIFT_INPUTS_fhg_link :=
 SHIFT_INPUTS_fhg_top := constraints/fhg_top_shift.sdc flow/shift_trees.tcl
 ROUTE_INPUTS_fhg_link :=
 ROUTE_INPUTS_fhg_top := flow/partition_diodes.tcl
-FINISH_IN_fhg_link := 9_route
-FINISH_IN_fhg_top := 9_eco
+ANTENNA_IN_fhg_link := 9_route
+ANTENNA_IN_fhg_top := 9_eco
+ANTENNA_LINK_DB_fhg_link :=
+ANTENNA_LINK_DB_fhg_top := $(B)/fhg_link/final.odb
+FINISH_IN_fhg_link := 9_antenna
+FINISH_IN_fhg_top := 9_antenna
 
 .PHONY: all link top ci early signoff check-top clean-link clean-top FORCE
 all: link top
@@ -123,6 +127,16 @@ $(B)/$(1)/9_route.odb: $(B)/$(1)/9_route.stamp
 	$$(call run,$(1),9_route_repair,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc ROUTE_IN=9_1_route ROUTE_OUT=9_2_repair $(OPENROAD) flow/route_repair.tcl)
 	$$(call run,$(1),9_repair_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_2_repair $(OPENROAD) flow/extract.tcl)
 	$$(call run,$(1),9_sram_pin_eco,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc ROUTE_IN=9_2_repair ROUTE_OUT=9_route $(OPENROAD) flow/sram_pin_eco.tcl)
+
+# The stricter antenna deck on the routed level, a diode beside each gate of
+# the nets it finds, those nets routed again, and the deck again, which must pass
+$(B)/$(1)/9_antenna.stamp: $(B)/$(1)/$(ANTENNA_IN_$(1)).odb flow/setup.tcl flow/antenna_diodes.sh flow/antenna_diodes.tcl flow/stream.py \
+    checks/antenna.sh checks/antenna_report.py checks/antenna_gates.py checks/antenna_nets.tcl $(GDS_$(1)) $(VIEWS_$(1)) $(ANTENNA_LINK_DB_$(1)) FORCE
+	$$(stamp)
+$(B)/$(1)/9_antenna.odb: $(B)/$(1)/9_antenna.stamp
+	$$(call run,$(1),9_antenna,EXTRA_LEFS="$(filter %.lef,$(VIEWS_$(1)))" EXTRA_GDS="$(GDS_$(1))" \
+	  flow/antenna_diodes.sh $(1) $(B)/$(1) $(ANTENNA_IN_$(1)) 9_antenna $(ANTENNA_LINK_DB_$(1)))
+	@grep "^antenna: $(1) stage" $(B)/$(1)/logs/9_antenna.log | sed 's/^/   /'
 
 $(B)/$(1)/10_finish.stamp: $(B)/$(1)/$(FINISH_IN_$(1)).odb flow/setup.tcl flow/finish.tcl FORCE
 	$$(stamp)

@@ -66,6 +66,14 @@ proc into_partition {inst x y} {
 
 # Each gate appears once for each layer from the first that breaks the rule
 # upward; a net is listed at its lowest such layer with its largest ratio.
+# GATES_OUT lists each gate for the diode stage by a cell of this level and
+# its pin: the cell and its input, the macro and the pin that reaches the gate,
+# or the partition and the edge pin of the gate's net ("-" for its own nets)
+set gates_out ""
+if {[info exists ::env(GATES_OUT)] && $::env(GATES_OUT) ne ""} {
+  set gates_out [open $::env(GATES_OUT) w]
+}
+
 set order {Metal1 Via1 Metal2 Via2 Metal3 Via3 Metal4 Via4 Metal5 TopVia1 TopMetal1 TopVia2 TopMetal2}
 set nets {}
 set file [open $::env(VIOLATIONS)]
@@ -99,6 +107,14 @@ while {[gets $file line] >= 0} {
     if {$iterm eq "NULL"} { fail "cell [$inst getName] at ($x, $y) has no connected input" }
     set note ""
   }
+  if {$gates_out ne ""} {
+    if {$where eq ""} {
+      puts $gates_out "[$inst getName]\t[[$iterm getMTerm] getName]"
+    } else {
+      set edge [lmap bterm [[$iterm getNet] getBTerms] { $bterm getName }]
+      puts $gates_out "[string trimright $where /]\t[expr {[llength $edge] ? [lindex $edge 0] : "-"}]"
+    }
+  }
   set net $where[[$iterm getNet] getName]
   set pin "$where[$inst getName]/[[$iterm getMTerm] getName]$note"
   set rank [lsearch $order $layer]
@@ -113,6 +129,7 @@ while {[gets $file line] >= 0} {
   }
 }
 close $file
+if {$gates_out ne ""} { close $gates_out }
 
 dict for {net fields} $nets {
   dict with fields {
