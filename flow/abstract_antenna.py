@@ -4,7 +4,6 @@ usage: openroad -python -no_init -exit flow/abstract_antenna.py
 with DB (the routed partition), LEF_IN (write_abstract_lef's view) and LEF_OUT.
 """
 import os
-import re
 import sys
 
 import odb
@@ -79,9 +78,8 @@ for line in text.splitlines():
         pin = None
     out.append(line)
 
-signal_pins = [name for name in areas]
-if written != len(signal_pins):
-    fail(f"antenna areas for {written} of {len(signal_pins)} signal pins of the view")
+if written != len(areas):
+    fail(f"antenna areas for {written} of {len(areas)} signal pins of the view")
 # an input that nothing inside reads has no gate; any other pin without its
 # area means the query missed a cell
 unread = [name for name, values in areas.items() if values[0] == "INPUT" and values[3] == 0]

@@ -56,6 +56,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 27     5499792  fhg_top    ECO sign-off    +0.169     0          +0.017     0         0      489,991
 28     b1c9f64  fhg_link   ECO sign-off    +0.151     0          +0.029     0         0      137,080
 28     b1c9f64  fhg_top    ECO sign-off    +0.169     0          +0.019     0         0      489,991
+33     5807ee4  fhg_link   antenna stage   n/a        n/a        n/a        n/a       0      n/a
+33     5807ee4  fhg_top    antenna stage   n/a        n/a        n/a        n/a       0      n/a
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -66,6 +68,8 @@ the router's count when they were stopped. The DRC column of sign-off rows count
 runs 17 to 20 the sign-off DRC count (run 17: Slt.c.TM2 on the supply bars); the top of run 09 also
 breaks NWell and pSD rules at three clock muxes (see its record). The top's
 detailed routing was stopped at 46 violations in run 05 and reached 0 in run 07.
+Run 33 ran the antenna stage alone on release 1.0's routed databases, so its rows
+give only the router's count after the stage.
 
 Records:
 
@@ -118,3 +122,6 @@ Records:
 - ``30_release_1_2.rst``: release 1.2 from an empty build, the grid ECO of the top,
   the signal-net check, the ``--release`` runs of ``fhg_link_sync`` and ``fhg_top_em``
   and the hand-off
+- ``33_antenna_stage.rst``: antenna areas in the partition's abstract, the antenna
+  diode stage after routing on release 1.0's databases, and the antenna check seen
+  to fail on a planted plate
