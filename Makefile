@@ -38,8 +38,12 @@ SHIFT_INPUTS_fhg_link :=
 SHIFT_INPUTS_fhg_top := constraints/fhg_top_shift.sdc flow/shift_trees.tcl
 ROUTE_INPUTS_fhg_link :=
 ROUTE_INPUTS_fhg_top := flow/partition_diodes.tcl
-FINISH_IN_fhg_link := 9_eco
-FINISH_IN_fhg_top := 9_eco
+ANTENNA_IN_fhg_link := 9_eco
+ANTENNA_IN_fhg_top := 9_eco
+ANTENNA_LINK_DB_fhg_link :=
+ANTENNA_LINK_DB_fhg_top := $(B)/fhg_link/final.odb
+FINISH_IN_fhg_link := 9_antenna
+FINISH_IN_fhg_top := 9_antenna
 
 .PHONY: all link top ci early signoff check-top clean-link clean-top FORCE
 all: link top
@@ -129,6 +133,16 @@ $(B)/$(1)/9_eco.odb: $(B)/$(1)/9_eco.stamp
 	$$(call run,$(1),9_route_final_extract,LEVEL=$(1) OUT=$(B)/$(1) STAGE=9_route $(OPENROAD) flow/extract.tcl)
 	$$(call run,$(1),9_eco,LEVEL=$(1) OUT=$(B)/$(1) ROUTE_IN=9_route ROUTE_OUT=9_eco $(OPENROAD) flow/route_eco.tcl)
 
+# The stricter antenna deck on the routed level, a diode beside each gate of
+# the nets it finds, those nets routed again, and the deck again, which must pass
+$(B)/$(1)/9_antenna.stamp: $(B)/$(1)/$(ANTENNA_IN_$(1)).odb flow/setup.tcl flow/antenna_diodes.sh flow/antenna_diodes.tcl flow/stream.py \
+    checks/antenna.sh checks/antenna_report.py checks/antenna_gates.py checks/antenna_nets.tcl $(GDS_$(1)) $(VIEWS_$(1)) $(ANTENNA_LINK_DB_$(1)) FORCE
+	$$(stamp)
+$(B)/$(1)/9_antenna.odb: $(B)/$(1)/9_antenna.stamp
+	$$(call run,$(1),9_antenna,EXTRA_LEFS="$(filter %.lef,$(VIEWS_$(1)))" EXTRA_GDS="$(GDS_$(1))" \
+	  flow/antenna_diodes.sh $(1) $(B)/$(1) $(ANTENNA_IN_$(1)) 9_antenna $(ANTENNA_LINK_DB_$(1)))
+	@grep "^antenna: $(1) stage" $(B)/$(1)/logs/9_antenna.log | sed 's/^/   /'
+
 $(B)/$(1)/10_finish.stamp: $(B)/$(1)/$(FINISH_IN_$(1)).odb flow/setup.tcl flow/finish.tcl FORCE
 	$$(stamp)
 $(B)/$(1)/final.odb: $(B)/$(1)/10_finish.stamp
@@ -196,7 +210,7 @@ endef
 $(foreach level,fhg_link fhg_top,$(eval $(call level_rules,$(level))))
 
 # partition views for the top, one corner a session
-$(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl constraints/fhg_link_func.sdc FORCE
+$(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl flow/abstract_antenna.py constraints/fhg_link_func.sdc FORCE
 	$(stamp)
 $(VIEWS)/fhg_link_%.lib: $(VIEWS)/abstract.stamp
 	$(call run,fhg_link,abstract_$*,LEVEL=fhg_link OUT=$(B)/fhg_link CORNER=$* SDC_FUNC=constraints/fhg_link_func.sdc $(OPENROAD) flow/abstract.tcl)
