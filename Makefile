@@ -104,7 +104,7 @@ $(B)/$(1)/7_place.stamp: $(B)/$(1)/6_scan_chains.odb flow/setup.tcl flow/place.t
 $(B)/$(1)/7_place.odb: $(B)/$(1)/7_place.stamp
 	$$(call run,$(1),7_place,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/place.tcl)
 
-$(B)/$(1)/8_cts.stamp: $(B)/$(1)/7_place.odb flow/setup.tcl flow/figures.tcl flow/cts.tcl constraints/$(1)_bist.sdc $(SHIFT_INPUTS_$(1)) FORCE
+$(B)/$(1)/8_cts.stamp: $(B)/$(1)/7_place.odb flow/setup.tcl flow/figures.tcl flow/cts.tcl flow/clock_loads.py checks/em_rule.py constraints/$(1)_bist.sdc $(SHIFT_INPUTS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/8_cts.odb: $(B)/$(1)/8_cts.stamp
 	$$(call run,$(1),8_cts,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/cts.tcl)

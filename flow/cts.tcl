@@ -14,10 +14,13 @@ if {$level eq "fhg_top"} {
 }
 
 # Liberty's fanout limit of 8 binds the tree too: leaves hold eight sinks at
-# most and the trunk is buffered every 100 um. The root nets get no
-# non-default rule, since repair_timing stops on one (ODB-0445). Dummy loads
-# stay out: with two corners loaded the builder finds no layout for them (CTS-0118).
-clock_tree_synthesis -root_buf sg13g2_buf_16 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
+# most. The root nets get no non-default rule, since repair_timing stops on
+# one (ODB-0445). Dummy loads stay out: with two corners loaded the builder
+# finds no layout for them (CTS-0118).
+# The rms current through a driver's 0.16 um Metal1 pin grows with its load
+# and with a faster edge, so buf_16 takes less load than buf_8 within the
+# pin's limit (flow/clock_loads.py), and the tree is built of buf_4 and buf_8.
+clock_tree_synthesis -root_buf sg13g2_buf_8 -buf_list {sg13g2_buf_4 sg13g2_buf_8} \
   -sink_clustering_enable -sink_clustering_size 8 -sink_clustering_max_diameter 60 \
   -macro_clustering_size 8 -distance_between_buffers 100 -balance_levels \
   -repair_clock_nets -apply_ndr none -dont_use_dummy_load
@@ -86,7 +89,7 @@ set sram_buffer_master [[ord::get_db] findMaster sg13g2_buf_16]
 
 # one buffer beside the root's driver feeds the SRAM buffers, so the root net
 # itself gains one short load and keeps its slew
-set feeder [odb::dbInst_create $block $sram_buffer_master sram_clock_feeder]
+set feeder [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] sram_clock_feeder]
 set feeder_net [odb::dbNet_create $block sram_clock_feeder_net]
 $feeder_net setSigType CLOCK
 [$feeder findITerm A] connect $root_net
@@ -149,6 +152,26 @@ while {[llength $nets]} {
   lappend nets $input_net
 }
 puts "cts: $removed clock buffers removed from the SRAM branches"
+
+# The partition's clk port net ran about 800 um from the pin to the tree's
+# root, and its first Via1 carried the whole root load. A buffer at the pin
+# takes that wire, so the port sees one buffer input.
+if {$level eq "fhg_link"} {
+  set port_net [$block findNet clk]
+  set port_box [[$block findBTerm clk] getBBox]
+  set root_buffer [odb::dbInst_create $block [[ord::get_db] findMaster sg13g2_buf_8] clock_root_buffer]
+  set root_net [odb::dbNet_create $block clock_root_net]
+  $root_net setSigType CLOCK
+  foreach iterm [$port_net getITerms] {
+    $iterm disconnect
+    $iterm connect $root_net
+  }
+  [$root_buffer findITerm A] connect $port_net
+  [$root_buffer findITerm X] connect $root_net
+  $root_buffer setLocation [$port_box xMin] [$port_box yMin]
+  $root_buffer setPlacementStatus PLACED
+  puts "cts: clock_root_buffer at the clk pin drives [llength [$root_net getITerms]] pins"
+}
 
 global_connect
 detailed_placement
@@ -283,6 +306,149 @@ if {$level eq "fhg_top"} {
   detailed_placement
   estimate_parasitics -placement
 }
+
+# Each clock driver keeps its net within the load that its output pin's rms
+# limit allows (flow/clock_loads.py). Metal2 and Metal4 are blocked over the
+# SRAMs, so a net from one channel to another goes round the SRAM stack
+# through the east lane or past its west edge. Such a net was routed with
+# about three times the capacitance of its placement estimate (run 32), and
+# the estimate of any other clock net is doubled, since 1.6 left one net 8%
+# over its pin's figure when routed.
+set clock_loads [exec python3 [file join [file dirname [info script]] clock_loads.py] --tcl]
+set sram_boxes {}
+foreach inst [$block getInsts] {
+  if {[[$inst getMaster] getName] eq $sram_master_name} {
+    set box [$inst getBBox]
+    lappend sram_boxes [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+  }
+}
+
+proc pin_points {net} {
+  set points {}
+  foreach iterm [$net getITerms] {
+    lassign [$iterm getAvgXY] ok x y
+    lappend points [list $x $y [$iterm isOutputSignal] $iterm]
+  }
+  return $points
+}
+
+# an SRAM that lies wholly between two points in y and overlaps them in x
+proc sram_between {x0 y0 x1 y1} {
+  foreach box $::sram_boxes {
+    lassign $box left bottom right top
+    if {$bottom > min($y0, $y1) && $top < max($y0, $y1) && max($x0, $x1) > $left && min($x0, $x1) < $right} {
+      return $box
+    }
+  }
+  return {}
+}
+
+proc clock_net_load {net} {
+  set sta_net [get_nets [$net getName]]
+  set scene [sta::cmd_scene]
+  set points [pin_points $net]
+  set xs [lmap point $points { lindex $point 0 }]
+  set ys [lmap point $points { lindex $point 1 }]
+  set factor [expr {[llength [sram_between [tcl::mathfunc::min {*}$xs] [tcl::mathfunc::min {*}$ys] \
+    [tcl::mathfunc::max {*}$xs] [tcl::mathfunc::max {*}$ys]]] ? 3.0 : 2.0}]
+  expr {([$sta_net pin_capacitance $scene max] + $factor * [$sta_net wire_capacitance $scene max]) * 1e15}
+}
+
+proc over_load_nets {} {
+  set found {}
+  foreach net [[ord::get_db_block] getNets] {
+    if {[$net getSigType] ne "CLOCK"} continue
+    set driver [$net getFirstOutput]
+    # the SRAM buffers drive only the pins beside them
+    if {$driver eq "NULL" || [string match sram_clock_buffer_* [[$driver getInst] getName]]} continue
+    set master [[[$driver getInst] getMaster] getName]
+    if {![dict exists $::clock_loads $master]} continue
+    set load [clock_net_load $net]
+    if {$load > [dict get $::clock_loads $master]} {
+      lappend found [list $net $load [dict get $::clock_loads $master]]
+    }
+  }
+  return $found
+}
+
+proc new_clock_buffer {name master input loads x y} {
+  set block [ord::get_db_block]
+  set buffer [odb::dbInst_create $block $master $name]
+  set branch [odb::dbNet_create $block ${name}_net]
+  $branch setSigType CLOCK
+  foreach iterm $loads {
+    $iterm disconnect
+    $iterm connect $branch
+  }
+  [$buffer findITerm A] connect $input
+  [$buffer findITerm X] connect $branch
+  $buffer setLocation [expr {int($x)}] [expr {int($y)}]
+  $buffer setPlacementStatus PLACED
+}
+
+# Loads of an over-load net on the far side of an SRAM go behind a buf_8 in
+# the lane that the route takes, half way along it. Other loads are halved
+# between the driver and a clone beside it, so no sink gains a level.
+set db [ord::get_db]
+set buffer_8 [$db findMaster sg13g2_buf_8]
+set core_right [[$block getCoreArea] xMax]
+set cloned 0
+set lane_buffers 0
+set left {}
+if {$level eq "fhg_link"} {
+  estimate_parasitics -placement
+  for {set round 0} {$round < 6} {incr round} {
+    set over [over_load_nets]
+    puts "cts: round $round, [llength $over] clock nets over their load"
+    set changed 0
+    set left {}
+    foreach item $over {
+      lassign $item net load limit
+      set inst [[$net getFirstOutput] getInst]
+      set master [[$inst getMaster] getName]
+      set points [pin_points $net]
+      set driver_point [lsearch -inline -index 2 $points 1]
+      lassign $driver_point driver_x driver_y
+      set loads [lsearch -all -inline -index 2 $points 0]
+      set far {}
+      foreach point $loads {
+        lassign $point x y
+        if {[llength [sram_between $driver_x $driver_y $x $y]]} { lappend far $point }
+      }
+      if {[llength $far]} {
+        set far_x [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 0 }]] / [llength $far]}]
+        set far_y [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / [llength $far]}]
+        lassign [lindex $sram_boxes 0] sram_left sram_bottom sram_right
+        set west [expr {abs($driver_x - $sram_left) + abs($far_x - $sram_left)}]
+        set east [expr {abs($driver_x - $sram_right) + abs($far_x - $sram_right)}]
+        set lane_x [expr {$west < $east ? $sram_left - 4000 : ($sram_right + $core_right) / 2}]
+        new_clock_buffer clock_lane_$lane_buffers $buffer_8 $net [lmap point $far { lindex $point 3 }] \
+          $lane_x [expr {($driver_y + $far_y) / 2}]
+        incr lane_buffers
+      } elseif {[llength $loads] > 1 && [string match sg13g2_buf_* $master]} {
+        set xs [lmap point $loads { lindex $point 0 }]
+        set ys [lmap point $loads { lindex $point 1 }]
+        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+        set loads [lsort -integer -index $axis $loads]
+        lassign [$inst getLocation] x y
+        new_clock_buffer clock_clone_$cloned [$inst getMaster] [[$inst findITerm A] getNet] \
+          [lmap point [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $point 3 }] $x $y
+        incr cloned
+      } else {
+        lappend left [format "%s %.0f fF (%s, %d loads)" [$net getName] $load $master [llength $loads]]
+        continue
+      }
+      incr changed
+    }
+    if {!$changed} break
+    global_connect
+    detailed_placement
+    estimate_parasitics -placement
+  }
+}
+puts "cts: $cloned clock buffers cloned and $lane_buffers placed in the lanes for their load"
+foreach item $left { puts "cts: over its load: $item" }
+
 report_stage "cts before repair"
 
 # setup, then hold with margin at both corners
