@@ -118,3 +118,6 @@ Records:
 - ``30_release_1_2.rst``: release 1.2 from an empty build, the grid ECO of the top,
   the signal-net check, the ``--release`` runs of ``fhg_link_sync`` and ``fhg_top_em``
   and the hand-off
+- ``32_partition_clock_trial.rst``: the partition's clock tree built within each
+  driver's rms load, its trials against release 1.1's tree, and the top's first
+  clock tree run with it

@@ -1,0 +1,240 @@
+Run 32: the partition's clock tree within its pins' rms limit
+=============================================================
+
+Release 1.2 lists 14 partition clock nets over the rms stand-in of the signal-net
+electromigration check (the kit's 105 C DC figure). This run builds the partition's
+clock tree so that no driver carries more load than its output pin allows, and
+compares it with release 1.1's tree.
+
+Every trial started from release 1.0's placed partition of run 30's build
+(``fhg_link/7_place.odb``), which is the placement under release 1.1's tree. The
+stages ran one by one with the Makefile's environment and four threads, into scratch
+folders of the build: ``flow/cts.tcl``, ``global_route.tcl``, ``route.tcl``, the
+extraction, ``route_repair.tcl`` and ``sram_pin_eco.tcl``. ``checks/em_signal.tcl``
+and ``checks/em_signal.py`` then ran on the routed database (``9_route``), without
+sign-off parasitics, so the script extracted them in its session with the kit's
+rules. The reference is release 1.0's routed partition of the same build, read the
+same way. Its figures differ slightly from the release 1.2 list, which was read on
+release 1.1's ECO database (13 nets over, worst 1.823, against 14 and 1.877).
+
+Load table
+----------
+
+The check takes a clock net's rms current as a rectangle pulse of its whole switched
+charge, 1.25 times C V, lasting the driver's slew over 0.6 (the Liberty's 20 to 80%
+span), twice a period. It judges that current against the narrowest Metal1 shape of
+the driver's output pin. At 138.24 MHz and 1.2 V:
+
+    I(rms) = 1.25 C V sqrt(2 f 0.6 / slew)
+
+Every clock cell's output pin has a shape of 0.16 to 0.26 um, under the narrow width
+of 0.36 um, so each takes the fixed 0.36 mA. The slew rises with the load, so the
+current grows about as the square root of the load on a given driver, and a stronger
+driver with its faster edge reaches the limit at a smaller load.
+
+``flow/clock_loads.py`` solves for the largest load of each cell from the Liberty's
+typical transition tables, at an input slew of 50 ps and the faster edge. On release
+1.2's routed clock nets over 100 fF the slew at the driver was between 0.74 and 1.06
+of the Liberty's slew at the same total load, because the wire's resistance shields
+part of it, so the table takes 0.75 of the Liberty's slew. The load at which the
+slower edge reaches sign-off's 150 ps clock slew is given beside it, and the smaller
+of the two is the cell's maximum load.
+
+====================  ========  =========  =============  ==========  ===========  ========
+cell                  pin (um)  limit      rms load (fF)  slew (ps)   150 ps load  maximum
+====================  ========  =========  =============  ==========  ===========  ========
+sg13g2_buf_1          0.19      0.36 mA    786            1778        35           35
+sg13g2_buf_2          0.26      0.36 mA    398            456         69           69
+sg13g2_buf_4          0.16      0.36 mA    211            129         137          137
+sg13g2_buf_8          0.16      0.36 mA    128            48          277          128
+sg13g2_buf_16         0.16      0.36 mA    95             26          550          95
+sg13g2_slgcp_1        0.16      0.36 mA    783            1764        35           35
+sg13g2_mux2_1         0.19      0.36 mA    787            1785        34           34
+sg13g2_mux2_2         0.17      0.36 mA    402            467         68           68
+sg13g2_dlygate4sd3_1  0.21      0.36 mA    787            1786        33           33
+====================  ========  =========  =============  ==========  ===========  ========
+
+The load includes the wire. Only buf_4 and buf_8 carry more than 100 fF, and buf_16
+carries less than buf_8, so the tree is built of buf_4 and buf_8 with a buf_8 root,
+and the SRAM feeder is a buf_8. The gates, muxes and delay cells are held by the slew
+limit long before the current limit.
+
+Cause
+-----
+
+Most of the nets over the figure were trunk nets of a few loads with a long route.
+Metal2 and Metal4 are blocked over the SRAMs, so a clock net from one channel to
+another is routed round the SRAM stack, through the east lane or past its west edge.
+``clknet_5_24_0_clk_regs``, a buf_8 driving four buf_8 over 52 by 249 um, was routed
+1,127 um and carried 267 fF. Over the 213 clock nets of more than 50 fF the routed
+capacitance was a median 3.4 times the placement estimate that the tree builder saw.
+``sram_clock_feeder`` (buf_16) drove the four SRAM buffers 370 um apart, 302 fF. The
+``clk`` port net ran about 800 um from the pin to the tree's root, and its Via2 was
+its worst element, with the top's buf_8 behind the pin (1.331).
+
+Change
+------
+
+``flow/cts.tcl`` (commit 97a4cf9) builds the tree with the cells above and the
+builder's other settings as before. A buf_8 is placed at the ``clk`` pin and drives
+every former load of the port net. After the builder, every clock net is compared
+with its driver's maximum load, on the placement estimate with its wire taken three
+times where an SRAM lies between its pins and twice otherwise. Loads behind an SRAM
+are moved behind a buf_8 placed half way along the route in the lane. Other loads are
+halved between the driver and a clone of it beside it, which adds no level. The
+rounds stop when no net is over, after six at most.
+
+Trials
+------
+
+.. list-table::
+   :header-rows: 1
+   :widths: 45 55
+
+   * - trial
+     - result
+   * - loads split in two behind new buffers, a repeater half way to a single load
+     - insertion delay 3.79 ns at the clock tree stage (1.62 ns before) and 5,781 um2
+       of hold buffers; the repeaters half way across the SRAM stack were legalized to
+       its edge
+   * - clones, buf_16 made buf_8, single loads given a buf_4, trunk buffers every 60 um
+     - global route stopped by the flow's hold gate at -0.499 ns (gate -0.2 ns),
+       insertion 2.71 ns at global route
+   * - lane buffers and clones, other nets' wire 1.6 times the estimate
+     - routed, one net over: ``clknet_5_25_0_clk_regs`` 1.078 (186 fF on a buf_8)
+   * - lane buffers and clones, other nets' wire twice the estimate
+     - routed, no clock net over; this is the committed flow
+
+The builder's obstruction option is obsolete in this OpenROAD and changed nothing.
+
+Results
+-------
+
+Figures are at the typical corner unless marked. Insertion is from the ``clk`` pin to
+the register clock pins (SRAM pins apart) in ``func``; clock power is OpenSTA's
+``Clock`` group.
+
+==========================================  ====================  ====================  ====================
+figure                                      release 1.1 tree      wire twice estimate   wire 1.6 times
+==========================================  ====================  ====================  ====================
+clock nets                                  319                   365                   354
+nets over the rms stand-in                  13                    0                     1
+worst rms, 105 C figure                     1.823                 0.907                 1.078
+insertion min, mean, max (ns)               1.039, 1.204, 1.372   1.147, 1.317, 1.564   1.179, 1.357, 1.588
+register skew (ns)                          0.333                 0.417                 0.409
+shift insertion, slow (ns)                  1.434 to 2.149        1.634 to 2.500        1.677 to 2.531
+shift insertion, fast (ns)                  0.617 to 0.944        0.682 to 1.049        0.687 to 1.064
+clock power (mW)                            4.54                  5.12                  4.84
+switched clock charge (fC)                  18,906                20,364                19,321
+clock buffers                               59 buf_16, 249 buf_8  4 buf_16, 350 buf_8   4 buf_16, 339 buf_8
+clock buffer area (um2)                     8,549                 8,437                 8,178
+hold buffers after route repair (um2)       3,037                 3,446                 3,364
+setup after the SRAM pin ECO, slow (ns)     -0.163                -0.070                -0.036
+hold after the SRAM pin ECO, fast (ns)      +0.044                +0.066                +0.052
+==========================================  ====================  ====================  ====================
+
+The four remaining buf_16 drive the SRAM clock pins. The setup figures are those of
+the flow before release 1.1's ECO, which closed release 1.0's -0.163 ns.
+
+Worst rms current of any clock net at each element, against the 105 C figure:
+
+===========  ======================================  ================================
+element      release 1.1 tree                        wire twice estimate
+===========  ======================================  ================================
+driver pin   1.823 ``sram_clock_feeder_net``         0.907 ``clock_lane_6_net``
+first via    1.640 ``sram_clock_feeder_net``         0.817 ``clock_lane_6_net``
+Via1         1.640 ``sram_clock_feeder_net``         0.817 ``clock_lane_6_net``
+Metal2       0.893 ``clknet_leaf_1_clk``             0.508 ``clock_lane_25_net``
+Via2         1.640 ``sram_clock_feeder_net``         0.817 ``clock_lane_6_net``
+Metal3       1.094 ``sram_clock_feeder_net``         0.544 ``clock_lane_6_net``
+Via3         1.640 ``sram_clock_feeder_net``         0.817 ``clock_lane_6_net``
+Metal4       1.094 ``sram_clock_feeder_net``         0.544 ``clock_lane_6_net``
+Via4         1.640 ``sram_clock_feeder_net``         0.817 ``clock_lane_6_net``
+Metal5       1.094 ``sram_clock_feeder_net``         0.544 ``clock_lane_6_net``
+===========  ======================================  ================================
+
+The listed nets, worst element each (``delaynet_31_core_clk`` and
+``delaynet_9_core_clk`` are not built in the new tree):
+
+============================================  ================  ===================
+net                                           release 1.1 tree  wire twice estimate
+============================================  ================  ===================
+``sram_clock_feeder_net``                     1.823             0.605
+``clknet_leaf_1_clk``                         1.488             0.786
+``clknet_5_18_0_clk_regs``                    1.443             0.700
+``clknet_5_24_0_clk_regs``                    1.393             0.782
+``clk``                                       1.331             0.223
+``clknet_5_19_0_clk_regs``                    1.284             0.612
+``clknet_1_0__leaf_clk``                      1.275             0.572
+``clknet_5_25_0_clk_regs``                    1.236             0.766
+``clknet_5_27_0_clk_regs``                    1.206             0.708
+``clknet_5_16_0_clk_regs``                    1.040             0.494
+``clknet_0_u_delay_meas.result_clk``          1.006             0.536
+``clknet_5_17_0_clk_regs``                    0.978             0.601
+============================================  ================  ===================
+
+The lines of the committed flow's trial::
+
+    cts: clock_root_buffer at the clk pin drives 4 pins
+    cts: round 0, 22 clock nets over their load
+    cts: round 3, 3 clock nets over their load
+    cts: 16 clock buffers cloned and 31 placed in the lanes for their load
+    stage: post-route repair slow setup worst -0.070 tns -0.070, hold worst 0.250 tns 0.000
+    em_signal: fhg_link driver pin rms 0.907 of the 105 C figure on clock_lane_6_net, Metal1 pin of clock_lane_6/X 0.16 um wide at (1189.94, 330.34), 0.3267 mA against 0.3600 mA
+
+The three nets still over their load on the estimate after the last round were
+within the figure when routed.
+
+Wire rule
+---------
+
+The double-width, double-cut rule was to be applied where a wire or via is a net's
+worst element. In release 1.2 that was the ``clk`` port net alone. With the buffer at
+the pin its charge falls from 336 to 26 fC and it reads 0.223, and every other clock
+net's worst element is its driver pin, so no rule is applied and the flow has none.
+
+Stagger
+-------
+
+The stagger check was not run, since it needs a routed top built with this
+partition. The partition's share of it was estimated from its own shift insertion,
+with the top's clock to each ``clk`` pin unchanged. A gap from one partition's group
+to the next changes by the change of the earliest sink less that of the latest, the
+gap from the top's group to ``scan_clk_link0`` by the earliest, and the gap from
+``scan_clk_link3`` back to the top's group by the latest.
+
+=================================  ============  ============  ============  ============
+gap                                release 1.2,  estimate,     release 1.2,  estimate,
+                                   slow (ns)     slow (ns)     fast (ns)     fast (ns)
+=================================  ============  ============  ============  ============
+scan_clk_top to scan_clk_link0     6.751         6.951         7.431         7.496
+scan_clk_link0 to scan_clk_link1   7.138         6.987         7.638         7.598
+scan_clk_link1 to scan_clk_link2   6.612         6.461         7.349         7.309
+scan_clk_link2 to scan_clk_link3   6.874         6.723         7.553         7.513
+scan_clk_link3 to scan_clk_top     6.838         6.487         7.417         7.312
+=================================  ============  ============  ============  ============
+
+The least gap falls from 6.612 to about 6.46 ns, above the 6 ns rule. The partition's
+``clk`` pin now loads the top's buf_8 with 21.9 fF instead of 280 fF, which brings
+each partition's clock earlier at the top and is not in this estimate.
+
+Decision
+--------
+
+The tree is adopted for the partition in the flow. No partition clock net is over the
+rms stand-in, the estimated stagger holds both corners, the registers stay within
+0.25 ns of their mean, and the clock buffer area falls by 112 um2. The costs are
+0.11 ns more mean insertion, 0.58 mW more clock power in each partition (2.3 mW for
+the four, 1.9% of the 123.1 mW at full load) and 409 um2 more hold buffers.
+
+Not run or not checked
+----------------------
+
+- Sign-off, ``make check-em-signal`` as a target, and the partition's views through
+  ``make``. The check's scripts ran on the partition alone. Their verdict is FAIL, as
+  it must be on a trial: the list ``checks/em_signal_listed.csv`` still holds release
+  1.2's nets, and 46 data nets had no activity, because the activity is release 1.2's
+  sign-off run and the repair buffers' names differ. Data nets were not part of this
+  trial.
+- The stagger, utilization and hold buffer checks, and the flat timing check.
+- Clock power at full load with sign-off's activity.
