@@ -227,6 +227,51 @@ rms stand-in, the estimated stagger holds both corners, the registers stay withi
 0.11 ns more mean insertion, 0.58 mW more clock power in each partition (2.3 mW for
 the four, 1.9% of the 123.1 mW at full load) and 409 um2 more hold buffers.
 
+The top
+-------
+
+The top's clock tree stage, its shift trees and global route ran on release 1.0's
+placed top of run 30's build, with the views of this partition (the committed flow's
+trial) and with the load splitting of ``flow/cts.tcl`` switched on at the top in a
+scratch copy of the script. The committed flow keeps the splitting to the partition.
+
+The partition's ``clk`` pin loads the top with 21.9 fF in the new view, against 280
+fF in release 1.2's, which was the partition's 800 um port net. Each
+``link_clock_N`` driver (buf_8) then carries about 28 fF, well within its 128 fF, so
+the four ``link_clock`` nets (1.351 to 1.390) are resolved by the partition alone.
+
+At the top the splitting placed 46 clones and 24 lane buffers beside the playout
+SRAMs. After six rounds 27 nets were still over their load on the estimate, every one
+a single load at the end of a long trunk wire, where neither a lane buffer nor a
+clone applies::
+
+    cts: 46 clock buffers cloned and 24 placed in the lanes for their load
+    cts: over its load: clknet_6_8_0_clk_regs 305 fF (sg13g2_buf_8, 1 loads)
+    cts: over its load: clknet_1_0_4_core_clk 235 fF (sg13g2_buf_8, 1 loads)
+
+Four of them are listed nets: ``clknet_6_8_0_clk_regs``, ``clknet_6_9_0_clk_regs``,
+``clknet_1_0_4_core_clk`` and ``net18274`` (393 fF, driven by a wire buffer that
+``repair_design`` places before the tree is built). A repeater on such a wire adds a level
+to the subtree behind it, which the builder's balance does not see.
+
+======================================  ======================  ======================
+figure at global route                  release 1.0's top       with the new partition
+======================================  ======================  ======================
+clock buffers                           263 buf_16, 876 buf_8   5 buf_16, 1,208 buf_8
+clock buffer and delay cell area (um2)  32,755                  28,834
+standard-cell area (um2)                488,328                 485,027
+hold buffers (um2)                      18,991                  19,374
+setup at registers, slow (ns)           +0.028                  -0.065
+hold, fast (ns)                         +0.042                  -0.029
+least shift gap, slow (ns)              6.807                   6.685
+======================================  ======================  ======================
+
+The clock buffers take 3,921 um2 less than before, so they need none of the top's
+room under its utilization check. Setup and hold at global route are within the
+flow's gates to detailed routing (-1.3 and -0.2 ns). The shift gap is the figure of
+``flow/shift_trees.tcl`` at the clock tree stage, on the placement estimate after its
+balancing, and not the stagger check.
+
 Not run or not checked
 ----------------------
 
