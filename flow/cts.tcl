@@ -395,56 +395,54 @@ set core_right [[$block getCoreArea] xMax]
 set cloned 0
 set lane_buffers 0
 set left {}
-if {$level eq "fhg_link"} {
-  estimate_parasitics -placement
-  for {set round 0} {$round < 6} {incr round} {
-    set over [over_load_nets]
-    puts "cts: round $round, [llength $over] clock nets over their load"
-    set changed 0
-    set left {}
-    foreach item $over {
-      lassign $item net load limit
-      set inst [[$net getFirstOutput] getInst]
-      set master [[$inst getMaster] getName]
-      set points [pin_points $net]
-      set driver_point [lsearch -inline -index 2 $points 1]
-      lassign $driver_point driver_x driver_y
-      set loads [lsearch -all -inline -index 2 $points 0]
-      set far {}
-      foreach point $loads {
-        lassign $point x y
-        if {[llength [sram_between $driver_x $driver_y $x $y]]} { lappend far $point }
-      }
-      if {[llength $far]} {
-        set far_x [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 0 }]] / [llength $far]}]
-        set far_y [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / [llength $far]}]
-        lassign [lindex $sram_boxes 0] sram_left sram_bottom sram_right
-        set west [expr {abs($driver_x - $sram_left) + abs($far_x - $sram_left)}]
-        set east [expr {abs($driver_x - $sram_right) + abs($far_x - $sram_right)}]
-        set lane_x [expr {$west < $east ? $sram_left - 4000 : ($sram_right + $core_right) / 2}]
-        new_clock_buffer clock_lane_$lane_buffers $buffer_8 $net [lmap point $far { lindex $point 3 }] \
-          $lane_x [expr {($driver_y + $far_y) / 2}]
-        incr lane_buffers
-      } elseif {[llength $loads] > 1 && [string match sg13g2_buf_* $master]} {
-        set xs [lmap point $loads { lindex $point 0 }]
-        set ys [lmap point $loads { lindex $point 1 }]
-        set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
-        set loads [lsort -integer -index $axis $loads]
-        lassign [$inst getLocation] x y
-        new_clock_buffer clock_clone_$cloned [$inst getMaster] [[$inst findITerm A] getNet] \
-          [lmap point [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $point 3 }] $x $y
-        incr cloned
-      } else {
-        lappend left [format "%s %.0f fF (%s, %d loads)" [$net getName] $load $master [llength $loads]]
-        continue
-      }
-      incr changed
+estimate_parasitics -placement
+for {set round 0} {$round < 6} {incr round} {
+  set over [over_load_nets]
+  puts "cts: round $round, [llength $over] clock nets over their load"
+  set changed 0
+  set left {}
+  foreach item $over {
+    lassign $item net load limit
+    set inst [[$net getFirstOutput] getInst]
+    set master [[$inst getMaster] getName]
+    set points [pin_points $net]
+    set driver_point [lsearch -inline -index 2 $points 1]
+    lassign $driver_point driver_x driver_y
+    set loads [lsearch -all -inline -index 2 $points 0]
+    set far {}
+    foreach point $loads {
+      lassign $point x y
+      if {[llength [sram_between $driver_x $driver_y $x $y]]} { lappend far $point }
     }
-    if {!$changed} break
-    global_connect
-    detailed_placement
-    estimate_parasitics -placement
+    if {[llength $far]} {
+      set far_x [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 0 }]] / [llength $far]}]
+      set far_y [expr {[tcl::mathop::+ {*}[lmap point $far { lindex $point 1 }]] / [llength $far]}]
+      lassign [lindex $sram_boxes 0] sram_left sram_bottom sram_right
+      set west [expr {abs($driver_x - $sram_left) + abs($far_x - $sram_left)}]
+      set east [expr {abs($driver_x - $sram_right) + abs($far_x - $sram_right)}]
+      set lane_x [expr {$west < $east ? $sram_left - 4000 : ($sram_right + $core_right) / 2}]
+      new_clock_buffer clock_lane_$lane_buffers $buffer_8 $net [lmap point $far { lindex $point 3 }] \
+        $lane_x [expr {($driver_y + $far_y) / 2}]
+      incr lane_buffers
+    } elseif {[llength $loads] > 1 && [string match sg13g2_buf_* $master]} {
+      set xs [lmap point $loads { lindex $point 0 }]
+      set ys [lmap point $loads { lindex $point 1 }]
+      set axis [expr {[tcl::mathfunc::max {*}$xs] - [tcl::mathfunc::min {*}$xs] >= [tcl::mathfunc::max {*}$ys] - [tcl::mathfunc::min {*}$ys] ? 0 : 1}]
+      set loads [lsort -integer -index $axis $loads]
+      lassign [$inst getLocation] x y
+      new_clock_buffer clock_clone_$cloned [$inst getMaster] [[$inst findITerm A] getNet] \
+        [lmap point [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $point 3 }] $x $y
+      incr cloned
+    } else {
+      lappend left [format "%s %.0f fF (%s, %d loads)" [$net getName] $load $master [llength $loads]]
+      continue
+    }
+    incr changed
   }
+  if {!$changed} break
+  global_connect
+  detailed_placement
+  estimate_parasitics -placement
 }
 puts "cts: $cloned clock buffers cloned and $lane_buffers placed in the lanes for their load"
 foreach item $left { puts "cts: over its load: $item" }

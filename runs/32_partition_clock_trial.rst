@@ -232,8 +232,8 @@ The top
 
 The top's clock tree stage, its shift trees and global route ran on release 1.0's
 placed top of run 30's build, with the views of this partition (the committed flow's
-trial) and with the load splitting of ``flow/cts.tcl`` switched on at the top in a
-scratch copy of the script. The committed flow keeps the splitting to the partition.
+trial) and with the load splitting of ``flow/cts.tcl`` at the top as well (commit
+after 26f2e5f).
 
 The partition's ``clk`` pin loads the top with 21.9 fF in the new view, against 280
 fF in release 1.2's, which was the partition's 800 um port net. Each
