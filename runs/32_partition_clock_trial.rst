@@ -196,44 +196,54 @@ net's worst element is its driver pin, so no rule is applied and the flow has no
 Stagger
 -------
 
-The stagger check was not run, since it needs a routed top built with this
-partition. The partition's share of it was estimated from its own shift insertion,
-with the top's clock to each ``clk`` pin unchanged. A gap from one partition's group
-to the next changes by the change of the earliest sink less that of the latest, the
-gap from the top's group to ``scan_clk_link0`` by the earliest, and the gap from
-``scan_clk_link3`` back to the top's group by the latest.
+``make check-stagger`` ran on the top of the section below, detailed-routed but
+before its route repair and ECO, with this partition's final database. It passes at
+both corners:
 
 =================================  ============  ============  ============  ============
-gap                                release 1.2,  estimate,     release 1.2,  estimate,
+gap                                release 1.2,  this run,     release 1.2,  this run,
                                    slow (ns)     slow (ns)     fast (ns)     fast (ns)
 =================================  ============  ============  ============  ============
-scan_clk_top to scan_clk_link0     6.751         6.951         7.431         7.496
-scan_clk_link0 to scan_clk_link1   7.138         6.987         7.638         7.598
-scan_clk_link1 to scan_clk_link2   6.612         6.461         7.349         7.309
-scan_clk_link2 to scan_clk_link3   6.874         6.723         7.553         7.513
-scan_clk_link3 to scan_clk_top     6.838         6.487         7.417         7.312
+scan_clk_top to scan_clk_link0     6.751         6.859         7.431         7.444
+scan_clk_link0 to scan_clk_link1   7.138         6.432         7.638         7.352
+scan_clk_link1 to scan_clk_link2   6.612         6.687         7.349         7.420
+scan_clk_link2 to scan_clk_link3   6.874         6.588         7.553         7.418
+scan_clk_link3 to scan_clk_top     6.838         7.326         7.417         7.727
 =================================  ============  ============  ============  ============
 
-The least gap falls from 6.612 to about 6.46 ns, above the 6 ns rule. The partition's
-``clk`` pin now loads the top's buf_8 with 21.9 fF instead of 280 fF, which brings
-each partition's clock earlier at the top and is not in this estimate.
+::
+
+    stagger: slow scan_clk_link0  1061 flops, insertion 4.230 to 5.385 ns, mean 4.993, spread 0.392
+    stagger: PASS slow gap scan_clk_link0 to scan_clk_link1 6.432 ns (at least 6.0)
+    stagger: PASS fast gap scan_clk_link0 to scan_clk_link1 7.352 ns (at least 6.0)
+
+The least gap is 6.432 ns slow (6.612 in release 1.2) and 7.352 ns fast (7.349).
+Each partition group spans 1.155 ns at the slow corner, against 1.039 ns, and the
+top's shift trees set the groups' means. On the partition's own figures, with the
+top's clock to each ``clk`` pin unchanged, the least gap would have been about 6.46
+ns slow and 7.31 ns fast.
 
 Decision
 --------
 
 The tree is adopted for the partition in the flow. No partition clock net is over the
-rms stand-in, the estimated stagger holds both corners, the registers stay within
-0.25 ns of their mean, and the clock buffer area falls by 112 um2. The costs are
-0.11 ns more mean insertion, 0.58 mW more clock power in each partition (2.3 mW for
-the four, 1.9% of the 123.1 mW at full load) and 409 um2 more hold buffers.
+rms stand-in, the stagger holds both corners, the registers stay within 0.25 ns of
+their mean, and the clock buffer area falls by 112 um2. The costs are 0.11 ns more
+mean insertion, 0.58 mW more clock power in each partition (2.3 mW for the four, 1.9%
+of the 123.1 mW at full load) and 409 um2 more hold buffers.
+
+The splitting is kept at the top as well, where it halves the nets over the figure,
+frees 3,921 um2 of clock buffers and keeps the stagger. The top's 11 remaining nets
+(section The top) stay listed, with this run's figures as the reason, until its trunk
+wires are repeated.
 
 The top
 -------
 
-The top's clock tree stage, its shift trees and global route ran on release 1.0's
-placed top of run 30's build, with the views of this partition (the committed flow's
-trial) and with the load splitting of ``flow/cts.tcl`` at the top as well (commit
-after 26f2e5f).
+The top's clock tree stage, its shift trees, global route and detailed route ran on
+release 1.0's placed top of run 30's build, with the views of this partition (the
+committed flow's trial) and with the load splitting of ``flow/cts.tcl`` at the top as
+well (commit 34ee4ff).
 
 The partition's ``clk`` pin loads the top with 21.9 fF in the new view, against 280
 fF in release 1.2's, which was the partition's 800 um port net. Each
@@ -250,9 +260,8 @@ clone applies::
     cts: over its load: clknet_1_0_4_core_clk 235 fF (sg13g2_buf_8, 1 loads)
 
 Four of them are listed nets: ``clknet_6_8_0_clk_regs``, ``clknet_6_9_0_clk_regs``,
-``clknet_1_0_4_core_clk`` and ``net18274`` (393 fF, driven by a wire buffer that
-``repair_design`` places before the tree is built). A repeater on such a wire adds a level
-to the subtree behind it, which the builder's balance does not see.
+``clknet_1_0_4_core_clk`` and ``net18274`` (393 fF). A repeater on such a wire adds a
+level to the subtree behind it, which the builder's balance does not see.
 
 ======================================  ======================  ======================
 figure at global route                  release 1.0's top       with the new partition
@@ -272,14 +281,52 @@ flow's gates to detailed routing (-1.3 and -0.2 ns). The shift gap is the figure
 ``flow/shift_trees.tcl`` at the clock tree stage, on the placement estimate after its
 balancing, and not the stagger check.
 
+The top was then routed (``flow/route.tcl``, no violations after eight rounds), and
+``make check-em-signal`` ran on that database and the partition's final one, with
+parasitics extracted in the session. The partition reads no clock net over the
+figure. At the top 11 clock nets are over it, against release 1.2's 22, and the
+worst falls from 2.025 to 1.915:
+
+=============================  ==============  ===========  ======  ========================
+net                            driver          charge (fC)  rms     load
+=============================  ==============  ===========  ======  ========================
+``sram_clock_feeder_net``      buf_8           428          1.915   one, 322 um away
+``net18274``                   buf_16 (wire)   251          1.873   one, 1,134 um away
+``clock_clone_44_net``         buf_8           312          1.597   one, 762 um away
+``clknet_6_4_0_clk_regs``      buf_8           316          1.560   one, 358 um away
+``clock_clone_33_net``         buf_8           318          1.504   one
+``clock_lane_23_net``          buf_8           310          1.504   one
+``clock_lane_9_net``           buf_8           303          1.469   one
+``clock_clone_25_net``         buf_8           279          1.381   one
+``delaynet_35_core_clk``       buf_8           257          1.278   one
+``clknet_5_8_0_clk_regs``      buf_8           243          1.275   one
+``clknet_6_8_0_clk_regs``      buf_8           213          1.047   one
+=============================  ==============  ===========  ======  ========================
+
+Every one is a single load at the end of a long trunk wire, which the splitting
+leaves as it is. ``net18274`` is driven by the wire buffer that ``repair_design``
+places on the core clock before the tree is built. Its net is not typed as a clock
+net, so the splitting does not see it. ``clknet_5_8_0_clk_regs`` and ``net18274``
+read more than their listed figures (1.202 and 1.455). The four ``link_clock`` nets
+read 0.274 to 0.289.
+
+The top is therefore not within the limits. Its remaining nets need repeaters on the
+trunk wires, balanced across the tree, or a tree built with shorter trunk segments,
+and neither was tried.
+
 Not run or not checked
 ----------------------
 
-- Sign-off, ``make check-em-signal`` as a target, and the partition's views through
-  ``make``. The check's scripts ran on the partition alone. Their verdict is FAIL, as
-  it must be on a trial: the list ``checks/em_signal_listed.csv`` still holds release
-  1.2's nets, and 46 data nets had no activity, because the activity is release 1.2's
-  sign-off run and the repair buffers' names differ. Data nets were not part of this
-  trial.
-- The stagger, utilization and hold buffer checks, and the flat timing check.
-- Clock power at full load with sign-off's activity.
+- Sign-off. The partition was not taken through ``make``, and the top stopped after
+  detailed routing, before its route repair and ECO stages.
+- ``make check-em-signal`` fails, as it must on a trial. The list
+  ``checks/em_signal_listed.csv`` still holds release 1.2's nets, nine top nets are
+  over the figure without a listed figure as high, and 77 data nets had no activity, because the activity
+  is that of release 1.2's sign-off runs and the repair buffers' names differ. Data
+  nets were not part of this trial, and a data net that matched an old name
+  (``strong_net_5`` in the partition, 1.011) has no meaningful figure.
+- The figures before detailed routing are the flow's own, on the placement and
+  global route estimates. The check itself needs routed wires.
+- The utilization and hold buffer checks and the flat timing check. Cell and hold
+  buffer areas are those of the flow's logs.
+- Clock power at full load with sign-off's activity, and the IR checks.
