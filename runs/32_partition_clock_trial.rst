@@ -310,9 +310,16 @@ net, so the splitting does not see it. ``clknet_5_8_0_clk_regs`` and ``net18274`
 read more than their listed figures (1.202 and 1.455). The four ``link_clock`` nets
 read 0.274 to 0.289.
 
+A further trial at the top, not adopted, gave each single-load net still over its
+load a buf_8 half way to the load, where that point lies 5 um clear of every macro
+and partition. It placed 26 such repeaters and left 8 nets over on the estimate.
+Routed, 9 top clock nets were over the figure, but the worst rose to 2.170 on
+``clknet_6_4_0_clk_regs`` (439 fC), above release 1.2's 2.025. The stagger passed
+(6.456 ns slow, 7.367 ns fast), global route read -0.012 ns setup and -0.062 ns hold,
+and the clock buffers took 29,448 um2.
+
 The top is therefore not within the limits. Its remaining nets need repeaters on the
-trunk wires, balanced across the tree, or a tree built with shorter trunk segments,
-and neither was tried.
+trunk wires balanced across the tree, or a tree built with shorter trunk segments.
 
 Not run or not checked
 ----------------------
