@@ -4,7 +4,8 @@ Run 32: the partition's clock tree within its pins' rms limit
 Release 1.2 lists 14 partition clock nets over the rms stand-in of the signal-net
 electromigration check (the kit's 105 C DC figure). This run builds the partition's
 clock tree so that no driver carries more load than its output pin allows, and
-compares it with release 1.1's tree.
+compares it with release 1.1's tree. The top was then built and routed with the new
+partition and the same rule (section The top).
 
 Every trial started from release 1.0's placed partition of run 30's build
 (``fhg_link/7_place.odb``), which is the placement under release 1.1's tree. The
@@ -281,7 +282,8 @@ flow's gates to detailed routing (-1.3 and -0.2 ns). The shift gap is the figure
 ``flow/shift_trees.tcl`` at the clock tree stage, on the placement estimate after its
 balancing, and not the stagger check.
 
-The top was then routed (``flow/route.tcl``, no violations after eight rounds), and
+The top was then routed (``flow/route.tcl`` with its eight threads, no violations
+after eight rounds), and
 ``make check-em-signal`` ran on that database and the partition's final one, with
 parasitics extracted in the session. The partition reads no clock net over the
 figure. At the top 11 clock nets are over it, against release 1.2's 22, and the
