@@ -122,6 +122,9 @@ Records:
 - ``30_release_1_2.rst``: release 1.2 from an empty build, the grid ECO of the top,
   the signal-net check, the ``--release`` runs of ``fhg_link_sync`` and ``fhg_top_em``
   and the hand-off
+- ``32_partition_clock_trial.rst``: the partition's clock tree built within each
+  driver's rms load, its trials against release 1.1's tree, and the top's first
+  clock tree run with it
 - ``33_antenna_stage.rst``: antenna areas in the partition's abstract, the antenna
   diode stage after routing on release 1.0's databases, and the antenna check seen
   to fail on a planted plate
