@@ -89,7 +89,7 @@ $(B)/$(1)/4_pdn.stamp: $(B)/$(1)/3_scan.odb flow/setup.tcl flow/pdn_$(SHORT_$(1)
 $(B)/$(1)/4_pdn.odb: $(B)/$(1)/4_pdn.stamp
 	$$(call run,$(1),4_pdn,LEVEL=$(1) OUT=$(B)/$(1) $(OPENROAD) flow/pdn_$(SHORT_$(1)).tcl)
 
-$(B)/$(1)/5_global_place.stamp: $(B)/$(1)/4_pdn.odb flow/setup.tcl flow/global_place.tcl constraints/$(1)_bist.sdc FORCE
+$(B)/$(1)/5_global_place.stamp: $(B)/$(1)/4_pdn.odb flow/setup.tcl flow/global_place.tcl flow/place_spares.tcl flow/spare_centres.tcl constraints/$(1)_bist.sdc FORCE
 	$$(stamp)
 $(B)/$(1)/5_global_place.odb: $(B)/$(1)/5_global_place.stamp
 	$$(call run,$(1),5_global_place,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/global_place.tcl)

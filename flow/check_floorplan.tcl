@@ -312,10 +312,20 @@ proc scan_loads {net} {
   return $found
 }
 
+# spare flops, clock pin on their cluster's tie, stay off the chains
 set scan_flops {}
+set spare_flops {}
 foreach inst $cells {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { lappend scan_flops $inst }
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  set clock [[$inst findITerm CLK] getNet]
+  if {[regexp {^(spare_[0-9]+)_flop$} [$inst getName] -> cluster] && $clock ne "NULL"
+      && [string match ${cluster}_tielo_* [[[$clock getFirstOutput] getInst] getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
+    lappend scan_flops $inst
+  }
 }
+puts "check scan: [llength $spare_flops] spare flops off the chains, clock pin tied low: [lsort -dictionary $spare_flops]"
 set seen 0
 set chain_problems {}
 for {set chain 0} {$chain < 4} {incr chain} {

@@ -9,9 +9,11 @@ set_dont_use $dont_use
 set block [ord::get_db_block]
 
 # netlist clean-up: abc buffers go, repair_design buffers again after placement
+hold_spares floorplan "because buffer removal would take their buffer and tie repair give every tied input a tie cell of its own"
 remove_buffers
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tielo/L_LO]
 repair_tie_fanout -separation 5 [get_lib_pins sg13g2_tiehi/L_HI]
+release_spares
 
 # placed area: cells now, plus what the scan twins will add
 set cell_area 0.0

@@ -7,6 +7,9 @@ read_stage 4_pdn slow
 # resizer leaves a net alone while a case value holds it
 read_flow_constraints
 
+# spare clusters fixed where the estimate puts the logic
+source [file join [file dirname [info script]] place_spares.tcl]
+
 # timing-driven, at a density that keeps each unit's cells together
 global_placement -timing_driven -density 0.60 -pad_left 1 -pad_right 1
 

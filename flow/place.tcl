@@ -66,7 +66,9 @@ if {$level eq "fhg_top"} {
   }
 }
 estimate_parasitics -placement
+hold_spares place "because their tie nets need no buffer and their cells no new size"
 repair_design -slew_margin 20 -cap_margin 20
+release_spares
 set_placement_padding -global -left 1 -right 1
 detailed_placement
 set_placement_padding -global -left 0 -right 0

@@ -22,13 +22,20 @@ proc clock_root {inst} {
   }
 }
 
-# this level's own flops, with their domains; partitions bring their own chains
+# This level's own flops, with their domains; partitions bring their own
+# chains. Spare flops stay off the chains, because their clock pin is tied
+# low and a chain through them would not shift.
 set flops {}
+set spare_flops {}
 foreach inst [$block getInsts] {
-  if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} {
+  if {![string match sg13g2_sdf* [[$inst getMaster] getName]]} continue
+  if {[string match spare_* [$inst getName]]} {
+    lappend spare_flops [$inst getName]
+  } else {
     lappend flops $inst
   }
 }
+puts "scan: [llength $spare_flops] spare flops left off the chains, unclocked: [lsort -dictionary $spare_flops]"
 
 # a synchronizer's first stage is stitched straight into its second stage, so
 # that it feeds nothing but that flop and never ends a chain

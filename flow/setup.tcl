@@ -198,3 +198,38 @@ proc antenna_rounds {report rounds} {
   }
   check_antennas
 }
+
+# spare clusters by name, spare_N, each a list of its cells
+proc spare_clusters {} {
+  set clusters {}
+  foreach inst [[ord::get_db_block] getInsts] {
+    if {[regexp {^(spare_[0-9]+)_} [$inst getName] -> cluster]} {
+      dict lappend clusters $cluster $inst
+    }
+  }
+  return [lsort -dictionary -stride 2 $clusters]
+}
+
+# A repair step leaves the spares alone while they are don't-touch, and its
+# log lists them. The flop must not stay don't-touch, because the tree
+# builder stops on a don't-touch register (ODB-0370).
+proc hold_spares {step reason} {
+  set clusters [spare_clusters]
+  if {![dict size $clusters]} {
+    puts "$step: no spare clusters"
+    return
+  }
+  set_dont_touch [get_cells spare_*]
+  set_dont_touch [get_nets spare_*]
+  puts "$step: [dict size $clusters] spare clusters left out, $reason"
+  dict for {cluster insts} $clusters {
+    puts "$step: $cluster [join [lsort [lmap inst $insts { regsub {^spare_[0-9]+_} [$inst getName] {} }]]]"
+  }
+}
+
+proc release_spares {} {
+  if {[llength [get_cells -quiet spare_*]]} {
+    unset_dont_touch [get_cells spare_*]
+    unset_dont_touch [get_nets spare_*]
+  }
+}

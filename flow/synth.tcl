@@ -68,4 +68,55 @@ puts $report "flops $flops"
 puts $report "cell_area_um2 $area"
 close $report
 
-write_verilog -noattr -noexpr -nohex -nodec $out/synth.v
+write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.tmp
+
+# Spare clusters go straight into the written netlist, outside synthesis,
+# which would remove cells that drive nothing. Each input is tied low but the
+# flop's reset, tied high, with at most eight inputs a tie cell. The counts
+# are run 31's: 12 give the partition its 300 um reach, and 30 hold the top
+# to 450 um within the spare area that its utilization leaves.
+set spare_clusters [dict get {fhg_link 12 fhg_top 30} $top]
+set spare_cells {
+  nand2_0 sg13g2_nand2_2 {A B} nand2_1 sg13g2_nand2_2 {A B}
+  nor2_0 sg13g2_nor2_2 {A B} nor2_1 sg13g2_nor2_2 {A B}
+  inv_0 sg13g2_inv_2 {A} inv_1 sg13g2_inv_2 {A}
+  mux2 sg13g2_mux2_2 {A0 A1 S} a21oi sg13g2_a21oi_2 {A1 A2 B1}
+  xor2 sg13g2_xor2_1 {A B} buf sg13g2_buf_4 {A}
+  flop sg13g2_sdfrbp_2 {D SCD SCE CLK}
+}
+set spare_text {}
+for {set cluster 0} {$cluster < $spare_clusters} {incr cluster} {
+  set prefix spare_$cluster
+  set inputs 0
+  set instances {}
+  foreach {suffix master pins} $spare_cells {
+    set connections {}
+    foreach pin $pins {
+      lappend connections ".$pin\(${prefix}_low_[expr {$inputs / 8}]\)"
+      incr inputs
+    }
+    if {$master eq "sg13g2_sdfrbp_2"} {
+      lappend connections ".RESET_B\(${prefix}_high\)"
+    }
+    lappend instances "  $master ${prefix}_$suffix ([join $connections {, }]);"
+  }
+  for {set tie 0} {$tie * 8 < $inputs} {incr tie} {
+    append spare_text "  wire ${prefix}_low_$tie;\n"
+    append spare_text "  sg13g2_tielo ${prefix}_tielo_$tie (.L_LO(${prefix}_low_$tie));\n"
+  }
+  append spare_text "  wire ${prefix}_high;\n"
+  append spare_text "  sg13g2_tiehi ${prefix}_tiehi (.L_HI(${prefix}_high));\n"
+  append spare_text [join $instances \n]\n
+}
+set file [open $out/synth.v.tmp]
+set netlist [read $file]
+close $file
+if {![regexp -indices "\nmodule $top\\(.*?\nendmodule" $netlist span]} {
+  error "no module $top in the written netlist"
+}
+set end [expr {[lindex $span 1] - [string length endmodule]}]
+set file [open $out/synth.v w]
+puts -nonewline $file [string range $netlist 0 $end]$spare_text[string range $netlist [expr {$end + 1}] end]
+close $file
+file delete $out/synth.v.tmp
+puts "synth: $spare_clusters spare clusters added to $top"
