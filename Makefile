@@ -226,6 +226,7 @@ ci: $(B)/fhg_link/place.done $(B)/fhg_top/synth.v
 	  status=$$?; grep -E "^(check|FAIL|PASS)" $(B)/fhg_link/logs/check_floorplan.log; exit $$status
 	@tclsh flow/check_taps.tcl
 	@$(MAKE) --no-print-directory check-scan-link
+	@$(MAKE) --no-print-directory check-spares-link SPARES_LINK_DB=$(B)/fhg_link/7_place.odb
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory test
 
@@ -247,7 +248,7 @@ early:
 # The last database of each level is signed off, after the ECOs that follow
 # release 1.0 (eco/): release 1.1's partition, and release 1.2's top timed and
 # streamed with it.
-FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
+FINAL_CHECKS := check-reset check-scan check-spares check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
 LINK_SIGNOFF := fhg_link_sync
 TOP_SIGNOFF := fhg_top_em

@@ -178,3 +178,26 @@ check-em-signal:
 	[[ $$status == 0 ]] || { echo "em_signal: FAIL nets not read"; exit 1; }
 	@python3 checks/em_signal.py --csv $(CHECK_WORK)/em/em_signal.csv --worst $(CHECK_WORK)/em/signal_worst.csv --listed checks/em_signal_listed.csv $(EM_SIGNAL_WRITE) \
 	  --level $(CHECK_WORK)/em/fhg_link.signal --level $(CHECK_WORK)/em/fhg_top.signal | tee $(CHECK_WORK)/em/em_signal.log
+
+# Spare clusters: whole, fixed where global placement put them, inputs on
+# their own ties, outputs open, and every cell within reach of one
+SPARES_LINK_DB ?= $(CHECK_LINK_DB)
+SPARES_TOP_DB ?= $(CHECK_TOP_DB)
+SPARES_LINK_REFERENCE ?= $(CHECK_BUILD)/fhg_link/5_global_place.odb
+SPARES_TOP_REFERENCE ?= $(CHECK_BUILD)/fhg_top/5_global_place.odb
+.PHONY: check-spares check-spares-link check-spares-top
+check-spares: check-spares-link check-spares-top
+
+check-spares-link:
+	@echo "== check spares fhg_link"
+	@mkdir -p $(CHECK_WORK)/spares
+	@status=0; \
+	$(call check_session,spares,LEVEL=fhg_link DB=$(SPARES_LINK_DB) REFERENCE=$(SPARES_LINK_REFERENCE) $(OPENROAD) checks/spares.tcl,$(CHECK_WORK)/spares/fhg_link.log); \
+	exit $$status
+
+check-spares-top:
+	@echo "== check spares fhg_top"
+	@mkdir -p $(CHECK_WORK)/spares
+	@status=0; \
+	$(call check_session,spares,LEVEL=fhg_top DB=$(SPARES_TOP_DB) REFERENCE=$(SPARES_TOP_REFERENCE) $(OPENROAD) checks/spares.tcl,$(CHECK_WORK)/spares/fhg_top.log); \
+	exit $$status

@@ -268,11 +268,41 @@ def check_level(netlist, chains, report, sub_chains, level):
     scan_flops = [name for name, (master, pins) in netlist.module.instances.items() if master.startswith("sg13g2_sdf")]
     plain_flops = [name for name, (master, pins) in netlist.module.instances.items() if re.match(r"sg13g2_df", master)]
     missing = [name for name in scan_flops if name not in used_flops]
-    if missing and len(results) == chains:
-        errors.append(f"{len(missing)} of {len(scan_flops)} scan flops of {level} are on no chain, first {missing[0]}")
+    if len(results) == chains:
+        spares = []
+        for name in sorted(missing):
+            reason = off_chain_reason(netlist, name)
+            if reason:
+                spares.append(name)
+                print(f"scan_shift: {level} flop {name} off the chains: {reason}")
+            else:
+                print(f"scan_shift: {level} flop {name} off the chains: no reason")
+        unexplained = [name for name in missing if name not in spares]
+        if unexplained:
+            errors.append(f"{len(unexplained)} of {len(scan_flops)} scan flops of {level} are on no chain, first {sorted(unexplained)[0]}")
+        print(f"scan_shift: {level} {len(scan_flops) - len(missing)} flops on the chains, {len(spares)} spare flops off them")
     if plain_flops:
         errors.append(f"{len(plain_flops)} flops of {level} have no scan input, first {plain_flops[0]}")
     return results, errors
+
+
+def off_chain_reason(netlist, name):
+    """a spare flop may stay off the chains while its clock and data are tied and Q is open"""
+    if not re.fullmatch(r"spare_\d+_flop", name):
+        return None
+    tied = {}
+    for pin in ("CLK", "D", "SCD", "SCE", "RESET_B"):
+        driver = netlist.drivers.get(netlist.pin_net(name, pin))
+        if driver is None or netlist.module.instances[driver[0]][0] not in ("sg13g2_tielo", "sg13g2_tiehi"):
+            return None
+        tied[pin] = netlist.module.instances[driver[0]][0]
+    if tied["CLK"] != "sg13g2_tielo" or tied["RESET_B"] != "sg13g2_tiehi":
+        return None
+    for pin in ("Q", "Q_N"):
+        pins = netlist.module.instances[name][1]
+        if pins.get(pin) and netlist.loads.get(netlist.root(pins[pin][0])):
+            return None
+    return "spare, clock pin tied low, inputs tied, outputs open"
 
 
 def break_netlist(path, target, mode, netlist, chain_flops):
