@@ -118,3 +118,5 @@ Records:
 - ``30_release_1_2.rst``: release 1.2 from an empty build, the grid ECO of the top,
   the signal-net check, the ``--release`` runs of ``fhg_link_sync`` and ``fhg_top_em``
   and the hand-off
+- ``31_spare_trial.rst``: release 2.0's spare clusters, the trial with one cluster at
+  each level, the decisions it gave, and the counts, reach and area of each level
