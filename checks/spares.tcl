@@ -23,8 +23,10 @@ set outputs {Y X Q Q_N}
 set fanout_limit 8
 
 # Clusters as the synthesis script adds them, and the reach of each level.
-# The top's is wider, because 300 um there took more clusters than the spare
-# area that its utilization leaves (run 31).
+# Neither level keeps 300 um (run 31). Clusters stay out of the SRAM channels,
+# whose middles lie up to 394 um from any spot outside the partition's SRAM
+# stack, and at the top 300 um took more clusters than the spare area that
+# its utilization leaves.
 set file [open [file join [file dirname [info script]] .. flow synth.tcl]]
 set synthesis [read $file]
 close $file
@@ -34,7 +36,7 @@ if {![regexp {\nset spare_clusters \[dict get \{([^\}]*)\} \$top\]} $synthesis -
   exit 1
 }
 set expected_clusters [dict get $counts $level]
-set reach_limit [dict get {fhg_link 300 fhg_top 450} $level]
+set reach_limit [dict get {fhg_link 420 fhg_top 450} $level]
 
 foreach file [list $database $reference] {
   if {$file ne "" && ![file exists $file]} {

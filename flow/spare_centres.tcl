@@ -1,14 +1,30 @@
-# where no cluster goes, in database units: blockages and macros
+# Where no cluster goes, in database units: blockages, macros, and the
+# channels between stacked macros, which carry their pin routes. With 5 of its
+# 12 clusters in the SRAM channels, the routed partition of run 31 missed
+# setup by 1.73 ns and the SRAM address pins' slew limit.
 proc spare_keepouts {block} {
+  set dbu [$block getDbUnitsPerMicron]
   set keepouts {}
   foreach blockage [$block getBlockages] {
     set box [$blockage getBBox]
     lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
   }
+  set macros {}
   foreach inst [$block getInsts] {
     if {[[$inst getMaster] isBlock]} {
       set box [$inst getBBox]
+      lappend macros $box
       lappend keepouts [list [$box xMin] [$box yMin] [$box xMax] [$box yMax]]
+    }
+  }
+  foreach lower $macros {
+    foreach upper $macros {
+      set x0 [expr {max([$lower xMin], [$upper xMin])}]
+      set x1 [expr {min([$lower xMax], [$upper xMax])}]
+      set gap [expr {[$upper yMin] - [$lower yMax]}]
+      if {$x1 > $x0 && $gap > 0 && $gap <= 100 * $dbu} {
+        lappend keepouts [list $x0 [$lower yMax] $x1 [$upper yMin]]
+      }
     }
   }
   return $keepouts
@@ -158,8 +174,8 @@ proc spare_reach {points centres} {
   return $worst
 }
 
-# Centres for the least reach in Manhattan distance, each off the macros
-# and blockages: first at the densest bin, then at the farthest cell in turn,
+# Centres for the least reach in Manhattan distance, each outside the
+# keep-outs: first at the densest bin, then at the farthest cell in turn,
 # then 30 rounds that move each centre to the middle of its cells. The
 # middle is taken in axes turned by 45 degrees, in which the Manhattan ball
 # is a square. The centres of the least reach seen are kept.

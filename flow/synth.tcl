@@ -73,8 +73,7 @@ write_verilog -noattr -noexpr -nohex -nodec $out/synth.v.tmp
 # Spare clusters go straight into the written netlist, outside synthesis,
 # which would remove cells that drive nothing. Each input is tied low but the
 # flop's reset, tied high, with at most eight inputs a tie cell. The counts
-# are run 31's: 12 give the partition its 300 um reach, and 30 hold the top
-# to 450 um within the spare area that its utilization leaves.
+# are run 31's, the top's held to the spare area that its utilization leaves.
 set spare_clusters [dict get {fhg_link 12 fhg_top 30} $top]
 set spare_cells {
   nand2_0 sg13g2_nand2_2 {A B} nand2_1 sg13g2_nand2_2 {A B}
