@@ -86,7 +86,7 @@ $(B)/$(1)/4_pdn.stamp: $(B)/$(1)/3_scan.odb flow/setup.tcl flow/pdn_$(SHORT_$(1)
 $(B)/$(1)/4_pdn.odb: $(B)/$(1)/4_pdn.stamp
 	$$(call run,$(1),4_pdn,LEVEL=$(1) OUT=$(B)/$(1) $(OPENROAD) flow/pdn_$(SHORT_$(1)).tcl)
 
-$(B)/$(1)/5_global_place.stamp: $(B)/$(1)/4_pdn.odb flow/setup.tcl flow/global_place.tcl constraints/$(1)_bist.sdc $(VIEWS_$(1)) FORCE
+$(B)/$(1)/5_global_place.stamp: $(B)/$(1)/4_pdn.odb flow/setup.tcl flow/global_place.tcl flow/place_spares.tcl flow/spare_centres.tcl constraints/$(1)_bist.sdc $(VIEWS_$(1)) FORCE
 	$$(stamp)
 $(B)/$(1)/5_global_place.odb: $(B)/$(1)/5_global_place.stamp
 	$$(call run,$(1),5_global_place,LEVEL=$(1) OUT=$(B)/$(1) SDC_FLOW=constraints/$(1)_bist.sdc $(OPENROAD) flow/global_place.tcl)
@@ -235,6 +235,7 @@ ci: $(B)/fhg_link/place.done $(B)/fhg_top/synth.v
 	  status=$$?; grep -E "^(check|FAIL|PASS)" $(B)/fhg_link/logs/check_floorplan.log; exit $$status
 	@tclsh flow/check_taps.tcl
 	@$(MAKE) --no-print-directory check-scan-link
+	@$(MAKE) --no-print-directory check-spares-link SPARES_LINK_DB=$(B)/fhg_link/7_place.odb
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory test
 
@@ -255,7 +256,7 @@ early:
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
 # Both configurations hold ports, pins, pin order and outline to release
 # 1.2's floorplan, which release-1.2-floorplan builds from its own commit.
-FINAL_CHECKS := check-reset check-scan check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
+FINAL_CHECKS := check-reset check-scan check-spares check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
 LINK_SIGNOFF := fhg_link
 TOP_SIGNOFF := fhg_top
