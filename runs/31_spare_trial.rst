@@ -79,32 +79,64 @@ CI's constraint check now reads the unclocked-register check on its own and lets
 only the spare flops, which it lists. The stitcher, the floorplan check's scan count
 and the scan check list the spare flops that they leave off the chains.
 
+The partition routed with 12 clusters
+-------------------------------------
+
+The partition was then built from synthesis to its routed database with 12 clusters,
+twice, and timed by sign-off with the committed configuration. In the first build 5
+clusters stood in the SRAM channels, and timing failed::
+
+    FAIL  slack        43 of 45 items passed, 20 s
+            fail setup/func/slow_1p08V_125C: -1.7336 ns (at least 0), rst_n to g_skew[0].u_buffer.wr_en$_SDFF_PN0_/D; 131 of 2667 endpoints miss, by 163.2 ns in all
+    FAIL  electrical   13 of 28 items passed, 20 s
+            fail slew/func/slow_1p08V_125C: 3 pins over; worst g_skew[2].u_buffer.u_macro/A_BIST_ADDR[3] 0.6073 ns (at most 0.5952), g_skew[3].u_buffer.u_macro/A_BIST_ADDR[3] 0.6061 ns (at most 0.5952)
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst fanout4865/X 336.3 fF (at most 300)
+    FAIL  clocks       12 of 15 items passed, 27 s
+            fail slew/func/typ_1p20V_25C: 265.32 ps (at most 150), u_framer.buffer[32]$_DFFE_PP_/CLK; 2 of 1061 pins over
+
+The channels between stacked macros, which carry the SRAM pin routes, were then made
+keep-outs for the clusters (``flow/spare_centres.tcl``). The second build::
+
+    PASS  slack        45 of 45 items passed, 11 s
+    FAIL  electrical   25 of 28 items passed, 11 s
+            fail capacitance/func/slow_1p08V_125C: 1 pins over; worst g_skew[2].u_buffer.u_macro/B_DOUT[9] 66.73 fF (at most 64)
+    FAIL  clocks       12 of 15 items passed, 19 s
+            fail slew/func/typ_1p20V_25C: 162.54 ps (at most 150), u_mbist.captured_b[52]$_DFF_P_/CLK; 1 of 1061 pins over
+    PASS  constrained  26 of 26 items passed, 19 s
+
+Setup slack was +0.004 ns and hold slack +0.058 ns, and every logic check passed. The
+read data capacitance miss is the trial's, where no cluster stood in that channel's
+routes, and the clock-pin slew is on a register away from the clusters. Neither was
+traced further, and neither build had a partition without spares beside it.
+
 Counts and reach
 ----------------
 
 Clusters are placed before global placement, so their places follow a placement
-estimate, and the reach is measured on the placed database, where repair has added
-buffers. ``flow/spare_reach.tcl`` gives the count that a reach needs when the centres
-are chosen on the placed database itself, which is the least that any estimate can
-give.
+estimate, and the reach is measured on the placed or routed database, where repair has
+added buffers. The estimate therefore adds points along every net longer than 150 um,
+which took the top's worst cell from 507 um to 410 um with 30 clusters.
+``flow/spare_reach.tcl`` gives the count that a reach needs when the centres are
+chosen on the placed database itself, which is the least that any estimate can give,
+and it was run before the channels were keep-outs.
 
-=========  =======================  ========================  ==================
-level      clusters for 300 um      clusters placed           reach when placed
-           (on the placed trial)    from the estimate         (spare check)
-=========  =======================  ========================  ==================
-fhg_link   7                        12                        244 um
-fhg_top    20                       30                        410 um
-fhg_top    20                       35                        381 um
-=========  =======================  ========================  ==================
+=========  =====================  ========  ==============  ============================
+level      clusters for 300 um    placed    channels        reach (spare check)
+           (placed trial)
+=========  =====================  ========  ==============  ============================
+fhg_link   7                      12        allowed         244 um placed, 248 um routed
+fhg_link                          12        keep-out        390 um placed, 394 um routed
+fhg_top    20                     30        allowed         410 um placed
+fhg_top    20                     35        allowed         381 um placed
+fhg_top                           30        keep-out        371 um placed
+=========  =====================  ========  ==============  ============================
 
-In the top with 30 clusters, 100 of 21,815 cells lie beyond 300 um, with 42 of 21,821
-left with 35. The farthest are repair buffers below the playout SRAM column and in the
-lane beside the partitions, which the estimate does not hold. The estimate therefore
-adds points along every net longer than 150 um, which took the worst cell from 507 um
-to 410 um at 30 clusters. 300 um at the top needs more than 35 clusters, which is more
-than the spare area that its utilization leaves (about 8,000 um2). The top keeps 30
-clusters and its reach is 450 um, which leaves 40 um for the clock tree and repair
-after placement. The partition keeps 12 clusters for 300 um.
+Neither level keeps 300 um. In the partition, the cells in the middle of an SRAM
+channel lie about 355 um from the nearest spot outside the SRAM stack, and 350 of 7,848
+routed cells lie beyond 300 um. At the top, 300 um needed more than 35 clusters with
+the estimate, which is more than the spare area that the top's utilization leaves
+(about 8,000 um2). The partition keeps 12 clusters with a reach of 420 um, and the top
+30 clusters with a reach of 450 um. The check holds each level to these figures.
 
 Area and utilization
 --------------------
@@ -114,10 +146,10 @@ Utilization is that of ``checks/utilization.tcl``.
 ===============================  ==============  ============  ==============
 database                         cells (um2)     utilization   spare area
 ===============================  ==============  ============  ==============
-fhg_link, placed, 12 clusters    119,709         52.40%        2,678 um2
+fhg_link, placed, 12 clusters    119,587         52.39%        2,678 um2
 fhg_top, placed, release 1.0     426,513         54.08%        none
 fhg_top, placed, 1 cluster       426,799         54.09%        223 um2
-fhg_top, placed, 30 clusters     432,573         54.15%        6,696 um2
+fhg_top, placed, 30 clusters     432,597         54.15%        6,696 um2
 fhg_top, placed, 35 clusters     433,952         54.17%        7,812 um2
 fhg_top, final, release 1.0      489,959         54.80%        none
 ===============================  ==============  ============  ==============
@@ -148,13 +180,13 @@ CI's constraint check, with one partition flop's clock pin disconnected, printed
     scan_shift: fhg_link flop spare_0_flop off the chains: no reason
     scan_shift: FAIL fhg_link: 1 of 1073 scan flops of fhg_link are on no chain, first spare_0_flop
 
-``make ci`` passed on this branch with 12 clusters in the partition.
+``make ci`` passed on this branch with 12 clusters in the partition, before and after
+the channels became keep-outs.
 
 Not run
 -------
 
 The top was not routed with spares, so its timing, and the spare check on its final
-database, were not run. Whether clusters in the partition's SRAM channels (5 of the
-12) raise the read data pins' capacitance, as in the trial, is open until the partition
-is signed off with them. Neither level has been through a whole sign-off run with its
-spares.
+database, were not run. Neither level has been through a whole sign-off run with its
+spares, and the partition's two remaining timing misses were not compared with a
+build without spares.
