@@ -315,3 +315,120 @@ limits, the routed top of release 1.1 and the keep list of a metal-only ECO.
        fast corner's 1.32 V.
      - the cause in the integration manual and the ECO's notes; ``frozen`` of
        ``signoff/fhg_top_em.toml``
+
+Review of the release 2.0 plan
+------------------------------
+
+The plan for release 2.0 was read against the requirements, the locked limits, the
+sign-off command's checks and release 1.2's figures, in ordinary operation, at mode
+changes and against the budgets, and then read a second time independently. The
+second reading found R25 and R28 again with more detail and R30 to R32 on its own.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 5 30 8 32 25
+
+   * - 
+     - failing case
+     - severity
+     - fix
+     - covered by
+   * - R24
+     - Release 2.0 drops release 1.0.1's six top diodes and relies on antenna repair
+       at routing, but at the top that repair reads the partition's abstract, which
+       carries no gate area. A long top wire into a partition input is then found
+       only by the stricter deck on the merged GDS, with no stage left to mend it.
+     - serious
+     - The abstract carries each pin's gate and diffusion area from the cells
+       behind it, and the stricter deck still runs on both GDS.
+     - run 33 (check_antennas reads 492 partition inputs, 0 before; sign-off's
+       antenna check without its note); ``make check-antenna`` at both levels in
+       RUNREL
+   * - R25
+     - In 35 of the 36 listed clock nets the worst element is the driver's 0.16 um
+       Metal1 pin, which is cell metal, so a double-width wire adds charge through
+       that pin and mends nothing. A larger driver makes the ratio worse with its
+       faster edge.
+     - serious
+     - A largest load per clock cell from its pin's limit at the routed slew, the
+       tree built within it, the partition's root buffer at its ``clk`` pin, and
+       the wire rule only where a wire or via is worst (none was).
+     - run 32 (partition: 0 nets over the RMS stand-in after routing, 13 before);
+       ``make check-em-signal`` in RUNREL
+   * - R26
+     - One ``sg13g2_tielo`` a cluster ties 23 inputs against the fan-out limit of 8,
+       and the flow's tie repair would split it, so the spare check would read a
+       connected or moved spare. The structure check would find every spare output
+       constant.
+     - serious
+     - Ties of at most eight inputs named ``spare_`` and kept out of tie and buffer
+       repair. No ``[[allow]]`` entry: the outputs are open, so the structure check
+       finds nothing, and an entry that matches nothing fails.
+     - run 31 (the trial's structure and ``listed`` results); ``make
+       check-spares``, seen to fail on a moved, a connected and a missing spare
+   * - R27
+     - ``equiv`` and ``rtl`` compare register by register, so clusters added after
+       the synthesized netlist leave flops with no match, and an unclocked flop can
+       show as an unconstrained endpoint in CI's constraint check.
+     - serious
+     - The clusters are written into the synthesized netlist that both checks read.
+       The spare flop stays unclocked and off the chains, since ``rtl``, ``equiv``,
+       ``constrained`` and ``clocks`` accept it, and CI's check lists it.
+     - run 31 (trial: ``equiv`` 1062 registers, ``rtl`` 1061 of 1061); the scan
+       check's list of flops off the chains in RUNREL
+   * - R28
+     - The top routes at 54.80% against the 55% that its check allows, so about
+       17,800 um2 remain, and a 300 um reach needs about 50 clusters (8,500 um2)
+       beside the clock drivers and the repair margin.
+     - serious
+     - The counts and reach are set from a placed trial: 30 clusters (6,696 um2)
+       with a reach of 450 um at the top, stated in the specification with the
+       reason, and the utilization bound kept.
+     - run 31; ``make check-utilization`` and ``make check-spares`` in RUNREL
+   * - R29
+     - The configurations of releases 1.0.1 to 1.2 would stay with no rule to build
+       their start databases. Commit b1fb090 holds the shift IR check without wire
+       capacitance. Release 1.1's ECO wrote the scan check's chain lengths.
+     - minor
+     - The ECO configurations leave ``signoff/``, release 1.2 is named at commit
+       5ecd329, and the chain lengths come from scan insertion.
+     - ``make release-1.2``; the scan check in RUNREL
+   * - R30
+     - The stitcher takes every ``sg13g2_sdf*`` instance, so each spare flop would
+       join a chain with a tied clock and never shift, and CI's constraint check
+       reports every tied clock pin.
+     - serious
+     - The stitcher, the tie and buffer repair and CI's constraint check leave out
+       instances named ``spare_`` and list them. Spare flops are fixed but not
+       don't-touch, since the tree builder stops on a don't-touch register.
+     - ``make ci`` with the spares in the partition (run 31); the scan check's
+       list of flops outside the chains
+   * - R31
+     - Release 1.0's top was routed with antenna repair at a 20% ratio margin, and
+       the stricter deck still found five nets at 200.0 to 217.0, two at playout
+       SRAM pins whose gates lie inside the macro.
+     - serious
+     - The diode step of release 1.0.1 is a stage of both levels after routing:
+       deck, trace to the gates through SRAM pins, a diode beside each, only those
+       nets routed again, deck again.
+     - run 33 (six diodes on release 1.0's top; the deck seen to fail on a planted
+       plate); ``make check-antenna`` in RUNREL
+   * - R32
+     - Once ``make`` builds release 2.0 alone, release 1.2's configurations name
+       databases that no rule makes, and nothing holds the pins to release 1.2's
+       places, since the CI floorplan check reads only each pin's edge.
+     - serious
+     - ``make release-1.2`` builds that commit in a worktree of its own, and both
+       configurations keep ports, pins, pin order and outline against release
+       1.2's floorplans.
+     - ``frozen`` at both levels in RUNREL
+   * - R33
+     - The bench already has the twelve runs that sign-off allows. The top's
+       ``link_clock`` nets each see about 800 um of partition port net behind the
+       ``clk`` pin. A wider routed repair at the top moved 635 nets and stopped
+       global routing in run 13.
+     - minor
+     - The case of every link losing sync goes inside the sync run, the partition's
+       root buffer stands at its ``clk`` pin, and the top's routed repair keeps zero
+       margin while the partition's takes 10%.
+     - the sync run's case ``withdrawn``; run 32; RUNREL

@@ -381,6 +381,40 @@ shift clock delay matching sit at the south beside the test ports. Each partitio
 clock mux sits beside that partition's ``clk`` pin. The top routes to TopMetal1 and
 uses TopMetal2 for power only.
 
+Spare cells
+^^^^^^^^^^^
+
+Both levels hold spare clusters for a functional fix by metal change. A cluster holds
+eleven cells (two ``sg13g2_nand2_2``, two ``sg13g2_nor2_2``, two ``sg13g2_inv_2``, and
+one each of ``sg13g2_mux2_2``, ``sg13g2_a21oi_2``, ``sg13g2_xor2_1``, ``sg13g2_buf_4``
+and ``sg13g2_sdfrbp_2``) and four ties. The 23 inputs other than the flop's reset are
+tied low on three ``sg13g2_tielo``, at most eight each (the fan-out limit), and the
+reset is on one ``sg13g2_tiehi``. Outputs are open, and the flop's clock pin is tied
+low, so the flop is off the scan chains and off the clock tree. A cluster covers
+223.2 um2. Every spare instance and tie is named ``spare_``.
+
+The clusters are written into the synthesized netlist, which ``equiv`` and ``rtl``
+read, and stand fixed before global placement at places that a placement estimate
+gives the logic. The tie and buffer repair, the scan stitcher and CI's constraint
+check leave them out and list them. The channels between stacked SRAMs carry the
+SRAM pin routes and take no cluster, because clusters there broke the partition's
+setup by 1.7 ns and its SRAM address slew (run 31).
+
+=========  ========  ================  ================  =============
+level      clusters  planned reach     reach held        spare area
+=========  ========  ================  ================  =============
+fhg_link   12        300 um            420 um            2,678 um2
+fhg_top    30        300 um            450 um            6,696 um2
+=========  ========  ================  ================  =============
+
+Neither level keeps the planned reach of 300 um (Manhattan) from every standard cell
+to a cluster. In the partition the cells in the middle of an SRAM channel lie about
+355 um from any place outside the SRAM stack. At the top, 300 um needed more than 35
+clusters (7,812 um2), more than the share of the 17,800 um2 that the top's utilization
+bound leaves for spares, next to the clock tree, repair and antenna diodes. The spare
+check (``make check-spares``) lists every cluster and holds each level to its reach,
+with the CPRI strip's port buffers left out.
+
 Power
 -----
 
@@ -641,6 +675,38 @@ one buffer beside its pins, fed from the root of its level's core clock tree, so
 is clocked ahead of the registers around it. The registers that drive its inputs
 then meet its hold time without added delay, and its 5.3 ns read access gains the
 insertion delay of the register tree.
+
+No clock cell drives more load than its output pin can carry. The signal-net
+electromigration check judges a clock net's RMS current, a rectangle pulse of its
+switched charge (1.25 C V) lasting the driver's slew over 0.6, twice a period,
+against the kit's 105 C DC figure for the narrowest Metal1 shape of the driver's pin
+(0.36 mA for every clock cell, whose pins are 0.16 to 0.26 um wide). The current rises
+about as the square root of the load on one driver, and a stronger driver reaches the
+limit at a smaller load because its edge is faster. ``flow/clock_loads.py`` solves
+each cell's largest load from the typical Liberty slew tables, taking 0.75 of the
+Liberty slew for the routed wire's shielding, and caps it at the load that reaches the
+150 ps clock slew limit:
+
+================  ============
+cell              largest load
+================  ============
+``sg13g2_buf_4``  137 fF
+``sg13g2_buf_8``  128 fF
+``sg13g2_buf_16`` 95 fF
+``sg13g2_buf_2``  69 fF
+gates and muxes   33 to 68 fF
+================  ============
+
+The trees are therefore built of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, the SRAM
+feeders are ``sg13g2_buf_8``, and the partition's root buffer stands at its ``clk``
+pin, which cuts the load that the top's ``link_clock`` net sees from 280 fF to
+21.9 fF. After the tree builder, every clock net whose estimated load (its wire taken
+three times across an SRAM and twice elsewhere, since routed clock wire ran a median
+3.4 times the placement estimate) exceeds its driver's largest load is split, by a
+``sg13g2_buf_8`` in the lane beside the SRAM stack for loads beyond an SRAM, or by a
+clone of the driver, so that no sink gains a level (run 32). The double-width,
+double-cut wire rule is not used, because no routed clock net has a wire or via as
+its worst element.
 
 The five shift clocks are staggered copies of one 25 MHz shift clock, with rising
 edges 8 ns apart. No two groups' active edges may fall within 6 ns, to spread the
