@@ -42,9 +42,15 @@ set period [expr {round([[get_clocks scan_clk_top] period] * 1e12) / 1e3}]
 # earliest, latest and every late arrival at the flops of each group, less its edge
 set sinks {}
 set unclocked {}
+set spares {}
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   set cell [get_full_name [get_lib_cells -of_objects [get_cells -of_objects $pin]]]
   if {[string match *RM_IHPSG13_* $cell]} continue
+  set instance [get_full_name [get_cells -of_objects $pin]]
+  if {[regexp {(^|/)spare_[0-9]+_flop$} $instance] && [llength [get_property $pin clocks]] == 0} {
+    lappend spares $instance
+    continue
+  }
   set clocks [get_property $pin clocks]
   if {[llength $clocks] != 1} {
     lappend unclocked [get_full_name $pin]
@@ -58,6 +64,7 @@ foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_cl
 if {[llength $unclocked]} {
   fail "[llength $unclocked] flops with no single shift clock, for example [lrange $unclocked 0 4]"
 }
+puts "stagger: [llength $spares] spare flops left out, their clock pin tied low and off the chains"
 
 set figures {}
 foreach group $groups {

@@ -36,14 +36,24 @@ set early 1e9
 set late -1e9
 set total 0.0
 set count 0
+set spares 0
 foreach pin [get_pins -of_objects [all_registers -edge_triggered] -filter "is_clock==1"] {
   if {[get_property [get_cells -of_objects $pin] ref_name] eq $sram} continue
+  # spare flops have their clock pin tied low and no arrival
+  if {[string match spare_* [get_full_name [get_cells -of_objects $pin]]]} {
+    incr spares
+    continue
+  }
   set early [expr {min($early, [get_property $pin arrival_min_rise])}]
   set late [expr {max($late, [get_property $pin arrival_max_rise])}]
   set total [expr {$total + [get_property $pin arrival_max_rise]}]
   incr count
 }
 set mean [expr {$total / $count}]
+if {![string is double -strict $early] || ![string is double -strict $late] || [string match *inf* "$early $late $mean"]} {
+  error "abstract: register arrivals $early, $late and $mean are not all finite"
+}
+puts "abstract: $spares spare flops left out of the register arrivals, their clock pin tied low"
 set file [open $out/views/fhg_link_${corner}_registers.txt w]
 puts $file [format "%.4f %.4f %.4f" $early $late $mean]
 close $file
