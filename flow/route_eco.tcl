@@ -78,25 +78,10 @@ if {$step eq "measure"} {
   set figures [mode_figures]
   print_figures "$mode before" $figures
 
-  # Slew and load limits of the SDC and the Liberty, as sign-off reads them.
-  # The partition keeps 10% off each: its SRAM read-data pins ended within
-  # 1% of their 64 fF, and sign-off's own extraction put one over.
-  set limit_margin [dict get {fhg_link 0.10 fhg_top 0.0} $level]
-  if {$limit_margin > 0} {
-    report_check_types -max_slew -max_capacitance -max_count 100000 -verbose -digits 5 > $out/reports/${result}_limits.rpt
-  } else {
-    report_check_types -max_slew -max_capacitance -violators -verbose -digits 5 > $out/reports/${result}_limits.rpt
-  }
+  # slew and load limits of the SDC and the Liberty, as sign-off reads them
+  report_check_types -max_slew -max_capacitance -violators > $out/reports/${result}_limits.rpt
   set file [open $out/reports/${result}_limits.rpt]
-  set limits 0
-  set limit {}
-  foreach line [split [read $file] \n] {
-    if {[regexp {^\s*max (?:slew|capacitance)\s+([-0-9.]+)\s*$} $line -> limit]} continue
-    if {$limit ne {} && [regexp {^\s*(?:slew|capacitance)\s+([-0-9.]+)\s*$} $line -> value]} {
-      if {$value > (1.0 - $limit_margin) * $limit} { incr limits }
-      set limit {}
-    }
-  }
+  set limits [llength [lsearch -all [split [read $file] \n] *VIOLATED*]]
   close $file
   set hold [tcl::mathfunc::min {*}[lmap corner [dict keys $figures] {dict get $figures $corner hold}]]
   puts [format "eco: %s setup %.3f ns, hold %.3f ns, %d pins over a slew or load limit" $mode $setup $hold $limits]
@@ -125,8 +110,7 @@ if {$step eq "measure"} {
   # over the Liberty's fanout of 8, so the fanout limit is lifted here.
   if {$limits > 0} {
     set_max_fanout 1000 [current_design]
-    set percent [expr {round(100 * $limit_margin)}]
-    repair_design -slew_margin $percent -cap_margin $percent
+    repair_design -slew_margin 0 -cap_margin 0
   }
 
   # Setup misses on the routed wires are mended by sizing alone, since new

@@ -19,21 +19,32 @@ report_stage "post-route repair"
 set block [ord::get_db_block]
 set shapes_before [net_shapes]
 global_route -start_incremental
+# Sign-off extracts its own parasitics, which read up to 1% over the flow's
+# on these pins (run 35: 64.43 fF against 64), so a pin within 5% of its limit
+# counts as over it.
+set pin_margin 0.05
 set violators {}
-foreach check {max_slew max_capacitance} {
-  report_check_types -$check -violators > $out/reports/sram_pin_$check.rpt
-  set file [open $out/reports/sram_pin_$check.rpt]
-  foreach line [split [read $file] \n] {
-    if {![regexp {^(\S+)/(\S+)\s+[0-9.]+\s+[0-9.]+\s+-[0-9.]+ \(VIOLATED\)} $line -> inst_name pin_name]} continue
+report_check_types -max_slew -max_capacitance -max_count 1000000 -verbose -digits 5 > $out/reports/sram_pin_limits.rpt
+set file [open $out/reports/sram_pin_limits.rpt]
+set inst_name {}
+set limit {}
+foreach line [split [read $file] \n] {
+  if {[regexp {^Pin (\S+)/(\S+) [\^v]} $line -> inst_name pin_name]} continue
+  if {[regexp {^\s*max (?:slew|capacitance)\s+([-0-9.]+)\s*$} $line -> limit]} continue
+  if {$inst_name eq {} || $limit eq {} || ![regexp {^\s*(?:slew|capacitance)\s+([-0-9.]+)\s*$} $line -> value]} continue
+  if {$value > (1.0 - $pin_margin) * $limit} {
     set inst [$block findInst [string map {[ \\[ ] \\]} $inst_name]]
-    if {$inst eq "NULL" || [[$inst getMaster] getName] ne $sram} continue
-    set pin [$inst findITerm $pin_name]
-    if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
-      dict set violators [$pin getNet] $pin 1
+    if {$inst ne "NULL" && [[$inst getMaster] getName] eq $sram} {
+      set pin [$inst findITerm $pin_name]
+      if {$pin ne "NULL" && [$pin getNet] ne "NULL"} {
+        dict set violators [$pin getNet] $pin 1
+      }
     }
   }
-  close $file
+  set inst_name {}
+  set limit {}
 }
+close $file
 
 # the pin's place just outside the macro edge that carries it
 proc pin_place {pin} {
@@ -89,7 +100,7 @@ dict for {net pins} $violators {
     $buffer setPlacementStatus PLACED
   }
 }
-puts "route: [dict size $violators] SRAM pin nets over their limits, $added buffers added"
+puts "route: [dict size $violators] SRAM pin nets within 5% of their limits, $added buffers added"
 global_connect
 
 # only the new buffers and the cells they displace move, and only their nets
