@@ -429,6 +429,6 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
        global routing in run 13.
      - minor
      - The case of every link losing sync goes inside the sync run, the partition's
-       root buffer stands at its ``clk`` pin, and the top's routed repair keeps zero
-       margin while the partition's takes 10%.
+       root buffer stands at its ``clk`` pin, and the routed repair keeps zero
+       margin at both levels (a 10% margin in the partition was dropped in run 37).
      - the sync run's case ``withdrawn``; run 32; RUNREL

@@ -4,11 +4,17 @@ Lapwing-FHG release notes
 Release 2.0
 -----------
 
-Release 2.0 is a respin of the block built from its own sources. The hyperframe sync
-of release 1.1, which make applied as a patch to a copy of the sources for releases 1.1
-and 1.2, is now in the RTL, the reference model and the testbench, and both design
-files list the sync run. The function is release 1.1's. The ports, the register map
-and the uplink latency do not change. No layout of release 2.0 has been built.
+Release 2.0 is a respin of every layer, built by ``make`` from the block's own
+sources through every stage. The hyperframe sync of release 1.1, which make applied
+as a patch to a copy of the sources for releases 1.1 and 1.2, is now in the RTL, the
+reference model and the testbench, and both design files list the sync run. The
+function, ports, register map, uplink latency, outlines, floorplan and pin positions
+are those of release 1.2, and both sign-off configurations hold ports, pins, pin order
+and outline against release 1.2's floorplans. Release 2.0 adds spare clusters at both
+levels and mends at their cause the weaknesses that needed base layers: antenna
+areas in the partition's abstract and a diode stage after routing at both levels,
+clock trees within each driver's RMS load, release 1.2's strip joins drawn by the
+top's grid script, and a routed repair stage with margin in the partition.
 
 Changes
 ^^^^^^^
@@ -53,6 +59,56 @@ Changes
        expects the frame before it to be withdrawn, as the interface manual states.
        The vectors do not change.
 
+Flow changes
+^^^^^^^^^^^^
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 66
+
+   * - change
+     - reason
+   * - Spare clusters written into the synthesized netlist, 12 in the partition and
+       30 at the top, placed fixed before global placement and left out of tie and
+       buffer repair, the scan stitcher and CI's constraint check
+     - A functional fix after tapeout needs cells that a metal change can wire.
+       The counts and reaches are run 31's (specification, section Spare cells).
+   * - ``make check-spares``, and the scan check lists every flop off the chains
+     - The spares must stay unconnected and in place, and the spare flops are
+       left off the chains with their clock pin tied low.
+   * - Clock trees of ``sg13g2_buf_4`` and ``sg13g2_buf_8`` within each driver's
+       largest load (``flow/clock_loads.py``), nets over it split, and the
+       partition's root buffer at its ``clk`` pin
+     - 36 clock nets of release 1.2 were over the RMS stand-in, 35 of them at the
+       driver's own pin, which a wider wire cannot mend (run 32).
+   * - ``ANTENNAGATEAREA`` and ``ANTENNADIFFAREA`` on every pin of the partition's
+       abstract
+     - The top's antenna repair and sign-off's antenna check could not see the
+       gates behind a partition input (run 33).
+   * - Antenna diode stage after the routed repair at both levels (``9_antenna``)
+     - Release 1.0's top kept five nets over the stricter deck after the flow's
+       antenna repair; release 1.0.1 mended them by ECO (run 33).
+   * - The routed repair stage (``9_eco``) at the partition too
+     - Release 2.0's partition left a 0.23 ns hold miss behind a clock leaf that
+       the post-route repair's reroute lengthened, and a ``sg13g2_buf_1`` at
+       1.56 ns of slew (run 34). The stage keeps zero margin at both levels: with
+       10% in the partition it buffered 12 read-path nets and was dropped, with
+       the sizing it carried, at -0.817 ns (run 37).
+   * - The SRAM pin stage buffers every SRAM pin within 5% of its slew or load
+       limit
+     - Sign-off's extraction read ``B_DOUT[9]`` at 64.43 fF against 64, where the
+       flow's read it under the limit (runs 35 and 37).
+   * - Release 1.2's joins of the CPRI strip's ``VSS`` strap in the top's grid
+       script
+     - The strap no longer needs an ECO on the routed top.
+   * - The top's stages from global placement on depend on the partition's views
+     - A partition repaired after the top was built left the top timed against
+       its old views (run 34).
+   * - Spare flops left out of the partition view's register arrivals and of the
+       stagger check, with a list
+     - Their tied clock pin gave the view a mean arrival of -inf, which stopped the
+       top's clock tree stage (run 35).
+
 Verification
 ^^^^^^^^^^^^
 
@@ -88,11 +144,24 @@ three cycles, because the bench's model now publishes three cycles later. Gate-l
 runs, synthesis, equivalence, the partition's coverage and mutants and every layout
 check were not run for this release.
 
-Open items
-^^^^^^^^^^
+Rebuilding earlier releases
+^^^^^^^^^^^^^^^^^^^^^^^^^^^
 
-- ``make eco-sync`` applies release 1.1's patch to a copy of sources that already hold
-  it, so ``patch`` fails, and every ECO target that depends on the copy fails with it.
+The configurations of releases 1.0.1 to 1.2 left ``signoff/``, and ``eco/`` keeps
+their ECOs as the record. Each release is rebuilt from the commit that released it,
+in a checkout of its own. The make of commit 5ecd329 builds every one of them, since
+its chain of ECOs starts from release 1.0, and ``make release-1.2`` runs that make in
+a worktree under ``build/release_1_2``.
+
+=========  ========  =====================================================
+release    commit    note
+=========  ========  =====================================================
+1.0        43ca6a0   run 20
+1.0.1      fdefa35   run 22
+1.1        b1c9f64   run 28
+1.2        5ecd329   run 30 built commit b1fb090; 5ecd329 adds the shift IR
+                     check with the wire parasitics, and run 30's record
+=========  ========  =====================================================
 
 Release 1.2
 -----------

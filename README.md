@@ -156,55 +156,43 @@ on each edge, flushes its scan chains, runs `signoff --early` on both levels, an
 runs the testbench and its mutants through
 `signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage`.
 
-`make link` and `make top` build each level under `build/` through clock tree,
-routing, the top's routed ECO stage, fill, GDS and, for the partition, its timing
-views and abstract. A stage is rebuilt when the content of its inputs changes.
+`make link` and `make top` build each level under `build/` from the sources through
+synthesis with its spare clusters, floorplan, scan, grid, placement, clock tree,
+routing, the routed repair stage, the antenna diode stage, fill, GDS and, for the
+partition, its timing views and abstract. A stage is rebuilt when the content of its
+inputs changes.
 
-`make eco-antenna` applies the release 1.0.1 ECO to the routed top under
-`build/eco/antenna_1_0_1/fhg_top/`. `make eco-sync` applies release 1.1's patch to a
-copy of the RTL, model, testbench and vectors under `build/eco/sync_1_1/src/`, and
-`make eco-sync-compare` runs each sync case alone on that copy and on release 1.0's
-RTL, where it must pass and fail. `make eco-sync-link` synthesizes the patched RTL
-with the release's script, finds the changed cones against release 1.0's netlist
-(`eco/cone_patch.py`) and replaces them on release 1.0.1's routed partition, then
-adds antenna diodes and runs the routed ECO stage, the closing stage, the sweep and
-fill, extraction, the partition views, the GDS and its picture under
-`build/eco/sync_1_1/fhg_link/`. `make eco-sync-top` writes release 1.0.1's routed top
-again in a database of its own, with a block property naming the release, and streams
-it with the new partition GDS under `build/eco/sync_1_1/fhg_top/`. `make eco-em`
-lists the signal nets that release 1.2's grid shapes would move, with their slack and
-antenna ratio, draws the shapes on release 1.1's routed top, routes those nets again,
-and extracts, streams and pictures the result under `build/eco/em_1_2/fhg_top/`.
+`make check-reset`, `check-scan`, `check-spares`, `check-stagger`,
+`check-hold-buffers`, `check-flat-timing`, `check-shift-ir`, `check-utilization`,
+`check-antenna`, `check-em` and `check-em-signal` run the project's own checks, which
+cover what `signoff` does not.
 
-`make check-reset`, `check-scan`, `check-stagger`, `check-hold-buffers`,
-`check-flat-timing`, `check-shift-ir`, `check-utilization`, `check-antenna`,
-`check-em` and `check-em-signal` run the project's own checks, which cover what
-`signoff` does not.
-
-`make -j3 signoff` builds release 1.0's partition and top, the release 1.0.1 antenna
-ECO of the top, release 1.1's patched copy, its synthesis, cone ECO and partition
-views, release 1.1's top and release 1.2's grid ECO of the top. It then runs five
-parts, and each records its exit status:
+`make -j3 signoff` builds both levels of release 2.0 and release 1.2's floorplans
+(below), then runs five parts, and each records its exit status:
 
 | part | what runs |
 |---|---|
-| `fhg_link` | `signoff run signoff/fhg_link_sync.toml` on release 1.1's partition, which release 1.2 keeps |
-| `fhg_top` | `signoff run signoff/fhg_top_em.toml` on release 1.2's top, after the partition's sign-off, whose power it reads |
-| `checks` | `check-reset`, `check-scan`, `check-stagger`, `check-hold-buffers`, `check-shift-ir`, `check-utilization` and `check-antenna` |
+| `fhg_link` | `signoff run signoff/fhg_link.toml` on the partition |
+| `fhg_top` | `signoff run signoff/fhg_top.toml` on the top, after the partition's sign-off, whose power it reads |
+| `checks` | `check-reset`, `check-scan`, `check-spares`, `check-stagger`, `check-hold-buffers`, `check-shift-ir`, `check-utilization` and `check-antenna` |
 | `flat` | `check-flat-timing` on the netlists and parasitics that both sign-off runs wrote |
 | `em` | `check-em` on the grid currents of both sign-off runs and of the shift IR check, and `check-em-signal` on the parasitics and activity of both sign-off runs |
 
 The make prints `signoff: PART exit status N` for each part and fails if any of them
 is not 0. With `-j3` the partition's sign-off runs beside the top's flow, and the own
 checks beside the top's sign-off. `SIGNOFF_FLAGS` passes options to both sign-off
-runs, for example `--record` to renew their rows in `runs/signoff.csv`. The own
-checks read release 1.1's partition (`build/eco/sync_1_1/fhg_link/`) and release
-1.2's top (`build/eco/em_1_2/fhg_top/`), and the antenna check reads the top's GDS
-streamed with the partition. The configurations of releases 1.0, 1.0.1 and 1.1 stay
-in `signoff/` for their records, and `make signoff` does not run them. The last run
-from an empty build, run 30, took 1 h 24 min on 15 cores. The make runs outside CI.
-`make doc-tables` writes the integration manual's tables from a build, reading each
-level's last database and sign-off run and the electromigration checks' results.
+runs, for example `--record` to renew their rows in `runs/signoff.csv`. The make runs
+outside CI. `make doc-tables` writes the integration manual's tables from a build, and
+`make doc-images` the pictures of both routed levels.
+
+Releases 1.0 to 1.2 are rebuilt from the commits that released them (release notes).
+`make release-1.2` checks out commit 5ecd329 in a worktree under
+`build/release_1_2/source`, with its own build folder `build/release_1_2/build`, and
+runs that commit's make for release 1.2's databases (release 1.0's levels, the
+antenna ECO, release 1.1's partition and top, and release 1.2's grid ECO).
+`make release-1.2-floorplan` builds only the two floorplans there, against which both
+configurations hold ports, pins, pin order and outline. `eco/` keeps the ECOs of
+releases 1.0.1 to 1.2 as the record, and their notes name the commit that runs them.
 
 `make handoff` writes the hard-macro views of both levels under `build/handoff/`
 from the final databases, and reads each back once (OpenROAD for LEF, Liberty,
@@ -226,6 +214,4 @@ names a path outside it, and `make handoff` also times the final database with e
 written SDC and with its source and fails unless worst setup, worst hold and the
 unconstrained endpoints agree (`build/handoff/readback.log`).
 
-The partition's views and GDS are those of release 1.1's ECO partition, the same
-views that the top is timed with. The top's netlist, parasitics, timing views and
-GDS come from release 1.2's top.
+The partition's views and GDS are the ones that the top is timed and streamed with.
