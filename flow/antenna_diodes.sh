@@ -53,11 +53,22 @@ if deck "$stage_in"; then
 fi
 before=$(grep -c "^antenna: $level net " "$work/${stage_in}_check.log")
 
-LEVEL=$level OUT=$out ANTENNA_IN=$stage_in ANTENNA_OUT=$stage_out GATES=$work/$stage_in.gates \
-  openroad -no_init -threads 4 -exit "$flow/antenna_diodes.tcl" > "$work/diodes.log" 2>&1 \
-  || { tail -20 "$work/diodes.log"; fail "diodes not placed and routed"; }
-grep "^antenna:" "$work/diodes.log"
-
-stream "$stage_out"
-deck "$stage_out" || fail "nets still break the rule after the diodes"
-echo "antenna: $level stage $(( $(date +%s) - start )) s, $before nets mended"
+# A rerouted net can push a neighbour over the rule (run 38: net19434 at 310.4
+# after the first round), so the stage takes up to three rounds.
+current=$stage_in
+for round in 1 2 3; do
+  next=${stage_out}_round$round
+  LEVEL=$level OUT=$out ANTENNA_IN=$current ANTENNA_OUT=$next GATES=$work/$current.gates \
+    openroad -no_init -threads 4 -exit "$flow/antenna_diodes.tcl" > "$work/diodes_$round.log" 2>&1 \
+    || { tail -20 "$work/diodes_$round.log"; fail "diodes of round $round not placed and routed"; }
+  grep "^antenna:" "$work/diodes_$round.log"
+  [[ $current == "$stage_in" ]] || rm -f "$out/$current.odb"
+  current=$next
+  stream "$current"
+  if deck "$current"; then
+    mv "$out/$current.odb" "$out/$stage_out.odb"
+    echo "antenna: $level stage $(( $(date +%s) - start )) s, $before nets mended in $round rounds"
+    exit 0
+  fi
+done
+fail "nets still break the rule after three rounds of diodes"
