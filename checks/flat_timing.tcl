@@ -42,6 +42,7 @@ if {![regexp {Found \d+ unannotated drivers} $annotation]} {
   fail "no parasitic annotation report"
 }
 set unannotated 0
+set spares 0
 set listing 0
 foreach line [split $annotation \n] {
   if {[regexp {^Found \d+ unannotated drivers} $line]} { set listing 1; continue }
@@ -49,8 +50,14 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {!$listing || $name eq ""} continue
   if {[llength [get_ports -quiet $name]] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
+  # spare cells' outputs are left open, so they have no wire to extract
+  if {[regexp {^(u_link[0-3]/)?spare_[0-9]+_[a-z0-9_]+/(Y|X|Q|Q_N)$} $name]} {
+    incr spares
+    continue
+  }
   incr unannotated
 }
+puts "flat_timing: $spares open spare outputs left out of the parasitic annotation"
 if {$unannotated > 0} {
   puts $annotation
   fail "$unannotated drivers without parasitics"
