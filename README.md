@@ -12,7 +12,7 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top of release 2.0 after routing](doc/images/fhg_top_final.png)
 
-The picture shows release 2.0's routed top (run @RUN@) with the filler, the grid's via
+The picture shows release 2.0's routed top (run 37) with the filler, the grid's via
 stacks and the top's own wires left out, and the 30 spare clusters framed in red. The
 four partitions stand in a column on the west edge, with 30 um channels between them
 and the CPRI buffer strip along their west side. The playout SRAM column is at
@@ -38,15 +38,23 @@ The release notes list every change with its reason.
 
 ### Status
 
-@STATUS@
+Release 2.0 is not signed off yet. Its partition passed sign-off in run 38 (`SIGNOFF
+PASS fhg_link: 30 passed`, setup +0.152 ns, hold +0.023 ns). Its top passed every
+sign-off check but hold in shift in run 37, at the CPRI and scan inputs of the
+partitions (-0.917 ns at the slow corner), which the flow now repairs before routing
+(`runs/37_release_2_0_second_pass.rst`). Release 1.2 (run 30) is the block's last
+signed-off release.
 
 ### Figures
 
-@FIGURES@
+The figures of release 1.2 stand in the release notes until release 2.0 is signed off.
 
 ### Open items
 
-@OPEN@
+- The top's hold in shift at the partitions' CPRI and scan inputs (run 37).
+- At the bound of 0.25, one part of the top's `VSS` Metal1 rails stands at 1.02 in
+  run 37, beside a repair buffer on an untyped clock net.
+- Four top clock nets are over the RMS stand-in in run 37 and are not yet listed.
 
 ## Older releases
 
