@@ -83,21 +83,6 @@ proc read_flow_constraints {} {
   if {$::level eq "fhg_top"} {
     set receivers [get_cells u_combiner.received*]
     set_clock_uncertainty -hold 0.30 [get_pins -of_objects $receivers -filter "is_clock==1"]
-
-    # In shift the CPRI inputs of link N and its group's scan inputs count from
-    # u_linkN/clk, ahead of the partition's tree, where the BIST constraints
-    # count from the top's mean arrival. The partition's view holds them up to
-    # 0.92 ns after that pin, so their hold is repaired from it here; left to
-    # the routed ECO stage, the repair took 424 nets and was dropped (run 37,
-    # -0.937 ns in shift). The shift clock reaches that pin through its matched
-    # delay, whose derate spreads early and late arrivals by 0.32 ns against
-    # 0.22 ns for core_clk (run 38, u_link1/clk, slow), so the data may come
-    # 0.15 ns ahead of the pin.
-    foreach index {0 1 2 3} {
-      set bits [lmap bit {4 5 6 7} {expr {4 * $index + $bit}}]
-      set ports [get_ports [concat cpri${index}_rx_* [lmap bit $bits { string cat "scan_in\[$bit\]" }]]]
-      set_input_delay -clock core_clk -reference_pin [get_pins u_link$index/clk] -min -0.15 $ports
-    }
   }
 }
 
