@@ -15,7 +15,7 @@ doc-tables:
 
 # the routed levels for the README, filler hidden and the spare clusters framed;
 # the top also without its grid's via stacks and its own wires
-DOC_TOP_HIDDEN ?= sg13g2_fill_* via*
+DOC_TOP_HIDDEN ?= sg13g2_fill_* VIA_*
 .PHONY: doc-images
 doc-images:
 	@echo "== doc images from $(B)"

@@ -58,6 +58,16 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 28     b1c9f64  fhg_top    ECO sign-off    +0.169     0          +0.019     0         0      489,991
 33     5807ee4  fhg_link   antenna stage   n/a        n/a        n/a        n/a       0      n/a
 33     5807ee4  fhg_top    antenna stage   n/a        n/a        n/a        n/a       0      n/a
+34     b123440  fhg_link   sign-off        +0.119     0          +0.025     0         0      135,365
+34     b123440  fhg_top    sign-off        +0.143     0          +0.029     0         0      489,873
+35     50874b5  fhg_link   sign-off        +0.201     0          +0.025     0         0      138,430
+35     50874b5  fhg_top    clock tree      n/a        n/a        n/a        n/a       n/a    n/a
+37     1818150  fhg_link   sign-off        +0.034     0          +0.025     0         0      138,424
+37     1818150  fhg_top    sign-off        +0.108     0          -0.917     0         0      492,956
+38     63c214b  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+38     63c214b  fhg_top    antenna stage   n/a        n/a        n/a        n/a       0      n/a
+39     ce0ab79  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+39     ce0ab79  fhg_top    global route    n/a        n/a        n/a        10        n/a    n/a
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -69,7 +79,8 @@ runs 17 to 20 the sign-off DRC count (run 17: Slt.c.TM2 on the supply bars); the
 breaks NWell and pSD rules at three clock muxes (see its record). The top's
 detailed routing was stopped at 46 violations in run 05 and reached 0 in run 07.
 Run 33 ran the antenna stage alone on release 1.0's routed databases, so its rows
-give only the router's count after the stage.
+give only the router's count after the stage. Rows 34 to 39 give the routed cell
+area that sign-off reports, and the overflow of run 39's top is its global route's.
 
 Records:
 
@@ -130,3 +141,12 @@ Records:
 - ``33_antenna_stage.rst``: antenna areas in the partition's abstract, the antenna
   diode stage after routing on release 1.0's databases, and the antenna check seen
   to fail on a planted plate
+- ``34_release_2_0_first_pass.rst``: release 2.0's sources through the flow of release
+  1.0, the partition's routed repair stage, and a make rule for the partition's views
+- ``35_release_2_0_integrated.rst``: spares, load-limited trees and the antenna stage
+  together, an SRAM pin at 64.43 fF, and the spare flops' arrival of -inf
+- ``37_release_2_0_second_pass.rst``: runs 37 and 38, the partition signed off, the
+  top's shift hold at the partitions' CPRI and scan inputs, and the antenna stage's
+  second round
+- ``39_release_2_0_cpri_hold.rst``: those inputs repaired before routing, and the
+  top's global route congestion that stopped it
