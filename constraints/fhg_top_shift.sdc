@@ -60,15 +60,19 @@ foreach index {0 1 2 3} {
   set_input_delay {*}$group -min 0.0 $group_inputs
   set_output_delay {*}$group -max 16.0 $group_outputs
   set_output_delay {*}$group -min 0.0 $group_outputs
-
-  # CPRI ports of partition N keep their functional budget on its shift clock
-  set_input_delay {*}$group -max 2.9 [get_ports cpri${index}_rx_*]
-  set_input_delay {*}$group -min 0.0 [get_ports cpri${index}_rx_*]
-  set_output_delay {*}$group -max 2.9 [get_ports cpri${index}_tx_*]
-  set_output_delay {*}$group -min 0.0 [get_ports cpri${index}_tx_*]
 }
 
-# stream and AXI4-Lite ports keep their functional budgets on the top's shift clock
+# Functional ports keep their functional budgets on the top's shift clock, the
+# base copy that the chip's controller staggers. On a partition's own copy a
+# CPRI input counted from its clk pin, and the D-pin hold of the scan flops
+# behind it, a check that the kit's Liberty keeps while scan_en selects the
+# scan input, needed more delay than the functional setup there allowed.
+set cpri_inputs [get_ports cpri*_rx_*]
+set cpri_outputs [get_ports cpri*_tx_*]
+set_input_delay {*}$top_group -max 2.9 $cpri_inputs
+set_input_delay {*}$top_group -min 0.0 $cpri_inputs
+set_output_delay {*}$top_group -max 2.9 $cpri_outputs
+set_output_delay {*}$top_group -min 0.0 $cpri_outputs
 set stream_inputs [get_ports {m_axis_ul_tready s_axis_dl_tdata* s_axis_dl_tkeep* s_axis_dl_tlast s_axis_dl_tuser s_axis_dl_tvalid}]
 set stream_outputs [get_ports {m_axis_ul_tdata* m_axis_ul_tkeep* m_axis_ul_tlast m_axis_ul_tvalid s_axis_dl_tready}]
 set_input_delay {*}$top_group -max 3.25 $stream_inputs

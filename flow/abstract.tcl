@@ -17,22 +17,27 @@ read_spef $out/reports/final.$corner.spef
 
 write_timing_model -library_name fhg_link_$corner -cell_name fhg_link $out/views/fhg_link_$corner.lib
 
-# the view's latest hold at the inputs that the top times from clk in shift
+# the view's latest hold at the CPRI and scan inputs
 set file [open $out/views/fhg_link_$corner.lib]
-set text [read $file]
-close $file
 set holds {}
-foreach {all pin body} [regexp -all -inline {pin\("((?:cpri_rx|scan_in)[^"]*)"\) \{(.*?)\n    \}} $text] {
-  foreach {match rise fall} [regexp -all -inline {hold_rising;\s*rise_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\);\s*\}\s*fall_constraint\(scalar\) \{\s*values\("([-0-9.]+)"\)} $body] {
-    lappend holds [list [expr {max($rise, $fall)}] $pin]
+set pin ""
+set type ""
+while {[gets $file line] >= 0} {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> name]} {
+    set pin $name
+  } elseif {[regexp {timing_type : (\w+);} $line -> type]} {
+  } elseif {$type eq "hold_rising" && [regexp {values\("([-0-9.]+)"\)} $line -> value]
+            && [regexp {^(cpri_rx|scan_in)} $pin]} {
+    lappend holds [list $value $pin]
   }
 }
+close $file
 if {![llength $holds]} {
   error "abstract: no hold arc found at the CPRI and scan inputs of fhg_link_$corner.lib"
 }
 set holds [lsort -real -decreasing -index 0 $holds]
-puts [format "abstract: %s CPRI and scan inputs, %d hold arcs, latest %.3f ns after clk at %s" \
-  $corner [llength $holds] {*}[lindex $holds 0]]
+puts [format "abstract: %s CPRI and scan inputs, latest hold %.3f ns after clk at %s" $corner {*}[lindex $holds 0]]
+
 # The abstract gets each pin's gate and diffusion area from the routed
 # partition, so that the top's antenna repair and sign-off see them. The odb
 # Tcl commands cannot return those areas, so a Python session adds them.

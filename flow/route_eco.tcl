@@ -16,7 +16,6 @@ proc open_mode {stage mode} {
   read_spef -corner slow $out/reports/$stage.slow.spef
   read_spef -corner fast $out/reports/$stage.fast.spef
   read_sdc constraints/${level}_$mode.sdc
-  hold_inputs_from_clk_pin
 }
 
 # worst setup and hold at each corner, in ns

@@ -75,7 +75,6 @@ proc read_flow_constraints {} {
   read_sdc $::env(SDC_FLOW)
   unset_case_analysis [get_ports {scan_en test_mode}]
   set_max_transition 0.75 [current_design]
-  hold_inputs_from_clk_pin
 
   # The partitions' read data reach the combiner's receive registers up to
   # 0.21 ns earlier in flat timing than the timing views say (run 09: -0.150 ns
@@ -84,25 +83,6 @@ proc read_flow_constraints {} {
   if {$::level eq "fhg_top"} {
     set receivers [get_cells u_combiner.received*]
     set_clock_uncertainty -hold 0.30 [get_pins -of_objects $receivers -filter "is_clock==1"]
-  }
-}
-
-# The top's shift budgets for a partition's CPRI and scan inputs count from
-# its clk pin, which sign-off takes for the registers behind a timing view.
-# The partition's flow therefore also closes their hold for data that come
-# 0.1 ns ahead of the clock's edge at that pin, and its view then holds them
-# before clk. Counted from the registers' mean alone, the view held them up
-# to 1.10 ns after clk (slow) and the top missed shift hold by 0.92 ns (run
-# 37). The 0.1 ns is the top's derate on the shift clock's matched delay,
-# which spreads early and late arrivals at the pin by 0.27 ns (slow) and
-# 0.12 ns (fast) with no common-path credit for an input. Sign-off's checks
-# allow one reference a port, so this stays out of the constraints.
-proc hold_inputs_from_clk_pin {} {
-  if {$::level ne "fhg_link"} return
-  foreach clock {core_clk scan_clk} {
-    if {[llength [get_clocks -quiet $clock]]} {
-      set_input_delay -clock $clock -min -0.1 -add_delay [get_ports {cpri_rx_* scan_in*}]
-    }
   }
 }
 
