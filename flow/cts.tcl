@@ -394,6 +394,7 @@ set buffer_8 [$db findMaster sg13g2_buf_8]
 set core_right [[$block getCoreArea] xMax]
 set cloned 0
 set lane_buffers 0
+set repeaters 0
 set left {}
 estimate_parasitics -placement
 for {set round 0} {$round < 6} {incr round} {
@@ -433,6 +434,12 @@ for {set round 0} {$round < 6} {incr round} {
       new_clock_buffer clock_clone_$cloned [$inst getMaster] [[$inst findITerm A] getNet] \
         [lmap point [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $point 3 }] $x $y
       incr cloned
+    } elseif {[llength $loads] == 1} {
+      # one load at the end of a long wire: a buf_8 half way along it
+      lassign [lindex $loads 0] x y
+      new_clock_buffer clock_repeater_$repeaters $buffer_8 $net [list [lindex $loads 0 3]] \
+        [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
+      incr repeaters
     } else {
       lappend left [format "%s %.0f fF (%s, %d loads)" [$net getName] $load $master [llength $loads]]
       continue
@@ -444,7 +451,7 @@ for {set round 0} {$round < 6} {incr round} {
   detailed_placement
   estimate_parasitics -placement
 }
-puts "cts: $cloned clock buffers cloned and $lane_buffers placed in the lanes for their load"
+puts "cts: $cloned clock buffers cloned, $lane_buffers placed in the lanes and $repeaters repeaters on single loads for their load"
 foreach item $left { puts "cts: over its load: $item" }
 
 report_stage "cts before repair"
