@@ -434,8 +434,10 @@ for {set round 0} {$round < 6} {incr round} {
       new_clock_buffer clock_clone_$cloned [$inst getMaster] [[$inst findITerm A] getNet] \
         [lmap point [lrange $loads [expr {[llength $loads] / 2}] end] { lindex $point 3 }] $x $y
       incr cloned
-    } elseif {[llength $loads] == 1} {
-      # one load at the end of a long wire: a buf_8 half way along it
+    } elseif {[llength $loads] == 1 && $level eq "fhg_top"} {
+      # One load at the end of a long wire: a buf_8 half way along it. The
+      # partition's one such net was under the RMS stand-in once routed, and a
+      # repeater on it put a port register 0.519 ns from the mean (run 41).
       lassign [lindex $loads 0] x y
       new_clock_buffer clock_repeater_$repeaters $buffer_8 $net [list [lindex $loads 0 3]] \
         [expr {($driver_x + $x) / 2}] [expr {($driver_y + $y) / 2}]
