@@ -257,7 +257,12 @@ if {$level eq "fhg_top"} {
     set mux [$block findInst u_clk_mux_link$index.u_mux]
     set box [$mux getBBox]
     set count 0
-    set step 0.0
+    # A cell goes in only while the gap exceeds half a cell. The first step is
+    # taken as one cell's 0.6 ns (slow, runs 37 and 41): counted as 0, a gap of
+    # 2 ps took a cell (u_link3, run 37), and gaps of 0.11 to 0.22 ns took one
+    # at every partition in run 41, whose tree stage then put in 1,211 hold
+    # buffers against 626.
+    set step 0.6
     set missing [expr {[clock_mean core_clk] - [clock_arrival u_link$index/clk] - $link_mean}]
     puts [format "cts: u_link%d registers %.3f ns ahead of the top's mean" $index $missing]
     while {$missing > 0.5 * $step && $count < 8} {
