@@ -108,6 +108,29 @@ Flow changes
        stagger check, with a list
      - Their tied clock pin gave the view a mean arrival of -inf, which stopped the
        top's clock tree stage (run 35).
+   * - At the top, a clock net with a single load over its driver's largest load
+       gets a ``sg13g2_buf_8`` half way along its wire, in rounds
+     - The splitting halves a net's loads between two drivers, which a single load
+       at the end of a long wire does not allow. 13 such nets of the top stayed over
+       their load in run 37, among them the 1.2 mm wire behind the tree builder's
+       long-wire buffer ``wire18298`` (a ``sg13g2_buf_16``), the worst net over the
+       RMS stand-in. In the partition a repeater put a port register past
+       sign-off's skew limit (run 41).
+   * - The top's partition clock balancing takes a first delay cell only for a gap
+       over half a cell
+     - The first step was counted as 0, so any gap took a 0.6 ns cell: 2 ps at
+       ``u_link3`` in run 37, and 0.11 to 0.22 ns at every partition in run 41,
+       where the tree stage then inserted 1,211 hold buffers against 626.
+   * - In the top's shift constraints the CPRI ports keep their functional budget on
+       ``scan_clk_top``, as the stream and AXI4-Lite ports do, instead of on their
+       partition's own shift clock
+     - On the partition's own copy a CPRI input counts from the partition's ``clk``
+       pin, and the scan flops behind it keep their ``D`` hold check while
+       ``scan_en`` selects the scan input. That check wanted up to 1.03 ns of delay
+       after the pin, and the functional setup at the same pins left about 0.2 ns
+       more than that. Run 37's top missed it by 0.917 ns, a delay of the partition's
+       own took up to 2.5 ns of the setup (run 40), and a repair at the top before
+       routing stopped global routing (run 39).
 
 Verification
 ^^^^^^^^^^^^

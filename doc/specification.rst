@@ -704,7 +704,12 @@ pin, which cuts the load that the top's ``link_clock`` net sees from 280 fF to
 three times across an SRAM and twice elsewhere, since routed clock wire ran a median
 3.4 times the placement estimate) exceeds its driver's largest load is split, by a
 ``sg13g2_buf_8`` in the lane beside the SRAM stack for loads beyond an SRAM, or by a
-clone of the driver, so that no sink gains a level (run 32). The double-width,
+clone of the driver, so that no sink gains a level (run 32). At the top, a net
+with a single load at the end of a long wire, which a clone cannot halve, gets a
+``sg13g2_buf_8`` half way along the wire, in rounds until every such net is within
+its load. The partition's one such net is under the RMS stand-in once routed, and a
+repeater there moved a port register past sign-off's skew limit (run 41).
+The double-width,
 double-cut wire rule is not used, because no routed clock net has a wire or via as
 its worst element.
 

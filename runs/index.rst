@@ -68,6 +68,10 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 38     63c214b  fhg_top    antenna stage   n/a        n/a        n/a        n/a       0      n/a
 39     ce0ab79  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
 39     ce0ab79  fhg_top    global route    n/a        n/a        n/a        10        n/a    n/a
+40     02cdf55  fhg_link   sign-off        -0.389     -0.656     +0.056     0         0      140,304
+40     02cdf55  fhg_top    clock tree      n/a        n/a        n/a        n/a       n/a    n/a
+41     885e77e  fhg_link   sign-off        +0.125     0          +0.087     0         0      138,335
+41     885e77e  fhg_top    clock tree      n/a        n/a        n/a        n/a       n/a    n/a
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -150,3 +154,7 @@ Records:
   second round
 - ``39_release_2_0_cpri_hold.rst``: those inputs repaired before routing, and the
   top's global route congestion that stopped it
+- ``40_cpri_shift_budget.rst``: the CPRI inputs' hold in shift closed inside the
+  partition, which cost their setup, and their budget moved to the top's shift clock
+- ``41_clock_repeaters.rst``: repeaters on single-load clock nets, a partition port
+  register past the skew limit, and the partition balancing's first delay cell
