@@ -56,14 +56,13 @@ if {$step eq "measure"} {
   set mode $::env(ECO_MODE)
   set result $::env(ECO_OUT)
   open_mode $::env(ECO_DB) $mode
-  # setup under the SDC's own uncertainty, before the hold uncertainty below,
-  # which as a pin uncertainty takes the clock's setup uncertainty off its pins
-  set setup [tcl::mathfunc::min {*}[lmap corner [sta::scenes] {expr {1e9 * [sta::worst_slack_scene $corner max]}}]]
   # The partitions' timing views read hold on their outputs better than flat
   # timing does: u_link2/ul_wr_frame[5] into u_align.frame[21] met hold by
-  # +0.126 ns on the views and missed by -0.019 ns flat (run 16, fast). The
-  # top's registers that capture a partition output are repaired against
-  # 0.15 ns more hold uncertainty in this session.
+  # +0.126 ns on the views and missed by -0.019 ns flat (run 16, fast). Setup
+  # too: u_link0/sts_delay_min[8] into reg_rdata[8] read -0.015 ns flat where
+  # the views gave the top +0.081 ns (run 42, slow). The top's registers that
+  # capture a partition output are repaired against 0.15 ns more uncertainty,
+  # setup and hold, in this session; a pin uncertainty replaces the clock's.
   if {$level eq "fhg_top" && $mode in {func bist}} {
     set outputs [get_pins -of_objects [get_cells u_link*] -filter "direction==output"]
     set receivers {}
@@ -71,9 +70,11 @@ if {$step eq "measure"} {
       lappend receivers [get_cells -of_objects [get_property $path endpoint]]
     }
     set clock_pins [get_pins -of_objects $receivers -filter "is_clock==1"]
+    set_clock_uncertainty -setup 0.37 $clock_pins
     set_clock_uncertainty -hold 0.2 $clock_pins
     puts "eco: $mode [llength $clock_pins] registers capture a partition output"
   }
+  set setup [tcl::mathfunc::min {*}[lmap corner [sta::scenes] {expr {1e9 * [sta::worst_slack_scene $corner max]}}]]
 
   set figures [mode_figures]
   print_figures "$mode before" $figures
@@ -118,18 +119,13 @@ if {$step eq "measure"} {
   # broke setup by the detours of its buffers. In run 18 the detailed route
   # read -0.488 ns at reg_rdata[11], from u_link0/sts_delay_max[11] behind
   # sg13g2_buf_1 placement buffers with up to 0.72 ns of slew on 1 mm wires.
-  # In run 18 the sizing ran under the pin uncertainty and aimed 0.22 ns short.
+  # In run 18 the sizing ran under a hold-only pin uncertainty, which took the
+  # clock's setup uncertainty off those pins, and aimed 0.22 ns short.
   if {$setup < 0} {
-    if {[info exists clock_pins]} {
-      unset_clock_uncertainty $clock_pins
-    }
     puts [format "eco: %s setup %.3f ns before sizing" $mode [expr {1e9 * [sta::worst_slack_scene slow max]}]]
     repair_timing -setup -setup_margin 0.05 -skip_buffering -skip_gate_cloning -skip_pin_swap \
       -skip_buffer_removal -skip_size_down
     puts [format "eco: %s setup %.3f ns after sizing" $mode [expr {1e9 * [sta::worst_slack_scene slow max]}]]
-    if {[info exists clock_pins]} {
-      set_clock_uncertainty -hold 0.2 $clock_pins
-    }
   }
 
   # Only the endpoints that miss hold are repaired, with the margin; those that
