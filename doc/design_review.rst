@@ -343,7 +343,7 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
        behind it, and the stricter deck still runs on both GDS.
      - run 33 (check_antennas reads 492 partition inputs, 0 before; sign-off's
        antenna check without its note); ``make check-antenna`` at both levels in
-       run 39
+       run 43
    * - R25
      - In 35 of the 36 listed clock nets the worst element is the driver's 0.16 um
        Metal1 pin, which is cell metal, so a double-width wire adds charge through
@@ -354,7 +354,7 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
        tree built within it, the partition's root buffer at its ``clk`` pin, and
        the wire rule only where a wire or via is worst (none was).
      - run 32 (partition: 0 nets over the RMS stand-in after routing, 13 before);
-       ``make check-em-signal`` in run 39
+       ``make check-em-signal`` in run 43
    * - R26
      - One ``sg13g2_tielo`` a cluster ties 23 inputs against the fan-out limit of 8,
        and the flow's tie repair would split it, so the spare check would read a
@@ -375,7 +375,7 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
        The spare flop stays unclocked and off the chains, since ``rtl``, ``equiv``,
        ``constrained`` and ``clocks`` accept it, and CI's check lists it.
      - run 31 (trial: ``equiv`` 1062 registers, ``rtl`` 1061 of 1061); the scan
-       check's list of flops off the chains in run 39
+       check's list of flops off the chains in run 43
    * - R28
      - The top routes at 54.80% against the 55% that its check allows, so about
        17,800 um2 remain, and a 300 um reach needs about 50 clusters (8,500 um2)
@@ -384,7 +384,7 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
      - The counts and reach are set from a placed trial: 30 clusters (6,696 um2)
        with a reach of 450 um at the top, stated in the specification with the
        reason, and the utilization bound kept.
-     - run 31; ``make check-utilization`` and ``make check-spares`` in run 39
+     - run 31; ``make check-utilization`` and ``make check-spares`` in run 43
    * - R29
      - The configurations of releases 1.0.1 to 1.2 would stay with no rule to build
        their start databases. Commit b1fb090 holds the shift IR check without wire
@@ -392,7 +392,7 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
      - minor
      - The ECO configurations leave ``signoff/``, release 1.2 is named at commit
        5ecd329, and the chain lengths come from scan insertion.
-     - ``make release-1.2``; the scan check in run 39
+     - ``make release-1.2``; the scan check in run 43
    * - R30
      - The stitcher takes every ``sg13g2_sdf*`` instance, so each spare flop would
        join a chain with a tied clock and never shift, and CI's constraint check
@@ -412,7 +412,7 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
        deck, trace to the gates through SRAM pins, a diode beside each, only those
        nets routed again, deck again.
      - run 33 (six diodes on release 1.0's top; the deck seen to fail on a planted
-       plate); ``make check-antenna`` in run 39
+       plate); ``make check-antenna`` in run 43
    * - R32
      - Once ``make`` builds release 2.0 alone, release 1.2's configurations name
        databases that no rule makes, and nothing holds the pins to release 1.2's
@@ -421,7 +421,7 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
      - ``make release-1.2`` builds that commit in a worktree of its own, and both
        configurations keep ports, pins, pin order and outline against release
        1.2's floorplans.
-     - ``frozen`` at both levels in run 39
+     - ``frozen`` at both levels in run 43
    * - R33
      - The bench already has the twelve runs that sign-off allows. The top's
        ``link_clock`` nets each see about 800 um of partition port net behind the
@@ -431,4 +431,4 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
      - The case of every link losing sync goes inside the sync run, the partition's
        root buffer stands at its ``clk`` pin, and the routed repair keeps zero
        margin at both levels (a 10% margin in the partition was dropped in run 37).
-     - the sync run's case ``withdrawn``; run 32; run 39
+     - the sync run's case ``withdrawn``; run 32; run 43

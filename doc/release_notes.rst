@@ -164,57 +164,58 @@ control mutants, top           19 of 20            19 of 20
 The survivors are top 14, 22 and 94, which run 20's record gives as not observable at
 the ports or equivalent. ``FIGURE synced_ns`` moves from 71,674.5 to 71,696.2 ns,
 three cycles, because the bench's model now publishes three cycles later. The whole
-sign-off runs of both levels (runs 37 to 39) ran the gate-level runs, equivalence and
+sign-off runs of both levels (runs 37 to 43) ran the gate-level runs, equivalence and
 the partition's coverage and mutants as well, and each of those passed.
 
 Status and figures
 ^^^^^^^^^^^^^^^^^^
 
-Release 2.0 is not signed off. The partition passes sign-off (run 38 at commit
-63c214b and run 39 at commit ce0ab79, each from an empty build). The top passed
-every sign-off check but hold in shift in run 37 (commit 1818150): in shift each
-partition's CPRI and scan inputs count from the partition's ``clk`` pin, the new
-partition holds them up to 0.92 ns after it, and the top misses hold there by up to
-0.917 ns. Run 39 repaired them before routing and stopped in the top's global
-routing, and the change was taken out (``runs/39_release_2_0_cpri_hold.rst``). No
-``--release`` run, record or hand-off of release 2.0 was made.
+Release 2.0 is signed off. Run 43, ``make -j3 signoff SIGNOFF_FLAGS=--record`` from an
+empty build on a clean clone of commit ca50381, gave ``SIGNOFF PASS fhg_link`` and
+``SIGNOFF PASS fhg_top``, with ``frozen`` passing against release 1.2's floorplans at
+both levels, and every own check passed on its databases, flat timing and both
+electromigration checks included. ``--release`` passed on both configurations and
+``make handoff`` read every view back (``runs/43_release_2_0.rst``). Runs 40 to 42
+found the changes that it carries: the CPRI ports' shift budget on the top's shift
+clock, the top's clock repeaters, the balancing's first delay cell and the routed
+repair's setup margin at partition outputs. ``em_125C`` stays pending.
 
-The partition's figures are run 39's, the top's run 37's. Clock buffers are the cells
-other than registers and macros that drive a clock net, counted on the final
-databases.
+All figures are run 43's. Clock buffers are the cells other than registers and macros
+that drive a clock net, counted on the final databases.
 
 ====================================  ==========================  ==========================
-figure                                release 1.2 (run 30)        release 2.0
+figure                                release 1.2 (run 30)        release 2.0 (run 43)
 ====================================  ==========================  ==========================
-setup, partition and top              +0.151 and +0.169 ns        +0.152 and +0.108 ns
-hold, partition and top               +0.029 and +0.019 ns        +0.023 and -0.917 ns (shift)
+setup, partition and top              +0.151 and +0.169 ns        +0.152 and +0.182 ns
+hold, partition and top               +0.029 and +0.019 ns        +0.023 and +0.033 ns
 power, partition and top              20.5 and 129.1 mW           20.8 and 130.4 mW
-clock power, partition and top        4.75 and 14.90 mW           5.13 and 15.01 mW
-IR drop, partition and top            0.118% and 0.704%           0.139% and 0.760%
-grid at 125 C, worst                  0.51                        0.51
-grid at the bound, parts over 1       1 (partition, 1.02)         1 (top, 1.02)
-clock nets over the RMS stand-in      36 (worst 2.03)             4 (worst 1.359)
+clock power, partition and top        4.75 and 14.90 mW           5.13 and 15.50 mW
+IR drop, partition and top            0.118% and 0.704%           0.139% and 0.709%
+grid at 125 C, worst                  0.51                        0.58
+grid at the bound, parts over 1       1 (partition, 1.02)         2 (top, 1.16)
+clock nets over the RMS stand-in      36 (worst 2.03)             3 (worst 1.366)
 cells at synthesis                    4,432 and 13,259            4,612 and 13,709
-placed cells                          8,128 and 25,914            8,258 and 26,411
+placed cells                          8,128 and 25,914            8,258 and 26,197
 spare clusters                        none                        12 and 30 (2,678 and 6,696 um2)
 clock buffers, partition              321, 8,929 um2              366, 8,793 um2
-clock buffers, top                    1,220, 34,590 um2           1,330, 31,618 um2
-utilization, partition and top        54.20% and 54.80%           54.34% and 54.83%
+clock buffers, top                    1,220, 34,590 um2           1,342, 32,060 um2
+utilization, partition and top        54.20% and 54.80%           54.35% and 54.79%
 ====================================  ==========================  ==========================
 
 The figures that are worse than release 1.2's have these causes:
 
-- Top hold: the shift miss above, open in the pending list.
-- Top setup (+0.108 ns): the top is a new placement and tree; its worst path was not
-  traced further.
+- Partition hold (+0.023 ns, fast): the new placement and tree under the same hold
+  margins; the routed repair stage closes hold at zero margin.
 - Power and clock power: the load-limited trees hold each driver under its RMS load
   with more, smaller buffers (run 32 measured 0.58 mW more clock power in the
-  partition on the same placement), and the spare cells leak.
-- IR drop: the higher power, and the top's worst part beside ``wire18298``, a repair
-  buffer on a clock net that the flow does not type as a clock. The drop is within
-  its shares (0.4% and 1.2%).
-- Grid at the bound: the part at 1.02 is that same rail part, at 0.51 of the 125 C
-  rule; the partition's part at 1.02 of release 1.2 now reads 0.69.
+  partition on the same placement), the top's repeaters add 21 buffers, and the
+  spare cells leak.
+- IR drop: the higher power; both drops are within their shares (0.4% and 1.2%).
+- Grid at 125 C and at the bound: two parts of the top's ``VSS`` Metal1 rails, 0.26 um
+  wide at (1693.6, 2472.1), beside ``clkbuf_5_8_0_clk_regs`` and
+  ``clkbuf_5_26_0_clk_regs``, which sit side by side in one row and drive the two
+  worst nets over the RMS stand-in. The flow does not keep clock buffers apart. The
+  partition's part at 1.02 of release 1.2 reads 0.69.
 - Cells and utilization: the spare clusters (42 clusters, 9,374 um2) and the SRAM pin
   stage's buffers at 5% of each limit.
 

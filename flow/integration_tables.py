@@ -796,6 +796,7 @@ STAGGER_LINES = [
     ("terms", r"^stagger: (\w+) (every term within its share|\d+ terms over their shares) \(the rule judged is the gap\)$"),
     ("gap", r"^stagger: (PASS|FAIL) (\w+) gap (scan_clk_\w+) to (scan_clk_\w+) ([-\d.]+) ns \(at least ([\d.]+)\)$"),
     ("verdict", r"^stagger: (\w+) (PASS|FAIL)$"),
+    ("spares", r"^stagger: (\d+) spare flops left out, their clock pin tied low and off the chains$"),
 ]
 
 

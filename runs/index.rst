@@ -72,6 +72,10 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 40     02cdf55  fhg_top    clock tree      n/a        n/a        n/a        n/a       n/a    n/a
 41     885e77e  fhg_link   sign-off        +0.125     0          +0.087     0         0      138,335
 41     885e77e  fhg_top    clock tree      n/a        n/a        n/a        n/a       n/a    n/a
+42     c646235  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+42     c646235  fhg_top    sign-off        +0.081     0          +0.033     0         0      489,385
+43     ca50381  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+43     ca50381  fhg_top    sign-off        +0.182     0          +0.033     0         0      489,442
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -158,3 +162,7 @@ Records:
   partition, which cost their setup, and their budget moved to the top's shift clock
 - ``41_clock_repeaters.rst``: repeaters on single-load clock nets, a partition port
   register past the skew limit, and the partition balancing's first delay cell
+- ``42_release_2_0_shift_budget.rst``: release 2.0 with the CPRI shift budget on the
+  top's shift clock, a stale pending row, and a flat setup miss at a partition output
+- ``43_release_2_0.rst``: release 2.0 signed off from an empty build, with every own
+  check, ``--release`` and the hand-off

@@ -1,20 +1,21 @@
 name,figure,value
-fhg_link,bench_cycles,11659
+fhg_link,bench_cycles,20875
 fhg_link,bench_downlink_samples_per_kcycle,888.9
+fhg_link,bench_synced_ns,71696.2
 fhg_link,bench_uplink_samples_per_kcycle,888.9
-fhg_link,cell_area_um2,132054
+fhg_link,cell_area_um2,138480
 fhg_link,core_area_um2,963327
 fhg_link,die_area_um2,997945
 fhg_link,die_aspect,1.46964
 fhg_link,excepted_endpoints,0
 fhg_link,exceptions,9
-fhg_link,hold_slack_ns,0.030267
+fhg_link,hold_slack_ns,0.023489
 fhg_link,period_ns,7.2338
-fhg_link,power_mw,19.7181
-fhg_link,setup_slack_ns,0.019559
-fhg_link,synth_cells,4283
-fhg_link,timed_endpoints,7920
-fhg_link,wire_length_um,651146
+fhg_link,power_mw,20.8167
+fhg_link,setup_slack_ns,0.151855
+fhg_link,synth_cells,4612
+fhg_link,timed_endpoints,8022
+fhg_link,wire_length_um,662771
 fhg_link_sync,bench_cycles,20875
 fhg_link_sync,bench_downlink_samples_per_kcycle,888.9
 fhg_link_sync,bench_synced_ns,71674.5
@@ -32,23 +33,24 @@ fhg_link_sync,setup_slack_ns,0.150544
 fhg_link_sync,synth_cells,4432
 fhg_link_sync,timed_endpoints,8022
 fhg_link_sync,wire_length_um,701450
-fhg_top,bench_cycles,11659
+fhg_top,bench_cycles,20875
 fhg_top,bench_downlink_samples_per_kcycle,888.9
+fhg_top,bench_synced_ns,71696.2
 fhg_top,bench_uplink_samples_per_kcycle,888.9
-fhg_top,cell_area_um2,489959
+fhg_top,cell_area_um2,489442
 fhg_top,core_area_um2,8.88122e+06
 fhg_top,die_area_um2,9.03052e+06
 fhg_top,die_aspect,1.9954
 fhg_top,excepted_endpoints,12
 fhg_top,exceptions,22
-fhg_top,hold_slack_ns,0.020421
+fhg_top,hold_slack_ns,0.033042
 fhg_top,max_delays_ns,21.7014
 fhg_top,period_ns,7.2338
-fhg_top,power_mw,125.169
-fhg_top,setup_slack_ns,0.168994
-fhg_top,synth_cells,13259
+fhg_top,power_mw,130.369
+fhg_top,setup_slack_ns,0.181491
+fhg_top,synth_cells,13709
 fhg_top,timed_endpoints,29601
-fhg_top,wire_length_um,2.12657e+06
+fhg_top,wire_length_um,2.11655e+06
 fhg_top_antenna,bench_cycles,11659
 fhg_top_antenna,bench_downlink_samples_per_kcycle,888.9
 fhg_top_antenna,bench_uplink_samples_per_kcycle,888.9

@@ -12,7 +12,7 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top of release 2.0 after routing](doc/images/fhg_top_final.png)
 
-The picture shows release 2.0's routed top (run 37) with the filler, the grid's via
+The picture shows release 2.0's routed top (run 43) with the filler, the grid's via
 stacks and the top's own wires left out, and the 30 spare clusters framed in red. The
 four partitions stand in a column on the west edge, with 30 um channels between them
 and the CPRI buffer strip along their west side. The playout SRAM column is at
@@ -38,67 +38,60 @@ The release notes list every change with its reason.
 
 ### Status
 
-Release 2.0 is not signed off. Its partition is: run 39, one `make -j3 signoff
-SIGNOFF_FLAGS=--record` from an empty build on a clean clone of commit ce0ab79, gave
-`SIGNOFF PASS fhg_link: 30 passed` (run 38 gave the same from commit 63c214b), with
-`frozen` holding ports, pins, pin order and outline to release 1.2's floorplan. Its
-top is not: in run 37 (commit 1818150) every sign-off check of the top passed but
-hold in shift, where each partition's CPRI and scan inputs count from the partition's
-`clk` pin and miss hold by up to 0.917 ns. Run 39 repaired them before routing and
-stopped in the top's global route (`runs/39_release_2_0_cpri_hold.rst`), and that
-change is taken out again. The top's figures below are therefore run 37's, the
-rows of `runs/signoff.csv` are still release 1.0's, and no `--release` run or hand-off
-of release 2.0 was made. Release 1.2 (run 30, commit b1fb090) stays the block's
-signed-off release, and the integration manual's tables are still run 30's.
+Release 2.0 is signed off. Run 43, one `make -j3 signoff SIGNOFF_FLAGS=--record` from
+an empty build on a clean clone of commit ca50381, gave `SIGNOFF PASS fhg_link` and
+`SIGNOFF PASS fhg_top`, with `frozen` holding ports, pins, pin order and outline to
+release 1.2's floorplans at both levels, and every own check passed on its databases.
+`--release` passed on both configurations, `make handoff` wrote and read back the
+views of both levels, and `--record` renewed both levels' rows in `runs/signoff.csv`
+(`runs/43_release_2_0.rst`). The `em_125C` row stays in the pending list (below).
 
 ### Figures
 
-| target | limit | release 2.0 | run |
-|---|---|---|---|
-| setup, slow corner | no negative slack | partition +0.152 ns, top +0.108 ns | 39, 37 |
-| hold, every mode and corner | no negative slack | partition +0.023 ns; top -0.917 ns in shift (slow), at the partitions' CPRI and scan inputs, and met in func and bist | 39, 37 |
-| frozen ports, pins, pin order and outline | release 1.2's floorplan | 4 of 4 items at both levels | 39, 37 |
-| uplink and downlink throughput | at least 888 samples per 1000 cycles | 888.9 each (bench `test=workload`) | 37 |
-| cells | partition 4,298 and top 13,243 at first synthesis | 4,612 and 13,709 at synthesis, spares included | 39, 37 |
-| spare clusters | a reach of 300 um | 12 in the partition (reach held 420 um), 30 at the top (450 um) | 31, 37 |
-| utilization | partition 53%, top 52%, 3 points allowed | 54.34% and 54.83% | 37, own check |
-| power | | partition 20.8 mW, top 130.4 mW with the partitions | 39, 37 |
-| static IR drop, full load | 0.4% partition, 1.2% top | 0.139% and 0.760% | 39, 37 |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.072%, top 0.374% | 37, own check |
-| electromigration, grid | every part under 1 at the 125 C rule | worst 0.51 at 125 C (top `VSS` Metal1); at the bound one top part at 1.02 | 37, own check |
-| electromigration, signal nets | average under 1 at 125 C; RMS against the 105 C figure as a stand-in | worst average under 1; RMS over the stand-in on 4 top clock nets (release 1.2: 36), worst 1.359, each listed | 37, own check |
-| hold buffers | under 10% of cell area | 3.47% and 4.07% | 37, own check |
-| shift stagger | at least 6 ns, both corners | 6.452 ns slow, 7.336 ns fast | 37, own check |
-| scan shift | every chain flushed | 20 chains; every spare flop listed off the chains | 37, own check |
-| antennas | no violation | clean at both levels with the stricter deck after the diode stage; sign-off's check reads the partition's inputs | 37, own check |
-| testbench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12 runs at both levels; top 99.0% and 97.4%; 28 of 30 mutants | 37 |
+All from run 43 (commit ca50381, empty build), the own checks on its databases.
 
-The flat timing check and the reset check ran in run 37 (reset passed; flat timing
-failed on the open outputs of the spare cells, which the check now leaves out and
-counts, and was not run again).
+| target | limit | release 2.0 |
+|---|---|---|
+| setup, slow corner | no negative slack | partition +0.152 ns, top +0.182 ns |
+| hold, every mode and corner | no negative slack | partition +0.023 ns, top +0.033 ns (fast) |
+| frozen ports, pins, pin order and outline | release 1.2's floorplan | 4 of 4 items at both levels |
+| uplink and downlink throughput | at least 888 samples per 1000 cycles | 888.9 each (bench `test=workload`) |
+| cells | partition 4,298 and top 13,243 at first synthesis | 4,612 and 13,709 at synthesis, spares included |
+| spare clusters | a reach of 300 um | 12 in the partition (reach held 420 um), 30 at the top (450 um) |
+| utilization | partition 53%, top 52%, 3 points allowed | 54.35% and 54.79% (own check) |
+| power | | partition 20.8 mW, top 130.4 mW with the partitions |
+| static IR drop, full load | 0.4% partition, 1.2% top | 0.139% and 0.709% |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.072%, top 0.342% (own check) |
+| electromigration, grid | every part under 1 at the 125 C rule | worst 0.58 at 125 C (top `VSS` Metal1); at the bound two top parts at 1.16 (own check) |
+| electromigration, signal nets | average under 1 at 125 C; RMS against the 105 C figure as a stand-in | every average under 1; RMS over the stand-in on 3 top clock nets (release 1.2: 36), worst 1.366, each listed (own check) |
+| hold buffers | under 10% of cell area | 3.47% and 3.19% (own check) |
+| shift stagger | at least 6 ns, both corners | 6.194 ns slow, 7.247 ns fast (own check) |
+| flat timing | no negative slack, every mode, both corners | least setup +0.066 ns (func, slow), least hold +0.003 ns (fast) (own check) |
+| scan shift | every chain flushed | 20 chains; every spare flop listed off the chains (own check) |
+| antennas | no violation | clean at both levels with the stricter deck after the diode stage (own check) |
+| testbench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12 runs at both levels; top 99.0% and 97.4%; 28 of 30 mutants |
 
 ### Open items
 
-Two rows stand in `signoff/pending`:
+One row stands in `signoff/pending`:
 
 | row | reason |
 |---|---|
-| `fhg_top:slack:hold/shift/*` | The partition's view holds its CPRI and scan inputs up to 0.92 ns after its `clk` pin (0.005 ns in release 1.1), so in shift the top misses hold at those inputs by up to 0.917 ns. The routed repair took 424 nets and was dropped under its limit of 100, and repairing them before routing crowded the CPRI strip and stopped global routing. The delay belongs inside the partition behind those inputs. |
-| `em_125C` | The 125 C rule is the project's estimate. Every grid part and every average is under 1 at it, but one top `VSS` Metal1 part stands at 1.02 at the bound of 0.25, and 4 top clock nets exceed the RMS stand-in, listed in `checks/em_signal_listed.csv`. |
+| `em_125C` | The 125 C rule is the project's estimate, not the kit's. Every grid part and every average is under 1 at it, but two parts of the top's `VSS` Metal1 rails stand at 1.16 at the bound of 0.25, beside the two clock buffers whose nets are the worst over the RMS stand-in, and 3 top clock nets exceed that stand-in, each listed in `checks/em_signal_listed.csv`. |
 
-The `antenna_partition_edges` row is withdrawn: with the antenna areas in the
-partition's abstract, sign-off's antenna check no longer notes the partition's inputs
-as unchecked (run 37).
+The `fhg_top:slack:hold/shift/*` row is withdrawn: with the CPRI ports budgeted on
+the top's shift clock, as the other functional ports are, the top meets hold in every
+mode (runs 40 and 42). The `antenna_partition_edges` row was withdrawn in run 37.
 
 Other open items:
 
-- The top's clock net `net18275` is driven by a repair buffer (`wire18298`) and is
-  not typed as a clock, so the load-limited splitting does not see it. It is the
-  worst RMS net (1.359) and the top's grid part at 1.02 at the bound stands beside it.
-- No top of release 2.0 has been through flat timing with the corrected check, the
-  electromigration checks in a make of its own, `--release` or the hand-off.
 - Neither level keeps the planned spare reach of 300 um (specification, section
   Spare cells).
+- In shift the chip must drive and sample the CPRI ports on the top group's copy of
+  the shift clock, or hold them (integration manual, section Shift clocks).
+- The two top clock buffers over the RMS stand-in sit side by side in one row, and
+  the flow does not spread clock buffers apart; the grid part at the bound is beside
+  them.
 
 ## Older releases
 
