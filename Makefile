@@ -9,8 +9,10 @@ export QT_QPA_PLATFORM := offscreen
 
 B := build
 FINAL_fhg_link := $(B)/fhg_link
-FINAL_fhg_top := $(B)/fhg_top
-FINAL_VIEWS := $(FINAL_fhg_link)/views
+# Release 2.1 is the partition of release 2.0 with views written again, and
+# release 2.0's routed top with the saturation status ECO (eco/sat_2_1)
+FINAL_fhg_top := $(B)/eco/sat_2_1/fhg_top
+FINAL_VIEWS := $(B)/eco/sat_2_1/fhg_link/views
 FINAL_GDS_fhg_top := $(FINAL_fhg_top)/final.gds
 OPENROAD := openroad -no_init -threads 4 -exit
 YOSYS := yosys
@@ -46,7 +48,7 @@ FINISH_IN_fhg_link := 9_antenna
 FINISH_IN_fhg_top := 9_antenna
 
 .PHONY: all link top ci early signoff check-top clean-link clean-top FORCE
-all: link top
+all: link top eco-sat
 link: $(B)/fhg_link/place.done $(B)/fhg_link/done $(VIEW_FILES)
 top: $(B)/fhg_top/place.done $(B)/fhg_top/done
 
@@ -209,6 +211,8 @@ endef
 
 $(foreach level,fhg_link fhg_top,$(eval $(call level_rules,$(level))))
 
+include eco/sat_2_1/eco.mk
+
 # partition views for the top, one corner a session
 $(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl flow/abstract_antenna.py constraints/fhg_link_func.sdc FORCE
 	$(stamp)
@@ -254,14 +258,17 @@ early:
 # checks beside the top's sign-off. The top's sign-off takes the partition's
 # power from the partition's report, and the flat timing check reads the
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
-# Both configurations hold ports, pins, pin order and outline to release
-# 1.2's floorplan, which release-1.2-floorplan builds from its own commit.
+# The partition's configuration holds ports, pins, pin order and outline to
+# release 1.2's floorplan, which release-1.2-floorplan builds from its own
+# commit; release 2.1's top configuration holds the ECO to release 2.0's
+# final top of the same build.
 FINAL_CHECKS := check-reset check-scan check-spares check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
 LINK_SIGNOFF := fhg_link
-TOP_SIGNOFF := fhg_top
+TOP_SIGNOFF := fhg_top_sat
 CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINAL_fhg_top)/final.odb \
   SCAN_LINK_DB=$(FINAL_fhg_link)/final.odb SCAN_TOP_DB=$(FINAL_fhg_top)/final.odb \
+  SCAN_TOP_REPORT=$(FINAL_fhg_top)/reports/scan_chains.log SPARES_TOP_TABLE=$(SAT_TABLE) \
   RESET_TOP_NETLIST=$(FINAL_fhg_top)/final.v RESET_LINK_NETLIST=$(FINAL_fhg_link)/final.v \
   ANTENNA_TOP_GDS=$(FINAL_GDS_fhg_top) ANTENNA_LINK_GDS=$(FINAL_fhg_link)/final.gds \
   SHIFT_IR_LINK_LIB=$(FINAL_VIEWS)/fhg_link_typ.lib \
@@ -277,11 +284,11 @@ signoff-link: link release-1.2-floorplan
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(LINK_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
 
-signoff-top: top release-1.2-floorplan signoff-link
+signoff-top: top eco-sat eco-sat-src $(SAT_VIEW_FILES) release-1.2-floorplan signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top
+final-checks: link top eco-sat $(SAT_VIEW_FILES)
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \

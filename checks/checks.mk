@@ -185,6 +185,8 @@ SPARES_LINK_DB ?= $(CHECK_LINK_DB)
 SPARES_TOP_DB ?= $(CHECK_TOP_DB)
 SPARES_LINK_REFERENCE ?= $(CHECK_BUILD)/fhg_link/5_global_place.odb
 SPARES_TOP_REFERENCE ?= $(CHECK_BUILD)/fhg_top/5_global_place.odb
+# an ECO's table of the spare pins it wires, empty for a level without one
+SPARES_TOP_TABLE ?=
 .PHONY: check-spares check-spares-link check-spares-top
 check-spares: check-spares-link check-spares-top
 
@@ -199,5 +201,5 @@ check-spares-top:
 	@echo "== check spares fhg_top"
 	@mkdir -p $(CHECK_WORK)/spares
 	@status=0; \
-	$(call check_session,spares,LEVEL=fhg_top DB=$(SPARES_TOP_DB) REFERENCE=$(SPARES_TOP_REFERENCE) $(OPENROAD) checks/spares.tcl,$(CHECK_WORK)/spares/fhg_top.log); \
+	$(call check_session,spares,LEVEL=fhg_top DB=$(SPARES_TOP_DB) REFERENCE=$(SPARES_TOP_REFERENCE) SPARES_TABLE=$(SPARES_TOP_TABLE) $(OPENROAD) checks/spares.tcl,$(CHECK_WORK)/spares/fhg_top.log); \
 	exit $$status

@@ -50,14 +50,16 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {!$listing || $name eq ""} continue
   if {[llength [get_ports -quiet $name]] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
-  # spare cells' outputs are left open, so they have no wire to extract
-  if {[regexp {^(u_link[0-3]/)?spare_[0-9]+_[a-z0-9_]+/(Y|X|Q|Q_N)$} $name]} {
+  # An unused spare's output is left open, so it has no wire to extract. A
+  # spare output that drives a load is a used spare's, and needs its wire.
+  if {[regexp {^(u_link[0-3]/)?spare_[0-9]+_[a-z0-9_]+/(Y|X|Q|Q_N)$} $name]
+      && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction==input"]]} {
     incr spares
     continue
   }
   incr unannotated
 }
-puts "flat_timing: $spares open spare outputs left out of the parasitic annotation"
+puts "flat_timing: $spares open outputs of unused spares left out of the parasitic annotation"
 if {$unannotated > 0} {
   puts $annotation
   fail "$unannotated drivers without parasitics"

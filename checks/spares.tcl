@@ -38,6 +38,27 @@ if {![regexp {\nset spare_clusters \[dict get \{([^\}]*)\} \$top\]} $synthesis -
 set expected_clusters [dict get $counts $level]
 set reach_limit [dict get {fhg_link 420 fhg_top 450} $level]
 
+# SPARES_TABLE names the spare pins that an ECO has wired and their nets;
+# every other pin of every spare must still be as the flow left it
+set wired {}
+if {[info exists ::env(SPARES_TABLE)] && $::env(SPARES_TABLE) ne ""} {
+  if {![file exists $::env(SPARES_TABLE)]} {
+    puts "spares: FAIL $level missing ECO table $::env(SPARES_TABLE)"
+    exit 1
+  }
+  set file [open $::env(SPARES_TABLE)]
+  foreach line [split [read $file] \n] {
+    if {[lindex $line 0] eq "pin" && [string match spare_* [lindex $line 1]]} {
+      dict set wired [lindex $line 1] [lindex $line 2] [lindex $line 3]
+    }
+  }
+  close $file
+  if {![dict size $wired]} {
+    puts "spares: FAIL $level no spare pin in $::env(SPARES_TABLE)"
+    exit 1
+  }
+}
+
 foreach file [list $database $reference] {
   if {$file ne "" && ![file exists $file]} {
     puts "spares: FAIL $level missing database $file"
@@ -69,6 +90,7 @@ if {$block eq "NULL" || [$block getName] ne $level} {
 set dbu [$block getDbUnitsPerMicron]
 
 # every cell of every cluster, of the right master, fixed and packed
+set used {}
 set clusters {}
 foreach inst [$block getInsts] {
   if {[regexp {^spare_([0-9]+)_(.+)$} [$inst getName] -> index role]} {
@@ -143,6 +165,18 @@ for {set index 0} {$index < $expected_clusters} {incr index} {
       set pin [[$iterm getMTerm] getName]
       if {[$iterm getSigType] in {POWER GROUND}} continue
       set net [$iterm getNet]
+      if {[dict exists $wired [$inst getName] $pin]} {
+        set expected [dict get $wired [$inst getName] $pin]
+        set actual [expr {$net eq "NULL" ? "" : [string map {\\ {}} [$net getName]]}]
+        if {$actual ne $expected} {
+          fail "[$inst getName]/$pin is on net '$actual', the ECO table gives $expected"
+        } elseif {$pin in $outputs && [llength [$net getITerms]] + [llength [$net getBTerms]] < 2} {
+          fail "[$inst getName]/$pin drives nothing on net $actual"
+        } else {
+          dict lappend used [$inst getName] "$pin=$actual"
+        }
+        continue
+      }
       if {$pin in $outputs} {
         if {$net ne "NULL" && [llength [$net getITerms]] + [llength [$net getBTerms]] > 1} {
           fail "[$inst getName]/$pin drives net [$net getName]"
@@ -183,6 +217,16 @@ for {set index 0} {$index < $expected_clusters} {incr index} {
   lappend centres [list $centre_x $centre_y]
   puts [format "spares: %s at (%.2f, %.2f), %d cells, tie nets %s" $cluster [expr {$x0 / double($dbu)}] \
     [expr {$y0 / double($dbu)}] [dict size $cells] [join [lsort -dictionary $tie_names] {, }]]
+}
+
+if {[dict size $wired]} {
+  foreach name [dict keys $wired] {
+    if {![dict exists $used $name]} { fail "$name of the ECO table is not wired as the table gives" }
+  }
+  dict for {name pins} $used {
+    puts "spares: used $name [join $pins {, }]"
+  }
+  puts "spares: [dict size $used] spare cells used by the ECO table, every other spare pin as the flow left it"
 }
 
 # Reach: Manhattan distance from each standard cell to the nearest cluster

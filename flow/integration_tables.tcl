@@ -91,8 +91,12 @@ proc pin_net {inst name} {
 # each chain walked back from its scan output to its scan input
 set own_flops 0
 foreach inst [$block getInsts] {
-  # spare flops stay off the chains, with their clock pin tied low
-  if {[string match spare_* [$inst getName]]} continue
+  # unused spare flops stay off the chains, with their clock pin tied low
+  if {[string match spare_* [$inst getName]]} {
+    set clock [$inst findITerm CLK]
+    if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} continue
+    if {[string match sg13g2_tie* [[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]]} continue
+  }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr own_flops }
 }
 record flops $own_flops
