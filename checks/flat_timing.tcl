@@ -50,9 +50,10 @@ foreach line [split $annotation \n] {
   set name [string trim $line]
   if {!$listing || $name eq ""} continue
   if {[llength [get_ports -quiet $name]] && ![llength [get_pins -quiet -of_objects [get_nets -quiet $name]]]} continue
-  # An unused spare's output is left open, so it has no wire to extract. A
-  # spare output that drives a load is a used spare's, and needs its wire.
-  if {[regexp {^(u_link[0-3]/)?spare_[0-9]+_[a-z0-9_]+/(Y|X|Q|Q_N)$} $name]
+  # An unused spare's output is left open, so it has no wire to extract, and
+  # so is a spare tie whose inputs an ECO took. A spare output that drives a
+  # load is a used spare's, and needs its wire.
+  if {[regexp {^(u_link[0-3]/)?spare_[0-9]+_[a-z0-9_]+/(Y|X|Q|Q_N|L_LO|L_HI)$} $name]
       && ![llength [get_pins -quiet -of_objects [get_nets -quiet -of_objects [get_pins -quiet $name]] -filter "direction==input"]]} {
     incr spares
     continue

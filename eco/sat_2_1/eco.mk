@@ -41,4 +41,10 @@ $(SAT_TOP)/final.png: $(SAT_TOP)/final.def $(SAT_TABLE) flow/image.py
 	  HIDE_CELLS="sg13g2_fill_* VIA_*" CELLS_ONLY=1 MARK_CELLS="$(SAT_USED_SPARES)" klayout -zz -r flow/image.py)
 
 .PHONY: eco-sat
-eco-sat: $(SAT_TOP)/final.gds $(SAT_TOP)/synth.v $(SAT_TOP)/reports/final.typ.spef $(SAT_TOP)/final.png
+eco-sat: $(SAT_TOP)/final.gds $(SAT_TOP)/synth.v $(SAT_TOP)/reports/final.typ.spef $(SAT_TOP)/final.png $(SAT_TOP)/reports/gds_xor.txt
+
+# the layers of the top's GDS that differ from release 2.0's, which must be metal and vias only
+$(SAT_TOP)/reports/gds_xor.txt: $(B)/fhg_top/final.gds $(SAT_TOP)/final.gds eco/sat_2_1/gds_xor.py
+	$(call run,eco/sat_2_1/fhg_top,gds_xor,klayout -zz -r eco/sat_2_1/gds_xor.py -rd before=$(B)/fhg_top/final.gds \
+	  -rd after=$(SAT_TOP)/final.gds -rd report=$@)
+	@grep "PASS\|FAIL" $@ | sed 's/^/   /'
