@@ -481,7 +481,7 @@ offset    name              type  fields
 0x00C     BIST_DONE         RO    4:0 engine done: links 0 to 3, then the top
 0x010     BIST_FAIL         RO    19:0 SRAM failed: 4N+a link N antenna-carrier a, 16+a playout
 0x014     ALIGN_CFG         RW    4:0 late_limit, reset 29 (0 acts as 1, above 29 as 29)
-0x018     ALIGN_STATUS      RO    3:0 joined, 7:4 ul_sync, 15:8 R, 16 active
+0x018     ALIGN_STATUS      RO    3:0 joined, 7:4 ul_sync, 15:8 R, 16 active, 17 saturated
 0x020     LATE_COUNT0..3    CNT   at 0x020 + 4N
 0x030     EARLY_COUNT0..3   CNT   at 0x030 + 4N
 0x040     UL_DST_MAC_LO     RW    bytes 2 to 5 of the destination (byte 5 in bits 7:0)
@@ -509,6 +509,13 @@ offset    name              type  fields
 0x118     SYNC_LOSS_COUNT   CNT   ``sts_sync_loss`` pulses of link N
 ========  ================  ====  ===========================================================
 
+``ALIGN_STATUS.saturated`` belongs to release 2.1. It reads 1 once a sample that the
+combiner delivers has been clipped in I or in Q since the bit was last cleared. Any
+write to ``ALIGN_STATUS`` clears it, whatever its data and strobes, and so does a core
+reset. Only ``CTRL.comb_shift`` = 0 can clip, because a 17-bit sum shifted right by 1
+or 2 bits always fits in 16 bits. The other bits of ``ALIGN_STATUS`` are read-only and
+ignore the write.
+
 Where requests meet
 -------------------
 
@@ -521,6 +528,8 @@ playout page written while it is played           cannot happen: writes need 1 t
                                                   ahead and are abandoned when the frame starts
 AXI4-Lite write and read offered together         the write is done first
 register write meets a hardware update            the write wins
+write to ``ALIGN_STATUS`` in the cycle in which   the write wins, and ``saturated`` reads 0
+a clipped sample sets ``saturated``               afterwards
 two counters of one event                         each counts once
 BIST entry against functional access              entry waits for in-flight accesses, then
                                                   holds every enable low for one cycle

@@ -232,6 +232,14 @@ one cycle, one more register stage is added at the top on all four links, so the
 latency stays fixed and equal for every link. The RTL holds the latency with an
 assertion.
 
+Release 2.1 adds the status bit ``ALIGN_STATUS.saturated``, which tells software that
+the sum has clipped. The combiner flags a clip from its own sum registers at cycle 6,
+when ``CTRL.comb_shift`` is 0 and bit 16 of the I or the Q sum differs from bit 15. The
+register file holds the flag in one register, cleared by the core reset and by any
+write to ``ALIGN_STATUS``, which wins over a clip in the same cycle. The bit is ORed in
+at the D pin of bit 17 of the read data register, where the release's metal ECO joins
+it, so the uplink latency and the other registers do not change.
+
 Skew budget
 ^^^^^^^^^^^
 
