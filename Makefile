@@ -240,8 +240,10 @@ ci: $(B)/fhg_link/place.done $(B)/fhg_top/synth.v
 	@$(MAKE) --no-print-directory test
 
 # the testbench, its mutants and coverage (from RTL freeze on) and the locked limits; the README names this as the test command
-test:
+# release 2.1's patched copy is tested beside release 2.0's sources
+test: eco-sat-src
 	signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff/test_top
+	signoff run signoff/fhg_top_sat.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff/test_top_sat
 
 early:
 	signoff run signoff/fhg_link.toml --early $(B)/fhg_link/7_place.odb
