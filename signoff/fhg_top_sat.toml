@@ -113,3 +113,10 @@ sources.VDD = [["TopMetal2", 1300.0, 2.0], ["TopMetal2", 1650.0, 2.0], ["TopMeta
                ["TopMetal2", 740.0, 4242.94], ["TopMetal2", 1490.0, 4242.94], ["TopMetal2", 1990.0, 4242.94]]
 sources.VSS = [["TopMetal2", 1340.0, 2.0], ["TopMetal2", 1690.0, 2.0], ["TopMetal2", 2040.0, 2.0],
                ["TopMetal2", 700.0, 4242.94], ["TopMetal2", 1450.0, 4242.94], ["TopMetal2", 1950.0, 4242.94]]
+
+# A clipped sample that wins over a write to ALIGN_STATUS in the same cycle is
+# no single-bit mutant, so it is planted in the patched copy that make
+# eco-sat-src builds, and the registers run must fail on it.
+[[fault]]
+patch = "eco/sat_2_1/set_priority_fault.patch"
+fails = "bench:run/test=registers"
