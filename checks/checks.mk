@@ -201,3 +201,43 @@ check-spares-top:
 	@status=0; \
 	$(call check_session,spares,LEVEL=fhg_top DB=$(SPARES_TOP_DB) REFERENCE=$(SPARES_TOP_REFERENCE) $(OPENROAD) checks/spares.tcl,$(CHECK_WORK)/spares/fhg_top.log); \
 	exit $$status
+
+# Partition views against flat timing at every endpoint that crosses a
+# partition's edge: the top's sign-off database and parasitics with the views
+# at one side, the flat check's netlists and parasitics at the other, in every
+# mode and capture group at both corners. The views side runs twice, on the
+# kit's standard-cell Liberty that the flat side reads and on sign-off's own.
+VIEWS_CHECK ?= $(CHECK_BUILD)/fhg_link/views
+VIEWS_TOP_OUT ?= $(CHECK_BUILD)/signoff/fhg_top
+VIEWS_LINK_OUT ?= $(CHECK_BUILD)/signoff/fhg_link
+VIEWS_KIT_CELLS ?= $(PDK_ROOT)/ihp-sg13g2/libs.ref/sg13g2_stdcell/lib
+VIEWS_SIGNOFF_CELLS ?= $(FLOW_HOME)/platforms/ihp-sg13g2/lib
+VIEWS_WORK ?= $(CHECK_WORK)/view_flat
+VIEWS_SESSIONS ?= $(FLAT_SESSIONS)
+.PHONY: check-views
+check-views:
+	@echo "== check views $(VIEWS_CHECK)"
+	@mkdir -p $(VIEWS_WORK)
+	@rm -f $(VIEWS_WORK)/*.tsv
+	@status=0; \
+	for session in $(VIEWS_SESSIONS); do \
+	  mode=$${session%%:*}; group=$${session#*:}; \
+	  for corner in slow:slow_1p08V_125C fast:fast_1p32V_m40C; do \
+	    name=$${corner%%:*}; file=$${corner#*:}; tag=$$mode$${group:+_$$group}_$$name; \
+	    common="MODE=$$mode$${group:+_$$group} CAPTURE_GROUP=$$group CORNER=$$name SDC=constraints/fhg_top_$$mode.sdc"; \
+	    $(call check_session,view_flat,env SIDE=flat $$common TABLE=$(VIEWS_WORK)/flat_$$tag.tsv \
+	      TOP_NETLIST=$(VIEWS_TOP_OUT)/layout/final.v LINK_NETLIST=$(VIEWS_LINK_OUT)/layout/final.v \
+	      TOP_SPEF=$(VIEWS_TOP_OUT)/parasitics/$$file.spef LINK_SPEF=$(VIEWS_LINK_OUT)/parasitics/$$file.spef \
+	      $(STA) checks/view_flat.tcl,$(VIEWS_WORK)/flat_$$tag.log); \
+	    for cells in kit:$(VIEWS_KIT_CELLS) signoff:$(VIEWS_SIGNOFF_CELLS); do \
+	      $(call check_session,view_flat,env SIDE=views $$common TABLE=$(VIEWS_WORK)/views_$${cells%%:*}_$$tag.tsv \
+	        TOP_DB=$(VIEWS_TOP_OUT)/layout/final.odb TOP_SPEF=$(VIEWS_TOP_OUT)/parasitics/$$file.spef \
+	        VIEW_LIB=$(VIEWS_CHECK)/fhg_link_$$name.lib CELL_LIB=$${cells#*:}/sg13g2_stdcell_$$file.lib \
+	        openroad -no_init -threads 1 -exit checks/view_flat.tcl,$(VIEWS_WORK)/views_$${cells%%:*}_$$tag.log); \
+	    done; \
+	    $(call check_session,view_flat,env SIDE=compare $$common VIEWS_TABLE=$(VIEWS_WORK)/views_kit_$$tag.tsv \
+	      SIGNOFF_TABLE=$(VIEWS_WORK)/views_signoff_$$tag.tsv FLAT_TABLE=$(VIEWS_WORK)/flat_$$tag.tsv \
+	      tclsh checks/view_flat.tcl,$(VIEWS_WORK)/compare_$$tag.log); \
+	  done; \
+	done; \
+	exit $$status
