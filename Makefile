@@ -316,3 +316,4 @@ include checks/checks.mk
 include flow/handoff.mk
 include flow/release.mk
 include doc/tables.mk
+include eco/sat_2_1/views.mk
