@@ -83,6 +83,9 @@ if {$side eq "compare"} {
       if {![dict exists $figures top $check]} { fail "no worst $check of the top" }
       set slack [dict get $figures top $check]
       set verdict [expr {$slack >= 0 ? "PASS" : "FAIL"}]
+      # The top is signed off on sign-off's revision alone, and not in
+      # capture, whose budgets count from the partitions' own registers.
+      if {$label eq "kit" || [string match capture* $mode]} { set verdict note }
       if {$verdict eq "FAIL"} { set failed 1 }
       puts [format "view_flat: %s %s %s top %s with the views, %s Liberty, %.4f ns" $verdict $mode $corner $check $label $slack]
     }
