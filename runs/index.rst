@@ -166,3 +166,5 @@ Records:
   top's shift clock, a stale pending row, and a flat setup miss at a partition output
 - ``43_release_2_0.rst``: release 2.0 signed off from an empty build, with every own
   check, ``--release`` and the hand-off
+- ``45_partition_views.rst``: the partition's views against flat timing at every
+  crossing endpoint on run 43's databases, their causes, and release 2.1's views
