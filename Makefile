@@ -212,6 +212,7 @@ endef
 $(foreach level,fhg_link fhg_top,$(eval $(call level_rules,$(level))))
 
 include eco/sat_2_1/eco.mk
+include eco/sat_2_1/views.mk
 
 # partition views for the top, one corner a session
 $(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl flow/abstract_antenna.py constraints/fhg_link_func.sdc FORCE
