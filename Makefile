@@ -299,9 +299,14 @@ final-checks: link top eco-sat $(SAT_VIEW_FILES)
 	done; \
 	echo $$status > $(STATUS)/checks
 
+# the views against flat timing at every crossing endpoint of release 2.1's top
 flat-check: signoff-link signoff-top
 	@mkdir -p $(STATUS)
-	@$(MAKE) --no-print-directory check-flat-timing $(CHECK_DATABASES); echo $$? > $(STATUS)/flat
+	@status=0; \
+	$(MAKE) --no-print-directory check-flat-timing $(CHECK_DATABASES) || status=1; \
+	$(MAKE) --no-print-directory check-views VIEWS_CHECK=$(SAT_VIEWS) VIEWS_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) \
+	  VIEWS_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF) || status=1; \
+	echo $$status > $(STATUS)/flat
 
 # electromigration reads the grid currents of both sign-off runs and those of
 # the shift IR check, and the parasitics and activity of both sign-off runs

@@ -3,7 +3,7 @@
 # session. Release 2.0's own views and build stay as they are.
 SAT_2_1 := $(B)/eco/sat_2_1
 SAT_2_1_VIEWS := $(SAT_2_1)/fhg_link/views
-SAT_2_1_TOP_OUT ?= $(B)/signoff/fhg_top
+SAT_2_1_TOP_OUT ?= $(B)/signoff/fhg_top_2_0
 SAT_2_1_LINK_OUT ?= $(B)/signoff/fhg_link
 SAT_2_1_LINK_BUILD ?= $(B)/fhg_link
 SAT_2_1_BASE_VIEWS ?= $(VIEWS)
@@ -12,6 +12,13 @@ sat_2_1_file = $(word $(if $(filter slow,$(1)),1,$(if $(filter typ,$(1)),2,3)),s
 
 .PHONY: sat-2-1-views
 sat-2-1-views: $(foreach corner,slow typ fast,$(SAT_2_1_VIEWS)/fhg_link_$(corner).lib $(SAT_2_1_VIEWS)/fhg_link_$(corner)_registers.txt) $(SAT_2_1_VIEWS)/fhg_link.lef
+
+# Release 2.0's top as sign-off exports and extracts it, for the slews at the
+# partition's pins; the parasitics check alone writes both.
+$(B)/signoff/fhg_top_2_0/report.json: $(B)/fhg_top/final.odb $(B)/fhg_top/final.gds $(VIEW_FILES) release-1.2-floorplan
+	@echo "== release 2.0 top parasitics for the views"
+	@signoff run signoff/fhg_top.toml --only parasitics --out $(B)/signoff/fhg_top_2_0 > $(B)/eco/sat_2_1/fhg_top_2_0.log 2>&1 \
+	  || { tail -20 $(B)/eco/sat_2_1/fhg_top_2_0.log; exit 1; }
 
 # the top's slews at the partition's pins, one mode and corner a session, read
 # with release 2.0's views, whose pin capacitances the new inputs keep
