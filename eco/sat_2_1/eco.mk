@@ -9,6 +9,10 @@ SAT_VIEWS := $(SAT)/fhg_link/views
 SAT_VIEW_FILES := $(SAT_VIEWS)/fhg_link.lef $(SAT_VIEWS)/fhg_link_slow.lib $(SAT_VIEWS)/fhg_link_typ.lib $(SAT_VIEWS)/fhg_link_fast.lib
 SAT_USED_SPARES = $(shell awk '$$1 == "pin" && $$2 ~ /^spare_/ { print $$2 }' $(SAT_TABLE) | sort -u)
 
+# the scan stitching stage's log gives the chain lengths
+$(B)/fhg_top/logs/6_scan_chains.log: $(B)/fhg_top/6_scan_chains.odb
+	@test -f $@
+
 $(SAT_TOP)/eco.stamp: $(B)/fhg_top/final.odb $(B)/fhg_top/logs/6_scan_chains.log $(SAT_TABLE) eco/sat_2_1/eco.tcl \
     flow/setup.tcl FORCE
 	@mkdir -p $(SAT_TOP)/logs
