@@ -20,6 +20,10 @@ $(B)/signoff/fhg_top_2_0/report.json: $(B)/fhg_top/final.odb $(B)/fhg_top/final.
 	@signoff run signoff/fhg_top.toml --only parasitics --out $(B)/signoff/fhg_top_2_0 > $(B)/eco/sat_2_1/fhg_top_2_0.log 2>&1 \
 	  || { tail -20 $(B)/eco/sat_2_1/fhg_top_2_0.log; exit 1; }
 
+# the partition's sign-off run writes its extraction
+$(B)/signoff/fhg_link/report.json: | signoff-link
+	@test -f $@
+
 # the top's slews at the partition's pins, one mode and corner a session, read
 # with release 2.0's views, whose pin capacitances the new inputs keep
 $(SAT_2_1)/boundary/%.txt: $(SAT_2_1_TOP_OUT)/report.json $(foreach corner,slow typ fast,$(SAT_2_1_BASE_VIEWS)/fhg_link_$(corner).lib) eco/sat_2_1/boundary.tcl $(wildcard constraints/fhg_top_*.sdc)
