@@ -432,3 +432,58 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
        root buffer stands at its ``clk`` pin, and the routed repair keeps zero
        margin at both levels (a 10% margin in the partition was dropped in run 37).
      - the sync run's case ``withdrawn``; run 32; run 43
+   * - R34
+     - Synthesis maps the read data register's enable with the read decode, so no
+       net of the netlist is sure to carry bit 17 of the read value, and an OR at
+       the D pin without the request term loads the register outside an access.
+     - serious
+     - The bit joins at the D pin as D OR (request AND address 0x006 AND bit); the
+       table names only nets of release 2.0's final netlist or new ones, and the
+       script fails on a missing one.
+     - run 44 (the script and the netlist script fail on a planted ``_00061x_``);
+       ``equiv`` and ``rtl`` in run 46
+   * - R35
+     - A fresh synthesis of the patched RTL holds the used spare flop still tied
+       and the new register under its RTL name, so ``equiv`` pairs a clocked
+       register with a constant one.
+     - serious
+     - ``equiv`` reads release 2.0's synthesized netlist with the ECO's table
+       applied, and ``rtl`` proves the final netlist against the patched RTL.
+     - ``equiv`` and ``rtl`` in run 46
+   * - R36
+     - ``reg_rdata[17]`` captures BFN bit 1 of each link, one of the paths under the
+       top's 0.15 ns guard, and spare stages with their detour add 0.2 to 0.4 ns.
+     - serious
+     - The routed slack was read first: +0.980 ns flat and with the views at the
+       slow corner, so the bit joins at that D pin.
+     - run 44 (+0.263 ns there after the ECO); flat timing and sign-off setup in
+       func and bist in run 46
+   * - R37
+     - The bench reads registers only through AXI4-Lite, long after a write, and
+       under steady clipping the bit is set again whichever side won, so a
+       set-priority mutant survives.
+     - serious
+     - The registers run clips one sample in four frames and steps read probes and
+       writes over the set cycle and the cycle before (reads 0 and 1), failing
+       unless both were hit.
+     - the registers run on the RTL and in ``gatesim``, and the ``[[fault]]``
+       that gives the set priority, in run 46
+   * - R38
+     - Without ``netlist`` and ``clock_tree`` in the keep, nothing shows that the
+       script moved no other tie, scan or clock pin.
+     - serious
+     - Both are kept, with ``except`` naming the 16 used spares,
+       ``reg_rdata[17]`` and ``u_regs.counter_value[281]``.
+     - ``frozen`` in run 46; seen to fail in run 44 on a trial that moves a second
+       clock sink
+   * - R39
+     - The tables' generator skipped every spare flop; ``check-em-signal`` passes a
+       listed net only at or under its figure; the leaf rule admitted SRAM clock
+       branches; flat timing excused every unannotated spare output; the views
+       claim rested on 20 paths.
+     - minor
+     - A clocked spare flop is counted on its chain; the list is written again from
+       the release run; the flop takes a register-tree leaf; only unused spares'
+       open outputs are excused; ``make check-views`` compares every crossing
+       endpoint.
+     - run 44 (flat timing fails on a used net without wires); run 45; run 46

@@ -481,7 +481,7 @@ offset    name              type  fields
 0x00C     BIST_DONE         RO    4:0 engine done: links 0 to 3, then the top
 0x010     BIST_FAIL         RO    19:0 SRAM failed: 4N+a link N antenna-carrier a, 16+a playout
 0x014     ALIGN_CFG         RW    4:0 late_limit, reset 29 (0 acts as 1, above 29 as 29)
-0x018     ALIGN_STATUS      RO    3:0 joined, 7:4 ul_sync, 15:8 R, 16 active, 17 saturated
+0x018     ALIGN_STATUS      RO    3:0 joined, 7:4 ul_sync, 15:8 R, 16 active, 17 saturated (a write clears)
 0x020     LATE_COUNT0..3    CNT   at 0x020 + 4N
 0x030     EARLY_COUNT0..3   CNT   at 0x030 + 4N
 0x040     UL_DST_MAC_LO     RW    bytes 2 to 5 of the destination (byte 5 in bits 7:0)

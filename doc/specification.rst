@@ -423,6 +423,14 @@ bound leaves for spares, next to the clock tree, repair and antenna diodes. The 
 check (``make check-spares``) lists every cluster and holds each level to its reach,
 with the CPRI strip's port buffers left out.
 
+Release 2.1 uses 16 cells of two top clusters for ``ALIGN_STATUS.saturated``. The set
+term takes eight cells of ``spare_0`` beside the combiner, and the flop, its clear and
+reset and the read join take eight of ``spare_11``. Three cells are left in each of
+the two, 28 top clusters and all 12 of the partition are untouched. The flop is
+clocked from a register-tree leaf and sits on scan chain 3, whose length is 1,092
+flops. The cells and nets are listed in ``eco/sat_2_1/table.txt``, and the spare check
+holds every other spare pin to its tie.
+
 Power
 -----
 
