@@ -328,6 +328,9 @@ check-top: $(B)/fhg_top/place.done
 FORCE:
 
 include checks/checks.mk
+# release 2.1 hands off the partition's views that its top is signed off with
+HANDOFF_VIEWS := $(SAT_VIEWS)
+HANDOFF_VIEW_FILES := $(SAT_VIEW_FILES)
 include flow/handoff.mk
 include flow/release.mk
 include doc/tables.mk

@@ -133,7 +133,7 @@ endef
 
 $(foreach level,fhg_link fhg_top,$(eval $(call handoff_rules,$(level))))
 
-# the partition's views are the ones the top was built and timed with
+# the partition's views are the ones the top is signed off with
 $(HANDOFF)/fhg_link/fhg_link.lef: $(HANDOFF_VIEWS)/fhg_link.lef
 	$(copy)
 $(HANDOFF)/fhg_link/fhg_link_%.lib: $(HANDOFF_VIEWS)/fhg_link_%.lib

@@ -76,6 +76,7 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 42     c646235  fhg_top    sign-off        +0.081     0          +0.033     0         0      489,385
 43     ca50381  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
 43     ca50381  fhg_top    sign-off        +0.182     0          +0.033     0         0      489,442
+44     70a7e3d  fhg_top    ECO sign-off    +0.182     0          +0.033     0         0      489,442
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -166,5 +167,9 @@ Records:
   top's shift clock, a stale pending row, and a flat setup miss at a partition output
 - ``43_release_2_0.rst``: release 2.0 signed off from an empty build, with every own
   check, ``--release`` and the hand-off
+- ``44_saturation_eco_trial.rst``: the saturation status ECO tried on release 2.0's
+  routed top, the join chosen from the routed slack, and the checks seen to fail
 - ``45_partition_views.rst``: the partition's views against flat timing at every
   crossing endpoint on run 43's databases, their causes, and release 2.1's views
+- ``46_release_2_1.rst``: release 2.1 built from an empty build, release 2.0 and the
+  ECO, with sign-off, every own check and the hand-off
