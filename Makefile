@@ -287,11 +287,11 @@ signoff-link: link release-1.2-floorplan
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(LINK_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
 
-signoff-top: top eco-sat eco-sat-src $(SAT_VIEW_FILES) release-1.2-floorplan signoff-link
+signoff-top: top eco-sat eco-sat-src sat-views release-1.2-floorplan signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top eco-sat $(SAT_VIEW_FILES)
+final-checks: link top eco-sat sat-views
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \

@@ -1,6 +1,128 @@
 Lapwing-FHG release notes
 =========================
 
+Release 2.1
+-----------
+
+Release 2.1 adds one status bit, ``ALIGN_STATUS.saturated`` (bit 17), which reads 1
+once the combiner has clipped a sample in I or Q since the bit was last cleared
+(interface manual, section Register map). At ``CTRL.comb_shift`` = 0 the sum of four
+full-scale links exceeds 16 bits, and release 2.0 clipped those samples with no sign
+to software. Any write to ``ALIGN_STATUS`` clears the bit, and a write in the cycle of
+a set wins. Bits 16:0, every other register, the ports and the uplink latency are
+unchanged.
+
+The bit is a metal-only ECO on release 2.0's routed top that wires spare cells
+(``eco/sat_2_1/notes.rst``). Release 2.0's RTL, constraints and flow stay as they
+are, ``make`` builds release 2.0 from them, and the ECO then applies a committed table
+of spare pins and nets to the routed top. The RTL, model and testbench change as a
+patch that make applies to a copy. The partition is release 2.0's, with its timing
+views written again.
+
+Spares used and left
+^^^^^^^^^^^^^^^^^^^^
+
+=========  ========  ===================================================  ==========================
+level      clusters  used                                                 left
+=========  ========  ===================================================  ==========================
+fhg_link   12        none                                                 144 cells, every cluster
+fhg_top    30        16 cells: 8 of ``spare_0`` (set term, address        344 cells; 28 whole
+                     repeater) and 8 of ``spare_11`` (flop, clear,        clusters, and a
+                     reset, read join)                                    ``nand2``, ``inv`` and
+                                                                          flop in ``spare_0``, an
+                                                                          ``inv``, ``xor2`` and
+                                                                          ``buf_4`` in ``spare_11``
+=========  ========  ===================================================  ==========================
+
+No cell is added, removed, resized or moved, filler and diodes included. The ECO
+routed 38 nets again: the 16 new nets, 6 spare tie nets that lost inputs and 16
+existing nets that gained or lost a pin. The spare flop is clocked from
+``clknet_leaf_145_clk_regs``, an ungated register-tree leaf that had 7 sinks, and sits
+on the top's scan chain 3 between two flops of the same leaf, which makes that chain
+1,092 flops long against 1,091 for the other three top chains.
+
+A per-layer comparison of release 2.0's and release 2.1's top GDS
+(``eco/sat_2_1/gds_xor.py``) finds changes on these layers only, and every instance
+other than vias in the same place:
+
+=========  ========  ====================
+layer      polygons  area of the XOR
+=========  ========  ====================
+Metal1     55        3.1 um2
+Via1       55        1.9 um2
+Metal2     244       443.7 um2
+Via2       290       10.5 um2
+Metal3     164       577.3 um2
+Via3       71        2.6 um2
+Metal4     46        613.6 um2
+Via4       33        1.2 um2
+Metal5     16        186.6 um2
+=========  ========  ====================
+
+Partition views
+^^^^^^^^^^^^^^^
+
+Release 2.0's timing views of the partition read up to 0.393 ns more setup slack and
+0.185 ns more hold slack than flat timing at some crossing endpoints (run 45), so chip
+integration, timing the top with them, would have seen optimistic figures. The views
+are written again from release 2.0's routed partition with sign-off's extraction, the
+partition's own derates in the check arcs, the slew that the top drives at each
+input, and separate early and late clock-to-output arcs. ``make check-views`` compares
+them with flat timing at every crossing endpoint, and it still fails at partition
+outputs, where the views read up to 0.046 ns more hold slack than flat (integration
+manual, section Port timing). The top's 0.15 ns setup guard at the registers that
+capture a partition output stays, since it is in the base layers.
+
+Status and figures
+^^^^^^^^^^^^^^^^^^
+
+Release 2.1 is signed off at both levels. Run 46, one ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` from an empty build on a clean clone of commit 3121b2a,
+built release 2.0 and then the ECO, and gave ``SIGNOFF PASS fhg_link`` (30 passed)
+and ``SIGNOFF PASS fhg_top_sat`` (32 passed), with ``frozen`` passing 9 of 9 items
+against release 2.0's final top of the same build, ``equiv`` against release 2.0's
+synthesized netlist with the table applied, ``rtl`` against the patched RTL with no
+unproved point, and the set-priority fault caught. Every own check passed on its
+databases: reset, scan (chain 3 at 1,092 flops), spares, stagger, hold buffers,
+shift IR, utilization, antenna, flat timing in every mode at both corners, and both
+electromigration checks. ``make check-views`` fails on the output hold residue, and
+stands in the pending list as ``views``. ``make -j2 handoff`` wrote and read back
+53 views with 0 failed. ``checks/em_signal_listed.csv`` was written again from run 46
+and is unchanged (``runs/46_release_2_1.rst``).
+
+All figures are run 46's. Release 2.0's are run 43's.
+
+====================================  ==========================  ==========================
+figure                                release 2.0 (run 43)        release 2.1 (run 46)
+====================================  ==========================  ==========================
+setup, partition and top              +0.152 and +0.182 ns        +0.152 and +0.182 ns
+hold, partition and top               +0.023 and +0.033 ns        +0.023 and +0.006 ns
+flat timing, least setup and hold     +0.066 and +0.003 ns        +0.067 and +0.003 ns
+``reg_rdata[17]`` setup, flat, slow   +0.980 ns                   +0.263 ns
+power, partition and top              20.8 and 130.4 mW           20.8 and 130.4 mW
+IR drop, partition and top            0.139% and 0.709%           0.139% and 0.709%
+shift IR drop, partition and top      0.072% and 0.342%           0.072% and 0.343%
+grid at 125 C, worst                  0.58                        0.58
+grid at the bound, parts over 1       2 (top, 1.16)               2 (top, 1.16)
+clock nets over the RMS stand-in      3 (worst 1.366)             3 (worst 1.366)
+cells added, removed, resized, moved  (respin)                    0, 0, 0, 0
+nets routed again                     (respin)                    38 by the ECO (42 whose wires differ, sign-off)
+spare cells left, partition and top   144 and 360                 144 and 344
+hold buffers, partition and top       3.47% and 3.19%             3.47% and 3.19%
+utilization, partition and top        54.35% and 54.79%           54.35% and 54.79%
+====================================  ==========================  ==========================
+
+The worse figures have these causes:
+
+- Top hold (+0.006 ns, shift, fast): release 2.1's views give the partition's outputs
+  their early clock-to-output and the inputs their own derates, so the top reads the
+  partition's hold paths as flat timing does; release 2.0's views read them up to
+  0.185 ns optimistic. Flat timing reads the same least hold in both releases.
+- ``reg_rdata[17]`` setup: the read join's two spare stages and about 720 um of
+  wire to ``spare_11`` and back (run 44).
+- Nets routed again: sign-off's ``frozen`` counts 42 nets whose wires differ, the ECO
+  destroyed and routed 38; the router moved the wires of four neighbours.
+
 Release 2.0
 -----------
 

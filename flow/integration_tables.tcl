@@ -95,7 +95,7 @@ foreach inst [$block getInsts] {
   if {[string match spare_* [$inst getName]]} {
     set clock [$inst findITerm CLK]
     if {$clock eq "NULL" || [$clock getNet] eq "NULL" || [[$clock getNet] getFirstOutput] eq "NULL"} continue
-    if {[string match sg13g2_tie* [[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]]} continue
+    if {[string match sg13g2_tie* [[[[[$clock getNet] getFirstOutput] getInst] getMaster] getName]]} continue
   }
   if {[string match sg13g2_sdf* [[$inst getMaster] getName]]} { incr own_flops }
 }

@@ -77,6 +77,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 43     ca50381  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
 43     ca50381  fhg_top    sign-off        +0.182     0          +0.033     0         0      489,442
 44     70a7e3d  fhg_top    ECO sign-off    +0.182     0          +0.033     0         0      489,442
+46     3121b2a  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+46     3121b2a  fhg_top    ECO sign-off    +0.182     0          +0.006     0         0      489,442
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as

@@ -86,6 +86,24 @@ fhg_top_em,setup_slack_ns,0.169042
 fhg_top_em,synth_cells,13259
 fhg_top_em,timed_endpoints,29601
 fhg_top_em,wire_length_um,2.12583e+06
+fhg_top_sat,bench_cycles,20875
+fhg_top_sat,bench_downlink_samples_per_kcycle,888.9
+fhg_top_sat,bench_synced_ns,71696.2
+fhg_top_sat,bench_uplink_samples_per_kcycle,888.9
+fhg_top_sat,cell_area_um2,489442
+fhg_top_sat,core_area_um2,8.88122e+06
+fhg_top_sat,die_area_um2,9.03052e+06
+fhg_top_sat,die_aspect,1.9954
+fhg_top_sat,excepted_endpoints,12
+fhg_top_sat,exceptions,22
+fhg_top_sat,hold_slack_ns,0.005981
+fhg_top_sat,max_delays_ns,21.7014
+fhg_top_sat,period_ns,7.2338
+fhg_top_sat,power_mw,130.393
+fhg_top_sat,setup_slack_ns,0.18244
+fhg_top_sat,synth_cells,13709
+fhg_top_sat,timed_endpoints,29607
+fhg_top_sat,wire_length_um,2.12066e+06
 fhg_top_sync,bench_cycles,20875
 fhg_top_sync,bench_downlink_samples_per_kcycle,888.9
 fhg_top_sync,bench_synced_ns,71674.5

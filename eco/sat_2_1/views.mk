@@ -15,14 +15,20 @@ sat-2-1-views: $(foreach corner,slow typ fast,$(SAT_2_1_VIEWS)/fhg_link_$(corner
 
 # Release 2.0's top as sign-off exports and extracts it, for the slews at the
 # partition's pins; the parasitics check alone writes both.
-$(B)/signoff/fhg_top_2_0/report.json: $(B)/fhg_top/final.odb $(B)/fhg_top/final.gds $(VIEW_FILES) release-1.2-floorplan
+$(B)/signoff/fhg_top_2_0/report.json: $(B)/fhg_top/final.odb $(B)/fhg_top/final.gds $(VIEW_FILES) | release-1.2-floorplan
 	@echo "== release 2.0 top parasitics for the views"
 	@signoff run signoff/fhg_top.toml --only parasitics --out $(B)/signoff/fhg_top_2_0 > $(B)/eco/sat_2_1/fhg_top_2_0.log 2>&1 \
 	  || { tail -20 $(B)/eco/sat_2_1/fhg_top_2_0.log; exit 1; }
 
-# the partition's sign-off run writes its extraction
-$(B)/signoff/fhg_link/report.json: | signoff-link
-	@test -f $@
+# The partition's sign-off run writes its extraction. Named as a
+# prerequisite, that phony run would repeat and empty its folder while the
+# top's sign-off reads it, so the views wait for it through sat-views.
+$(B)/signoff/fhg_link/report.json:
+	@test -f $@ || { echo "views: no partition sign-off report $@; make signoff-link first"; exit 1; }
+
+.PHONY: sat-views
+sat-views: signoff-link
+	@$(MAKE) --no-print-directory sat-2-1-views
 
 # the top's slews at the partition's pins, one mode and corner a session, read
 # with release 2.0's views, whose pin capacitances the new inputs keep

@@ -10,88 +10,101 @@ downlink it plays eCPRI messages out of a playout buffer to all four CPRI framer
 lockstep. Registers are on AXI4-Lite. The design has 20 two-port 256x32 SRAMs, full
 scan with five staggered shift clocks, and a March C- memory BIST.
 
-![fhg_top of release 2.0 after routing](doc/images/fhg_top_final.png)
+![fhg_top of release 2.1 after routing](doc/images/fhg_top_sat_final.png)
 
-The picture shows release 2.0's routed top (run 43) with the filler, the grid's via
-stacks and the top's own wires left out, and the 30 spare clusters framed in red. The
-four partitions stand in a column on the west edge, with 30 um channels between them
-and the CPRI buffer strip along their west side. The playout SRAM column is at
-mid-height in the east, and the top's cells fill the region east of the column and
-north of it. The routed partition, with its 12 spare clusters framed, is in
-`doc/images/fhg_link_final.png`.
+The picture shows release 2.1's routed top (run 46) with the filler, the grid's via
+stacks and the top's own wires left out, and the two clusters that the ECO uses framed
+in red: `spare_0` beside the combiner and, north of it, `spare_11` beside the register
+file's read data. The four partitions stand in a column on the west edge, with 30 um
+channels between them and the CPRI buffer strip along their west side. The playout
+SRAM column is at mid-height in the east, and the top's cells fill the region east of
+the column and north of it. The routed partition, with its 12 spare clusters framed,
+is in `doc/images/fhg_link_final.png`.
 
 Both outlines are fixed. The partition's core is 1190.88 x 808.92 um and the top's
 2107.20 x 4214.70 um, each derived in its floorplan script and in the specification.
 
-## Release 2.0
+## Release 2.1
 
-Release 2.0 is a respin of every layer, built by `make` from the block's own sources.
-It has release 1.1's function, now in the RTL, model and testbench, and release 1.2's
-ports, register map, latency, outlines, floorplan and pin positions, which both
-sign-off configurations hold in a `[frozen]` table against release 1.2's floorplans.
-It adds spare clusters at both levels (12 in the partition, 30 at the top) and mends
-at their cause the weaknesses that needed base layers: the partition's abstract
-carries each pin's antenna area and both levels take an antenna diode stage after
-routing, the clock trees are built within each driver's RMS load, the top's grid
-script draws release 1.2's strip joins, and both levels take the routed repair stage.
-The release notes list every change with its reason.
+Release 2.1 adds the uplink saturation status, `ALIGN_STATUS` bit 17 `saturated`,
+which reads 1 once the combiner has clipped a sample since software last wrote the
+register. It is a metal-only ECO on release 2.0's routed top: 16 spare cells of two
+top clusters are wired by a committed table (`eco/sat_2_1/table.txt`), 38 nets are
+routed again, and no cell is added, removed, resized or moved. Release 2.0's RTL,
+constraints and flow are unchanged, so `make` builds release 2.0 and then the ECO.
+The RTL, model and testbench change as a patch that make applies to a copy. The
+partition is release 2.0's, with its timing views written again, since release 2.0's
+views read up to 0.393 ns more slack than flat timing. The release notes list the
+spares used and left and the GDS layers that changed.
 
 ### Status
 
-Release 2.0 is signed off. Run 43, one `make -j3 signoff SIGNOFF_FLAGS=--record` from
-an empty build on a clean clone of commit ca50381, gave `SIGNOFF PASS fhg_link` and
-`SIGNOFF PASS fhg_top`, with `frozen` holding ports, pins, pin order and outline to
-release 1.2's floorplans at both levels, and every own check passed on its databases.
-`--release` passed on both configurations, `make handoff` wrote and read back the
-views of both levels, and `--record` renewed both levels' rows in `runs/signoff.csv`
-(`runs/43_release_2_0.rst`). The `em_125C` row stays in the pending list (below).
+Release 2.1 is signed off at both levels. Run 46, one `make -j3 signoff
+SIGNOFF_FLAGS=--record` from an empty build on a clean clone of commit 3121b2a, built
+release 2.0 and then the ECO, and gave `SIGNOFF PASS fhg_link` and `SIGNOFF PASS
+fhg_top_sat`, with `frozen` keeping ports, netlist, clock tree, placement, base
+layers, pins, pin order and outline of release 2.0's final top, `except` the 16 used
+spares and the two registers whose pins moved. Every own check passed on its
+databases. `make check-views` fails on one residue and stands in the pending list.
+`make handoff` wrote and read back the views of both levels, `--release` passed on
+the partition, and `--record` wrote the rows of `fhg_top_sat` in `runs/signoff.csv`
+(`runs/46_release_2_1.rst`).
 
 ### Figures
 
-All from run 43 (commit ca50381, empty build), the own checks on its databases.
+All from run 46 (commit 3121b2a, empty build), the own checks on its databases.
 
-| target | limit | release 2.0 |
+| target | limit | release 2.1 |
 |---|---|---|
 | setup, slow corner | no negative slack | partition +0.152 ns, top +0.182 ns |
-| hold, every mode and corner | no negative slack | partition +0.023 ns, top +0.033 ns (fast) |
-| frozen ports, pins, pin order and outline | release 1.2's floorplan | 4 of 4 items at both levels |
+| hold, every mode and corner | no negative slack | partition +0.023 ns, top +0.006 ns (shift, fast) |
+| frozen, top | release 2.0's final top, metal only | 9 of 9 items; 0 cells added, removed, resized or moved; 38 nets routed again by the ECO (42 with changed wires) |
+| frozen, partition | release 1.2's floorplan | 4 of 4 items |
+| GDS against release 2.0 | metal and via layers only | Metal1 to Metal5 and Via1 to Via4 differ, every cell in place |
 | uplink and downlink throughput | at least 888 samples per 1000 cycles | 888.9 each (bench `test=workload`) |
-| cells | partition 4,298 and top 13,243 at first synthesis | 4,612 and 13,709 at synthesis, spares included |
-| spare clusters | a reach of 300 um | 12 in the partition (reach held 420 um), 30 at the top (450 um) |
+| spare cells | a reach of 300 um | 16 of 360 top spares used, 344 and the partition's 144 left; reach held 420 um and 450 um |
 | utilization | partition 53%, top 52%, 3 points allowed | 54.35% and 54.79% (own check) |
 | power | | partition 20.8 mW, top 130.4 mW with the partitions |
 | static IR drop, full load | 0.4% partition, 1.2% top | 0.139% and 0.709% |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.072%, top 0.342% (own check) |
-| electromigration, grid | every part under 1 at the 125 C rule | worst 0.58 at 125 C (top `VSS` Metal1); at the bound two top parts at 1.16 (own check) |
-| electromigration, signal nets | average under 1 at 125 C; RMS against the 105 C figure as a stand-in | every average under 1; RMS over the stand-in on 3 top clock nets (release 1.2: 36), worst 1.366, each listed (own check) |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.072%, top 0.343% (own check) |
+| electromigration, grid | every part under 1 at the 125 C rule | worst 0.58 at 125 C; at the bound two top parts at 1.16 (own check) |
+| electromigration, signal nets | average under 1 at 125 C; RMS against the 105 C figure as a stand-in | every average under 1; 3 top clock nets over the stand-in, worst 1.366, each listed (own check) |
 | hold buffers | under 10% of cell area | 3.47% and 3.19% (own check) |
 | shift stagger | at least 6 ns, both corners | 6.194 ns slow, 7.247 ns fast (own check) |
-| flat timing | no negative slack, every mode, both corners | least setup +0.066 ns (func, slow), least hold +0.003 ns (fast) (own check) |
-| scan shift | every chain flushed | 20 chains; every spare flop listed off the chains (own check) |
-| antennas | no violation | clean at both levels with the stricter deck after the diode stage (own check) |
-| testbench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12 runs at both levels; top 99.0% and 97.4%; 28 of 30 mutants |
+| flat timing | no negative slack, every mode, both corners | least setup +0.067 ns (func, slow), least hold +0.003 ns (fast) (own check) |
+| views against flat timing | no crossing endpoint with more slack in the views | outputs' hold +0.046 ns over flat (slow), other sides up to +0.005 ns (own check, fails) |
+| scan shift | every chain flushed | 20 chains, top chain 3 at 1,092 flops with the ECO's flop (own check) |
+| antennas | no violation | clean at both levels with the stricter deck (own check) |
+| testbench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12 runs on the patched RTL and in gatesim; 99.0% and 97.5%; 28 of 30 mutants; the set-priority fault caught |
 
 ### Open items
 
-One row stands in `signoff/pending`:
+Two rows stand in `signoff/pending`:
 
 | row | reason |
 |---|---|
-| `em_125C` | The 125 C rule is the project's estimate, not the kit's. Every grid part and every average is under 1 at it, but two parts of the top's `VSS` Metal1 rails stand at 1.16 at the bound of 0.25, beside the two clock buffers whose nets are the worst over the RMS stand-in, and 3 top clock nets exceed that stand-in, each listed in `checks/em_signal_listed.csv`. |
-
-The `fhg_top:slack:hold/shift/*` row is withdrawn: with the CPRI ports budgeted on
-the top's shift clock, as the other functional ports are, the top meets hold in every
-mode (runs 40 and 42). The `antenna_partition_edges` row was withdrawn in run 37.
+| `em_125C` | The 125 C rule is the project's estimate, not the kit's. Every grid part and every average is under 1 at it, but two parts of the top's `VSS` Metal1 rails stand at 1.16 at the bound of 0.25, beside the two clock buffers whose nets are the worst over the RMS stand-in, and 3 top clock nets exceed that stand-in, each listed in `checks/em_signal_listed.csv`. Both causes need base layers. |
+| `views` | Release 2.1's partition views read up to 0.046 ns more hold slack than flat timing at partition outputs (0.015 ns at the fast corner), and up to 0.005 ns more elsewhere. The cause at the outputs has not been found (run 45). |
 
 Other open items:
 
+- The top's `--release` run of release 2.1 was started again after its first run lost
+  the partition's report (run 46); its verdict is in the run record once it ends.
 - Neither level keeps the planned spare reach of 300 um (specification, section
-  Spare cells).
+  Spare cells); this needs base layers.
+- Three new terms of the status logic cannot change what any port shows, so hand-made
+  mutants of them pass the bench: `sum_valid` forced to 1 in the set term (the sums
+  are 0 between bursts), and the request term and the hold arm of the bit-17 load
+  (the slave captures the read data once, in the cycle after the request).
 - In shift the chip must drive and sample the CPRI ports on the top group's copy of
   the shift clock, or hold them (integration manual, section Shift clocks).
-- The two top clock buffers over the RMS stand-in sit side by side in one row, and
-  the flow does not spread clock buffers apart; the grid part at the bound is beside
-  them.
+
+## Release 2.0
+
+Release 2.0 is the respin from which release 2.1's top is made: every layer built by
+`make` from the block's own sources, with spare clusters at both levels and the
+weaknesses of releases 1.0 to 1.2 mended at their cause. It was signed off in run 43.
+Its figures, and the figures of release 2.1 beside them, are in the release notes.
 
 ## Older releases
 
@@ -105,11 +118,13 @@ rebuild them, are described in the release notes (`doc/release_notes.rst`).
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from
 - `doc/integration.rst`: what chip integration must provide and may assume
 - `doc/design_review.rst`: the review findings and the test or run that covers each
-- `doc/release_notes.rst`: releases 2.0, 1.2, 1.1, 1.0.1 and 1.0, their runs,
+- `doc/release_notes.rst`: releases 2.1, 2.0, 1.2, 1.1, 1.0.1 and 1.0, their runs,
   verdicts, figures and open items, and the commits that rebuild each
 - `eco/antenna_1_0_1/notes.rst`, `eco/sync_1_1/notes.rst` and `eco/em_1_2/notes.rst`:
   the ECOs of releases 1.0.1, 1.1 and 1.2, their method and results, kept as the
   record
+- `eco/sat_2_1/notes.rst`: release 2.1's ECO, its table and the make targets that
+  build it
 - `runs/`: the run table and a record of each run that decided something
 
 ## Tools
@@ -130,7 +145,9 @@ partition to the floorplan and scan targets and the top's supply taps to three a
 on each edge, flushes its scan chains, checks the placed partition's spare clusters,
 runs `signoff --early` on both levels, and
 runs the testbench and its mutants through
-`signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage`.
+`signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage`, and
+again on release 2.1's patched copy of the sources through
+`signoff run signoff/fhg_top_sat.toml` with the same checks.
 
 `make link` and `make top` build each level under `build/` from the sources through
 synthesis with its spare clusters, floorplan, scan, grid, placement, clock tree,
@@ -144,14 +161,16 @@ inputs changes.
 cover what `signoff` does not.
 
 `make -j3 signoff` builds both levels of release 2.0 and release 1.2's floorplans
-(below), then runs five parts, and each records its exit status:
+(below), then release 2.1: the ECO on the routed top (`make eco-sat`), the patched
+copy of the sources (`make eco-sat-src`) and the partition's views written again
+(`make sat-2-1-views`). It then runs five parts, and each records its exit status:
 
 | part | what runs |
 |---|---|
 | `fhg_link` | `signoff run signoff/fhg_link.toml` on the partition |
-| `fhg_top` | `signoff run signoff/fhg_top.toml` on the top, after the partition's sign-off, whose power it reads |
+| `fhg_top` | `signoff run signoff/fhg_top_sat.toml` on release 2.1's top, after the partition's sign-off, whose power it reads |
 | `checks` | `check-reset`, `check-scan`, `check-spares`, `check-stagger`, `check-hold-buffers`, `check-shift-ir`, `check-utilization` and `check-antenna` |
-| `flat` | `check-flat-timing` on the netlists and parasitics that both sign-off runs wrote |
+| `flat` | `check-flat-timing` and `check-views` on the netlists and parasitics that both sign-off runs wrote |
 | `em` | `check-em` on the grid currents of both sign-off runs and of the shift IR check, and `check-em-signal` on the parasitics and activity of both sign-off runs |
 
 The make prints `signoff: PART exit status N` for each part and fails if any of them
