@@ -87,7 +87,7 @@ databases: reset, scan (chain 3 at 1,092 flops), spares, stagger, hold buffers,
 shift IR, utilization, antenna, flat timing in every mode at both corners, and both
 electromigration checks. ``make check-views`` fails on the output hold residue, and
 stands in the pending list as ``views``. ``make -j2 handoff`` wrote and read back
-53 views with 0 failed. ``checks/em_signal_listed.csv`` was written again from run 46
+53 views with 0 failed, and ``--release`` passed on both configurations. ``checks/em_signal_listed.csv`` was written again from run 46
 and is unchanged (``runs/46_release_2_1.rst``).
 
 All figures are run 46's. Release 2.0's are run 43's.

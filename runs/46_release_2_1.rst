@@ -61,5 +61,8 @@ run signoff/fhg_link.toml --release`` passed (31 passed). The first ``--release`
 sign-off again and emptied ``build/signoff/fhg_link`` while the top read its power
 report, so power, IR, DRC, LVS and levels stopped with ``there is no file
 build/signoff/fhg_link/report.json``. The views now wait for the partition's sign-off
-through a target of their own, and the top's ``--release`` was started again alone.
+through a target of their own. The top's ``--release``, started again alone, passed::
+
+    SIGNOFF PASS fhg_top_sat: 33 passed; not applicable: rebuilt
+
 ``checks/em_signal_listed.csv`` was written again from this run and did not change.

@@ -47,7 +47,7 @@ layers, pins, pin order and outline of release 2.0's final top, `except` the 16 
 spares and the two registers whose pins moved. Every own check passed on its
 databases. `make check-views` fails on one residue and stands in the pending list.
 `make handoff` wrote and read back the views of both levels, `--release` passed on
-the partition, and `--record` wrote the rows of `fhg_top_sat` in `runs/signoff.csv`
+both configurations, and `--record` wrote the rows of `fhg_top_sat` in `runs/signoff.csv`
 (`runs/46_release_2_1.rst`).
 
 ### Figures
@@ -88,8 +88,6 @@ Two rows stand in `signoff/pending`:
 
 Other open items:
 
-- The top's `--release` run of release 2.1 was started again after its first run lost
-  the partition's report (run 46); its verdict is in the run record once it ends.
 - Neither level keeps the planned spare reach of 300 um (specification, section
   Spare cells); this needs base layers.
 - Three new terms of the status logic cannot change what any port shows, so hand-made
