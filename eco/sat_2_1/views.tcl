@@ -54,6 +54,14 @@ dict for {pin edges} $slews {
 set boundary_pins [dict size $slews]
 puts "views: $corner slews of $boundary_pins pins from the top"
 
+# The top sees each partition pin as one lumped load or driver table, where
+# flat timing sees one network across the edge, with the top's driver and the
+# load beyond the pin shielded by the wire. Without a guard the views read up
+# to 5.9 ps (slow) and 2.0 ps (fast) more slack than flat (run 47), so every
+# late arc and check margin is made later and every early arc earlier by this
+# much.
+set guard [dict get {slow 0.008 typ 0.005 fast 0.003} $corner]
+
 # Clock to output, with no derate: the top derates the view's arcs as its own
 # cells, late and early. Each output gets a late arc from its latest path and
 # an early one from its earliest, so that hold at the top sees the earliest
@@ -79,7 +87,7 @@ foreach load $axis {
       foreach edge {rise fall} {
         set slack [get_property $pin slack_${side}_$edge]
         if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-        lappend series($name,$side,$edge,delay) [expr {$side eq "max" ? $period - $slack : $slack}]
+        lappend series($name,$side,$edge,delay) [expr {$side eq "max" ? $period - $slack + $guard : max(0.0, $slack - $guard)}]
         lappend series($name,$side,$edge,slew) [get_property $pin slew_${side}_$edge]
         dict set clocked $name 1
       }
@@ -111,7 +119,7 @@ foreach port $inputs {
       if {![llength $paths]} continue
       set slack [get_property [lindex $paths 0] slack]
       if {![string is double -strict $slack] || abs($slack) > 1e6} continue
-      set margin [expr {$check eq "setup" ? $period - $slack : -$slack}]
+      set margin [expr {($check eq "setup" ? $period - $slack : -$slack) + $guard}]
       dict set checks $name $check $edge $margin
     }
   }
@@ -216,7 +224,7 @@ puts -nonewline $file [join $lines \n]
 close $file
 file rename -force $lib.tmp $lib
 file delete $frame
-puts "views: $corner clock to output written again at $delays outputs, setup and hold at $margins inputs"
+puts "views: $corner clock to output written again at $delays outputs, setup and hold at $margins inputs, guard [format %.3f $guard] ns"
 if {$margins != [llength $inputs] - [llength [lmap port $inputs { if {[dict exists $checks [get_full_name $port]]} continue; set port }]]} {
   error "views: margin count mismatch"
 }
