@@ -27,7 +27,9 @@ $(B)/signoff/fhg_link/report.json:
 	@test -f $@ || { echo "views: no partition sign-off report $@; make signoff-link first"; exit 1; }
 
 .PHONY: sat-views
-sat-views: signoff-link
+# The boundary tables are made here, ahead of the sub-make, which otherwise
+# builds the top beside this make's own build of it (run 48).
+sat-views: signoff-link $(foreach mode,$(SAT_2_1_MODES),$(foreach corner,slow typ fast,$(SAT_2_1)/boundary/$(mode)_$(corner).txt))
 	@$(MAKE) --no-print-directory sat-2-1-views
 
 # the top's slews at the partition's pins, one mode and corner a session, read
