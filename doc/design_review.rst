@@ -300,7 +300,7 @@ limits, the routed top of release 1.1 and the keep list of a metal-only ECO.
        ratio before it is drawn, and a site is used only where each keeps 50 ps of
        setup and hold and a ratio under 180. An antenna is mended by a layer jump,
        and if a cell is still needed the keep changes to logic and placement.
-     - the ECO's sites sessions (``eco/em_1_2/notes.rst``), flat timing and the
+     - the ECO's sites sessions (ECO notes, Release 1.2, supply grid of the CPRI strip), flat timing and the
        antenna check on release 1.2's top
    * - R23
      - The first suspected cause does not fit the grid: a ``VSS`` TopMetal2 strap
@@ -486,4 +486,6 @@ second reading found R25 and R28 again with more detail and R30 to R32 on its ow
        the release run; the flop takes a register-tree leaf; only unused spares'
        open outputs are excused; ``make check-views`` compares every crossing
        endpoint.
-     - run 44 (flat timing fails on a used net without wires); run 45; run 46
+     - run 44 (flat timing fails on a used net without wires); run 45; run 47
+       (the flat check's port coupling, and the check failing on a partition
+       extraction without coupling); run 48

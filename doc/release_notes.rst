@@ -13,7 +13,7 @@ a set wins. Bits 16:0, every other register, the ports and the uplink latency ar
 unchanged.
 
 The bit is a metal-only ECO on release 2.0's routed top that wires spare cells
-(``eco/sat_2_1/notes.rst``). Release 2.0's RTL, constraints and flow stay as they
+(ECO notes, Release 2.1, uplink saturation status). Release 2.0's RTL, constraints and flow stay as they
 are, ``make`` builds release 2.0 from them, and the ECO then applies a committed table
 of spare pins and nets to the routed top. The RTL, model and testbench change as a
 patch that make applies to a copy. The partition is release 2.0's, with its timing
@@ -67,36 +67,39 @@ Release 2.0's timing views of the partition read up to 0.393 ns more setup slack
 integration, timing the top with them, would have seen optimistic figures. The views
 are written again from release 2.0's routed partition with sign-off's extraction, the
 partition's own derates in the check arcs, the slew that the top drives at each
-input, and separate early and late clock-to-output arcs. ``make check-views`` compares
-them with flat timing at every crossing endpoint, and it still fails at partition
-outputs, where the views read up to 0.046 ns more hold slack than flat (integration
-manual, section Port timing). The top's 0.15 ns setup guard at the registers that
-capture a partition output stays, since it is in the base layers.
+input, and separate early and late clock-to-output arcs. The project's flat check
+had read every net across a partition's edge without the coupling capacitance at
+the partition's port node, which hid the views' output hold figures (run 47). With
+that mended, and with a guard of 8 ps (slow) and 3 ps (fast) on every arc for the
+pin model's error, ``make check-views`` finds no crossing endpoint that reads more
+slack with the views than flat (integration manual, section Port timing). The top's
+0.15 ns setup guard at the registers that capture a partition output stays, since
+it is in the base layers.
 
 Status and figures
 ^^^^^^^^^^^^^^^^^^
 
-Release 2.1 is signed off at both levels. Run 46, one ``make -j3 signoff
-SIGNOFF_FLAGS=--record`` from an empty build on a clean clone of commit 3121b2a,
+Release 2.1 is signed off at both levels. Run 48, one ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` from an empty build on a clean clone of commit 12a2d0c,
 built release 2.0 and then the ECO, and gave ``SIGNOFF PASS fhg_link`` (30 passed)
 and ``SIGNOFF PASS fhg_top_sat`` (32 passed), with ``frozen`` passing 9 of 9 items
 against release 2.0's final top of the same build, ``equiv`` against release 2.0's
 synthesized netlist with the table applied, ``rtl`` against the patched RTL with no
 unproved point, and the set-priority fault caught. Every own check passed on its
 databases: reset, scan (chain 3 at 1,092 flops), spares, stagger, hold buffers,
-shift IR, utilization, antenna, flat timing in every mode at both corners, and both
-electromigration checks. ``make check-views`` fails on the output hold residue, and
-stands in the pending list as ``views``. ``make -j2 handoff`` wrote and read back
-53 views with 0 failed, and ``--release`` passed on both configurations. ``checks/em_signal_listed.csv`` was written again from run 46
-and is unchanged (``runs/46_release_2_1.rst``).
+shift IR, utilization, antenna, flat timing in every mode at both corners, the
+views against flat timing, and both electromigration checks. ``make -j2 handoff``
+wrote and read back the views, and ``--release`` passed on both configurations.
+``checks/em_signal_listed.csv`` was written again from run 48 and is unchanged
+(record of run 48).
 
-All figures are run 46's. Release 2.0's are run 43's.
+All figures are run 48's. Release 2.0's are run 43's.
 
 ====================================  ==========================  ==========================
-figure                                release 2.0 (run 43)        release 2.1 (run 46)
+figure                                release 2.0 (run 43)        release 2.1 (run 48)
 ====================================  ==========================  ==========================
 setup, partition and top              +0.152 and +0.182 ns        +0.152 and +0.182 ns
-hold, partition and top               +0.023 and +0.033 ns        +0.023 and +0.006 ns
+hold, partition and top               +0.023 and +0.033 ns        +0.023 and +0.003 ns
 flat timing, least setup and hold     +0.066 and +0.003 ns        +0.067 and +0.003 ns
 ``reg_rdata[17]`` setup, flat, slow   +0.980 ns                   +0.263 ns
 power, partition and top              20.8 and 130.4 mW           20.8 and 130.4 mW
@@ -114,10 +117,13 @@ utilization, partition and top        54.35% and 54.79%           54.35% and 54.
 
 The worse figures have these causes:
 
-- Top hold (+0.006 ns, shift, fast): release 2.1's views give the partition's outputs
+- Top hold (+0.003 ns, shift, fast): release 2.1's views give the partition's outputs
   their early clock-to-output and the inputs their own derates, so the top reads the
   partition's hold paths as flat timing does; release 2.0's views read them up to
-  0.185 ns optimistic. Flat timing reads the same least hold in both releases.
+  0.185 ns optimistic. The views' 3 ps guard at the fast corner then comes off the
+  worst path, from ``scan_in[4]`` to ``u_link0/scan_in[0]``, a port budget that
+  the views check as a hold margin. Flat timing reads the same least hold in both
+  releases.
 - ``reg_rdata[17]`` setup: the read join's two spare stages and about 720 um of
   wire to ``spare_11`` and back (run 44).
 - Nets routed again: sign-off's ``frozen`` counts 42 nets whose wires differ, the ECO
@@ -297,7 +303,7 @@ empty build on a clean clone of commit ca50381, gave ``SIGNOFF PASS fhg_link`` a
 ``SIGNOFF PASS fhg_top``, with ``frozen`` passing against release 1.2's floorplans at
 both levels, and every own check passed on its databases, flat timing and both
 electromigration checks included. ``--release`` passed on both configurations and
-``make handoff`` read every view back (``runs/43_release_2_0.rst``). Runs 40 to 42
+``make handoff`` read every view back (record of run 43). Runs 40 to 42
 found the changes that it carries: the CPRI ports' shift budget on the top's shift
 clock, the top's clock repeaters, the balancing's first delay cell and the routed
 repair's setup margin at partition outputs. ``em_125C`` stays pending.
@@ -372,14 +378,14 @@ activation energy of 0.9 eV (integration manual, section Electromigration). Rele
 1.1's worst grid part, a top ``VSS`` Metal1 rail beside the CPRI strip's strap at the
 top of the partition column, stood at 1.58 of that rule. Release 1.2 makes the
 strip's ``VSS`` strap whole over the column and joins its top to the north region's
-TopMetal2 strap (``eco/em_1_2/notes.rst``), after which the rail reads 0.46 of the
+TopMetal2 strap (ECO notes, Release 1.2, supply grid of the CPRI strip), after which the rail reads 0.46 of the
 rule, as the top's other rails do. The function, the partition, every cell of the
 top and every wire below TopMetal1 are release 1.1's.
 
 Release 1.2 is run 30: one ``make -j3 signoff SIGNOFF_FLAGS=--record`` and ``make
 -j2 handoff`` from an empty build on a clean checkout of commit b1fb090, and the
 ``--release`` runs of ``signoff/fhg_link_sync.toml`` and ``signoff/fhg_top_em.toml``
-on that build (``runs/30_release_1_2.rst``). The make's own sign-off runs gave
+on that build (record of run 30). The make's own sign-off runs gave
 ``SIGNOFF PASS fhg_link_sync: 29 passed`` and ``SIGNOFF PASS fhg_top_em: 30 passed``,
 and every part of it ended with exit status 0.
 
@@ -412,7 +418,7 @@ and every part of it ended with exit status 0.
    * - grid ECO of the top
      - The CPRI strip's ``VSS`` strap made whole across the three channels and
        joined at the top of the column to the north region's TopMetal2 strap with
-       one TopVia2 array (``eco/em_1_2/notes.rst``). No signal net lay within
+       one TopVia2 array (ECO notes, Release 1.2, supply grid of the CPRI strip). No signal net lay within
        spacing of the new shapes, so none was routed again. ``frozen`` passes 19 of
        19 items against release 1.1's top, with every layer from ``Cont`` to
        ``TopVia1`` unchanged and one net routed again, ``VSS``. The rail reads 0.23
@@ -499,7 +505,7 @@ The top keeps release 1.0.1's layout and is timed with the new partition views
      - The cones of 37 changed registers and one clock-gate enable replaced and 17
        registers added on release 1.0.1's routed partition (456 cells added, 114
        removed, 5 resized, 3 moved, 822 nets rerouted), with ports, pins, pin
-       order and outline kept and the LEF unchanged (``eco/sync_1_1/notes.rst``).
+       order and outline kept and the LEF unchanged (ECO notes, Release 1.1, hyperframe sync with hysteresis).
        The gates that join the reset term to a register's next state stand beside
        the gate they feed, since the term otherwise went round the SRAM stack and
        back (run 23: -0.160 ns); patch cells that this move leaves driving nothing
@@ -681,7 +687,7 @@ sessions on two patch buffers in each partition, which the move of the joining g
 had left without loads and so without parasitics. Commits ad65c6b and b1c9f64 give a
 diode to every gate of a rerouted net within a tenth of its limit, read the whole
 partition's antenna report in each round, and leave out patch cells that drive
-nothing, and run 28 passes both checks (``eco/sync_1_1/notes.rst``, section Antenna
+nothing, and run 28 passes both checks (ECO notes, Release 1.1, hyperframe sync with hysteresis, section Antenna
 margin and unloaded patch buffers). The hand-off of run 27 was stopped unfinished.
 
 Release 1.0.1

@@ -4,7 +4,7 @@ Run 23: release 1.1's partition ECO on run 21's build
 Run 23 developed the functional ECO of release 1.1 (``eco/sync_1_1``) on run 21's
 build, whose routed partition is release 1.0.1's, running its stages one by one
 with four threads. The method, the tool faults met on the way and the setup figures
-of each attempt are in ``eco/sync_1_1/notes.rst`` (section Layout ECO of the
+of each attempt are in the ECO notes of release 1.1 (section Layout ECO of the
 partition).
 
 The first attempt repaired the patch on placement estimates alone and read
@@ -69,7 +69,7 @@ the average most likely takes in that longer time before the links publish (not 
 confirmed with a power window of its own). The partition's
 power, IR drop and electromigration of release 1.1 therefore do not yet stand for
 full load; the power window of the sync configurations has to start after
-acquisition. This is listed in ``eco/sync_1_1/notes.rst``.
+acquisition. This is listed in the ECO notes of release 1.1.
 
 Not done in run 23: ``make signoff`` of release 1.1 from an empty build, the
 ``--release`` and ``--record`` runs of the sync configurations, and ``make

@@ -2,7 +2,7 @@ Runs 24 to 26: closing release 1.1's partition
 ===============================================
 
 Release 1.1's partition ECO missed setup by 0.160 ns in run 23. These runs found
-the cause and the change that closes it; ``eco/sync_1_1/notes.rst`` (section
+the cause and the change that closes it; the ECO notes of release 1.1 (section
 Closing setup: the SRAM stack) has each trial's figures.
 
 Run 24: make signoff at 1bc083b from an empty build

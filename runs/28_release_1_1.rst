@@ -8,7 +8,7 @@ release 1.1's patched copy, its synthesis, changed cones and partition ECO, and 
 top kept as release 1.0.1's, signed off both sync configurations, writing their
 rows into ``runs/signoff.csv``, and ran the own checks on the ECO databases. Every
 stage log of the partition ECO reads as in the trial of b1c9f64 on a copy of run
-27's build (``eco/sync_1_1/notes.rst``, section Antenna margin and unloaded patch
+27's build (ECO notes of release 1.1, section Antenna margin and unloaded patch
 buffers). The make ended::
 
     signoff: fhg_link exit status 0

@@ -6,7 +6,7 @@ run 28) with ``build/`` linked to an empty folder under ``/var/cache``, from 15:
 17:25 (1 h 31 min on 15 cores). It rebuilt releases 1.0, 1.0.1 and 1.1 and signed off
 both sync configurations. Its build is the start of release 1.2's work: the top's
 electromigration ECO and the signal-net check were developed on it
-(``eco/em_1_2/notes.rst``). The make ended::
+(ECO notes of release 1.2). The make ended::
 
     SIGNOFF PASS fhg_link_sync: 30 passed; not applicable: lock, rebuilt, levels, faults
     SIGNOFF PASS fhg_top_sync: 31 passed; not applicable: lock, rebuilt, faults

@@ -90,7 +90,7 @@ for want of gate area in the LEF, so the ``antenna_partition_edges`` row stays.
 0 failed``. ``make doc-tables`` wrote the integration manual's tables from this build.
 
 After the run the ECO's sites sessions learned to fail a moved net whose gates
-``check_antennas`` cannot see (``eco/em_1_2/notes.rst``). The four sessions of the
+``check_antennas`` cannot see (ECO notes of release 1.2). The four sessions of the
 changed script on this build gave a database and DEF byte for byte equal to this
 run's.
 

@@ -79,6 +79,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 44     70a7e3d  fhg_top    ECO sign-off    +0.182     0          +0.033     0         0      489,442
 46     3121b2a  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
 46     3121b2a  fhg_top    ECO sign-off    +0.182     0          +0.006     0         0      489,442
+48     12a2d0c  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+48     12a2d0c  fhg_top    ECO sign-off    +0.182     0          +0.003     0         0      489,442
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -175,3 +177,7 @@ Records:
   crossing endpoint on run 43's databases, their causes, and release 2.1's views
 - ``46_release_2_1.rst``: release 2.1 built from an empty build, release 2.0 and the
   ECO, with sign-off, every own check and the hand-off
+- ``47_views_residue.rst``: the partition views' output hold residue taken apart on
+  run 46's databases, the flat check's dropped port coupling, and the views' guard
+- ``48_release_2_1_views.rst``: release 2.1 built again from an empty build, with the
+  views within flat timing at every crossing endpoint

@@ -96,7 +96,7 @@ fhg_top_sat,die_area_um2,9.03052e+06
 fhg_top_sat,die_aspect,1.9954
 fhg_top_sat,excepted_endpoints,12
 fhg_top_sat,exceptions,22
-fhg_top_sat,hold_slack_ns,0.005981
+fhg_top_sat,hold_slack_ns,0.002981
 fhg_top_sat,max_delays_ns,21.7014
 fhg_top_sat,period_ns,7.2338
 fhg_top_sat,power_mw,130.393

@@ -125,7 +125,7 @@ placement, clock tree, pins, pin order, outline, base layers and the wires, vias
 fill of every layer from ``Cont`` to ``TopVia1``, with 0 cells added, removed,
 resized or moved and one net routed again, ``VSS``. DRC of the new top passes.
 Flat timing, the antenna check, stagger, scan, reset, hold buffers and utilization
-read as in release 1.1, since no signal wire moved (``runs/30_release_1_2.rst``).
+read as in release 1.1, since no signal wire moved (record of run 30).
 The shift IR figures of the table come from the shift IR check as it stood in both
 runs, which timed the shift power without wire capacitance. With the extraction
 read back (after run 30, on its build) the top reads 0.329% and the partition

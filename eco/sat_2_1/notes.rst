@@ -5,7 +5,8 @@ Release 2.1 adds ``ALIGN_STATUS`` bit 17, ``saturated``, by wiring spare cells o
 release 2.0's routed top in metal. Release 2.0's RTL, constraints and flow stay as
 they are, so ``make`` still builds release 2.0 exactly, and this folder holds what is
 made on top of it. The bit's rules are in the interface manual (section Register
-map); the trial behind the table is run 44, the views run 45 and the release run 46.
+map); the trial behind the table is run 44, the views runs 45 and 47, and the release
+run 48 (run 46 before the views were mended).
 
 =================================  =========================================================
 target                             result

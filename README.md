@@ -12,7 +12,7 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top of release 2.1 after routing](doc/images/fhg_top_sat_final.png)
 
-The picture shows release 2.1's routed top (run 46) with the filler, the grid's via
+The picture shows release 2.1's routed top (run 48) with the filler, the grid's via
 stacks and the top's own wires left out, and the two clusters that the ECO uses framed
 in red: `spare_0` beside the combiner and, north of it, `spare_11` beside the register
 file's read data. The four partitions stand in a column on the west edge, with 30 um
@@ -39,25 +39,25 @@ spares used and left and the GDS layers that changed.
 
 ### Status
 
-Release 2.1 is signed off at both levels. Run 46, one `make -j3 signoff
-SIGNOFF_FLAGS=--record` from an empty build on a clean clone of commit 3121b2a, built
+Release 2.1 is signed off at both levels. Run 48, one `make -j3 signoff
+SIGNOFF_FLAGS=--record` from an empty build on a clean clone of commit 12a2d0c, built
 release 2.0 and then the ECO, and gave `SIGNOFF PASS fhg_link` and `SIGNOFF PASS
 fhg_top_sat`, with `frozen` keeping ports, netlist, clock tree, placement, base
 layers, pins, pin order and outline of release 2.0's final top, `except` the 16 used
 spares and the two registers whose pins moved. Every own check passed on its
-databases. `make check-views` fails on one residue and stands in the pending list.
-`make handoff` wrote and read back the views of both levels, `--release` passed on
-both configurations, and `--record` wrote the rows of `fhg_top_sat` in `runs/signoff.csv`
-(`runs/46_release_2_1.rst`).
+databases, `make check-views` included: no endpoint that crosses a partition's edge
+reads more slack with the partition's views than flat. `make handoff` wrote and read
+back the views of both levels, `--release` passed on both configurations, and
+`--record` wrote the rows of `fhg_top_sat` in `runs/signoff.csv` (record of run 48).
 
 ### Figures
 
-All from run 46 (commit 3121b2a, empty build), the own checks on its databases.
+All from run 48 (commit 12a2d0c, empty build), the own checks on its databases.
 
 | target | limit | release 2.1 |
 |---|---|---|
 | setup, slow corner | no negative slack | partition +0.152 ns, top +0.182 ns |
-| hold, every mode and corner | no negative slack | partition +0.023 ns, top +0.006 ns (shift, fast) |
+| hold, every mode and corner | no negative slack | partition +0.023 ns, top +0.003 ns (shift, fast) |
 | frozen, top | release 2.0's final top, metal only | 9 of 9 items; 0 cells added, removed, resized or moved; 38 nets routed again by the ECO (42 with changed wires) |
 | frozen, partition | release 1.2's floorplan | 4 of 4 items |
 | GDS against release 2.0 | metal and via layers only | Metal1 to Metal5 and Via1 to Via4 differ, every cell in place |
@@ -72,22 +72,25 @@ All from run 46 (commit 3121b2a, empty build), the own checks on its databases.
 | hold buffers | under 10% of cell area | 3.47% and 3.19% (own check) |
 | shift stagger | at least 6 ns, both corners | 6.194 ns slow, 7.247 ns fast (own check) |
 | flat timing | no negative slack, every mode, both corners | least setup +0.067 ns (func, slow), least hold +0.003 ns (fast) (own check) |
-| views against flat timing | no crossing endpoint with more slack in the views | outputs' hold +0.046 ns over flat (slow), other sides up to +0.005 ns (own check, fails) |
+| views against flat timing | no crossing endpoint with more slack in the views | views at least 1.0 ps (fast) and 2.5 ps (slow) under flat, every side, mode and corner (own check) |
 | scan shift | every chain flushed | 20 chains, top chain 3 at 1,092 flops with the ECO's flop (own check) |
 | antennas | no violation | clean at both levels with the stricter deck (own check) |
 | testbench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12 runs on the patched RTL and in gatesim; 99.0% and 97.5%; 28 of 30 mutants; the set-priority fault caught |
 
 ### Open items
 
-Two rows stand in `signoff/pending`:
+One row stands in `signoff/pending`:
 
 | row | reason |
 |---|---|
 | `em_125C` | The 125 C rule is the project's estimate, not the kit's. Every grid part and every average is under 1 at it, but two parts of the top's `VSS` Metal1 rails stand at 1.16 at the bound of 0.25, beside the two clock buffers whose nets are the worst over the RMS stand-in, and 3 top clock nets exceed that stand-in, each listed in `checks/em_signal_listed.csv`. Both causes need base layers. |
-| `views` | Release 2.1's partition views read up to 0.046 ns more hold slack than flat timing at partition outputs (0.015 ns at the fast corner), and up to 0.005 ns more elsewhere. The cause at the outputs has not been found (run 45). |
 
 Other open items:
 
+- The partition's views carry a guard of 8 ps (slow), 5 ps (typical) and 3 ps
+  (fast) for the error of their pin model, set from the residue that `make
+  check-views` measured on run 46's databases (run 47). A partition routed again needs
+  that check run again before its views are handed off.
 - Neither level keeps the planned spare reach of 300 um (specification, section
   Spare cells); this needs base layers.
 - Three new terms of the status logic cannot change what any port shows, so hand-made
@@ -107,7 +110,7 @@ Its figures, and the figures of release 2.1 beside them, are in the release note
 ## Older releases
 
 Releases 1.0 to 1.2, with their runs, figures and findings and the commits that
-rebuild them, are described in the release notes (`doc/release_notes.rst`).
+rebuild them, are described in the release notes.
 
 ## Documents
 
