@@ -270,8 +270,8 @@ class Aligner:
         return decision
 
 
-def combine(words, in_sum, shift):
-    """One combined sample from the skew-buffer words of the four links."""
+def shifted_sums(words, in_sum, shift):
+    """The I and Q sums of the links in the sum whose word is valid, shifted."""
     shift = min(shift, 2)
     total_i = 0
     total_q = 0
@@ -280,11 +280,32 @@ def combine(words, in_sum, shift):
             i, q = split30(word)
             total_i += i
             total_q += q
-    out = []
-    for total in (total_i, total_q):
-        value = total >> shift
-        out.append(max(-32768, min(32767, value)) & 0xFFFF)
+    return total_i >> shift, total_q >> shift
+
+
+def combine(words, in_sum, shift):
+    """One combined sample from the skew-buffer words of the four links."""
+    out = [max(-32768, min(32767, value)) & 0xFFFF for value in shifted_sums(words, in_sum, shift)]
     return (out[0] << 16) | out[1]
+
+
+def clipped(words, in_sum, shift):
+    """True when combine saturates the I or the Q of the sample."""
+    return any(not -32768 <= value <= 32767 for value in shifted_sums(words, in_sum, shift))
+
+
+class Saturation:
+    """ALIGN_STATUS.saturated of release 2.1, one call per core cycle with
+    whether the combiner delivers a clipped sample and whether a register
+    write to ALIGN_STATUS arrives. The write wins over a clipped sample in
+    the same cycle, and a core reset starts a new instance."""
+
+    def __init__(self):
+        self.saturated = False
+
+    def step(self, clip, write):
+        self.saturated = not write and (self.saturated or clip)
+        return self.saturated
 
 
 def packetize(seq_id, samples, dst_mac, src_mac, pc_id):

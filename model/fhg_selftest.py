@@ -147,6 +147,20 @@ def test_combiner():
     check(m.combine([top] * 4, [True] * 4, 0) == 0, "words without the valid bit add zero")
 
 
+def test_saturation():
+    high = m.iq30(16383, 0) | 1 << 30
+    low = m.iq30(0, -16384) | 1 << 30
+    edge = m.iq30(16383, -16384) | 1 << 30
+    check(m.clipped([high] * 4, [True] * 4, 0) and m.clipped([low] * 4, [True] * 4, 0), "clipped at shift 0")
+    check(not any(m.clipped([low] * 4, [True] * 4, shift) for shift in (1, 2, 3)), "no clipping at shift 1 to 3")
+    check(not m.clipped([edge] * 2, [True] * 2, 0), "two links at full scale fit in 16 bits")
+    check(not m.clipped([high] * 4, [True, True, False, False], 0), "links left out add nothing")
+    status = m.Saturation()
+    check([status.step(clip, write) for clip, write in
+           [(False, False), (True, False), (False, False), (False, True), (True, True), (False, False)]]
+          == [False, True, True, False, False, False], "set, held, cleared, and the write wins")
+
+
 def test_playout():
     def message(seq):
         return m.packetize(seq, [seq << 16 | n for n in range(m.READS)], 0, 0, 0x1234)
@@ -172,5 +186,6 @@ if __name__ == "__main__":
     test_sync_rules()
     test_alignment()
     test_combiner()
+    test_saturation()
     test_playout()
     print("model self-test passed")

@@ -15,6 +15,7 @@ module fhg_combiner
   output logic                          sample_first,
   output logic [7:0]                    sample_frame,
   output logic [31:0]                   sample,
+  output logic                          clipped,
   output logic                          busy
 );
 
@@ -114,6 +115,10 @@ module fhg_combiner
     sample_first <= sum_first;
     sample_frame <= sum_frame;
   end
+
+  // only shift 0 can clip: a 17-bit sum shifted by 1 or 2 fits in 16 bits
+  assign clipped = sum_valid && (comb_shift == 2'd0)
+                && ((sum_i[16] != sum_i[15]) || (sum_q[16] != sum_q[15]));
 
   assign busy = (|tag_valid) || sum_valid || sample_valid;
 

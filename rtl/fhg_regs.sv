@@ -36,6 +36,7 @@ module fhg_regs
   input  logic [NUM_LINKS-1:0]          align_sync,
   input  logic [7:0]                    align_next_frame,
   input  logic                          align_active,
+  input  logic                          clipped,
   input  logic                          dl_playing,
   input  logic                          dl_acquired,
   input  logic [7:0]                    dl_position,
@@ -331,6 +332,22 @@ module fhg_regs
     );
   end
 
+  // saturation status, cleared by any write to ALIGN_STATUS
+  logic saturated;
+  logic status_clear;
+
+  assign status_clear = write && (access_addr == ALIGN_STATUS_ADDR);
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      saturated <= 1'b0;
+    end else if (status_clear) begin
+      saturated <= 1'b0;
+    end else begin
+      saturated <= saturated | clipped;
+    end
+  end
+
   // read data
   logic [31:0] read_value;
 
@@ -381,10 +398,14 @@ module fhg_regs
     end
   end
 
+  // Bit 17 is ORed in at the D pin of its read data flop, where the release 2.1
+  // metal ECO joins it. read_value[17] is 0 at ALIGN_STATUS, so this equals a load.
   always_ff @(posedge clk) begin
     if (req) begin
       ack_rdata <= read_value;
     end
+    ack_rdata[17] <= (req ? read_value[17] : ack_rdata[17])
+                  | (req && (access_addr == ALIGN_STATUS_ADDR) && saturated);
   end
 
 endmodule

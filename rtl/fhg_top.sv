@@ -301,6 +301,7 @@ module fhg_top
   logic        combined_first;
   logic [7:0]  combined_frame;
   logic [31:0] combined_sample;
+  logic        combined_clipped;
 
   fhg_combiner u_combiner (
     .clk(clk),
@@ -315,6 +316,7 @@ module fhg_top
     .sample_first(combined_first),
     .sample_frame(combined_frame),
     .sample(combined_sample),
+    .clipped(combined_clipped),
     .busy(pipeline_busy)
   );
 
@@ -807,6 +809,7 @@ module fhg_top
     .align_sync(align_sync),
     .align_next_frame(align_next_frame),
     .align_active(align_active),
+    .clipped(combined_clipped),
     .dl_playing(dl_playing),
     .dl_acquired(dl_acquired),
     .dl_position(dl_position),
