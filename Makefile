@@ -9,10 +9,7 @@ export QT_QPA_PLATFORM := offscreen
 
 B := build
 FINAL_fhg_link := $(B)/fhg_link
-# Release 2.1 is the partition of release 2.0 with views written again, and
-# release 2.0's routed top with the saturation status ECO (eco/sat_2_1)
-FINAL_fhg_top := $(B)/eco/sat_2_1/fhg_top
-FINAL_VIEWS := $(B)/eco/sat_2_1/fhg_link/views
+FINAL_fhg_top := $(B)/fhg_top
 FINAL_GDS_fhg_top := $(FINAL_fhg_top)/final.gds
 OPENROAD := openroad -no_init -threads 4 -exit
 YOSYS := yosys
@@ -48,7 +45,7 @@ FINISH_IN_fhg_link := 9_antenna
 FINISH_IN_fhg_top := 9_antenna
 
 .PHONY: all link top ci early signoff check-top clean-link clean-top FORCE
-all: link top eco-sat
+all: link top final-views
 link: $(B)/fhg_link/place.done $(B)/fhg_link/done $(VIEW_FILES)
 top: $(B)/fhg_top/place.done $(B)/fhg_top/done
 
@@ -211,8 +208,7 @@ endef
 
 $(foreach level,fhg_link fhg_top,$(eval $(call level_rules,$(level))))
 
-include eco/sat_2_1/eco.mk
-include eco/sat_2_1/views.mk
+include flow/views.mk
 
 # partition views for the top, one corner a session
 $(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl flow/abstract_antenna.py constraints/fhg_link_func.sdc FORCE
@@ -245,10 +241,8 @@ ci: $(B)/fhg_link/place.done $(B)/fhg_top/synth.v
 	@$(MAKE) --no-print-directory test
 
 # the testbench, its mutants and coverage (from RTL freeze on) and the locked limits; the README names this as the test command
-# release 2.1's patched copy is tested beside release 2.0's sources
-test: eco-sat-src
+test:
 	signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff/test_top
-	signoff run signoff/fhg_top_sat.toml --only lock,design,bench,mutants,coverage --out $(B)/signoff/test_top_sat
 
 early:
 	signoff run signoff/fhg_link.toml --early $(B)/fhg_link/7_place.odb
@@ -263,15 +257,13 @@ early:
 # netlists and parasitics that both sign-off runs wrote, so it comes last.
 # The partition's configuration holds ports, pins, pin order and outline to
 # release 1.2's floorplan, which release-1.2-floorplan builds from its own
-# commit; release 2.1's top configuration holds the ECO to release 2.0's
-# final top of the same build.
+# commit, and so does the top's.
 FINAL_CHECKS := check-reset check-scan check-spares check-stagger check-hold-buffers check-shift-ir check-utilization check-antenna
 STATUS := $(B)/signoff/status
 LINK_SIGNOFF := fhg_link
-TOP_SIGNOFF := fhg_top_sat
+TOP_SIGNOFF := fhg_top
 CHECK_DATABASES := CHECK_LINK_DB=$(FINAL_fhg_link)/final.odb CHECK_TOP_DB=$(FINAL_fhg_top)/final.odb \
   SCAN_LINK_DB=$(FINAL_fhg_link)/final.odb SCAN_TOP_DB=$(FINAL_fhg_top)/final.odb \
-  SCAN_TOP_REPORT=$(FINAL_fhg_top)/reports/scan_chains.log SPARES_TOP_TABLE=$(SAT_TABLE) \
   RESET_TOP_NETLIST=$(FINAL_fhg_top)/final.v RESET_LINK_NETLIST=$(FINAL_fhg_link)/final.v \
   ANTENNA_TOP_GDS=$(FINAL_GDS_fhg_top) ANTENNA_LINK_GDS=$(FINAL_fhg_link)/final.gds \
   SHIFT_IR_LINK_LIB=$(FINAL_VIEWS)/fhg_link_typ.lib \
@@ -287,11 +279,11 @@ signoff-link: link release-1.2-floorplan
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(LINK_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
 
-signoff-top: top eco-sat eco-sat-src sat-views release-1.2-floorplan signoff-link
+signoff-top: top final-views release-1.2-floorplan signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top eco-sat sat-views
+final-checks: link top final-views
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \
@@ -299,12 +291,12 @@ final-checks: link top eco-sat sat-views
 	done; \
 	echo $$status > $(STATUS)/checks
 
-# the views against flat timing at every crossing endpoint of release 2.1's top
+# flat timing, and the views against it at every crossing endpoint
 flat-check: signoff-link signoff-top
 	@mkdir -p $(STATUS)
 	@status=0; \
 	$(MAKE) --no-print-directory check-flat-timing $(CHECK_DATABASES) || status=1; \
-	$(MAKE) --no-print-directory check-views VIEWS_CHECK=$(SAT_VIEWS) VIEWS_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) \
+	$(MAKE) --no-print-directory check-views VIEWS_CHECK=$(FINAL_VIEWS) VIEWS_TOP_OUT=$(B)/signoff/$(TOP_SIGNOFF) \
 	  VIEWS_LINK_OUT=$(B)/signoff/$(LINK_SIGNOFF) || status=1; \
 	echo $$status > $(STATUS)/flat
 
@@ -328,10 +320,9 @@ check-top: $(B)/fhg_top/place.done
 FORCE:
 
 include checks/checks.mk
-# release 2.1 hands off the partition's views that its top is signed off with
-HANDOFF_VIEWS := $(SAT_VIEWS)
-HANDOFF_VIEW_FILES := $(SAT_VIEW_FILES)
+# the hand-off takes the partition's views that the top is signed off with
+HANDOFF_VIEWS := $(FINAL_VIEWS)
+HANDOFF_VIEW_FILES := $(FINAL_VIEW_FILES)
 include flow/handoff.mk
 include flow/release.mk
 include doc/tables.mk
-include eco/sat_2_1/source.mk

@@ -1,7 +1,8 @@
 #!/usr/bin/env bash
 # usage: shift_activity.sh TOP_DATABASE LINK_DATABASE WORK_DIR
-# Writes WORK_DIR/shift.vcd: the top with all four partitions in shift, a
-# random pattern on every scan input, recorded once every chain is full.
+# Writes WORK_DIR/shift.vcd: the top with all four partitions in shift, an
+# alternating 0101 pattern on every scan input, so that every flop changes on
+# every shift edge, recorded once every chain is full.
 set -euo pipefail
 
 top_database=$1
@@ -51,6 +52,7 @@ testbench=$work/shift_activity_tb.v
   grep -E "^ *input " "$work/top.v" | sed -E 's/^ *input/  reg/'
   grep -E "^ *output " "$work/top.v" | sed -E 's/^ *output/  wire/'
   echo '  integer cycle;'
+  echo '  reg recording;'
   echo '  fhg_top dut ('
   grep -E "^ *(input|output) " "$work/top.v" | sed -E 's/^ *(input|output) +(\[[0-9]+:[0-9]+\] +)?([A-Za-z0-9_]+);/    .\3(\3),/' | sed '$ s/,$//'
   echo '  );'
@@ -79,11 +81,25 @@ testbench=$work/shift_activity_tb.v
   // new scan data a quarter period after the top edge
   always @(posedge scan_clk_top) begin
     #10;
-    scan_in = $random;
+    scan_in = ~scan_in;
+  end
+
+  // A full chain passes the pattern on, so each scan output alternates too.
+  // The outputs are sampled after the last group's edge of the cycle.
+  reg [$bits(scan_out)-1:0] scan_out_before;
+  integer still;
+  initial still = 0;
+  always @(posedge scan_clk_top) begin
+    #36;
+    if (recording) begin
+      still = still + $countones(~(scan_out ^ scan_out_before));
+    end
+    scan_out_before = scan_out;
   end
 
   initial begin
     {axil_aclk, axil_aresetn, core_clk, core_rst_n} = 4'b0101;
+    recording = 0;
 VERILOG
   grep -E "^ *input " "$work/top.v" | sed -E 's/^ *input +(\[[0-9]+:[0-9]+\] +)?([A-Za-z0-9_]+);/\2/' \
     | grep -vE "^(axil_aclk|axil_aresetn|core_clk|core_rst_n|test_mode|scan_en|scan_clk_.*)$" | sed -E 's/^(.*)$/    \1 = 0;/'
@@ -100,8 +116,15 @@ VERILOG
     end
     \$dumpfile("$work/shift.vcd");
     \$dumpvars(0, dut);
+    @(posedge scan_clk_top);
+    recording = 1;
     for (cycle = 0; cycle < $record_cycles; cycle = cycle + 1) @(posedge scan_clk_top);
     \$dumpflush;
+    if (still != 0) begin
+      \$display("shift_activity: %0d scan output samples kept their value while shifting 0101", still);
+      \$finish;
+    end
+    \$display("shift_activity: every scan output alternated in %0d cycles", cycle);
     \$display("shift_activity: recorded %0d cycles after %0d", cycle, $warm_cycles);
     \$finish;
   end

@@ -23,5 +23,3 @@ doc-images:
 	  klayout -zz -r flow/image.py
 	@DEF=$(FINAL_fhg_top)/final.def PNG=doc/images/fhg_top_final.png EXTRA_LEFS="$(FINAL_VIEWS)/fhg_link.lef" \
 	  HIDE_CELLS="$(DOC_TOP_HIDDEN)" CELLS_ONLY=1 MARK_CELLS="spare_*" klayout -zz -r flow/image.py
-	@DEF=$(FINAL_fhg_top)/final.def PNG=doc/images/fhg_top_sat_final.png EXTRA_LEFS="$(FINAL_VIEWS)/fhg_link.lef" \
-	  HIDE_CELLS="$(DOC_TOP_HIDDEN)" CELLS_ONLY=1 MARK_CELLS="$(SAT_USED_SPARES)" klayout -zz -r flow/image.py

@@ -11,12 +11,12 @@ synth = "build/fhg_top/synth.v"
 odb = "build/fhg_top/final.odb"
 gds = "build/fhg_top/final.gds"
 
-# Chip integration placed release 1.2's top, so release 2.0 keeps its pins
-# where release 1.2's floorplan put them.
+# Chip integration placed release 1.2's top, so its pins stay where release
+# 1.2's floorplan put them.
 [frozen]
 start = "build/release_1_2/build/fhg_top/2_floorplan.odb"
 keep = ["ports", "pins", "pin_order", "outline"]
-reason = "release 2.0 is built again from its sources at every stage, and keeps only the ports, pins, pin order and outline of release 1.2, which chip integration has placed"
+reason = "the top is built again from its sources at every stage, and keeps only the ports, pins, pin order and outline of release 1.2, which chip integration has placed"
 
 [[mode]]
 name = "func"
@@ -35,9 +35,9 @@ name = "RM_IHPSG13_2P_256x32_c2_bm_bist"
 
 [[macro]]
 name = "fhg_link"
-lef = "build/fhg_link/views/fhg_link.lef"
+lef = "build/fhg_link/final_views/fhg_link.lef"
 gds = "build/fhg_link/final.gds"
-lib = { slow = "build/fhg_link/views/fhg_link_slow.lib", typical = "build/fhg_link/views/fhg_link_typ.lib", fast = "build/fhg_link/views/fhg_link_fast.lib" }
+lib = { slow = "build/fhg_link/final_views/fhg_link_slow.lib", typical = "build/fhg_link/final_views/fhg_link_typ.lib", fast = "build/fhg_link/final_views/fhg_link_fast.lib" }
 # The partition's power is its own run's. Named here, a missing report stops
 # the check; found by search, a run of only some checks took none and read
 # the top's 44.6 mW alone.
@@ -110,3 +110,10 @@ sources.VDD = [["TopMetal2", 1300.0, 2.0], ["TopMetal2", 1650.0, 2.0], ["TopMeta
                ["TopMetal2", 740.0, 4242.94], ["TopMetal2", 1490.0, 4242.94], ["TopMetal2", 1990.0, 4242.94]]
 sources.VSS = [["TopMetal2", 1340.0, 2.0], ["TopMetal2", 1690.0, 2.0], ["TopMetal2", 2040.0, 2.0],
                ["TopMetal2", 700.0, 4242.94], ["TopMetal2", 1450.0, 4242.94], ["TopMetal2", 1950.0, 4242.94]]
+
+# A clipped sample that wins over a write to ALIGN_STATUS in the same cycle is
+# no single-bit mutant, so it is planted as a patch, and the registers run
+# must fail on it.
+[[fault]]
+patch = "tests/faults/set_priority.patch"
+fails = "bench:run/test=registers"

@@ -1,7 +1,7 @@
-source [file join [file dirname [info script]] .. .. flow setup.tcl]
+source [file join [file dirname [info script]] setup.tcl]
 set_thread_count 1
 
-# one corner a session, as for release 2.0's views
+# one corner a session
 set corner $::env(CORNER)
 set views $::env(VIEWS_OUT)
 file mkdir $views
@@ -65,7 +65,7 @@ set guard [dict get {slow 0.008 typ 0.005 fast 0.003} $corner]
 # Clock to output, with no derate: the top derates the view's arcs as its own
 # cells, late and early. Each output gets a late arc from its latest path and
 # an early one from its earliest, so that hold at the top sees the earliest
-# change. Release 2.0's views held the latest for both. The timer keeps only
+# change. The timer keeps only
 # one of two arcs alike, so each carries a condition on clk, which no mode
 # holds constant while the partition is clocked. An output delay of 0 on the
 # ideal clock gives each arrival from its slack, which leaves out the
@@ -229,7 +229,7 @@ if {$margins != [llength $inputs] - [llength [lmap port $inputs { if {[dict exis
   error "views: margin count mismatch"
 }
 
-# The register arrivals for the top's tree, as release 2.0 writes them: the
+# The register arrivals for the top's tree, as the abstract writes them: the
 # partition's SDC with the buf_8 that drives clk at the top.
 unset_timing_derate
 read_sdc $::env(SDC_FUNC)

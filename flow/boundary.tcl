@@ -1,6 +1,6 @@
 # The slews at the partition's inputs as the top's drivers give them, at one
-# mode and corner: the top's sign-off database and parasitics with release
-# 2.0's views, whose pin capacitances the new views keep.
+# mode and corner: the top's sign-off database and parasitics with the
+# abstract's views, whose pin capacitances the final views keep.
 set corner $::env(CORNER)
 set kit $::env(PDK_ROOT)/ihp-sg13g2/libs.ref
 lassign [dict get {
