@@ -29,7 +29,7 @@ $(B)/signoff/fhg_link/report.json:
 # alone writes both.
 $(BOUNDARY_OUT).toml: signoff/fhg_top.toml
 	@mkdir -p $(@D)
-	@sed 's|build/fhg_link/final_views/|build/fhg_link/views/|' $< > $@
+	@sed "s|build/fhg_link/final_views/|build/fhg_link/views/|g" $< > $@
 	@! grep -q final_views $@
 $(BOUNDARY_OUT)/report.json: $(B)/fhg_top/final.odb $(B)/fhg_top/final.gds $(VIEW_FILES) $(BOUNDARY_OUT).toml | release-1.2-floorplan
 	@echo "== fhg_top parasitics for the views"
