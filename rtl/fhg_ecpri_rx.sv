@@ -17,6 +17,7 @@ module fhg_ecpri_rx
   input  logic [BUFFER_FRAMES-1:0]      page_valid,
   input  logic [7:0]                    position,
   input  logic                          acquired,
+  input  logic                          step,
   output logic                          commit,
   output logic [7:0]                    commit_seq_id,
 
@@ -129,6 +130,11 @@ module fhg_ecpri_rx
   assign frame_distance = seq_id - position;
   assign window_lost = acquired && ((frame_distance == '0) || (frame_distance >= 8'(BUFFER_FRAMES)));
 
+  // a frame that starts in the cycle of its last beat check has already missed the page, so the message is late
+  logic step_lost;
+
+  assign step_lost = acquired && step && (frame_distance == 8'd1);
+
   // per-frame state, restarted by beat 0
   logic     frame_enabled;
   logic     format_bad;
@@ -178,8 +184,10 @@ module fhg_ecpri_rx
 
   // frame outcome at the last beat, one counter each
   logic outcome;
+  logic outcome_late;
 
   assign outcome = beat_valid && beat_last && enabled;
+  assign outcome_late = (frame_verdict == VERDICT_LATE) || ((frame_verdict == VERDICT_ACCEPT) && step_lost);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -189,9 +197,9 @@ module fhg_ecpri_rx
       early <= 1'b0;
       duplicate <= 1'b0;
     end else begin
-      commit <= outcome && frame_good;
+      commit <= outcome && frame_good && !step_lost;
       format_error <= outcome && frame_format_bad;
-      late <= outcome && !frame_format_bad && (frame_verdict == VERDICT_LATE);
+      late <= outcome && !frame_format_bad && outcome_late;
       early <= outcome && !frame_format_bad && (frame_verdict == VERDICT_EARLY);
       duplicate <= outcome && !frame_format_bad && (frame_verdict == VERDICT_DUPLICATE);
     end

@@ -107,7 +107,7 @@ module fhg_ecpri_tx
   end
 
   always_ff @(posedge clk) begin
-    if (burst_start) begin
+    if (burst_start && !slot_full[write_slot]) begin
       slot_seq_id[write_slot] <= input_frame;
     end
     if (input_valid && (input_first || !odd_sample)) begin

@@ -20,6 +20,7 @@ module fhg_playout
   output logic                               acquired,
   output logic                               playing,
   output logic                               underflow,
+  output logic                               step,
 
   output logic [AXC_PER_LINK-1:0]            rd_en,
   output logic [7:0]                         rd_addr,
@@ -40,6 +41,8 @@ module fhg_playout
   logic [7:0]  next_position;
   logic [4:0]  next_page;
   logic        advance;
+  logic        commit_plays;
+  logic        prefill_met;
   logic        next_plays;
   logic [7:0]  next_run;
   logic        reacquire;
@@ -53,10 +56,15 @@ module fhg_playout
   assign prefill_pages = (prefill == '0) ? 5'd1 : prefill;
 
   // frame step: play on, or start once prefill pages are valid
-  assign advance = lead_frame_last && acquired && (playing || (valid_count >= 6'(prefill_pages)));
-  assign next_plays = page_valid[next_page] && (page_seq_id[next_page] == next_position);
+  // the frame step sees a commit in its own cycle, both for the start and for the page it plays
+  assign commit_plays = commit && (commit_seq_id == next_position);
+  assign prefill_met = (valid_count >= 6'(prefill_pages))
+                    || (commit && (valid_count == 6'(prefill_pages) - 6'd1));
+  assign advance = lead_frame_last && acquired && (playing || prefill_met);
+  assign next_plays = (page_valid[next_page] && (page_seq_id[next_page] == next_position)) || commit_plays;
   assign next_run = (underflow_run == 8'hFF) ? underflow_run : underflow_run + 8'd1;
   assign reacquire = advance && !next_plays && (underflow_limit != '0) && (next_run >= underflow_limit);
+  assign step = advance && !reacquire;
 
   // a commit never lands on the page freed in the same cycle, which is 32 frames behind it
   assign set_valid = commit && !reacquire;

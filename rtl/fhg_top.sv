@@ -366,6 +366,7 @@ module fhg_top
   logic                             dl_acquired;
   logic                             dl_playing;
   logic                             dl_underflow;
+  logic                             dl_step;
   logic                             commit;
   logic [7:0]                       commit_seq_id;
   logic                             rx_idle;
@@ -396,6 +397,7 @@ module fhg_top
     .page_valid(page_valid),
     .position(dl_position),
     .acquired(dl_acquired),
+    .step(dl_step),
     .commit(commit),
     .commit_seq_id(commit_seq_id),
     .wr_en(playout_wr_en),
@@ -425,6 +427,7 @@ module fhg_top
     .acquired(dl_acquired),
     .playing(dl_playing),
     .underflow(dl_underflow),
+    .step(dl_step),
     .rd_en(playout_rd_en),
     .rd_addr(playout_rd_addr),
     .rd_data(playout_rd_data),

@@ -2334,6 +2334,7 @@ module fhg_tb;
     wait_cycles(200);
     expect_read(A_LINK + 12'h000, 32'h1, 32'h1, "LINK_STATUS0 sync after a pause of one frame time");
     final_counters(1'b0);
+    ul_drop_case();
   endtask
 
   task automatic run_resync();
@@ -2391,6 +2392,137 @@ module fhg_tb;
 
   // send one message on its own, starting right after a transmit frame was
   // checked, so that the frame being played is known when its header arrives
+  // messages for frame P+1 whose last beat is taken ever closer to that frame's word 0
+  task automatic dl_deadline_case();
+    int span;
+    int x;
+    int w;
+    int target;
+    int w_target;
+    int start;
+    int last_beat;
+    int ahead;
+    bit played;
+    bit zero;
+    bit seen_late;
+    logic [31:0] ok_before;
+    logic [31:0] late_before;
+    logic [31:0] ok_after;
+    logic [31:0] late_after;
+    set_delays(400, 405, 410, 415);
+    start_traffic(3, 4'hF, 29, 60, 32'h0001);
+    wait_played(8);
+    dl_drain();
+    // the page table model places messages only to within a frame, so frame data is checked here
+    tm_skip_until = max_cycles;
+    span = 36;
+    seen_late = 1'b0;
+    for (int k = 16; k >= 4; k--) begin
+      axil_read(A_DL_RX_OK, ok_before);
+      axil_read(A_DL_LATE, late_before);
+      @(tick);
+      while (cycle != tm_check_cycle)
+        @(tick);
+      x = pm_play;
+      w = tm_w0;
+      target = (x + 4) % 256;
+      w_target = w + 4 * 36;
+      start = w_target - k - span;
+      queue_message(target, M_GOOD, 0, start);
+      last_beat = -1;
+      while (!(cycle == tm_check_cycle && tm_w0 >= w_target) && cycle < w_target + 200) begin
+        @(tick);
+        if (dl_handshake && s_axis_dl_tlast)
+          last_beat = cycle;
+      end
+      if (tm_w0 != w_target || last_beat < 0) begin
+        fail($sformatf("bench: frame for P=%0d began at %0d, expected %0d, last beat at %0d", target, tm_w0, w_target,
+                       last_beat));
+        break;
+      end
+      ahead = w_target - last_beat;
+      if (k == 16)
+        span = last_beat - start;
+      else if (ahead != k) begin
+        fail($sformatf("bench: last beat %0d cycles ahead of word 0, aimed at %0d", ahead, k));
+        break;
+      end
+      played = 1'b1;
+      zero = 1'b1;
+      for (int i = 0; i < 30; i++) begin
+        played &= tm_iq[i] === dl_tx_words[target * 30 + i];
+        zero &= tm_iq[i] === 32'h0;
+      end
+      axil_read(A_DL_RX_OK, ok_after);
+      axil_read(A_DL_LATE, late_after);
+      $display("bench: message %0d with its last beat %0d cycles ahead of word 0: %s", target, ahead,
+               played ? "played" : (late_after[15:0] != late_before[15:0] ? "late" : "lost"));
+      // the manual leaves open whether a late message counts as received
+      if (16'(ok_after - ok_before) != 16'(played) && 16'(ok_after - ok_before) != 16'd1)
+        fail($sformatf("DL_RX_OK rose by %0d for one good message", 16'(ok_after - ok_before)));
+      if (!played && !zero)
+        fail($sformatf("frame for P=%0d carries neither its page nor zero IQ", target));
+      if (played && late_after[15:0] != late_before[15:0])
+        fail($sformatf("message %0d played and counted late", target));
+      if (!played && 16'(late_after - late_before) != 16'd1)
+        fail($sformatf("message %0d %0d cycles ahead counted in DL_RX_OK, neither played nor late", target, ahead));
+      if (ahead >= 10 && !played)
+        fail($sformatf("message %0d %0d cycles ahead of word 0 not played", target, ahead));
+      if (ahead <= 7 && played)
+        fail($sformatf("message %0d %0d cycles ahead of word 0 played, not late", target, ahead));
+      if (seen_late && played)
+        fail($sformatf("message %0d %0d cycles ahead played after a later one was late", target, ahead));
+      seen_late |= !played;
+    end
+    if (!seen_late)
+      fail("bench: no message was late, so the sweep never reached the frame start");
+  endtask
+
+  // m_axis_ul_tready held low just after a frame leaves, so the next frame waits at its first beat
+  task automatic ul_hold_case(input int hold_cycles, input int drops);
+    int last;
+    int seq [3];
+    int frames;
+    logic [31:0] drops_before;
+    logic [31:0] drops_after;
+    axil_read(A_UL_DROPS, drops_before);
+    frames = ul_frames;
+    @(tick);
+    while (ul_frames == frames)
+      @(tick);
+    last = int'(ul_bytes[20]);
+    tready_hold_low = 1'b1;
+    drop_window_until = cycle + hold_cycles + 36 * 4;
+    wait_cycles(hold_cycles);
+    tready_hold_low = 1'b0;
+    for (int i = 0; i < 3; i++) begin
+      wait_ul_frames(1);
+      seq[i] = int'(ul_bytes[20]);
+    end
+    axil_read(A_UL_DROPS, drops_after);
+    $display("bench: tready low for %0d cycles after SEQ_ID %0d: SEQ_ID %0d %0d %0d, %0d dropped", hold_cycles, last,
+             seq[0], seq[1], seq[2], 16'(drops_after - drops_before));
+    if (16'(drops_after - drops_before) != 16'(drops))
+      fail($sformatf("UL_DROP_COUNT rose by %0d with tready low for %0d cycles, expected %0d",
+                     16'(drops_after - drops_before), hold_cycles, drops));
+    if (seq[0] != (last + 1) % 256 || seq[1] != (last + 2) % 256 || seq[2] != (last + 3 + drops) % 256)
+      fail($sformatf("uplink SEQ_ID %0d %0d %0d after %0d, expected %0d %0d %0d", seq[0], seq[1], seq[2], last,
+                     (last + 1) % 256, (last + 2) % 256, (last + 3 + drops) % 256));
+  endtask
+
+  // bursts that find both frame slots full
+  task automatic ul_drop_case();
+    set_delays(400, 405, 410, 415);
+    start_traffic(0, 4'hF, 29, 30);
+    ul_frames = 0;
+    wait_ul_frames(10);
+    ul_hold_case(72, 1);
+    wait_ul_frames(6);
+    ul_hold_case(5 * 36, 4);
+    wait_ul_frames(6);
+    final_counters(1'b0);
+  endtask
+
   task automatic send_alone(input int seq, input int kind, input int gap);
     dl_drain();
     queue_message(seq, kind, gap, 1);
@@ -2457,6 +2589,7 @@ module fhg_tb;
     dl_stream = 1'b1;
     wait_played(6);
     final_counters(1'b0);
+    dl_deadline_case();
   endtask
 
   task automatic run_resets();
