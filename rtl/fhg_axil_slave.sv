@@ -1,6 +1,7 @@
 module fhg_axil_slave (
   input  logic        axil_clk,
   input  logic        axil_rst_n,
+  input  logic        axil_rst_n_pin,
   input  logic        core_clk,
   input  logic        core_rst_n,
 
@@ -51,6 +52,13 @@ module fhg_axil_slave (
     .data_out(core_ready)
   );
 
+  // handshake outputs
+  logic awready_registered;
+  logic wready_registered;
+  logic bvalid_registered;
+  logic arready_registered;
+  logic rvalid_registered;
+
   // axil side, one access at a time
   typedef enum logic [1:0] {
     IDLE,
@@ -67,49 +75,49 @@ module fhg_axil_slave (
   always_ff @(posedge axil_clk) begin
     if (!axil_rst_n) begin
       state <= IDLE;
-      s_axil_awready <= 1'b0;
-      s_axil_wready <= 1'b0;
-      s_axil_arready <= 1'b0;
-      s_axil_bvalid <= 1'b0;
-      s_axil_rvalid <= 1'b0;
+      awready_registered <= 1'b0;
+      wready_registered <= 1'b0;
+      arready_registered <= 1'b0;
+      bvalid_registered <= 1'b0;
+      rvalid_registered <= 1'b0;
       request <= 1'b0;
     end else begin
       request <= 1'b0;
       case (state)
         IDLE: begin
           if (s_axil_awvalid && s_axil_wvalid) begin
-            s_axil_awready <= 1'b1;
-            s_axil_wready <= 1'b1;
+            awready_registered <= 1'b1;
+            wready_registered <= 1'b1;
             state <= ACCEPT;
           end else if (s_axil_arvalid) begin
-            s_axil_arready <= 1'b1;
+            arready_registered <= 1'b1;
             state <= ACCEPT;
           end
         end
         ACCEPT: begin
-          s_axil_awready <= 1'b0;
-          s_axil_wready <= 1'b0;
-          s_axil_arready <= 1'b0;
+          awready_registered <= 1'b0;
+          wready_registered <= 1'b0;
+          arready_registered <= 1'b0;
           if (core_ready) begin
             request <= 1'b1;
             state <= WAIT;
           end else begin
-            s_axil_bvalid <= reg_write;
-            s_axil_rvalid <= !reg_write;
+            bvalid_registered <= reg_write;
+            rvalid_registered <= !reg_write;
             state <= RESPOND;
           end
         end
         WAIT: begin
           if (!core_ready || ack_seen) begin
-            s_axil_bvalid <= reg_write;
-            s_axil_rvalid <= !reg_write;
+            bvalid_registered <= reg_write;
+            rvalid_registered <= !reg_write;
             state <= RESPOND;
           end
         end
         RESPOND: begin
-          if ((s_axil_bvalid && s_axil_bready) || (s_axil_rvalid && s_axil_rready)) begin
-            s_axil_bvalid <= 1'b0;
-            s_axil_rvalid <= 1'b0;
+          if ((bvalid_registered && s_axil_bready) || (rvalid_registered && s_axil_rready)) begin
+            bvalid_registered <= 1'b0;
+            rvalid_registered <= 1'b0;
             state <= IDLE;
           end
         end
@@ -119,6 +127,18 @@ module fhg_axil_slave (
       endcase
     end
   end
+
+  // The registers clear only two edges after the pin falls, and a reset may
+  // last two cycles. Gate them with the pin and the synchronized reset, so
+  // that every edge from the fall to the release sees 0.
+  logic outputs_enabled;
+
+  assign outputs_enabled = axil_rst_n_pin && axil_rst_n;
+  assign s_axil_awready = awready_registered && outputs_enabled;
+  assign s_axil_wready = wready_registered && outputs_enabled;
+  assign s_axil_bvalid = bvalid_registered && outputs_enabled;
+  assign s_axil_arready = arready_registered && outputs_enabled;
+  assign s_axil_rvalid = rvalid_registered && outputs_enabled;
 
   // the master holds its channels until the ready pulse, so they are captured a cycle early
   always_ff @(posedge axil_clk) begin

@@ -150,6 +150,7 @@ module fhg_top
   fhg_axil_slave u_axil_slave (
     .axil_clk(axil_clk),
     .axil_rst_n(axil_rst_n),
+    .axil_rst_n_pin(axil_aresetn || test_mode),
     .core_clk(clk),
     .core_rst_n(rst_n),
     .s_axil_awaddr(s_axil_awaddr),
@@ -230,10 +231,22 @@ module fhg_top
   assign bist_hold = bist_mode || top_func_hold;
 
   // top datapath, restarted on bist exit
-  logic bist_restart;
-  logic datapath_rst_n;
+  logic       bist_restart;
+  logic [1:0] restart_stretch;
+  logic       datapath_rst_n;
 
-  assign datapath_rst_n = rst_n && !bist_restart;
+  // The partitions see mbist_en through a boundary register and clear their
+  // status a cycle or two after this engine. Hold the restart until then, so
+  // that no block here samples pre-bist ul_sync or ul_wr_frame after it.
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      restart_stretch <= '0;
+    end else begin
+      restart_stretch <= {restart_stretch[0], bist_restart};
+    end
+  end
+
+  assign datapath_rst_n = rst_n && !bist_restart && !(|restart_stretch);
 
   // transmit timing and broadcast
   logic        lead_frame_last;
@@ -355,9 +368,20 @@ module fhg_top
   // the read address reaches the packetizer input a fixed number of cycles later
   localparam int LATENCY_LIMIT = 9;
 
+  // history cleared by reset, as the pipeline is, so a short reset cuts it too
+  logic [UL_LATENCY-1:0] read_history;
+
+  always_ff @(posedge clk) begin
+    if (!rst_n) begin
+      read_history <= '0;
+    end else begin
+      read_history <= {read_history[UL_LATENCY-2:0], read_valid};
+    end
+  end
+
   uplink_latency : assert property (
     @(posedge clk) disable iff (!rst_n || !reset_seen)
-    (u_ecpri_tx.input_valid == $past(read_valid, UL_LATENCY)) && (UL_LATENCY <= LATENCY_LIMIT)
+    (u_ecpri_tx.input_valid == read_history[UL_LATENCY-1]) && (UL_LATENCY <= LATENCY_LIMIT)
   );
 
   // downlink

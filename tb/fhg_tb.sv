@@ -2608,6 +2608,7 @@ module fhg_tb;
     wait_ul_frames(20);
     wait_played(6);
     final_counters(1'b0);
+    axil_short_reset();
 
     // short core resets against a write in flight, links quiet
     // The core registers are reset at the third edge after the pin falls, two for the synchronizer
@@ -2646,6 +2647,56 @@ module fhg_tb;
       end
   endtask
 
+
+  // two-cycle AXI4-Lite reset with a response held, read then write
+  task automatic axil_short_reset();
+    bit write;
+    for (int kind = 0; kind < 2; kind++) begin
+      write = (kind == 1);
+      axil_slot();
+      s_axil_rready = 1'b0;
+      s_axil_bready = 1'b0;
+      if (write) begin
+        s_axil_awaddr = A_DL_CFG;
+        s_axil_wdata = 32'h0804;
+        s_axil_wstrb = 4'hF;
+        s_axil_awvalid = 1'b1;
+        s_axil_wvalid = 1'b1;
+        while (s_axil_awready !== 1'b1)
+          axil_slot();
+        axil_slot();
+        s_axil_awvalid = 1'b0;
+        s_axil_wvalid = 1'b0;
+        while (s_axil_bvalid !== 1'b1)
+          axil_slot();
+      end else begin
+        s_axil_araddr = A_ID;
+        s_axil_arvalid = 1'b1;
+        while (s_axil_arready !== 1'b1)
+          axil_slot();
+        axil_slot();
+        s_axil_arvalid = 1'b0;
+        while (s_axil_rvalid !== 1'b1)
+          axil_slot();
+      end
+
+      // values seen here are sampled at the next edge
+      axil_aresetn = 1'b0;
+      for (int edge_count = 1; edge_count <= 4; edge_count++) begin
+        #1;
+        if (s_axil_rvalid !== 1'b0 || s_axil_bvalid !== 1'b0)
+          fail($sformatf("AXI4-Lite response valid at edge %0d of a two-cycle AXI4-Lite reset", edge_count));
+        if (s_axil_awready !== 1'b0 || s_axil_wready !== 1'b0 || s_axil_arready !== 1'b0)
+          fail($sformatf("AXI4-Lite ready high at edge %0d of a two-cycle AXI4-Lite reset", edge_count));
+        axil_slot();
+        if (edge_count == 2)
+          axil_aresetn = 1'b1;
+      end
+      s_axil_rready = 1'b1;
+      s_axil_bready = 1'b1;
+      expect_read(A_ID, 32'h0, 32'h0, "read after a two-cycle AXI4-Lite reset");
+    end
+  endtask
 
   // ------------------------------------------------------------------
   // hyperframe sync, every case in one run or the one named by +case=
