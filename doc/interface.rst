@@ -232,7 +232,8 @@ or three when no idle cycle falls among them.
 
 The round-trip delay is measured only on an expected K28.5 received in sync. The K28.5
 that confirms a position and the one that returns the link to its old position are not
-measured. The HFN and BFN are taken from basic frames 1 to 3 in sync.
+measured. ``LINK_STATUS`` takes the HFN at basic frame 1 and the whole BFN at basic
+frame 3.
 
 The first basic frame is published about 67 us after the first clean K28.5, at the end
 of basic frame 0 of the next hyperframe. That K28.5 can come up to 8191 words after the
@@ -258,9 +259,11 @@ no basic frame in 72 cycles                       the rest of the hyperframe, an
 Transmit side
 ^^^^^^^^^^^^^
 
-The top's transmit timing runs from core reset. Within a basic frame it counts cycles
-c = 0 to 35. ``dl_word_valid`` is 1 when c mod 9 is not 8, and the word index is c minus
-c div 9. The partition's framer turns each valid cycle into one transmit word, with
+The top's transmit timing runs from core reset. Word 0 of basic frame 0 is at
+``cpri_tx_data`` CYCLES_RESET core cycles after the release of ``core_rst_n`` and
+CYCLES_BIST core cycles after the BIST exit. Within a basic frame the timing counts
+cycles c = 0 to 35. ``dl_word_valid`` is 1 when c mod 9 is not 8, and the word index is
+c minus c div 9. The partition's framer turns each valid cycle into one transmit word, with
 ``cpri_tx_valid`` = 1, a fixed number of cycles later that is the same on every link.
 
 The framer keeps a bit buffer of up to 62 bits. In each cycle with ``dl_sample_valid``
@@ -272,16 +275,20 @@ at the end of the frame.
 
 While ``cfg_tx_enable`` is 0 or the partition is in reset, ``cpri_tx_valid``,
 ``cpri_tx_data`` and ``cpri_tx_k`` are 0. Otherwise the control words are sent as in the
-table above, with the HFN and BFN of the transmit timing.
+table above, with the HFN and BFN of the transmit timing. A link enabled by
+``LINK_CTRL.tx_enable`` sends from the next word of the frame in progress.
 
 Delay measurement
 ^^^^^^^^^^^^^^^^^
 
 The delay is the number of core cycles from the cycle in which word 0 of basic frame 0
-leaves at ``cpri_tx_data`` to the cycle in which the matching received K28.5 word is
-sampled at ``cpri_rx_data`` while in sync. ``sts_delay_last`` holds the latest value.
-``sts_delay_min`` and ``sts_delay_max`` follow it and restart from the next measurement
-after ``cfg_delay_clear``. Values saturate at 0xFFFF.
+leaves at ``cpri_tx_data`` to the cycle in which an expected K28.5 word is sampled at
+``cpri_rx_data`` while in sync. The delay counts from the latest word 0 of basic frame 0
+sent, so a round trip over one hyperframe (9,216 cycles) reads modulo 9,216.
+``sts_delay_last`` holds the latest value, and ``sts_delay_min`` and ``sts_delay_max``
+follow it. After ``LINK_CTRL.delay_clear``, ``DELAY_MIN`` and ``DELAY_MAX`` keep their
+values until the next measurement loads both; a measurement before the write's response
+may or may not be the first after the clear. Values saturate at 0xFFFF.
 
 Uplink
 ------
@@ -299,7 +306,8 @@ register. For each link it keeps a joined flag and a join frame J:
 
 R is the frame to be read next. The controller is idle while no link has joined. When
 the first link joins, R becomes its J. When every link has left, the controller is idle
-again and R is taken afresh at the next join.
+again and R is taken afresh at the next join. A join in the cycle in which the last link
+leaves either keeps R or takes it afresh.
 
 A joined link is eligible for R when (R - J) mod 256 < 128. At each decision J of
 every eligible link moves to R + 1, so a link stays eligible until it leaves. A joined
@@ -328,6 +336,9 @@ write can reach the slot being read. A link less than ``late_limit`` frames behi
 pace link is always summed, and a single leading link may run up to 30 frames ahead of
 all the others. Two leading links within ``late_limit`` frames of each other set the
 pace between themselves, so of a leading group only a single link can become early.
+While fewer than two links hold R, a link that joins k frames behind R holds every
+decision until it holds R, for up to 127 frames; a link that then leads by 30 or more is
+early.
 
 Read burst and combiner
 ^^^^^^^^^^^^^^^^^^^^^^^
@@ -358,7 +369,7 @@ bytes    size     content
 14       1        0x10 (eCPRI revision 1, C = 0)
 15       1        0x00 (message type 0, IQ data)
 16-17    2        payload size, 4 + 4 x 32 = 132, most significant byte first
-18-19    2        ``UL_PC_ID``
+18-19    2        ``UL_PC_ID``, most significant byte first
 20       1        SEQ_ID: R mod 256 of the burst
 21       1        0x80 (E = 1, subsequence 0)
 22-149   128      samples 0 to 31 in read order, I then Q, big-endian
@@ -367,8 +378,7 @@ bytes    size     content
 A frame FIFO holds two frames. A burst that finds no free frame slot is dropped whole
 and counted in ``UL_DROP_COUNT``. Frames leave in order, and each sent frame counts in
 ``UL_FRAME_COUNT``. ``m_axis_ul_tvalid`` stays 1 from the first to the last beat of a
-frame while ``m_axis_ul_tready`` is low. At full load a frame is made every 36 cycles
-and sent in 19.
+frame. At full load a frame is made every 36 cycles and sent in 19.
 
 Downlink
 --------
@@ -376,12 +386,13 @@ Downlink
 Depacketizer checks
 ^^^^^^^^^^^^^^^^^^^
 
-A received frame is checked as it arrives. It fails the format and counts in
-``DL_FORMAT_ERR`` when any of these hold: its length is not 150 bytes, ``tuser`` is 1
-on its last beat, the EtherType is not 0xAEFE, byte 14 bits 7:4 are not 1, byte 15 is
-not 0, the payload size is not 132, or the PC_ID is not ``DL_PC_ID``. Byte 21 and the
-MAC addresses are not checked. Samples are written as they arrive and the page becomes
-valid only after the last beat passes every check.
+A received frame is checked as it arrives. It fails the format when any of these
+hold: its length is not 150 bytes, ``tuser`` is 1 on its last beat, the EtherType is
+not 0xAEFE, byte 14 bits 7:4 are not 1, byte 15 is not 0, the payload size is not 132,
+or the PC_ID (bytes 18-19, most significant first) is not ``DL_PC_ID``. A message that
+fails the format counts only in ``DL_FORMAT_ERR``. Byte 21 and the MAC addresses are
+not checked. Samples are written as they arrive and the page becomes valid only after
+the last beat passes every check.
 
 ``s_axis_dl_tready`` may go low within a frame, and the depacketizer accepts at least
 one frame every 36 cycles when the MAC sends them back to back. It is 0 in core reset
@@ -408,9 +419,11 @@ played. Its distance is e = (s - P) mod 256.
   P mod 32 are sent if its valid bit is set and its SEQ_ID equals P. Otherwise 32 zero
   samples are sent and ``DL_UNDERFLOW`` counts once. At the end of the frame the page's
   valid bit is cleared, whether it was played or not.
-- Reacquire. After ``DL_CFG.underflow_limit`` consecutive underflow frames (0 means
-  never) playout stops and the table is cleared, and the next good message is
-  acquired as above.
+- Reacquire. At the start of the ``DL_CFG.underflow_limit``-th consecutive underflow
+  frame, which counts in ``DL_UNDERFLOW``, playout stops and the table is cleared;
+  ``DL_STATUS.P`` keeps its value until the next acquisition. A limit of 0 means never.
+  The count is compared as reaching or passing the limit, so a lowered limit acts at the
+  next underflow. A message still arriving at the stop may be acquired or dropped.
 
 A downlink sample is stored as received, ``{I[15:0], Q[15:0]}``, and the framers send
 ``{I[15:1], Q[15:1]}``. Every link sends the same samples in the same cycle.
@@ -431,9 +444,13 @@ cycles after the start. ``BIST_DONE`` and ``BIST_FAIL`` report the result.
 
 Clearing ``BIST_CTRL.mode`` lowers ``BIST_EN`` after one idle cycle and restarts the
 datapath from its reset state: the deframers and framers, the alignment controller, the
-depacketizer and the page table. The register file keeps its contents. The packetizer is
-not restarted while it holds a frame. March read data never reaches a CPRI or
-AXI4-Stream output. ``BIST_CTRL.start`` is ignored outside BIST mode.
+depacketizer and the page table. In BIST mode ``ALIGN_STATUS`` bits 16:0 are free.
+After the exit they read 0, and so do ``DELAY_LAST``, ``DELAY_MIN``, ``DELAY_MAX`` and
+the HFN and BFN of ``LINK_STATUS``, which come from the restarted partitions; the other
+registers keep their contents. The packetizer is not restarted while it holds a frame.
+March read data never reaches a CPRI or AXI4-Stream output. ``BIST_CTRL.start`` is
+ignored outside BIST mode. A write of 0x2 to ``BIST_CTRL`` in BIST mode is a start that
+also leaves BIST, so ``BIST_DONE`` and ``BIST_FAIL`` read 0 afterwards.
 
 Resets
 ------
@@ -443,7 +460,8 @@ two flip-flops of their own clock, so every register sees a synchronous reset on
 path. A core reset alone clears the datapath, pointers, counters and the register file,
 holds ``s_axis_dl_tready`` and ``m_axis_ul_tvalid`` at 0 and the CPRI transmitters idle.
 An AXI4-Lite reset alone clears only the slave and holds ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` at 0.
+``s_axil_wready`` and ``s_axil_arready`` at 0. A write offered when ``axil_aresetn``
+falls may or may not take effect.
 
 Between the two clocks, the slave passes each access to the register file as a
 one-cycle request on ``core_clk`` and waits for a one-cycle acknowledge. The core end of
@@ -476,25 +494,30 @@ unless given.
 offset    name              type  fields
 ========  ================  ====  ===========================================================
 0x000     ID                RO    0x46484701
-0x004     CTRL              RW    0 ul_enable, 1 dl_enable, 7:4 link_enable, 9:8 comb_shift
+0x004     CTRL              RW    0 ul_enable, 1 dl_enable, 7:4 link_enable, 9:8 comb_shift.
+                                  ul_enable 0: every link leaves and none joins.
+                                  dl_enable 0: each message, judged by the value at its
+                                  first beat, is taken and dropped without a count or
+                                  acquisition.
 0x008     BIST_CTRL         RW    0 mode; 1 start (write 1, reads 0)
 0x00C     BIST_DONE         RO    4:0 engine done: links 0 to 3, then the top
 0x010     BIST_FAIL         RO    19:0 SRAM failed: 4N+a link N antenna-carrier a, 16+a playout
 0x014     ALIGN_CFG         RW    4:0 late_limit, reset 29 (0 acts as 1, above 29 as 29)
-0x018     ALIGN_STATUS      RO    3:0 joined, 7:4 ul_sync, 15:8 R, 16 active, 17 saturated (a write clears)
+0x018     ALIGN_STATUS      RO    3:0 joined, 7:4 ul_sync, 15:8 R, 16 active (a link has
+                                  joined), 17 saturated (a write clears)
 0x020     LATE_COUNT0..3    CNT   at 0x020 + 4N
 0x030     EARLY_COUNT0..3   CNT   at 0x030 + 4N
 0x040     UL_DST_MAC_LO     RW    bytes 2 to 5 of the destination (byte 5 in bits 7:0)
-0x044     UL_DST_MAC_HI     RW    15:0 bytes 0 and 1
+0x044     UL_DST_MAC_HI     RW    15:8 byte 0, 7:0 byte 1
 0x048     UL_SRC_MAC_LO     RW
-0x04C     UL_SRC_MAC_HI     RW
+0x04C     UL_SRC_MAC_HI     RW    15:8 byte 0, 7:0 byte 1
 0x050     UL_PC_ID          RW    15:0
 0x054     UL_FRAME_COUNT    CNT
 0x058     UL_DROP_COUNT     CNT
 0x080     DL_PC_ID          RW    15:0
 0x084     DL_CFG            RW    4:0 prefill, reset 4 (0 acts as 1); 15:8 underflow_limit, reset 8
 0x088     DL_STATUS         RO    0 playing, 1 acquired, 15:8 P
-0x08C     DL_RX_OK          CNT
+0x08C     DL_RX_OK          CNT   accepted messages, the acquiring one included
 0x090     DL_FORMAT_ERR     CNT
 0x094     DL_LATE           CNT
 0x098     DL_EARLY          CNT

@@ -158,9 +158,8 @@ bist       0              0            1             ``core_clk``, ``axil_aclk``
 
 ``mbist_en`` is the register bit ``BIST_CTRL.mode`` gated with ``test_mode`` at the
 top, so it is 0 in shift and capture. The constraints hold it by case analysis at
-the gate's output, at 0 in func, shift and capture and at 1 in bist, as the mode
-table gives. Entry and exit are sequenced in the logic, so no mode times the change
-itself.
+the gate's output, at 0 in func, shift and capture; in bist it is left live, which
+also times the change. Entry and exit are sequenced in the logic.
 
 Capture mode is the functional logic clocked by a shift clock with ``scan_en`` at 0.
 Only one stagger group receives a clock pulse in each capture, and the other groups'
@@ -263,7 +262,8 @@ others are still summed. Had the most advanced link set the pace, a link 30 fram
 ahead of the other three would force every decision before they held R, and the sum
 would be empty in every frame. A link that stays in sync but falls behind the pace
 link by ``ALIGN_CFG.late_limit`` frames (default and largest value 29) is left out and
-counted late, so one stalled link cannot stop the uplink.
+counted late, so one stalled link cannot stop the uplink while at least two links
+hold R. The interface manual, section Alignment decision, gives the case of fewer.
 
 Downlink
 --------
