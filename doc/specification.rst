@@ -703,15 +703,15 @@ each cell's largest load from the typical Liberty slew tables, taking 0.75 of th
 Liberty slew for the routed wire's shielding, and caps it at the load that reaches the
 150 ps clock slew limit:
 
-================  ============
-cell              largest load
-================  ============
-``sg13g2_buf_4``  137 fF
-``sg13g2_buf_8``  128 fF
-``sg13g2_buf_16`` 95 fF
-``sg13g2_buf_2``  69 fF
-gates and muxes   33 to 68 fF
-================  ============
+=================  ============
+cell               largest load
+=================  ============
+``sg13g2_buf_4``   137 fF
+``sg13g2_buf_8``   128 fF
+``sg13g2_buf_16``  95 fF
+``sg13g2_buf_2``   69 fF
+gates and muxes    33 to 68 fF
+=================  ============
 
 The trees are therefore built of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, the SRAM
 feeders are ``sg13g2_buf_8``, and the partition's root buffer stands at its ``clk``
