@@ -412,7 +412,9 @@ played. Its distance is e = (s - P) mod 256.
   dropped as late when e is 0 or 128 or more, as early when e is 32 to 127, and as a
   duplicate when its page is valid. The window is checked at the header and again at
   every later beat, so a message whose frame starts playing while it still arrives is
-  abandoned without setting valid and counts as late.
+  abandoned without setting valid and counts as late. A message whose last beat is
+  taken 9 or more core cycles before word 0 of its frame is at ``cpri_tx_data`` is
+  played, and one taken 8 or fewer cycles before counts as late.
 - Start. Playout starts at the first transmit basic frame that begins once at least
   ``DL_CFG.prefill`` pages are valid.
 - Play. At each transmit basic frame P advances by one. The 32 samples of page
@@ -459,8 +461,9 @@ Resets
 two flip-flops of their own clock, so every register sees a synchronous reset on a timed
 path. A core reset alone clears the datapath, pointers, counters and the register file,
 holds ``s_axis_dl_tready`` and ``m_axis_ul_tvalid`` at 0 and the CPRI transmitters idle.
-An AXI4-Lite reset alone clears only the slave and holds ``s_axil_awready``,
-``s_axil_wready`` and ``s_axil_arready`` at 0. A write offered when ``axil_aresetn``
+An AXI4-Lite reset alone clears only the slave. ``s_axil_awready``, ``s_axil_wready``,
+``s_axil_arready``, ``s_axil_bvalid`` and ``s_axil_rvalid`` are 0 at every
+``axil_aclk`` edge from the fall of ``axil_aresetn`` until a new access is taken. A write offered when ``axil_aresetn``
 falls may or may not take effect.
 
 Between the two clocks, the slave passes each access to the register file as a

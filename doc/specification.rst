@@ -133,7 +133,8 @@ section Resets. After the core reset ends, the transmit timing restarts and each
 joins the alignment once it is in sync again.
 
 An AXI4-Lite reset alone clears only the slave and the core end of the handshake,
-and holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` at 0. The
+and holds ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` at 0 from the fall of ``axil_aresetn``. The
 core domain keeps running, and its registers keep their values. An access that was
 in progress is neither completed twice nor repeated after the reset.
 
