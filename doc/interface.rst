@@ -259,9 +259,10 @@ no basic frame in 72 cycles                       the rest of the hyperframe, an
 Transmit side
 ^^^^^^^^^^^^^
 
-The top's transmit timing runs from core reset. Word 0 of basic frame 0 is at
-``cpri_tx_data`` CYCLES_RESET core cycles after the release of ``core_rst_n`` and
-CYCLES_BIST core cycles after the BIST exit. Within a basic frame the timing counts
+The top's transmit timing runs from core reset. Word 0 of basic frame 0 is sampled at
+``cpri_tx_data`` by the seventh rising ``core_clk`` edge after the release of
+``core_rst_n``, and by the thirteenth after the ``axil_aclk`` edge that takes the
+write clearing ``BIST_CTRL.mode``. Within a basic frame the timing counts
 cycles c = 0 to 35. ``dl_word_valid`` is 1 when c mod 9 is not 8, and the word index is
 c minus c div 9. The partition's framer turns each valid cycle into one transmit word, with
 ``cpri_tx_valid`` = 1, a fixed number of cycles later that is the same on every link.
