@@ -133,7 +133,8 @@ section Resets. After the core reset ends, the transmit timing restarts and each
 joins the alignment once it is in sync again.
 
 An AXI4-Lite reset alone clears only the slave and the core end of the handshake,
-and holds ``s_axil_awready``, ``s_axil_wready`` and ``s_axil_arready`` at 0. The
+and holds ``s_axil_awready``, ``s_axil_wready``, ``s_axil_arready``,
+``s_axil_bvalid`` and ``s_axil_rvalid`` at 0 from the fall of ``axil_aresetn``. The
 core domain keeps running, and its registers keep their values. An access that was
 in progress is neither completed twice nor repeated after the reset.
 
@@ -158,9 +159,8 @@ bist       0              0            1             ``core_clk``, ``axil_aclk``
 
 ``mbist_en`` is the register bit ``BIST_CTRL.mode`` gated with ``test_mode`` at the
 top, so it is 0 in shift and capture. The constraints hold it by case analysis at
-the gate's output, at 0 in func, shift and capture and at 1 in bist, as the mode
-table gives. Entry and exit are sequenced in the logic, so no mode times the change
-itself.
+the gate's output, at 0 in func, shift and capture; in bist it is left live, which
+also times the change. Entry and exit are sequenced in the logic.
 
 Capture mode is the functional logic clocked by a shift clock with ``scan_en`` at 0.
 Only one stagger group receives a clock pulse in each capture, and the other groups'
@@ -263,7 +263,8 @@ others are still summed. Had the most advanced link set the pace, a link 30 fram
 ahead of the other three would force every decision before they held R, and the sum
 would be empty in every frame. A link that stays in sync but falls behind the pace
 link by ``ALIGN_CFG.late_limit`` frames (default and largest value 29) is left out and
-counted late, so one stalled link cannot stop the uplink.
+counted late, so one stalled link cannot stop the uplink while at least two links
+hold R. The interface manual, section Alignment decision, gives the case of fewer.
 
 Downlink
 --------
@@ -703,15 +704,15 @@ each cell's largest load from the typical Liberty slew tables, taking 0.75 of th
 Liberty slew for the routed wire's shielding, and caps it at the load that reaches the
 150 ps clock slew limit:
 
-================  ============
-cell              largest load
-================  ============
-``sg13g2_buf_4``  137 fF
-``sg13g2_buf_8``  128 fF
-``sg13g2_buf_16`` 95 fF
-``sg13g2_buf_2``  69 fF
-gates and muxes   33 to 68 fF
-================  ============
+=================  ============
+cell               largest load
+=================  ============
+``sg13g2_buf_4``   137 fF
+``sg13g2_buf_8``   128 fF
+``sg13g2_buf_16``  95 fF
+``sg13g2_buf_2``   69 fF
+gates and muxes    33 to 68 fF
+=================  ============
 
 The trees are therefore built of ``sg13g2_buf_4`` and ``sg13g2_buf_8``, the SRAM
 feeders are ``sg13g2_buf_8``, and the partition's root buffer stands at its ``clk``
