@@ -1,6 +1,12 @@
 Release 2.1, uplink saturation status
 =====================================
 
+This ECO runs at commit cca55b8, the last commit of release 2.1, whose Makefile
+includes ``eco.mk``, ``source.mk`` and ``views.mk`` (``make -j3 signoff``). Release 2.2
+has the bit in its RTL and builds the top from its sources, so later commits keep this
+folder, ``fhg_top_sat.toml`` included, only as the record, and its views scripts stand
+in ``flow/``.
+
 Release 2.1 adds ``ALIGN_STATUS`` bit 17, ``saturated``, by wiring spare cells of
 release 2.0's routed top in metal. Release 2.0's RTL, constraints and flow stay as
 they are, so ``make`` still builds release 2.0 exactly, and this folder holds what is

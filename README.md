@@ -146,14 +146,16 @@ partition to the floorplan and scan targets and the top's supply taps to three a
 on each edge, flushes its scan chains, checks the placed partition's spare clusters,
 runs `signoff --early` on both levels, and
 runs the testbench and its mutants through
-`signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage`, and
-again on release 2.1's patched copy of the sources through
-`signoff run signoff/fhg_top_sat.toml` with the same checks.
+`signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage`.
 
 `make link` and `make top` build each level under `build/` from the sources through
 synthesis with its spare clusters, floorplan, scan, grid, placement, clock tree,
 routing, the routed repair stage, the antenna diode stage, fill, GDS and, for the
-partition, its timing views and abstract. A stage is rebuilt when the content of its
+partition, its abstract and the timing views that the top's flow reads.
+`make final-views` writes the partition's timing views again from the partition's
+sign-off extraction and the slews that the routed top drives at its pins (sign-off's
+extraction of the top, `flow/boundary.tcl`), with a guard for the pin model
+(`flow/views.tcl`). The top is signed off and handed off with these views. A stage is rebuilt when the content of its
 inputs changes.
 
 `make check-reset`, `check-scan`, `check-spares`, `check-stagger`,
@@ -161,15 +163,13 @@ inputs changes.
 `check-antenna`, `check-em` and `check-em-signal` run the project's own checks, which
 cover what `signoff` does not.
 
-`make -j3 signoff` builds both levels of release 2.0 and release 1.2's floorplans
-(below), then release 2.1: the ECO on the routed top (`make eco-sat`), the patched
-copy of the sources (`make eco-sat-src`) and the partition's views written again
-(`make sat-2-1-views`). It then runs five parts, and each records its exit status:
+`make -j3 signoff` builds both levels, release 1.2's floorplans (below) and the
+final partition views. It then runs five parts, and each records its exit status:
 
 | part | what runs |
 |---|---|
 | `fhg_link` | `signoff run signoff/fhg_link.toml` on the partition |
-| `fhg_top` | `signoff run signoff/fhg_top_sat.toml` on release 2.1's top, after the partition's sign-off, whose power it reads |
+| `fhg_top` | `signoff run signoff/fhg_top.toml` on the top, after the partition's sign-off, whose power it reads |
 | `checks` | `check-reset`, `check-scan`, `check-spares`, `check-stagger`, `check-hold-buffers`, `check-shift-ir`, `check-utilization` and `check-antenna` |
 | `flat` | `check-flat-timing` and `check-views` on the netlists and parasitics that both sign-off runs wrote |
 | `em` | `check-em` on the grid currents of both sign-off runs and of the shift IR check, and `check-em-signal` on the parasitics and activity of both sign-off runs |
@@ -187,8 +187,17 @@ Releases 1.0 to 1.2 are rebuilt from the commits that released them (release not
 runs that commit's make for release 1.2's databases (release 1.0's levels, the
 antenna ECO, release 1.1's partition and top, and release 1.2's grid ECO).
 `make release-1.2-floorplan` builds only the two floorplans there, against which both
-configurations hold ports, pins, pin order and outline. `eco/` keeps the ECOs of
-releases 1.0.1 to 1.2 as the record, and their notes name the commit that runs them.
+configurations hold ports, pins, pin order and outline.
+
+`eco/` keeps the ECOs of releases 1.0.1 to 2.1 as the record, outside the build and
+CI. Each runs at the commit named here, in a checkout of its own:
+
+| ECO | release | commit | make target there |
+|---|---|---|---|
+| `eco/antenna_1_0_1` | 1.0.1 | 5ecd329 | `make` (the chain of ECOs from release 1.0) |
+| `eco/sync_1_1` | 1.1 | 5ecd329 | `make` |
+| `eco/em_1_2` | 1.2 | 5ecd329 | `make` |
+| `eco/sat_2_1` | 2.1 | cca55b8 | `make -j3 signoff` (release 2.0, the ECO, its views and `signoff/fhg_top_sat.toml`, which now stands in `eco/sat_2_1`) |
 
 `make handoff` writes the hard-macro views of both levels under `build/handoff/`
 from the final databases, and reads each back once (OpenROAD for LEF, Liberty,
