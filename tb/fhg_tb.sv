@@ -2213,6 +2213,7 @@ module fhg_tb;
     wait_played(4);
     bist_run(1'b0);
     final_counters(1'b0);
+    bist_exit_quiet();
   endtask
 
   task automatic run_bist_entry();
@@ -2608,6 +2609,7 @@ module fhg_tb;
     wait_ul_frames(20);
     wait_played(6);
     final_counters(1'b0);
+    short_core_resets();
     axil_short_reset();
 
     // short core resets against a write in flight, links quiet
@@ -2647,6 +2649,33 @@ module fhg_tb;
       end
   endtask
 
+
+  // short core resets across the uplink burst, every hold from the minimum up
+  task automatic short_core_resets();
+    int hold;
+    for (int pulse = -1; pulse < 14; pulse++) begin
+      hold = pulse < 0 ? 12 : 2 + pulse % 7;
+      if (pulse >= 0) begin
+        while (m_axis_ul_tvalid === 1'b1)
+          @(tick);
+        while (m_axis_ul_tvalid !== 1'b1)
+          @(tick);
+        wait_cycles((5 * pulse) % 36);
+      end
+      core_rst_n = 1'b0;
+      wait_cycles(hold);
+      core_rst_n = 1'b1;
+      wait_cycles(20);
+      shadow_reset();
+      start_models();
+      ul_frames = 0;
+      ul_last_cycle.delete();
+      program_uplink(1, 4'hF, 29);
+      wait_ul_frames(4);
+    end
+    wait_ul_frames(10);
+    final_counters(1'b0);
+  endtask
 
   // two-cycle AXI4-Lite reset with a response held, read then write
   task automatic axil_short_reset();
@@ -2696,6 +2725,54 @@ module fhg_tb;
       s_axil_bready = 1'b1;
       expect_read(A_ID, 32'h0, 32'h0, "read after a two-cycle AXI4-Lite reset");
     end
+  endtask
+
+  // no uplink beat from a BIST exit until a link is back in sync
+  bit ul_quiet_watch = 1'b0;
+
+  always @(tick)
+    if (ul_quiet_watch && m_axis_ul_tvalid === 1'b1)
+      fail("uplink beat after a BIST exit before any link is back in sync");
+
+  task automatic bist_exit_quiet();
+    logic [31:0] data;
+    int march_start;
+    int limit;
+    set_delays(400, 400, 440, 450);
+    ul_frames = 0;
+    ul_last_cycle.delete();
+    start_traffic(0, 4'h3, 29, 140);
+    wait_ul_frames(200);
+    dl_drain();
+
+    bist_mode = 1'b1;
+    axil_write(A_BIST_CTRL, 32'h1);
+    bist_zero_from = cycle + 40;
+    wait_cycles(46);
+    bist_quiet = 1'b1;
+    axil_write(A_BIST_CTRL, 32'h3);
+    march_start = cycle;
+    do begin
+      wait_cycles(20);
+      axil_read(A_BIST_DONE, data);
+    end while (data[4:0] != 5'h1F && cycle < march_start + 10240 + 400);
+    if (data[4:0] != 5'h1F)
+      fail($sformatf("BIST_DONE reads %h after the march", data));
+    expect_read(A_BIST_FAIL, 32'hFFFFF, 32'h0, "BIST_FAIL");
+
+    ul_quiet_watch = 1'b1;
+    bist_leave();
+    limit = cycle + 40000;
+    while (!df_ul_sync[0] && !df_ul_sync[1] && cycle < limit)
+      @(tick);
+    ul_quiet_watch = 1'b0;
+    if (!df_ul_sync[0] && !df_ul_sync[1])
+      fail("no link back in sync after the BIST exit");
+
+    dl_stream = 1'b1;
+    wait_ul_frames(10);
+    wait_played(4);
+    final_counters(1'b0);
   endtask
 
   // ------------------------------------------------------------------
