@@ -88,11 +88,14 @@ testbench=$work/shift_activity_tb.v
   // The outputs are sampled after the last group's edge of the cycle.
   reg [$bits(scan_out)-1:0] scan_out_before;
   integer still;
+  integer chain;
   initial still = 0;
   always @(posedge scan_clk_top) begin
     #36;
     if (recording) begin
-      still = still + $countones(~(scan_out ^ scan_out_before));
+      for (chain = 0; chain < $bits(scan_out); chain = chain + 1) begin
+        if (scan_out[chain] !== ~scan_out_before[chain]) still = still + 1;
+      end
     end
     scan_out_before = scan_out;
   end

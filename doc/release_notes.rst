@@ -1,6 +1,47 @@
 Lapwing-FHG release notes
 =========================
 
+Release 2.2
+-----------
+
+Release 2.2 mends four faults of the function and one of an assertion, and measures
+shift power with every flop toggling. ``make`` builds both levels from the sources,
+so the saturation status bit of release 2.1 is now in the RTL, the model and the
+testbench, and no ECO is applied. The partition's RTL, constraints and flow are
+release 2.0's, and its layout is the same. The top is placed and routed again. The
+ports, the register map and the outlines are unchanged, and both configurations hold
+ports, pins, pin order and outline to release 1.2's floorplan.
+
+=========================  =======================================================
+change                     behaviour in release 2.2
+=========================  =======================================================
+downlink deadline          The playout's frame step reads a page that is committed
+                           in its own cycle, for the start, the prefill count and
+                           the page it plays. A message whose last beat is checked
+                           in the cycle in which its frame starts is abandoned and
+                           counts late. A message counted in ``DL_RX_OK`` is
+                           therefore played or counted late.
+uplink drop                A burst that finds both frame slots full leaves the
+                           slot's SEQ_ID as it was, so the waiting frame keeps its
+                           own.
+BIST exit                  The top's datapath restart is held for two core cycles
+                           after its engine's pulse, until the partitions, which see
+                           ``mbist_en`` through a boundary register, have cleared
+                           their status. The alignment controller then finds no
+                           link in sync, and nothing leaves on the uplink until a
+                           link joins again.
+uplink latency assertion   The assertion compares with a history of the read valid
+                           that the core reset clears, so a reset of two to eight
+                           cycles no longer fires it.
+AXI4-Lite reset            ``AWREADY``, ``WREADY``, ``ARREADY``, ``BVALID`` and
+                           ``RVALID`` are gated with ``axil_aresetn`` and with the
+                           synchronized reset, so they are 0 at every edge with the
+                           pin low and until a new access is taken.
+shift power                The shift activity drives 0101 into every chain, so that
+                           every flop changes on every shift edge, and fails unless
+                           every scan output alternates.
+=========================  =======================================================
+
 Release 2.1
 -----------
 
