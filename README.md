@@ -12,70 +12,46 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top of release 2.1 after routing](doc/images/fhg_top_sat_final.png)
 
-The picture shows release 2.1's routed top (run 48) with the filler, the grid's via
-stacks and the top's own wires left out, and the two clusters that the ECO uses framed
-in red: `spare_0` beside the combiner and, north of it, `spare_11` beside the register
-file's read data. The four partitions stand in a column on the west edge, with 30 um
-channels between them and the CPRI buffer strip along their west side. The playout
-SRAM column is at mid-height in the east, and the top's cells fill the region east of
-the column and north of it. The routed partition, with its 12 spare clusters framed,
-is in `doc/images/fhg_link_final.png`.
+The picture shows release 2.1's routed top (run 48), whose floorplan release 2.2
+keeps, with the filler, the grid's via stacks and the top's own wires left out, and
+the two clusters that release 2.1's ECO used framed in red. The four partitions stand
+in a column on the west edge, with 30 um channels between them and the CPRI buffer
+strip along their west side. The playout SRAM column is at mid-height in the east,
+and the top's cells fill the region east of the column and north of it. The routed
+partition, with its 12 spare clusters framed, is in `doc/images/fhg_link_final.png`.
 
 Both outlines are fixed. The partition's core is 1190.88 x 808.92 um and the top's
 2107.20 x 4214.70 um, each derived in its floorplan script and in the specification.
 
-## Release 2.1
+## Release 2.2
 
-Release 2.1 adds the uplink saturation status, `ALIGN_STATUS` bit 17 `saturated`,
-which reads 1 once the combiner has clipped a sample since software last wrote the
-register. It is a metal-only ECO on release 2.0's routed top: 16 spare cells of two
-top clusters are wired by a committed table (`eco/sat_2_1/table.txt`), 38 nets are
-routed again, and no cell is added, removed, resized or moved. Release 2.0's RTL,
-constraints and flow are unchanged, so `make` builds release 2.0 and then the ECO.
-The RTL, model and testbench change as a patch that make applies to a copy. The
-partition is release 2.0's, with its timing views written again, since release 2.0's
-views read up to 0.393 ns more slack than flat timing. The release notes list the
-spares used and left and the GDS layers that changed.
+Release 2.2 mends four functional faults and one wrong assertion, and measures shift
+power with every flop toggling. `make` builds both levels from the sources, the
+saturation status bit of release 2.1 (`ALIGN_STATUS` bit 17) included, and applies no
+ECO. The partition's RTL, constraints and flow are release 2.0's, so its layout is
+the same, and the top is placed and routed again. Ports, register map and outlines
+are unchanged.
+
+| change | release 2.2 |
+|---|---|
+| downlink deadline | The playout's frame step reads a page committed in its own cycle for the start, the prefill count and the page it plays, and a message whose last beat is checked as its frame starts counts late. A message counted in `DL_RX_OK` is played or counted late. |
+| uplink drop | A burst dropped for want of a free slot leaves the slot's SEQ_ID as it was. |
+| BIST exit | The top's datapath restart is held two core cycles after its engine's pulse, until the partitions have cleared their status, so nothing leaves on the uplink until a link joins again. |
+| uplink latency assertion | Its history of the read valid is cleared by the core reset, so a reset of 2 to 8 cycles no longer fires it. |
+| AXI4-Lite reset | The ready and response valid outputs are gated with `axil_aresetn` and with the synchronized reset, so they are 0 at every edge with the pin low and until a new access is taken. |
+| shift power | The shift activity drives 0101 into every chain and fails unless every scan output alternates, so every flop changes on every shift edge. |
+
+Each change has a case in the testbench that fails on release 2.1's sources and passes
+on release 2.2's (release notes, Release 2.2).
 
 ### Status
 
-Release 2.1 is signed off at both levels. Run 48, one `make -j3 signoff
-SIGNOFF_FLAGS=--record` from an empty build on a clean clone of commit 12a2d0c, built
-release 2.0 and then the ECO, and gave `SIGNOFF PASS fhg_link` and `SIGNOFF PASS
-fhg_top_sat`, with `frozen` keeping ports, netlist, clock tree, placement, base
-layers, pins, pin order and outline of release 2.0's final top, `except` the 16 used
-spares and the two registers whose pins moved. Every own check passed on its
-databases, `make check-views` included: no endpoint that crosses a partition's edge
-reads more slack with the partition's views than flat. `make handoff` wrote and read
-back the views of both levels, `--release` passed on both configurations, and
-`--record` wrote the rows of `fhg_top_sat` in `runs/signoff.csv` (record of run 48).
-
-### Figures
-
-All from run 48 (commit 12a2d0c, empty build), the own checks on its databases.
-
-| target | limit | release 2.1 |
-|---|---|---|
-| setup, slow corner | no negative slack | partition +0.152 ns, top +0.182 ns |
-| hold, every mode and corner | no negative slack | partition +0.023 ns, top +0.003 ns (shift, fast) |
-| frozen, top | release 2.0's final top, metal only | 9 of 9 items; 0 cells added, removed, resized or moved; 38 nets routed again by the ECO (42 with changed wires) |
-| frozen, partition | release 1.2's floorplan | 4 of 4 items |
-| GDS against release 2.0 | metal and via layers only | Metal1 to Metal5 and Via1 to Via4 differ, every cell in place |
-| uplink and downlink throughput | at least 888 samples per 1000 cycles | 888.9 each (bench `test=workload`) |
-| spare cells | a reach of 300 um | 16 of 360 top spares used, 344 and the partition's 144 left; reach held 420 um and 450 um |
-| utilization | partition 53%, top 52%, 3 points allowed | 54.35% and 54.79% (own check) |
-| power | | partition 20.8 mW, top 130.4 mW with the partitions |
-| static IR drop, full load | 0.4% partition, 1.2% top | 0.139% and 0.709% |
-| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.072%, top 0.343% (own check) |
-| electromigration, grid | every part under 1 at the 125 C rule | worst 0.58 at 125 C; at the bound two top parts at 1.16 (own check) |
-| electromigration, signal nets | average under 1 at 125 C; RMS against the 105 C figure as a stand-in | every average under 1; 3 top clock nets over the stand-in, worst 1.366, each listed (own check) |
-| hold buffers | under 10% of cell area | 3.47% and 3.19% (own check) |
-| shift stagger | at least 6 ns, both corners | 6.194 ns slow, 7.247 ns fast (own check) |
-| flat timing | no negative slack, every mode, both corners | least setup +0.067 ns (func, slow), least hold +0.003 ns (fast) (own check) |
-| views against flat timing | no crossing endpoint with more slack in the views | views at least 1.0 ps (fast) and 2.5 ps (slow) under flat, every side, mode and corner (own check) |
-| scan shift | every chain flushed | 20 chains, top chain 3 at 1,092 flops with the ECO's flop (own check) |
-| antennas | no violation | clean at both levels with the stricter deck (own check) |
-| testbench, coverage, mutants | every run passes; 90% lines and branches | 12 of 12 runs on the patched RTL and in gatesim; 99.0% and 97.5%; 28 of 30 mutants; the set-priority fault caught |
+Release 2.2 is not yet signed off. Run 49 is `make -j3 signoff SIGNOFF_FLAGS=--record`
+on a build whose partition stages are those of the same inputs, started at commit
+0f16095. It gave `SIGNOFF PASS fhg_link` (30 passed), and `signoff run
+signoff/fhg_link.toml --release` at commit 40d68e5, whose testbench has every new
+case, passed too (31 passed). The top's sign-off, the own checks and the hand-off of
+run 49 follow, and their figures replace release 2.1's below when they land.
 
 ### Open items
 
@@ -83,29 +59,36 @@ One row stands in `signoff/pending`:
 
 | row | reason |
 |---|---|
-| `em_125C` | The 125 C rule is the project's estimate, not the kit's. Every grid part and every average is under 1 at it, but two parts of the top's `VSS` Metal1 rails stand at 1.16 at the bound of 0.25, beside the two clock buffers whose nets are the worst over the RMS stand-in, and 3 top clock nets exceed that stand-in, each listed in `checks/em_signal_listed.csv`. Both causes need base layers. |
+| `em_125C` | The 125 C rule is the project's estimate, not the kit's. In release 2.1 (run 48) every grid part and every average is under 1 at it, but two parts of the top's `VSS` Metal1 rails stand at 1.16 at the bound of 0.25, beside the two clock buffers whose nets are the worst over the RMS stand-in, and 3 top clock nets exceed that stand-in, each listed in `checks/em_signal_listed.csv`. Both causes need base layers. |
 
 Other open items:
 
 - The partition's views carry a guard of 8 ps (slow), 5 ps (typical) and 3 ps
   (fast) for the error of their pin model, set from the residue that `make
-  check-views` measured on run 46's databases (run 47). A partition routed again needs
-  that check run again before its views are handed off.
+  check-views` measured on run 46's databases (run 47). No check reads the typical
+  views.
 - Neither level keeps the planned spare reach of 300 um (specification, section
   Spare cells); this needs base layers.
-- Three new terms of the status logic cannot change what any port shows, so hand-made
-  mutants of them pass the bench: `sum_valid` forced to 1 in the set term (the sums
-  are 0 between bursts), and the request term and the hold arm of the bit-17 load
-  (the slave captures the read data once, in the cycle after the request).
+- Three terms of the saturation status logic cannot change what any port shows, so
+  hand-made mutants of them pass the bench: `sum_valid` forced to 1 in the set term
+  (the sums are 0 between bursts), and the request term and the hold arm of the bit-17
+  read (the slave captures the read data once, in the cycle after the request).
+- The bench's BIST exit case watches the uplink from the exit until the bench's model
+  sees a link back in sync, not until the link joins, so a frame sent between the two
+  would pass it.
+- The short core reset case places its pulses at 0 to 35 cycles after
+  `m_axis_ul_tvalid` rises, since the bench watches only the ports, so whether each
+  pulse cuts a read burst is not observed directly.
 - In shift the chip must drive and sample the CPRI ports on the top group's copy of
   the shift clock, or hold them (integration manual, section Shift clocks).
 
-## Release 2.0
+## Releases 2.1 and 2.0
 
-Release 2.0 is the respin from which release 2.1's top is made: every layer built by
-`make` from the block's own sources, with spare clusters at both levels and the
-weaknesses of releases 1.0 to 1.2 mended at their cause. It was signed off in run 43.
-Its figures, and the figures of release 2.1 beside them, are in the release notes.
+Release 2.1 added the saturation status bit as a metal-only ECO on release 2.0's
+routed top, and was signed off in run 48. Release 2.0 is the respin that built every
+layer from the block's own sources, with spare clusters at both levels and the
+weaknesses of releases 1.0 to 1.2 mended at their cause, signed off in run 43. Their
+figures are in the release notes.
 
 ## Older releases
 
