@@ -42,6 +42,33 @@ shift power                The shift activity drives 0101 into every chain, so t
                            every scan output alternates.
 =========================  =======================================================
 
+Each change has a case in the testbench, which fails on release 2.1's sources and
+passes on release 2.2's:
+
+=========================  ===========================  ==================================
+change                     case (run)                   failure on release 2.1's sources
+=========================  ===========================  ==================================
+downlink deadline          ``dl_deadline_case``         message 114, its last beat 9
+                           (``playout``)                cycles ahead of word 0, counted in
+                                                        ``DL_RX_OK``, neither played nor
+                                                        late
+uplink drop                ``ul_drop_case``             uplink frame SEQ_ID 13 matches no
+                           (``stall``)                  decision of the alignment model
+BIST exit                  ``bist_exit_quiet``          uplink beat after a BIST exit
+                           (``mbist``)                  before any link is back in sync
+uplink latency assertion   ``short_core_resets``        ``fhg_top.uplink_latency`` fails
+                           (``resets``)
+AXI4-Lite reset            ``axil_short_reset``         response valid at edge 1 of a
+                           (``resets``)                 two-cycle AXI4-Lite reset
+=========================  ===========================  ==================================
+
+The first four failures are one bench run on release 2.1's RTL with release 2.2's
+testbench, in which the ``resets`` run stops at the assertion before its AXI4-Lite
+case. The AXI4-Lite case was run on release 2.1's RTL before the short core reset case
+was added ahead of it. The shift activity check fails with a random pattern in place
+of 0101 (391 kept scan output samples in 40 cycles), on a top routed from release
+2.1's sources.
+
 Release 2.1
 -----------
 
@@ -405,6 +432,9 @@ release    commit    note
 1.1        b1c9f64   run 28
 1.2        5ecd329   run 30 built commit b1fb090; 5ecd329 adds the shift IR
                      check with the wire parasitics, and run 30's record
+2.0        ca50381   run 43
+2.1        cca55b8   run 48 built commit 12a2d0c; cca55b8 adds run 48's
+                     record and documents
 =========  ========  =====================================================
 
 Release 1.2
