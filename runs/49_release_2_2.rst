@@ -1,0 +1,52 @@
+Run 49: release 2.2 from its sources
+====================================
+
+``make -j3 signoff SIGNOFF_FLAGS=--record`` at commit 0f16095, started at 15:07 on a
+build folder in which ``make link release-1.2-floorplan`` had built the partition
+and release 1.2's floorplans at commit cca55b8 from 13:53. The partition's RTL,
+constraints and flow are the same at both commits, so its content stamps held and no
+partition stage ran again. The top was built from synthesis on. While the make ran,
+the checkout moved to commit 40d68e5, which adds the bench cases for the BIST exit and
+the short core resets and the manuals' corrections, and then to c0a90ca, whose shift
+activity check compares each scan output bit with its last sample. The top's
+sign-off and the own checks read those files.
+
+Trial 49t, ``make -j3 signoff`` at commit 3e36e03 (release 2.1's sources with the
+new flow) on a copy of the same partition build, ran beside it to try the new views
+and configuration ahead of the release run.
+
+Faults on release 2.1's sources
+-------------------------------
+
+``signoff run signoff/fhg_top.toml --only bench`` with release 2.2's testbench and
+release 2.1's RTL::
+
+    fail run/test=mbist: BENCH FAIL 59736: uplink beat after a BIST exit before any link is back in sync
+    fail run/test=playout: BENCH FAIL 10961: message 114 9 cycles ahead counted in DL_RX_OK, neither played nor late
+    fail run/test=resets: %Error: fhg_top.sv:358: Assertion failed in fhg_tb.dut.uplink_latency: 'assert' failed.
+    fail run/test=stall: BENCH FAIL 26881: uplink frame SEQ_ID 13 matches no decision of the alignment model
+    FAIL  bench        12 of 16 items passed, 313 s
+
+On release 2.2's RTL the same bench passed 16 of 16 items.
+
+Shift activity
+--------------
+
+The first form of the 0101 check counted kept samples with ``$countones`` over the
+whole scan output vector, and reported 20 kept samples on trial 49t's top although
+the VCD shows every output alternating in every recorded cycle. Compared bit by bit,
+the same simulation reports none. With a random pattern in place of 0101 the check
+fails::
+
+    shift_activity: 391 scan output samples kept their value while shifting 0101
+    shift_activity: FAIL simulation did not record the shift activity
+
+Partition
+---------
+
+::
+
+    SIGNOFF PASS fhg_link: 30 passed; not applicable: rebuilt, levels, faults, record
+
+``signoff run signoff/fhg_link.toml --release`` at commit 40d68e5 passed (31 passed),
+with the bench at 15 of 15 items and the mutants at 2 of 2.
