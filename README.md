@@ -10,15 +10,15 @@ downlink it plays eCPRI messages out of a playout buffer to all four CPRI framer
 lockstep. Registers are on AXI4-Lite. The design has 20 two-port 256x32 SRAMs, full
 scan with five staggered shift clocks, and a March C- memory BIST.
 
-![fhg_top of release 2.1 after routing](doc/images/fhg_top_sat_final.png)
+![fhg_top of release 2.2 after routing](doc/images/fhg_top_final.png)
 
-The picture shows release 2.1's routed top (run 48), whose floorplan release 2.2
-keeps, with the filler, the grid's via stacks and the top's own wires left out, and
-the two clusters that release 2.1's ECO used framed in red. The four partitions stand
-in a column on the west edge, with 30 um channels between them and the CPRI buffer
-strip along their west side. The playout SRAM column is at mid-height in the east,
-and the top's cells fill the region east of the column and north of it. The routed
-partition, with its 12 spare clusters framed, is in `doc/images/fhg_link_final.png`.
+The picture shows release 2.2's routed top (run 49) with the filler, the grid's via
+stacks and the top's own wires left out, and its 30 spare clusters framed in red. The
+four partitions stand in a column on the west edge, with 30 um channels between them
+and the CPRI buffer strip along their west side. The playout SRAM column is at
+mid-height in the east, and the top's cells fill the region east of the column and
+north of it. The routed partition, with its 12 spare clusters framed, is in
+`doc/images/fhg_link_final.png`.
 
 Both outlines are fixed. The partition's core is 1190.88 x 808.92 um and the top's
 2107.20 x 4214.70 um, each derived in its floorplan script and in the specification.
