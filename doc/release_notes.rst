@@ -69,6 +69,34 @@ was added ahead of it. The shift activity check fails with a random pattern in p
 of 0101 (391 kept scan output samples in 40 cycles), on a top routed from release
 2.1's sources.
 
+Status and figures
+^^^^^^^^^^^^^^^^^^
+
+Release 2.2 is not signed off. Run 49, ``make -j3 signoff SIGNOFF_FLAGS=--record``
+at commit 0f16095 (partition stages of the same inputs from commit cca55b8, the bench,
+the manuals and the shift activity check of commit c0a90ca), gave ``SIGNOFF PASS
+fhg_link`` (30 passed), and ``--release`` on the partition at commit 40d68e5 passed
+(31 passed). The top's sign-off failed one item of ``slack``: hold in ``shift`` at the
+fast corner, -0.015 ns from ``scan_in[4]`` to ``u_link0/scan_in[0]``, 1 of 9,237
+endpoints. Every other check of the top passed, setup included. The top's flow
+repairs hold against the abstract's views of the partition, by which this port
+budget meets hold by 0.011 ns, and sign-off reads the final views, whose early arcs,
+input derates and guard take 0.026 ns more. The item stands in ``signoff/pending``.
+The top needs a repair against the final views, by a scripted ECO on the routed top
+or by a flow that reads them at its last repair.
+
+=================================  ==========================  ==========================
+figure                             release 2.1 (run 48)        release 2.2 (run 49)
+=================================  ==========================  ==========================
+hold buffers, partition and top    3.47% and 3.19%             3.47% and 2.69%
+utilization, partition and top     54.35% and 54.79%           54.35% and 54.75%
+shift stagger, least gap           6.194 ns slow, 7.247 fast   6.226 ns slow, 7.260 fast
+shift power, top and partitions    random scan data            23.1 and 29.5 mW (0101)
+shift IR at 1.25 times, partition  0.072%                      0.078%
+shift IR at 1.25 times, top        0.343%                      0.405%
+scan chains                        20, chain 3 at 1,092        20, flushed
+=================================  ==========================  ==========================
+
 Release 2.1
 -----------
 
