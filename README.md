@@ -46,12 +46,27 @@ on release 2.2's (release notes, Release 2.2).
 
 ### Status
 
-Release 2.2 is not yet signed off. Run 49 is `make -j3 signoff SIGNOFF_FLAGS=--record`
-on a build whose partition stages are those of the same inputs, started at commit
-0f16095. It gave `SIGNOFF PASS fhg_link` (30 passed), and `signoff run
-signoff/fhg_link.toml --release` at commit 40d68e5, whose testbench has every new
-case, passed too (31 passed). The top's sign-off, the own checks and the hand-off of
-run 49 follow, and their figures replace release 2.1's below when they land.
+Release 2.2 is not signed off. Run 49, `make -j3 signoff SIGNOFF_FLAGS=--record` at
+commit 0f16095 (the partition's stages of the same inputs from commit cca55b8, and
+the bench, manuals and shift activity check of commit c0a90ca), gave `SIGNOFF PASS
+fhg_link` (30 passed), and `signoff run signoff/fhg_link.toml --release` at commit
+40d68e5 passed (31 passed). The top's sign-off failed one item, hold in `shift` at the
+fast corner: -0.015 ns from `scan_in[4]` to `u_link0/scan_in[0]`, 1 of 9,237
+endpoints, which stands in `signoff/pending` with its cause. Every other check of the
+top passed, setup included. The own checks named below passed on run 49's databases.
+Release 2.1 (run 48) stays the signed-off release until release 2.2 passes.
+
+| target | limit | release 2.2 (run 49) |
+|---|---|---|
+| hold, every mode and corner | no negative slack | partition +0.023 ns; top -0.015 ns (shift, fast, one endpoint) |
+| uplink and downlink throughput | at least 888 samples per 1000 cycles | 888.9 each (bench `test=workload`) |
+| testbench, mutants | every run passes | 16 of 16 bench items at the top, 15 of 15 at the partition, mutants 2 of 2 at both |
+| utilization | partition 53%, top 52%, 3 points allowed | 54.35% and 54.75% (own check) |
+| static IR drop, shift | the same shares at 1.25 times shift power | partition 0.078%, top 0.405%, with every flop toggling (own check) |
+| hold buffers | under 10% of cell area | 3.47% and 2.69% (own check) |
+| shift stagger | at least 6 ns, both corners | 6.226 ns slow, 7.260 ns fast (own check) |
+| scan shift | every chain flushed | 20 chains (own check) |
+| reset | no control output unknown after reset | passed (own check) |
 
 ### Open items
 
