@@ -50,3 +50,40 @@ Partition
 
 ``signoff run signoff/fhg_link.toml --release`` at commit 40d68e5 passed (31 passed),
 with the bench at 15 of 15 items and the mutants at 2 of 2.
+
+Top
+---
+
+The flow's final report read setup +0.113 ns (func, slow) and hold +0.011 ns (shift,
+fast) with the abstract's views. Sign-off, with the final views written from this
+top's own extraction::
+
+    FAIL  slack        44 of 45 items passed, 297 s
+        fail hold/shift/fast_1p32V_m40C: -0.014842 ns (at least 0), scan_in[4] to u_link0/scan_in[0]; 1 of 9237 endpoints miss, by 0.01484 ns in all
+
+Every other check of the top passed, ``equiv``, ``crossings`` (with the AXI4-Lite
+handshake outputs gated by ``axil_aresetn``), ``frozen`` against release 1.2's
+floorplan, ``lvs``, ``bench`` (16 of 16) and ``mutants`` included. The path runs from
+the port through ``hold18851``, ``input17776`` and ``hold18852``; the flow's hold
+repair stopped where the abstract's views showed 0.011 ns, and the final views add
+0.026 ns at the partition's ``scan_in[0]``: the early clock arcs, the partition's own
+input derates and the 3 ps guard. Trial 49t, on release 2.1's sources, missed the same
+kind of path (-0.030 ns, ``scan_in[10]`` to ``u_link1/scan_in[2]``) and also setup
+by 0.332 ns at ``reg_rdata[15]``, where its antenna stage had rerouted three nets
+after the last setup repair; run 49's antenna stage mended one net and its setup
+passed.
+
+The miss stands in ``signoff/pending``. The top's last repair has to read the final
+views: a scripted ECO on the routed top with them, or the final views written from
+the routed top before its last repair stage.
+
+Own checks
+----------
+
+reset (24 cycles in reset, 400 after release), scan (20 chains), spares (top reach
+337 um), stagger (6.226 ns slow, 7.260 ns fast), hold buffers (3.47% and 2.69%),
+shift IR with 0101 in every chain (top 23.1 mW own and 29.5 mW in the partitions;
+0.078% and 0.405% at 1.25 times) and utilization (54.35% and 54.75%) passed::
+
+    shift_activity: every scan output alternated in 40 cycles
+    shift_activity: recorded 40 cycles after 1107

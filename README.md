@@ -54,7 +54,9 @@ fhg_link` (30 passed), and `signoff run signoff/fhg_link.toml --release` at comm
 fast corner: -0.015 ns from `scan_in[4]` to `u_link0/scan_in[0]`, 1 of 9,237
 endpoints, which stands in `signoff/pending` with its cause. Every other check of the
 top passed, setup included. The own checks named below passed on run 49's databases.
-Release 2.1 (run 48) stays the signed-off release until release 2.2 passes.
+Release 2.1 (run 48) stays the signed-off release until release 2.2 passes. The
+integration manual's generated tables (taps, shift currents, electromigration) are
+still those of run 48 and are written again from the release run of 2.2.
 
 | target | limit | release 2.2 (run 49) |
 |---|---|---|
