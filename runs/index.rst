@@ -81,6 +81,8 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 46     3121b2a  fhg_top    ECO sign-off    +0.182     0          +0.006     0         0      489,442
 48     12a2d0c  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
 48     12a2d0c  fhg_top    ECO sign-off    +0.182     0          +0.003     0         0      489,442
+49     0f16095  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+49     0f16095  fhg_top    sign-off        +0.334     0          -0.015     0         0      485,729
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -181,3 +183,6 @@ Records:
   run 46's databases, the flat check's dropped port coupling, and the views' guard
 - ``48_release_2_1_views.rst``: release 2.1 built again from an empty build, with the
   views within flat timing at every crossing endpoint
+- ``49_release_2_2.rst``: release 2.2 from its sources, the faults on release 2.1's
+  sources, the shift activity with 0101, and the top's one hold miss against the
+  final views
