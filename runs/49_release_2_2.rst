@@ -61,9 +61,13 @@ top's own extraction::
     FAIL  slack        44 of 45 items passed, 297 s
         fail hold/shift/fast_1p32V_m40C: -0.014842 ns (at least 0), scan_in[4] to u_link0/scan_in[0]; 1 of 9237 endpoints miss, by 0.01484 ns in all
 
-Every other check of the top passed, ``equiv``, ``crossings`` (with the AXI4-Lite
+Every other check of the top that reported passed, ``equiv``, ``crossings`` (with the AXI4-Lite
 handshake outputs gated by ``axil_aresetn``), ``frozen`` against release 1.2's
-floorplan, ``lvs``, ``bench`` (16 of 16) and ``mutants`` included. The path runs from
+floorplan, ``lvs``, ``bench`` (16 of 16) and ``mutants`` included. ``drc`` was still
+running after 75 minutes (its ``extra4`` deck alone an hour) and ``faults``,
+``goals``, ``levels`` and ``record`` had not reported when the run was stopped at
+19:00, so the top printed no verdict, and the make's flat timing, views and
+electromigration parts did not run. The path runs from
 the port through ``hold18851``, ``input17776`` and ``hold18852``; the flow's hold
 repair stopped where the abstract's views showed 0.011 ns, and the final views add
 0.026 ns at the partition's ``scan_in[0]``: the early clock arcs, the partition's own
@@ -87,3 +91,17 @@ shift IR with 0101 in every chain (top 23.1 mW own and 29.5 mW in the partitions
 
     shift_activity: every scan output alternated in 40 cycles
     shift_activity: recorded 40 cycles after 1107
+    shift_activity: every scan output alternated in 40 cycles
+    shift_activity: recorded 40 cycles after 1107
+
+The antenna check passed on the top (no net breaks the rule). ``.ci/run`` passed with
+an empty HOME on a clean clone of the commit that adds this record's first part.
+
+Not run
+-------
+
+- The top's ``drc`` verdict, ``faults``, ``goals``, ``levels`` and ``record``.
+- ``check-flat-timing``, ``check-views``, ``check-em`` and ``check-em-signal`` on
+  run 49's databases, so the top's setup against flat timing, the views against flat
+  timing and the electromigration figures with the 0101 shift currents are unknown.
+- ``--release`` on the top, the hand-off, and the integration manual's tables.
