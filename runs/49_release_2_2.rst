@@ -93,7 +93,7 @@ shift IR with 0101 in every chain (top 23.1 mW own and 29.5 mW in the partitions
     shift_activity: recorded 40 cycles after 1107
 
 The antenna check passed on the top (no net breaks the rule). ``.ci/run`` passed with
-an empty HOME on a clean clone of the commit that adds this record's first part.
+an empty HOME on a clean clone of commit 7ee7fe4 (about 9 minutes).
 
 Not run
 -------
