@@ -78,11 +78,10 @@ the manuals and the shift activity check of commit c0a90ca), gave ``SIGNOFF PASS
 fhg_link`` (30 passed), and ``--release`` on the partition at commit 40d68e5 passed
 (31 passed). The top's sign-off failed one item of ``slack``: hold in ``shift`` at the
 fast corner, -0.015 ns from ``scan_in[4]`` to ``u_link0/scan_in[0]``, 1 of 9,237
-endpoints. Every other check of the top that reported passed, setup included, but
-``drc`` was still running after 75 minutes and ``faults``, ``goals``, ``levels`` and
-``record`` had not reported when the run was stopped, so no verdict was printed. The
-flat timing, views and electromigration checks, the top's ``--release`` and the
-hand-off did not run. The top's flow
+endpoints (``SIGNOFF FAIL fhg_top: 31 passed; failed: slack``). Every other check
+of the top passed, setup and ``drc`` included. The flat timing, views and
+electromigration checks had not ended when this was written, and the top's
+``--release`` and the hand-off did not run. The top's flow
 repairs hold against the abstract's views of the partition, by which this port
 budget meets hold by 0.011 ns, and sign-off reads the final views, whose early arcs,
 input derates and guard take 0.026 ns more. The item stands in ``signoff/pending``.

@@ -63,11 +63,13 @@ top's own extraction::
 
 Every other check of the top that reported passed, ``equiv``, ``crossings`` (with the AXI4-Lite
 handshake outputs gated by ``axil_aresetn``), ``frozen`` against release 1.2's
-floorplan, ``lvs``, ``bench`` (16 of 16) and ``mutants`` included. ``drc`` was still
-running after 75 minutes (its ``extra4`` deck alone an hour) and ``faults``,
-``goals``, ``levels`` and ``record`` had not reported when the run was stopped at
-19:00, so the top printed no verdict, and the make's flat timing, views and
-electromigration parts did not run. The path runs from
+floorplan, ``lvs``, ``bench`` (16 of 16), ``mutants`` and ``drc`` (whose ``extra4``
+deck took an hour) included::
+
+    SIGNOFF FAIL fhg_top (not signed off): 31 passed; failed: slack; not applicable: rebuilt, record
+
+The make's flat timing, views and electromigration parts started after it and had
+not ended when this record was written. The path runs from
 the port through ``hold18851``, ``input17776`` and ``hold18852``; the flow's hold
 repair stopped where the abstract's views showed 0.011 ns, and the final views add
 0.026 ns at the partition's ``scan_in[0]``: the early clock arcs, the partition's own
@@ -98,7 +100,6 @@ an empty HOME on a clean clone of commit 7ee7fe4 (about 9 minutes).
 Not run
 -------
 
-- The top's ``drc`` verdict, ``faults``, ``goals``, ``levels`` and ``record``.
 - ``check-flat-timing``, ``check-views``, ``check-em`` and ``check-em-signal`` on
   run 49's databases, so the top's setup against flat timing, the views against flat
   timing and the electromigration figures with the 0101 shift currents are unknown.

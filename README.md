@@ -53,11 +53,9 @@ fhg_link` (30 passed), and `signoff run signoff/fhg_link.toml --release` at comm
 40d68e5 passed (31 passed). The top's sign-off failed one item, hold in `shift` at the
 fast corner: -0.015 ns from `scan_in[4]` to `u_link0/scan_in[0]`, 1 of 9,237
 endpoints, which stands in `signoff/pending` with its cause. Every other check of the
-top that reported passed, setup included, but `drc` was still running after 75
-minutes and `faults`, `goals`, `levels` and `record` had not reported when the run
-was stopped, so the top's verdict was not printed. The flat timing, views and
-electromigration checks of the make did not run, and neither did `--release` on the
-top or the hand-off. The own checks named below passed on run 49's databases.
+top passed, setup and `drc` included: `SIGNOFF FAIL fhg_top: 31 passed; failed:
+slack`. The flat timing, views and electromigration parts of the make had not ended
+when this was written, and `--release` on the top and the hand-off did not run. The own checks named below passed on run 49's databases.
 Release 2.1 (run 48) stays the signed-off release until release 2.2 passes. The
 integration manual's generated tables (taps, shift currents, electromigration) are
 still those of run 48 and are written again from the release run of 2.2.
