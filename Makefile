@@ -9,7 +9,8 @@ export QT_QPA_PLATFORM := offscreen
 
 B := build
 FINAL_fhg_link := $(B)/fhg_link
-FINAL_fhg_top := $(B)/fhg_top
+# the top as signed off: the routed top after its last hold repair (flow/hold.mk)
+FINAL_fhg_top := $(B)/fhg_top/hold
 FINAL_GDS_fhg_top := $(FINAL_fhg_top)/final.gds
 OPENROAD := openroad -no_init -threads 4 -exit
 YOSYS := yosys
@@ -45,7 +46,7 @@ FINISH_IN_fhg_link := 9_antenna
 FINISH_IN_fhg_top := 9_antenna
 
 .PHONY: all link top ci early signoff check-top clean-link clean-top FORCE
-all: link top final-views
+all: link top final-views top-hold
 link: $(B)/fhg_link/place.done $(B)/fhg_link/done $(VIEW_FILES)
 top: $(B)/fhg_top/place.done $(B)/fhg_top/done
 
@@ -209,6 +210,7 @@ endef
 $(foreach level,fhg_link fhg_top,$(eval $(call level_rules,$(level))))
 
 include flow/views.mk
+include flow/hold.mk
 
 # partition views for the top, one corner a session
 $(VIEWS)/abstract.stamp: $(B)/fhg_link/final.odb $(B)/fhg_link/reports/final.typ.spef flow/setup.tcl flow/abstract.tcl flow/abstract_antenna.py constraints/fhg_link_func.sdc FORCE
@@ -279,11 +281,11 @@ signoff-link: link release-1.2-floorplan
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(LINK_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(LINK_SIGNOFF); echo $$? > $(STATUS)/fhg_link
 
-signoff-top: top final-views release-1.2-floorplan signoff-link
+signoff-top: top final-views top-hold release-1.2-floorplan signoff-link
 	@mkdir -p $(STATUS)
 	@signoff run signoff/$(TOP_SIGNOFF).toml $(SIGNOFF_FLAGS) --out $(B)/signoff/$(TOP_SIGNOFF); echo $$? > $(STATUS)/fhg_top
 
-final-checks: link top final-views
+final-checks: link top final-views top-hold
 	@mkdir -p $(STATUS)
 	@status=0; \
 	for check in $(FINAL_CHECKS); do \

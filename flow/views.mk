@@ -24,13 +24,13 @@ final-views: signoff-link $(foreach mode,$(BOUNDARY_MODES),$(foreach corner,slow
 $(B)/signoff/fhg_link/report.json:
 	@test -f $@ || { echo "views: no partition sign-off report $@; make signoff-link first"; exit 1; }
 
-# The top as sign-off exports and extracts it, read with the abstract's
-# views, since the final views need this extraction. The parasitics check
-# alone writes both.
+# The top as sign-off exports and extracts it before its last hold repair,
+# read with the abstract's views, since the final views need this
+# extraction. The parasitics check alone writes both.
 $(BOUNDARY_OUT).toml: signoff/fhg_top.toml
 	@mkdir -p $(@D)
-	@sed "s|build/fhg_link/final_views/|build/fhg_link/views/|g" $< > $@
-	@! grep -q final_views $@
+	@sed -e "s|build/fhg_link/final_views/|build/fhg_link/views/|g" -e "s|build/fhg_top/hold/|build/fhg_top/|g" $< > $@
+	@! grep -q -e final_views -e fhg_top/hold $@
 $(BOUNDARY_OUT)/report.json: $(B)/fhg_top/final.odb $(B)/fhg_top/final.gds $(VIEW_FILES) $(BOUNDARY_OUT).toml | release-1.2-floorplan
 	@echo "== fhg_top parasitics for the views"
 	@mkdir -p $(BOUNDARY)

@@ -8,8 +8,8 @@ related_clocks = [["core_clk", "axil_aclk"]]
 
 [files]
 synth = "build/fhg_top/synth.v"
-odb = "build/fhg_top/final.odb"
-gds = "build/fhg_top/final.gds"
+odb = "build/fhg_top/hold/final.odb"
+gds = "build/fhg_top/hold/final.gds"
 
 # Chip integration placed release 1.2's top, so its pins stay where release
 # 1.2's floorplan put them.
