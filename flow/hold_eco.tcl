@@ -275,9 +275,15 @@ if {$step eq "views"} {
     if {[string match inside:* $pin]} continue
     if {[dict get $values min] < $trigger} { lappend candidates $pin }
   }
+  # a path that starts and ends inside a partition is the partition's: the
+  # stage names the worst and fails on a miss, which the top cannot mend
   foreach pin $inside {
-    if {[dict get $slacks $pin min] < $trigger} {
-      error "hold_eco: [string range $pin 7 end] inside a partition reads [dict get $slacks $pin min] ns, which the top cannot mend"
+    set slack [dict get $slacks $pin min]
+    if {$slack < $trigger} {
+      puts [format "hold_eco: %s inside a partition reads %.4f ns, left to the partition" [string range $pin 7 end] $slack]
+    }
+    if {$slack < 0} {
+      error "hold_eco: [string range $pin 7 end] inside a partition misses hold by $slack ns"
     }
   }
   puts "hold_eco: [llength $candidates] pins under $trigger ns: $candidates"
