@@ -14,8 +14,10 @@ if {$block eq "NULL" || [$block getName] ne $level} {
   exit 1
 }
 
-# repair_timing -hold names its buffers hold1, hold2 and so on; an instance of
-# that name on any other master means the naming has changed, so it fails
+# repair_timing -hold names its buffers hold1, hold2 and so on, and the top's
+# last hold repair its delay cells hold_eco_0, hold_eco_1 and so on; an
+# instance of either name on any other master means the naming has changed,
+# so it fails
 set cell_area 0.0
 set hold_area 0.0
 set hold_count 0
@@ -26,7 +28,7 @@ foreach inst [$block getInsts] {
   if {[$master isBlock] || [$master isFiller] || [string match sg13g2_fill_* $name] || [string match sg13g2_decap_* $name]} continue
   set area [expr {[$master getWidth] * [$master getHeight] / 1e6}]
   set cell_area [expr {$cell_area + $area}]
-  if {[regexp {^hold[0-9]+$} [$inst getName]]} {
+  if {[regexp {^hold([0-9]+|_eco_[0-9]+)$} [$inst getName]]} {
     if {![regexp {^sg13g2_(buf|dlygate)} $name]} {
       lappend strangers "[$inst getName] ($name)"
       continue
