@@ -157,8 +157,18 @@ partition, its abstract and the timing views that the top's flow reads.
 `make final-views` writes the partition's timing views again from the partition's
 sign-off extraction and the slews that the routed top drives at its pins (sign-off's
 extraction of the top, `flow/boundary.tcl`), with a guard for the pin model
-(`flow/views.tcl`). The top is signed off and handed off with these views. A stage is rebuilt when the content of its
-inputs changes.
+(`flow/views.tcl`). `make top-hold` then takes the routed top through its last hold
+repair (`flow/hold_eco.tcl`, `flow/hold.mk`): every endpoint that the final views or
+the flat design of both levels read under 0.005 ns at the fast corner, in any mode,
+gets one delay cell, the smallest whose delay lifts it to 0.03 ns while its setup
+slack at the slow corner stays over 0.2 ns; the cells are placed among locked cells,
+only the changed nets are routed again, and the stage fails unless both sides then
+meet setup and hold in every mode at both corners on its own extraction. The
+antenna deck, fill, GDS and extraction follow, in `build/fhg_top/hold`. The top is
+signed off, checked and handed off from there, with the final views. The final views
+take the top's slews from before this repair, so at the few partition pins behind a
+new delay cell they hold the slew of the old driver; the flat check reads the real
+one. A stage is rebuilt when the content of its inputs changes.
 
 `make check-reset`, `check-scan`, `check-spares`, `check-stagger`,
 `check-hold-buffers`, `check-flat-timing`, `check-shift-ir`, `check-utilization`,
