@@ -72,28 +72,41 @@ of 0101 (391 kept scan output samples in 40 cycles), on a top routed from releas
 Status and figures
 ^^^^^^^^^^^^^^^^^^
 
-Release 2.2 is not signed off. Run 49, ``make -j3 signoff SIGNOFF_FLAGS=--record``
-at commit 0f16095 (partition stages of the same inputs from commit cca55b8, the bench,
-the manuals and the shift activity check of commit c0a90ca), gave ``SIGNOFF PASS
-fhg_link`` (30 passed), and ``--release`` on the partition at commit 40d68e5 passed
-(31 passed). The top's sign-off failed one item of ``slack``: hold in ``shift`` at the
-fast corner, -0.015 ns from ``scan_in[4]`` to ``u_link0/scan_in[0]``, 1 of 9,237
-endpoints (``SIGNOFF FAIL fhg_top: 31 passed; failed: slack``). Every other check
-of the top passed, setup and ``drc`` included. The flat timing, views and
-electromigration checks had not ended when this was written, and the top's
-``--release`` and the hand-off did not run. The top's flow
-repairs hold against the abstract's views of the partition, by which this port
-budget meets hold by 0.011 ns, and sign-off reads the final views, whose early arcs,
-input derates and guard take 0.026 ns more. The item stands in ``signoff/pending``.
-The top needs a repair against the final views, by a scripted ECO on the routed top
-or by a flow that reads them at its last repair.
+Release 2.2 is signed off at both levels. Run 49, ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` at commit 0f16095 (partition stages of the same inputs from
+commit cca55b8, the bench, the manuals and the shift activity check of commit
+c0a90ca), gave ``SIGNOFF PASS fhg_link`` (30 passed), and ``--release`` on the
+partition at commit 40d68e5 passed (31 passed). Its top missed hold in ``shift`` at the
+fast corner by 0.015 ns, from ``scan_in[4]`` to ``u_link0/scan_in[0]``: the top's flow
+repairs hold against the abstract's views, by which that port budget met hold by
+0.011 ns, and the final views read 0.026 ns more. Its flat check missed hold by
+0.039 ns in ``func`` and ``bist``, from ``s_axis_dl_tvalid`` into
+``s_axis_dl_tready`` and two bits of ``u_ecpri_rx.input_count``, where both sets of
+views met it: in flat timing the mean clock arrival that the port budget counts from
+holds the partitions' registers.
+
+Run 50 adds the top's last hold repair as a stage (``make top-hold``,
+``flow/hold_eco.tcl``). It times the routed top with the final views and the flat
+design of both levels in every mode at the fast corner, gives each endpoint under
+0.005 ns one delay cell, and routes only the changed nets. On run 49's build it
+placed five ``sg13g2_dlygate4sd1_1``, at the three downlink registers and at
+``u_link0/scan_in[0]`` and ``u_link1/scan_in[3]``, and routed 5 nets again; the
+antenna deck needed no diode. ``signoff run signoff/fhg_top.toml --record`` then gave
+``SIGNOFF PASS fhg_top`` (32 passed), and every own check, flat timing in every mode
+and capture group at both corners, the views against flat timing and both
+electromigration checks passed (record of run 50). ``checks/em_signal_listed.csv``
+was written again from run 50: the rebuilt top has one clock net over the RMS
+stand-in, ``clknet_5_10_0_clk_regs`` (1.288), in place of release 2.1's three.
 
 =================================  ==========================  ==========================
-figure                             release 2.1 (run 48)        release 2.2 (run 49)
+figure                             release 2.1 (run 48)        release 2.2 (run 50)
 =================================  ==========================  ==========================
-hold buffers, partition and top    3.47% and 3.19%             3.47% and 2.69%
+setup, partition and top           +0.152 and +0.182 ns        +0.152 and +0.332 ns
+hold, partition and top            +0.023 and +0.003 ns        +0.023 and +0.020 ns
+flat timing, least setup and hold  +0.067 and +0.003 ns        +0.192 and +0.003 ns
+hold buffers, partition and top    3.47% and 3.19%             3.47% and 2.70%
 utilization, partition and top     54.35% and 54.79%           54.35% and 54.75%
-shift stagger, least gap           6.194 ns slow, 7.247 fast   6.226 ns slow, 7.260 fast
+shift stagger, least gap           6.194 ns slow, 7.247 fast   6.225 ns slow, 7.260 fast
 shift power, top and partitions    random scan data            23.1 and 29.5 mW (0101)
 shift IR at 1.25 times, partition  0.072%                      0.078%
 shift IR at 1.25 times, top        0.343%                      0.405%
@@ -466,6 +479,9 @@ release    commit    note
 2.0        ca50381   run 43
 2.1        cca55b8   run 48 built commit 12a2d0c; cca55b8 adds run 48's
                      record and documents
+2.2        11f1de9   run 50 on run 49's build of commit 0f16095, with the
+                     top's hold stage; later commits add records and
+                     documents
 =========  ========  =====================================================
 
 Release 1.2

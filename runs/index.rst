@@ -186,3 +186,5 @@ Records:
 - ``49_release_2_2.rst``: release 2.2 from its sources, the faults on release 2.1's
   sources, the shift activity with 0101, and the top's one hold miss against the
   final views
+- ``50_release_2_2_hold.rst``: release 2.2's top after its hold stage, on run 49's
+  build, signed off with every own check, and the flat check's misses of run 49

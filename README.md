@@ -12,7 +12,7 @@ scan with five staggered shift clocks, and a March C- memory BIST.
 
 ![fhg_top of release 2.2 after routing](doc/images/fhg_top_final.png)
 
-The picture shows release 2.2's routed top (run 49) with the filler, the grid's via
+The picture shows release 2.2's routed top (run 50) with the filler, the grid's via
 stacks and the top's own wires left out, and its 30 spare clusters framed in red. The
 four partitions stand in a column on the west edge, with 30 um channels between them
 and the CPRI buffer strip along their west side. The playout SRAM column is at
@@ -46,29 +46,32 @@ on release 2.2's (release notes, Release 2.2).
 
 ### Status
 
-Release 2.2 is not signed off. Run 49, `make -j3 signoff SIGNOFF_FLAGS=--record` at
-commit 0f16095 (the partition's stages of the same inputs from commit cca55b8, and
-the bench, manuals and shift activity check of commit c0a90ca), gave `SIGNOFF PASS
-fhg_link` (30 passed), and `signoff run signoff/fhg_link.toml --release` at commit
-40d68e5 passed (31 passed). The top's sign-off failed one item, hold in `shift` at the
-fast corner: -0.015 ns from `scan_in[4]` to `u_link0/scan_in[0]`, 1 of 9,237
-endpoints, which stands in `signoff/pending` with its cause. Every other check of the
-top passed, setup and `drc` included: `SIGNOFF FAIL fhg_top: 31 passed; failed:
-slack`. The flat timing, views and electromigration parts of the make had not ended
-when this was written, and `--release` on the top and the hand-off did not run. The own checks named below passed on run 49's databases.
-Release 2.1 (run 48) stays the signed-off release until release 2.2 passes. The
-integration manual's generated tables (taps, shift currents, electromigration) are
-still those of run 48 and are written again from the release run of 2.2.
+Release 2.2 is signed off at the top; its top's `--release` run and the hand-off
+are in run 50's record. Run 49, `make -j3 signoff SIGNOFF_FLAGS=--record` at commit
+0f16095, gave `SIGNOFF PASS fhg_link` (30 passed), and `signoff run
+signoff/fhg_link.toml --release` at commit 40d68e5 passed (31 passed). Its top missed
+hold by 0.015 ns at one endpoint on the final views, and its flat check missed hold by
+0.039 ns at `s_axis_dl_tready` in `func` and `bist`. Run 50 added the top's hold stage
+(`make top-hold`) on run 49's build folder, in which no earlier stage of either level
+ran again: 5 delay cells, 5 nets routed again, and the antenna deck clean. Then
+`signoff run signoff/fhg_top.toml --record` gave `SIGNOFF PASS fhg_top` (32 passed,
+`drc` and `lvs` included), and every own check, the flat timing in every mode and
+capture group at both corners, the views against flat timing and both
+electromigration checks passed on its databases. The integration manual's tables
+are run 50's. Run 50 is not a build from an empty folder: the partition and the
+top's stages before the hold stage are run 49's (run 50's record).
 
-| target | limit | release 2.2 (run 49) |
+| target | limit | release 2.2 (run 50) |
 |---|---|---|
-| hold, every mode and corner | no negative slack | partition +0.023 ns; top -0.015 ns (shift, fast, one endpoint) |
+| setup, every mode and corner | no negative slack | partition +0.152 ns, top +0.332 ns (func, slow) |
+| hold, every mode and corner | no negative slack | partition +0.023 ns, top +0.020 ns (shift, fast) |
+| flat timing, both levels together | no negative slack | setup +0.192 ns, hold +0.003 ns (own check) |
 | uplink and downlink throughput | at least 888 samples per 1000 cycles | 888.9 each (bench `test=workload`) |
 | testbench, mutants | every run passes | 16 of 16 bench items at the top, 15 of 15 at the partition, mutants 2 of 2 at both |
 | utilization | partition 53%, top 52%, 3 points allowed | 54.35% and 54.75% (own check) |
 | static IR drop, shift | the same shares at 1.25 times shift power | partition 0.078%, top 0.405%, with every flop toggling (own check) |
-| hold buffers | under 10% of cell area | 3.47% and 2.69% (own check) |
-| shift stagger | at least 6 ns, both corners | 6.226 ns slow, 7.260 ns fast (own check) |
+| hold buffers | under 10% of cell area | 3.47% and 2.70% (own check) |
+| shift stagger | at least 6 ns, both corners | 6.225 ns slow, 7.260 ns fast (own check) |
 | scan shift | every chain flushed | 20 chains (own check) |
 | reset | no control output unknown after reset | passed (own check) |
 
@@ -78,10 +81,20 @@ One row stands in `signoff/pending`:
 
 | row | reason |
 |---|---|
-| `em_125C` | The 125 C rule is the project's estimate, not the kit's. In release 2.1 (run 48) every grid part and every average is under 1 at it, but two parts of the top's `VSS` Metal1 rails stand at 1.16 at the bound of 0.25, beside the two clock buffers whose nets are the worst over the RMS stand-in, and 3 top clock nets exceed that stand-in, each listed in `checks/em_signal_listed.csv`. Both causes need base layers. |
+| `em_125C` | The 125 C rule is the project's estimate, not the kit's. In release 2.2 (run 50) every grid part and every average is under 1 at it, but one part of the top's `VDD` Metal1 rail stands at 1.21 at the bound of 0.25, and one top clock net, `clknet_5_10_0_clk_regs`, exceeds the RMS stand-in (1.288, at its buffer's output pin), listed in `checks/em_signal_listed.csv`. Both need base layers. |
 
 Other open items:
 
+- Release 2.2 has not been built from an empty folder: run 50 added the top's hold
+  stage to run 49's build, whose earlier stages it did not run again. A make from an
+  empty build runs the same stages in the same order.
+- The final views take the slews that the top drives at the partition's pins from the
+  top before its hold stage, so at `u_link0/scan_in[0]` and `u_link1/scan_in[3]`,
+  which now sit behind a delay cell, they hold the old driver's slew. The flat check
+  reads the real one and passed.
+- The hold stage's own timing with the final views read `u_link0/scan_in[0]` 12 ps
+  worse than sign-off did on the same files (-0.027 against -0.015 ns, run 50). The
+  cause was not traced; the stage repairs against the worse figure.
 - The partition's views carry a guard of 8 ps (slow), 5 ps (typical) and 3 ps
   (fast) for the error of their pin model, set from the residue that `make
   check-views` measured on run 46's databases (run 47). No check reads the typical
@@ -175,13 +188,13 @@ one. A stage is rebuilt when the content of its inputs changes.
 `check-antenna`, `check-em` and `check-em-signal` run the project's own checks, which
 cover what `signoff` does not.
 
-`make -j3 signoff` builds both levels, release 1.2's floorplans (below) and the
-final partition views. It then runs five parts, and each records its exit status:
+`make -j3 signoff` builds both levels, release 1.2's floorplans (below), the
+final partition views and the top's hold stage. It then runs five parts, and each records its exit status:
 
 | part | what runs |
 |---|---|
 | `fhg_link` | `signoff run signoff/fhg_link.toml` on the partition |
-| `fhg_top` | `signoff run signoff/fhg_top.toml` on the top, after the partition's sign-off, whose power it reads |
+| `fhg_top` | `signoff run signoff/fhg_top.toml` on the top after its hold stage, which follows the partition's sign-off, whose power, netlist and extraction it reads |
 | `checks` | `check-reset`, `check-scan`, `check-spares`, `check-stagger`, `check-hold-buffers`, `check-shift-ir`, `check-utilization` and `check-antenna` |
 | `flat` | `check-flat-timing` and `check-views` on the netlists and parasitics that both sign-off runs wrote |
 | `em` | `check-em` on the grid currents of both sign-off runs and of the shift IR check, and `check-em-signal` on the parasitics and activity of both sign-off runs |
