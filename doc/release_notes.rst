@@ -94,7 +94,9 @@ placed five ``sg13g2_dlygate4sd1_1``, at the three downlink registers and at
 antenna deck needed no diode. ``signoff run signoff/fhg_top.toml --record`` then gave
 ``SIGNOFF PASS fhg_top`` (32 passed), and every own check, flat timing in every mode
 and capture group at both corners, the views against flat timing and both
-electromigration checks passed (record of run 50). ``checks/em_signal_listed.csv``
+electromigration checks passed (record of run 50). ``--release`` on the top at
+commit 11f1de9 passed (33 passed), and ``make -j2 handoff`` wrote and read back the views of both levels (53 read
+back, 0 failed). ``checks/em_signal_listed.csv``
 was written again from run 50: the rebuilt top has one clock net over the RMS
 stand-in, ``clknet_5_10_0_clk_regs`` (1.288), in place of release 2.1's three.
 

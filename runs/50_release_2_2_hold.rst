@@ -96,6 +96,17 @@ and the set-priority fault included. The run took about 77 minutes beside the ow
 checks, most of it ``drc``. Its 18 top figures renew the top's rows in
 ``runs/signoff.csv``.
 
+``signoff run signoff/fhg_top.toml --release`` at commit 11f1de9, which holds the
+renewed rows, after it::
+
+    PASS  drc          3 of 3 items passed, 1398 s
+    PASS  record       20 of 20 items passed, 0 s
+    SIGNOFF PASS fhg_top: 33 passed; not applicable: rebuilt
+
+``make -j2 handoff`` after it, on the top after the stage and with the final views::
+
+    handoff: 53 views read back, 53 files name no path outside the hand-off folder, 33 SDC timings equal their sources, 0 failed
+
 Own checks
 ----------
 
@@ -142,3 +153,7 @@ Not run
   are run 49's, built from the same inputs.
 - The partition's sign-off and ``--release`` were not run again; run 49's stand, on the
   same partition.
+- The hold stage's placement lock, reroute and violation count repeat lines of
+  ``flow/route_eco.tcl`` and ``flow/antenna_diodes.tcl``. Moving them into
+  ``flow/setup.tcl`` changes an input of every stage of both levels, so they stay
+  where they are until a change rebuilds both levels.

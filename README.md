@@ -46,8 +46,7 @@ on release 2.2's (release notes, Release 2.2).
 
 ### Status
 
-Release 2.2 is signed off at the top; its top's `--release` run and the hand-off
-are in run 50's record. Run 49, `make -j3 signoff SIGNOFF_FLAGS=--record` at commit
+Release 2.2 is signed off at both levels. Run 49, `make -j3 signoff SIGNOFF_FLAGS=--record` at commit
 0f16095, gave `SIGNOFF PASS fhg_link` (30 passed), and `signoff run
 signoff/fhg_link.toml --release` at commit 40d68e5 passed (31 passed). Its top missed
 hold by 0.015 ns at one endpoint on the final views, and its flat check missed hold by
@@ -57,8 +56,9 @@ ran again: 5 delay cells, 5 nets routed again, and the antenna deck clean. Then
 `signoff run signoff/fhg_top.toml --record` gave `SIGNOFF PASS fhg_top` (32 passed,
 `drc` and `lvs` included), and every own check, the flat timing in every mode and
 capture group at both corners, the views against flat timing and both
-electromigration checks passed on its databases. The integration manual's tables
-are run 50's. Run 50 is not a build from an empty folder: the partition and the
+electromigration checks passed on its databases. `signoff run signoff/fhg_top.toml
+--release` at commit 11f1de9 passed (33 passed, `record` included), and `make -j2 handoff` wrote and read back the views of both levels (53 read back, 0 failed). The
+integration manual's tables are run 50's. Run 50 is not a build from an empty folder: the partition and the
 top's stages before the hold stage are run 49's (run 50's record).
 
 | target | limit | release 2.2 (run 50) |
