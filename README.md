@@ -134,7 +134,7 @@ rebuild them, are described in the release notes.
 - `doc/interface.rst`: ports, registers and behaviour, enough to verify from
 - `doc/integration.rst`: what chip integration must provide and may assume
 - `doc/design_review.rst`: the review findings and the test or run that covers each
-- `doc/release_notes.rst`: releases 2.1, 2.0, 1.2, 1.1, 1.0.1 and 1.0, their runs,
+- `doc/release_notes.rst`: releases 2.2, 2.1, 2.0, 1.2, 1.1, 1.0.1 and 1.0, their runs,
   verdicts, figures and open items, and the commits that rebuild each
 - `eco/antenna_1_0_1/notes.rst`, `eco/sync_1_1/notes.rst` and `eco/em_1_2/notes.rst`:
   the ECOs of releases 1.0.1, 1.1 and 1.2, their method and results, kept as the
