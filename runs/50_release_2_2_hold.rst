@@ -143,8 +143,8 @@ routed databases named up to date:
   --write-listed``); the make target then passed with ``clknet_5_10_0_clk_regs``
   listed, every average under the 125 C limit.
 
-``.ci/run`` passed with an empty HOME on a clean clone of commit 9cd1934, which
-holds the stage.
+``.ci/run`` passed with an empty HOME on clean clones of commit 9cd1934, which
+holds the stage, and of commit ff13cf8, which holds run 50's rows and pending list.
 
 Not run
 -------
