@@ -103,21 +103,28 @@ module fhg_ecpri_rx
     VERDICT_DUPLICATE
   } verdict_t;
 
+  // every check sees P and the page table as a frame step in the same cycle leaves them,
+  // so P counts one more and the page that the step frees is free
   logic [7:0] header_distance;
+  logic [7:0] header_step_distance;
+  logic       page_taken;
   logic [7:0] frame_distance;
+  logic [7:0] frame_step_distance;
   verdict_t   header_verdict;
   logic       window_lost;
 
   assign header_distance = seq_id_byte - position;
+  assign header_step_distance = step ? header_distance - 8'd1 : header_distance;
+  assign page_taken = page_valid[seq_id_byte[4:0]] && !(step && (seq_id_byte[4:0] == position[4:0]));
 
   always_comb begin
     if (!acquired) begin
       header_verdict = VERDICT_ACCEPT;
-    end else if ((header_distance == '0) || header_distance[7]) begin
+    end else if ((header_step_distance == '0) || header_step_distance[7]) begin
       header_verdict = VERDICT_LATE;
-    end else if (header_distance >= 8'(BUFFER_FRAMES)) begin
+    end else if (header_step_distance >= 8'(BUFFER_FRAMES)) begin
       header_verdict = VERDICT_EARLY;
-    end else if (page_valid[seq_id_byte[4:0]]) begin
+    end else if (page_taken) begin
       header_verdict = VERDICT_DUPLICATE;
     end else begin
       header_verdict = VERDICT_ACCEPT;
@@ -128,12 +135,8 @@ module fhg_ecpri_rx
   logic [7:0] seq_id;
 
   assign frame_distance = seq_id - position;
-  assign window_lost = acquired && ((frame_distance == '0) || (frame_distance >= 8'(BUFFER_FRAMES)));
-
-  // a frame that starts in the cycle of its last beat check has already missed the page, so the message is late
-  logic step_lost;
-
-  assign step_lost = acquired && step && (frame_distance == 8'd1);
+  assign frame_step_distance = step ? frame_distance - 8'd1 : frame_distance;
+  assign window_lost = acquired && ((frame_step_distance == '0) || (frame_step_distance >= 8'(BUFFER_FRAMES)));
 
   // per-frame state, restarted by beat 0
   logic     frame_enabled;
@@ -184,10 +187,8 @@ module fhg_ecpri_rx
 
   // frame outcome at the last beat, one counter each
   logic outcome;
-  logic outcome_late;
 
   assign outcome = beat_valid && beat_last && enabled;
-  assign outcome_late = (frame_verdict == VERDICT_LATE) || ((frame_verdict == VERDICT_ACCEPT) && step_lost);
 
   always_ff @(posedge clk) begin
     if (!rst_n) begin
@@ -197,9 +198,9 @@ module fhg_ecpri_rx
       early <= 1'b0;
       duplicate <= 1'b0;
     end else begin
-      commit <= outcome && frame_good && !step_lost;
+      commit <= outcome && frame_good;
       format_error <= outcome && frame_format_bad;
-      late <= outcome && !frame_format_bad && outcome_late;
+      late <= outcome && !frame_format_bad && (frame_verdict == VERDICT_LATE);
       early <= outcome && !frame_format_bad && (frame_verdict == VERDICT_EARLY);
       duplicate <= outcome && !frame_format_bad && (frame_verdict == VERDICT_DUPLICATE);
     end

@@ -38,6 +38,7 @@ module fhg_playout
   logic [4:0]                    frame_page;
 
   logic [4:0]  commit_page;
+  logic        acquiring;
   logic [7:0]  next_position;
   logic [4:0]  next_page;
   logic        advance;
@@ -51,16 +52,18 @@ module fhg_playout
   logic        clear_valid;
 
   assign commit_page = commit_seq_id[4:0];
-  assign next_position = position + 8'd1;
+  assign acquiring = commit && !acquired;
+  assign next_position = acquiring ? commit_seq_id : position + 8'd1;
   assign next_page = next_position[4:0];
   assign prefill_pages = (prefill == '0) ? 5'd1 : prefill;
 
   // frame step: play on, or start once prefill pages are valid
-  // the frame step sees a commit in its own cycle, both for the start and for the page it plays
+  // the frame step sees a commit in its own cycle, for the start, the prefill count and the page it plays,
+  // and an acquiring commit steps from its own P, since the table is empty until it
   assign commit_plays = commit && (commit_seq_id == next_position);
   assign prefill_met = (valid_count >= 6'(prefill_pages))
                     || (commit && (valid_count == 6'(prefill_pages) - 6'd1));
-  assign advance = lead_frame_last && acquired && (playing || prefill_met);
+  assign advance = lead_frame_last && (acquired || acquiring) && (playing || prefill_met);
   assign next_plays = (page_valid[next_page] && (page_seq_id[next_page] == next_position)) || commit_plays;
   assign next_run = (underflow_run == 8'hFF) ? underflow_run : underflow_run + 8'd1;
   assign reacquire = advance && !next_plays && (underflow_limit != '0) && (next_run >= underflow_limit);
@@ -100,7 +103,7 @@ module fhg_playout
         end
         valid_count <= valid_count + 6'(set_valid) - 6'(clear_valid);
 
-        if (commit && !acquired) begin
+        if (acquiring) begin
           acquired <= 1'b1;
           position <= commit_seq_id - 8'd1;
         end
