@@ -260,7 +260,7 @@ Transmit side
 ^^^^^^^^^^^^^
 
 The top's transmit timing runs from core reset. Word 0 of basic frame 0 is sampled at
-``cpri_tx_data`` by the seventh rising ``core_clk`` edge after the release of
+``cpri_tx_data`` by the sixth rising ``core_clk`` edge after the release of
 ``core_rst_n``, and by the thirteenth after the ``axil_aclk`` edge that takes the
 write clearing ``BIST_CTRL.mode``. Within a basic frame the timing counts
 cycles c = 0 to 35. ``dl_word_valid`` is 1 when c mod 9 is not 8, and the word index is
@@ -448,8 +448,9 @@ cycles after the start. ``BIST_DONE`` and ``BIST_FAIL`` report the result.
 Clearing ``BIST_CTRL.mode`` lowers ``BIST_EN`` after one idle cycle and restarts the
 datapath from its reset state: the deframers and framers, the alignment controller, the
 depacketizer and the page table. In BIST mode ``ALIGN_STATUS`` bits 16:0 are free.
-After the exit they read 0, and so do ``DELAY_LAST``, ``DELAY_MIN``, ``DELAY_MAX`` and
-the HFN and BFN of ``LINK_STATUS``, which come from the restarted partitions; the other
+After the exit they read 0, and so do ``DL_STATUS``, ``DELAY_LAST``, ``DELAY_MIN``,
+``DELAY_MAX`` and the HFN and BFN of ``LINK_STATUS``, which come from the restarted
+playout and partitions; the other
 registers keep their contents. The packetizer is not restarted while it holds a frame.
 March read data never reaches a CPRI or AXI4-Stream output. ``BIST_CTRL.start`` is
 ignored outside BIST mode. A write of 0x2 to ``BIST_CTRL`` in BIST mode is a start that

@@ -281,8 +281,8 @@ The frame number P has no reference until the first good message arrives, so it 
 taken from that message (P becomes its SEQ_ID less one). P then holds until playout
 starts, so that the first ``DL_CFG.prefill`` messages fall inside the window. A pause
 or jump in the SEQ_ID sent by the MAC would otherwise leave every later message
-outside the window, and the framers would send zeros until a core reset. After
-``DL_CFG.underflow_limit`` consecutive underflow frames, playout stops, the page
+outside the window, and the framers would send zeros until a core reset. At the start
+of the ``DL_CFG.underflow_limit``-th consecutive underflow frame, playout stops, the page
 table is cleared and P is acquired again from the next good message.
 
 A message can still be arriving when its own frame starts playing. The window is
