@@ -40,6 +40,7 @@ module fhg_playout
   logic [4:0]  commit_page;
   logic        acquiring;
   logic [7:0]  next_position;
+  logic [7:0]  stepped_position;
   logic [4:0]  next_page;
   logic        advance;
   logic        commit_plays;
@@ -53,21 +54,24 @@ module fhg_playout
 
   assign commit_page = commit_seq_id[4:0];
   assign acquiring = commit && !acquired;
-  assign next_position = acquiring ? commit_seq_id : position + 8'd1;
+  assign next_position = position + 8'd1;
   assign next_page = next_position[4:0];
   assign prefill_pages = (prefill == '0) ? 5'd1 : prefill;
 
   // frame step: play on, or start once prefill pages are valid
   // the frame step sees a commit in its own cycle, for the start, the prefill count and the page it plays,
-  // and an acquiring commit steps from its own P, since the table is empty until it
-  assign commit_plays = commit && (commit_seq_id == next_position);
+  // and an acquiring commit plays in the frame that it starts, since the table is empty until it
+  assign commit_plays = commit && (acquiring || (commit_seq_id == next_position));
+  assign stepped_position = acquiring ? commit_seq_id : next_position;
   assign prefill_met = (valid_count >= 6'(prefill_pages))
                     || (commit && (valid_count == 6'(prefill_pages) - 6'd1));
   assign advance = lead_frame_last && (acquired || acquiring) && (playing || prefill_met);
   assign next_plays = (page_valid[next_page] && (page_seq_id[next_page] == next_position)) || commit_plays;
   assign next_run = (underflow_run == 8'hFF) ? underflow_run : underflow_run + 8'd1;
   assign reacquire = advance && !next_plays && (underflow_limit != '0) && (next_run >= underflow_limit);
-  assign step = advance && !reacquire;
+
+  // the depacketizer takes a stop as a step too, as a message still arriving at the stop may be acquired or dropped
+  assign step = advance;
 
   // a commit never lands on the page freed in the same cycle, which is 32 frames behind it
   assign set_valid = commit && !reacquire;
@@ -95,11 +99,12 @@ module fhg_playout
         underflow_run <= '0;
         frame_playing <= 1'b0;
       end else begin
-        if (set_valid) begin
-          page_valid[commit_page] <= 1'b1;
-        end
+        // the set comes last, because an acquiring commit's page can be that of the P held from before the stop
         if (advance) begin
           page_valid[position[4:0]] <= 1'b0;
+        end
+        if (set_valid) begin
+          page_valid[commit_page] <= 1'b1;
         end
         valid_count <= valid_count + 6'(set_valid) - 6'(clear_valid);
 
@@ -110,9 +115,9 @@ module fhg_playout
 
         if (advance) begin
           playing <= 1'b1;
-          position <= next_position;
+          position <= stepped_position;
           frame_playing <= next_plays;
-          frame_page <= next_page;
+          frame_page <= stepped_position[4:0];
           underflow_run <= next_plays ? '0 : next_run;
         end
       end
