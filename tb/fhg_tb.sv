@@ -2479,6 +2479,312 @@ module fhg_tb;
       fail("bench: no message was late, so the sweep never reached the frame start");
   endtask
 
+  // ------------------------------------------------------------------
+  // frame step case: messages placed to the cycle against word 0 of a frame
+
+  // a good message as the sender and the depacketizer's throttle take it:
+  // beats 0 to 3 back to back, then one beat every other cycle
+  localparam int DL_BEAT2 = 2;
+  localparam int DL_LAST = 33;
+  localparam int DL_SPAN = 35;
+
+  bit step_log = 1'b0;
+  int step_w0;
+  int step_free;
+  int step_beat2;
+  int step_plan_seq [$];
+  int step_plan_start [$];
+  int step_msg_beat2 [$];
+  int step_msg_last [$];
+  int step_frame_w0 [$];
+  int step_frame_seq [$];
+
+  // SEQ_ID whose page a transmit frame carries, -1 for zero IQ, -2 for anything else
+  function automatic int frame_content();
+    bit zero;
+    bit same;
+    zero = 1'b1;
+    for (int i = 0; i < 30; i++)
+      zero &= tm_iq[i] === 32'h0;
+    if (zero)
+      return -1;
+    for (int s = 0; s < 256; s++) begin
+      same = 1'b1;
+      for (int i = 0; i < 30 && same; i++)
+        same = tm_iq[i] === dl_tx_words[s * 30 + i];
+      if (same)
+        return s;
+    end
+    return -2;
+  endfunction
+
+  function automatic string content_name(input int content);
+    if (content == -1)
+      return "zero IQ";
+    if (content < -1)
+      return "neither a page nor zero IQ";
+    return $sformatf("SEQ_ID %0d", content);
+  endfunction
+
+  // logged apart from the case, which is often inside an AXI4-Lite access
+  always @(tick) begin
+    if (step_log && dl_busy && dl_handshake) begin
+      if (dl_beat == 2)
+        step_beat2 = cycle;
+      if (dl_beat == dl_beats - 1) begin
+        step_msg_beat2.push_back(step_beat2);
+        step_msg_last.push_back(cycle);
+      end
+    end
+    if (step_log && cycle == tm_check_cycle) begin
+      step_frame_w0.push_back(tm_w0);
+      step_frame_seq.push_back(frame_content());
+    end
+  end
+
+  function automatic int step_word0(input int j);
+    return step_w0 + 36 * j;
+  endfunction
+
+  // frame index 0 is the frame whose last word was just checked
+  task automatic step_start();
+    @(tick);
+    while (cycle != tm_check_cycle)
+      @(tick);
+    step_w0 = tm_w0;
+    step_free = cycle + 2;
+    step_plan_seq.delete();
+    step_plan_start.delete();
+    step_msg_beat2.delete();
+    step_msg_last.delete();
+    step_frame_w0.delete();
+    step_frame_seq.delete();
+    step_log = 1'b1;
+  endtask
+
+  // queue a good message with beat 0 at start, or as soon as the sender is free
+  task automatic step_send(input int seq, input int start, input bit exact);
+    if (exact && start < step_free)
+      fail($sformatf("bench: SEQ_ID %0d cannot start at %0d, the sender is busy until %0d", seq % 256, start,
+                     step_free));
+    if (start < step_free)
+      start = step_free;
+    queue_message(seq % 256, M_GOOD, 0, start);
+    step_plan_seq.push_back(seq % 256);
+    step_plan_start.push_back(start);
+    step_free = start + DL_SPAN;
+  endtask
+
+  // every message must have been taken exactly where it was planned
+  task automatic step_check_placement();
+    if (step_msg_last.size() != step_plan_start.size()) begin
+      fail($sformatf("bench: %0d of %0d planned messages taken", step_msg_last.size(), step_plan_start.size()));
+      return;
+    end
+    foreach (step_plan_start[m])
+      if (step_msg_beat2[m] != step_plan_start[m] + DL_BEAT2 || step_msg_last[m] != step_plan_start[m] + DL_LAST)
+        fail($sformatf("bench: SEQ_ID %0d took beat 2 at %0d and its last beat at %0d, planned %0d and %0d",
+                       step_plan_seq[m], step_msg_beat2[m], step_msg_last[m], step_plan_start[m] + DL_BEAT2,
+                       step_plan_start[m] + DL_LAST));
+  endtask
+
+  function automatic int step_frame(input int j);
+    foreach (step_frame_w0[i])
+      if (step_frame_w0[i] == step_word0(j))
+        return step_frame_seq[i];
+    return -3;
+  endfunction
+
+  // compare frames 1 to count - 1 with the pages expected in them
+  task automatic step_check_frames(input int base, input int expected [64], input int count, input string notes [64]);
+    int content;
+    for (int j = 1; j < count; j++) begin
+      content = step_frame(j);
+      if (content == -3)
+        fail($sformatf("bench: no transmit frame began at %0d", step_word0(j)));
+      else if (content != expected[j])
+        fail($sformatf("frame %0d%s carries %s, expected %s", (base + j) % 256, notes[j], content_name(content),
+                       content_name(expected[j])));
+    end
+  endtask
+
+  function automatic string played_in(input int base, input int seq, input int count);
+    for (int j = 1; j < count; j++)
+      if (step_frame(j) == seq)
+        return $sformatf("played in frame %0d", (base + j) % 256);
+    return "not played";
+  endfunction
+
+  // DL_RX_OK, DL_LATE, DL_EARLY, DL_DUPLICATE and DL_UNDERFLOW
+  task automatic step_counters(output logic [15:0] value [5]);
+    logic [11:0] addr [5];
+    logic [31:0] data;
+    addr = '{A_DL_RX_OK, A_DL_LATE, A_DL_EARLY, A_DL_DUP, A_DL_UNDER};
+    for (int c = 0; c < 5; c++) begin
+      axil_read(addr[c], data);
+      value[c] = data[15:0];
+    end
+  endtask
+
+  task automatic step_expect_counters(input logic [15:0] earlier [5], input logic [15:0] later [5],
+                                      input int expected [5], input string what);
+    string names [5];
+    names = '{"DL_RX_OK", "DL_LATE", "DL_EARLY", "DL_DUPLICATE", "DL_UNDERFLOW"};
+    $display("bench: %s: DL_RX_OK +%0d, DL_LATE +%0d, DL_EARLY +%0d, DL_DUPLICATE +%0d, DL_UNDERFLOW +%0d", what,
+             later[0] - earlier[0], later[1] - earlier[1], later[2] - earlier[2], later[3] - earlier[3],
+             later[4] - earlier[4]);
+    for (int c = 0; c < 5; c++)
+      if (16'(later[c] - earlier[c]) != 16'(expected[c]))
+        fail($sformatf("%s: %s rose by %0d, expected %0d", what, names[c], 16'(later[c] - earlier[c]),
+                       expected[c]));
+  endtask
+
+  // a frame step in the cycle of a message's check: SEQ_ID F + 31 and a second copy of SEQ_ID F with
+  // their SEQ_ID beat 8 and 7 cycles before word 0 of frame F, then acquiring messages whose last beat
+  // is 9 and 10 cycles before word 0
+  task automatic dl_step_case();
+    localparam int LEAD = 10;
+    localparam int LAST_FED = 53;
+    int base;
+    int expected [64];
+    string notes [64];
+    int frame [4];
+    int ahead [4];
+    int seq [4];
+    bit copy [4];
+    int plan [4];
+    int next;
+    int start;
+    int last;
+    logic [15:0] opened [5];
+    logic [15:0] earlier [5];
+    logic [15:0] later [5];
+    logic [15:0] dropped [4][3];
+    string what [4];
+    int totals [5];
+
+    // stop playout at the next frame, then let it acquire again with underflow_limit 0
+    dl_drain();
+    axil_write(A_DL_CFG, 32'h0101);
+    wait_cycles(36 * 4);
+    axil_write(A_DL_CFG, 32'h0001);
+    step_counters(opened);
+    step_start();
+    base = 100;
+    for (int j = 0; j < 64; j++) begin
+      expected[j] = -1;
+      notes[j] = "";
+    end
+
+    // acquire in frame index 3, then skip frames to stream LEAD frames ahead
+    step_send(base + 3, step_word0(3) - 30 - DL_LAST, 1'b0);
+    expected[3] = (base + 3) % 256;
+    frame = '{17, 19, 21, 23};
+    ahead = '{8, 7, 8, 7};
+    copy = '{1'b0, 1'b0, 1'b1, 1'b1};
+    for (int k = 0; k < 4; k++) begin
+      seq[k] = (base + frame[k] + (copy[k] ? 0 : 31)) % 256;
+      what[k] = $sformatf("%sSEQ_ID %0d with its SEQ_ID beat %0d cycles before word 0 of frame %0d",
+                          copy[k] ? "second " : string'(""), seq[k], ahead[k], (base + frame[k]) % 256);
+      if (!copy[k]) begin
+        expected[frame[k] + 31] = seq[k];
+        notes[frame[k] + 31] = $sformatf(" (SEQ_ID beat %0d cycles before word 0 of frame %0d)", ahead[k],
+                                         (base + frame[k]) % 256);
+      end
+    end
+    next = 0;
+    for (int g = LEAD + 3; g <= LAST_FED; g++) begin
+      if (g == frame[0] + 31 || g == frame[1] + 31)
+        continue;
+      start = step_word0(g - LEAD) + 2;
+      start = start < step_free ? step_free : start;
+      while (next < 4 && start + DL_SPAN > step_word0(frame[next]) - ahead[next] - DL_BEAT2) begin
+        step_send(seq[next], step_word0(frame[next]) - ahead[next] - DL_BEAT2, 1'b1);
+        plan[next] = step_plan_start.size() - 1;
+        next++;
+        start = start < step_free ? step_free : start;
+      end
+      if (start + DL_LAST > step_word0(g) - 12)
+        fail($sformatf("bench: the message for frame %0d would be taken too late", (base + g) % 256));
+      step_send(base + g, start, 1'b0);
+      expected[g] = (base + g) % 256;
+    end
+    if (next != 4)
+      fail("bench: not every placed message was queued");
+
+    // window counters after each placed message, read before the next one ends
+    earlier = opened;
+    for (int k = 0; k < next; k++) begin
+      last = step_plan_start[plan[k]] + DL_LAST;
+      while (cycle < last + 4)
+        @(tick);
+      step_counters(later);
+      if (k < next - 1 && cycle >= step_plan_start[plan[k + 1]] + DL_LAST)
+        fail($sformatf("bench: counters for SEQ_ID %0d read after the next placed message ended", seq[k]));
+      for (int c = 0; c < 3; c++)
+        dropped[k][c] = later[c + 1] - earlier[c + 1];
+      if (dropped[k][0] != 16'(copy[k]) || dropped[k][1] != 0 || dropped[k][2] != 0)
+        fail($sformatf("%s: DL_LATE, DL_EARLY and DL_DUPLICATE rose by %0d %0d %0d, expected %0d 0 0", what[k],
+                       dropped[k][0], dropped[k][1], dropped[k][2], int'(copy[k])));
+      earlier = later;
+    end
+
+    // stop at the first frame left without a page
+    while (cycle < step_word0(LAST_FED - 2))
+      @(tick);
+    axil_write(A_DL_CFG, 32'h0101);
+    if (cycle >= step_word0(LAST_FED + 1) - 12)
+      fail("bench: underflow_limit 1 written after the last fed frame");
+    while (cycle < step_word0(LAST_FED + 5))
+      @(tick);
+    step_counters(later);
+    step_log = 1'b0;
+    step_check_placement();
+    for (int k = 0; k < 4; k++)
+      $display("bench: %s: late %0d, early %0d, duplicate %0d%s", what[k], dropped[k][0], dropped[k][1],
+               dropped[k][2], copy[k] ? string'("") : {", ", played_in(base, seq[k], LAST_FED + 5)});
+    // every fed frame is one accepted message, and the stop counts one underflow
+    totals = '{0, 2, 0, 0, 1};
+    for (int j = 3; j <= LAST_FED; j++) begin
+      totals[0] += int'(expected[j] >= 0);
+      totals[4] += int'(expected[j] < 0);
+    end
+    step_expect_counters(opened, later, totals, "frame step, SEQ_ID beat 8 and 7 cycles ahead");
+    step_check_frames(base, expected, LAST_FED + 5, notes);
+
+    // acquire 10 cycles ahead and play on 9 ahead, then acquire 9 ahead once playout has stopped again
+    step_counters(opened);
+    step_start();
+    base = 200;
+    for (int j = 0; j < 64; j++) begin
+      expected[j] = -1;
+      notes[j] = "";
+    end
+    step_send(base + 3, step_word0(3) - 10 - DL_LAST, 1'b1);
+    step_send(base + 4, step_word0(4) - 9 - DL_LAST, 1'b1);
+    step_send(base + 9, step_word0(9) - 9 - DL_LAST, 1'b1);
+    expected[3] = base + 3;
+    expected[4] = base + 4;
+    expected[9] = base + 9;
+    notes[9] = " (acquired with its last beat 9 cycles before word 0)";
+    notes[10] = notes[9];
+    while (cycle < step_word0(13))
+      @(tick);
+    step_counters(later);
+    step_log = 1'b0;
+    step_check_placement();
+    $display("bench: acquiring SEQ_ID %0d with its last beat 10 cycles before word 0 of frame %0d: %s", base + 3,
+             base + 3, played_in(base, base + 3, 13));
+    $display("bench: SEQ_ID %0d with its last beat 9 cycles before word 0 of frame %0d: %s", base + 4, base + 4,
+             played_in(base, base + 4, 13));
+    $display("bench: acquiring SEQ_ID %0d with its last beat 9 cycles before word 0 of frame %0d: %s", base + 9,
+             base + 9, played_in(base, base + 9, 13));
+    // playout stops at frames 205 and 210, each counting one underflow
+    totals = '{3, 0, 0, 0, 2};
+    step_expect_counters(opened, later, totals, "frame step, acquiring 10 and 9 cycles ahead");
+    step_check_frames(base, expected, 13, notes);
+  endtask
+
   // m_axis_ul_tready held low just after a frame leaves, so the next frame waits at its first beat
   task automatic ul_hold_case(input int hold_cycles, input int drops);
     int last;
@@ -2591,6 +2897,7 @@ module fhg_tb;
     wait_played(6);
     final_counters(1'b0);
     dl_deadline_case();
+    dl_step_case();
   endtask
 
   task automatic run_resets();
