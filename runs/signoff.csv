@@ -37,20 +37,20 @@ fhg_top,bench_cycles,20875
 fhg_top,bench_downlink_samples_per_kcycle,888.9
 fhg_top,bench_synced_ns,71696.2
 fhg_top,bench_uplink_samples_per_kcycle,888.9
-fhg_top,cell_area_um2,485802
+fhg_top,cell_area_um2,494116
 fhg_top,core_area_um2,8.88122e+06
 fhg_top,die_area_um2,9.03052e+06
 fhg_top,die_aspect,1.9954
 fhg_top,excepted_endpoints,34
 fhg_top,exceptions,22
-fhg_top,hold_slack_ns,0.019917
+fhg_top,hold_slack_ns,0.028926
 fhg_top,max_delays_ns,21.7014
 fhg_top,period_ns,7.2338
-fhg_top,power_mw,129.618
-fhg_top,setup_slack_ns,0.332288
-fhg_top,synth_cells,13693
-fhg_top,timed_endpoints,29616
-fhg_top,wire_length_um,2.10875e+06
+fhg_top,power_mw,130.226
+fhg_top,setup_slack_ns,0.195742
+fhg_top,synth_cells,13909
+fhg_top,timed_endpoints,29620
+fhg_top,wire_length_um,2.16065e+06
 fhg_top_antenna,bench_cycles,11659
 fhg_top_antenna,bench_downlink_samples_per_kcycle,888.9
 fhg_top_antenna,bench_uplink_samples_per_kcycle,888.9
