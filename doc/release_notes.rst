@@ -1,6 +1,84 @@
 Lapwing-FHG release notes
 =========================
 
+Release 2.3
+-----------
+
+Release 2.3 mends the downlink frame step, so that every check of the depacketizer
+and the frame step sees one P and one page table in the step's cycle. ``make`` builds both levels from the sources and
+applies no ECO. The partition's RTL, constraints and flow are release 2.0's, and its
+layout is the same. The top is placed and routed again. The ports, the register map
+and the outlines are unchanged, and both configurations hold ports, pins, pin order
+and outline to release 1.2's floorplan.
+
+=========================  =======================================================
+change                     behaviour in release 2.3
+=========================  =======================================================
+downlink frame step        Every check of the depacketizer reads P and the page
+                           table as a frame step in its own cycle leaves them: P
+                           one more, and the page that the step frees free. The
+                           frame step reads a page committed in its own cycle for
+                           the start, the prefill count and the page it plays, the
+                           acquiring message's page included. So a message whose
+                           SEQ_ID beat is taken 8 or fewer cycles before word 0 of
+                           frame F is judged against P = F, and an acquiring
+                           message whose last beat is taken 9 or more cycles
+                           before word 0 of its frame starts playout in it.
+=========================  =======================================================
+
+The testbench case ``dl_step_case`` (``playout`` run) places each message to the
+cycle against word 0 of a frame and checks the counters and the IQ of every frame.
+On release 2.2's sources it fails in each of the three places:
+
+==============================  ==========================================================
+message                         failure on release 2.2's sources
+==============================  ==========================================================
+SEQ_ID F + 31, SEQ_ID beat      ``DL_EARLY`` counts it, and frame F + 31 carries zero IQ
+8 cycles before frame F         and counts in ``DL_UNDERFLOW``
+second copy of SEQ_ID F,        ``DL_DUPLICATE`` counts it, not ``DL_LATE``
+SEQ_ID beat 8 cycles before
+acquiring message, last beat    frame F carries zero IQ and the message plays in F + 1
+9 cycles before frame F
+==============================  ==========================================================
+
+The neighbours of each edge (7 cycles for the first two, 10 cycles for the acquiring
+message, and an accepted message at 9 cycles) pass on both releases.
+
+Status and figures
+^^^^^^^^^^^^^^^^^^
+
+Release 2.3 is signed off at both levels. Run 51, ``make -j3 signoff
+SIGNOFF_FLAGS=--record`` at commit 16c1c61 (the testbench case of commit da02c69
+from the top's sign-off on), built the top from synthesis on a build folder that
+held run 49's partition stages, whose inputs are unchanged, and gave ``SIGNOFF PASS
+fhg_link`` (30 passed) and ``SIGNOFF PASS fhg_top`` (32 passed). The top's hold
+stage placed two ``sg13g2_dlygate4sd1_1``, at ``u_link0/scan_in[0]`` and at a scan
+input of ``u_ecpri_tx``. Every own check, flat timing in every mode and capture
+group at both corners, the views against flat timing and ``check-em`` passed.
+``checks/em_signal_listed.csv`` was written again from run 51, after which
+``check-em-signal`` passed: three top clock nets stand over the RMS stand-in, in
+place of release 2.2's one. ``make -j2 handoff`` wrote and read back the views of
+both levels (53 read back, 0 failed). ``--release`` on the top at commit 401bd6f passed (33 passed), and the partition keeps run 49's ``--release`` pass at commit 40d68e5. (record of run 51)
+
+=================================  ==========================  ==========================
+figure                             release 2.2 (run 50)        release 2.3 (run 51)
+=================================  ==========================  ==========================
+setup, partition and top           +0.152 and +0.332 ns        +0.152 and +0.196 ns
+hold, partition and top            +0.023 and +0.020 ns        +0.023 and +0.029 ns
+flat timing, least setup and hold  +0.192 and +0.003 ns        +0.075 and +0.003 ns
+power, top                         129.6 mW                    130.2 mW
+top cells after synthesis          13,693                      13,909
+hold buffers, partition and top    3.47% and 2.70%             3.47% and 3.54%
+utilization, partition and top     54.35% and 54.75%           54.35% and 54.85%
+shift stagger, least gap           6.225 ns slow, 7.260 fast   6.319 ns slow, 7.293 fast
+shift power, top and partitions    23.1 and 29.5 mW            23.5 and 29.5 mW
+shift IR at 1.25 times, partition  0.078%                      0.078%
+shift IR at 1.25 times, top        0.405%                      0.417%
+grid at the bound, parts over 1    1 (top, 1.21)               0 (worst 0.92)
+clock nets over the RMS stand-in   1 (1.288)                   3 (worst 1.275)
+top spare reach                    337 um                      329 um
+=================================  ==========================  ==========================
+
 Release 2.2
 -----------
 

@@ -83,6 +83,9 @@ run    commit   level      stage reached   WNS (ns)   TNS (ns)   hold (ns)  over
 48     12a2d0c  fhg_top    ECO sign-off    +0.182     0          +0.003     0         0      489,442
 49     0f16095  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
 49     0f16095  fhg_top    sign-off        +0.334     0          -0.015     0         0      485,729
+51     bf726c4  fhg_top    placement       -0.416     -8.690     -0.448     n/a       n/a    not kept
+51     16c1c61  fhg_link   sign-off        +0.152     0          +0.023     0         0      138,480
+51     16c1c61  fhg_top    sign-off        +0.196     0          +0.029     0         0      494,116
 =====  =======  =========  ==============  =========  =========  =========  ========  =====  ==========
 
 From run 05 on, slack is at the slow corner with extracted parasitics scaled as
@@ -188,3 +191,6 @@ Records:
   final views
 - ``50_release_2_2_hold.rst``: release 2.2's top after its hold stage, on run 49's
   build, signed off with every own check, and the flat check's misses of run 49
+- ``51_release_2_3.rst``: release 2.3, the downlink frame step mended, its first
+  placement's slow path into the SRAM write enables, and the top built again and
+  signed off with every own check
