@@ -222,7 +222,8 @@ $(VIEWS)/fhg_link_%_registers.txt: $(VIEWS)/fhg_link_%.lib
 	@test -f $@
 
 # CI: the partition through global placement and its checks, the floorplan
-# and scan check, and signoff's early run on the placed partition and on the
+# and scan check, the four-state reset simulation on the synthesized netlists
+# of both levels, and signoff's early run on the placed partition and on the
 # top's synthesized netlist
 ci: $(B)/fhg_link/place.done $(B)/fhg_top/synth.v
 	@echo "== fhg_link ci checks"
@@ -239,6 +240,7 @@ ci: $(B)/fhg_link/place.done $(B)/fhg_top/synth.v
 	@tclsh flow/check_taps.tcl
 	@$(MAKE) --no-print-directory check-scan-link
 	@$(MAKE) --no-print-directory check-spares-link SPARES_LINK_DB=$(B)/fhg_link/7_place.odb
+	@$(MAKE) --no-print-directory check-reset
 	@$(MAKE) --no-print-directory early
 	@$(MAKE) --no-print-directory test
 

@@ -456,6 +456,11 @@ March read data never reaches a CPRI or AXI4-Stream output. ``BIST_CTRL.start`` 
 ignored outside BIST mode. A write of 0x2 to ``BIST_CTRL`` in BIST mode is a start that
 also leaves BIST, so ``BIST_DONE`` and ``BIST_FAIL`` read 0 afterwards.
 
+A core reset in BIST mode, in the march or not, clears ``BIST_CTRL`` and ends BIST
+with the reset. Every block then starts as after any other core reset, and no exit
+restart follows, so the transmit timing and the framers run without a break from the
+release of ``core_rst_n``.
+
 Resets
 ------
 

@@ -989,7 +989,9 @@ their plusargs.
        final netlist
    * - ``test=resets``
      - each reset alone in mid-traffic with an access outstanding, and an access in
-       the first cycle after each reset ends, with no write repeated or invented
+       the first cycle after each reset ends, with no write repeated or invented.
+       A core reset in the middle of a march ends BIST, and the transmitters then
+       send every word from the first K28.5 on
    * - ``test=resync``
      - a link that loses and regains sync near the pointer wrap, and a link enabled
        in mid-traffic, with the sum predicted exactly. A flagged K28.5 is ridden
@@ -1037,7 +1039,8 @@ drop, and DRC and LVS, at each level. The project's own scripts cover the rest.
    * - scan shift
      - a pattern shifted through each of the 20 chains on its own clock
    * - four-state reset simulation
-     - no control output unknown after reset (Icarus)
+     - no control output unknown after reset (Icarus), on the synthesized netlists of
+       both levels in CI and on the final netlists at sign-off
    * - flat timing
      - every mode at both corners across both levels, including the partition port
        paths and capture mode

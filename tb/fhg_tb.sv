@@ -1624,6 +1624,14 @@ module fhg_tb;
       mask_frames[m] = 0;
   endtask
 
+  // the models as a core reset leaves the design
+  task automatic restart_models();
+    shadow_reset();
+    start_models();
+    ul_frames = 0;
+    ul_last_cycle.delete();
+  endtask
+
   task automatic wait_ul_frames(input int count);
     int target;
     int limit;
@@ -2159,6 +2167,16 @@ module fhg_tb;
     drop_window_until = cycle;
   endtask
 
+  // BIST entry, and the march started after the given wait
+  task automatic bist_march(input int settle);
+    bist_mode = 1'b1;
+    axil_write(A_BIST_CTRL, 32'h1);
+    bist_zero_from = cycle + 40;
+    wait_cycles(settle);
+    bist_quiet = 1'b1;
+    axil_write(A_BIST_CTRL, 32'h3);
+  endtask
+
   task automatic bist_run(input bit mid_traffic);
     logic [31:0] data;
     int march_start;
@@ -2171,12 +2189,7 @@ module fhg_tb;
       tready_hold_low = 1'b1;
       drop_window_until = 1 << 30;
     end
-    bist_mode = 1'b1;
-    axil_write(A_BIST_CTRL, 32'h1);
-    bist_zero_from = cycle + 40;
-    wait_cycles(40);
-    bist_quiet = 1'b1;
-    axil_write(A_BIST_CTRL, 32'h3);
+    bist_march(40);
     march_start = cycle;
     // March C- makes 10 accesses a word, on 256 words, for two ports and two backgrounds
     wait_cycles(10100);
@@ -3013,10 +3026,7 @@ module fhg_tb;
     if (resp != 2'b10)
       fail($sformatf("write in core reset answered %0d, expected SLVERR", resp));
     wait_cycles(200);
-    shadow_reset();
-    start_models();
-    ul_frames = 0;
-    ul_last_cycle.delete();
+    restart_models();
     // an access in the first cycle after the reset ends
     axil_slot();
     core_rst_n = 1'b1;
@@ -3049,6 +3059,7 @@ module fhg_tb;
     wait_ul_frames(20);
     wait_played(6);
     final_counters(1'b0);
+    bist_core_reset();
     short_core_resets();
     axil_short_reset();
 
@@ -3090,6 +3101,36 @@ module fhg_tb;
   endtask
 
 
+  // core reset in BIST mode, mid-march: BIST ends, and every block starts as after any core reset
+  task automatic bist_core_reset();
+    int march_start;
+    dl_drain();
+    bist_march(40);
+    march_start = cycle;
+    wait_cycles(2000);
+    while (!quiet_for_commas(cycle, 600, 150) && cycle < march_start + 8000)
+      @(tick);
+    expect_read(A_BIST_DONE, 32'h1F, 32'h0, "BIST_DONE in the march before a core reset");
+
+    core_rst_n = 1'b0;
+    bist_mode = 1'b0;
+    bist_quiet = 1'b0;
+    bist_zero_from = 1 << 30;
+    wait_cycles(12);
+    restart_models();
+    axil_slot();
+    core_rst_n = 1'b1;
+    wait_cycles(8);
+    expect_read(A_BIST_CTRL, 32'h3, 32'h0, "BIST_CTRL after a core reset in BIST mode");
+    expect_read(A_BIST_DONE, 32'h1F, 32'h0, "BIST_DONE after a core reset in BIST mode");
+    expect_read(A_BIST_FAIL, 32'hFFFFF, 32'h0, "BIST_FAIL after a core reset in BIST mode");
+    program_uplink(1, 4'hF, 29);
+    dl_stream = 1'b1;
+    wait_ul_frames(20);
+    wait_played(6);
+    final_counters(1'b0);
+  endtask
+
   // short core resets across the uplink burst, every hold from the minimum up
   task automatic short_core_resets();
     int hold;
@@ -3106,10 +3147,7 @@ module fhg_tb;
       wait_cycles(hold);
       core_rst_n = 1'b1;
       wait_cycles(20);
-      shadow_reset();
-      start_models();
-      ul_frames = 0;
-      ul_last_cycle.delete();
+      restart_models();
       program_uplink(1, 4'hF, 29);
       wait_ul_frames(4);
     end
@@ -3185,12 +3223,7 @@ module fhg_tb;
     wait_ul_frames(200);
     dl_drain();
 
-    bist_mode = 1'b1;
-    axil_write(A_BIST_CTRL, 32'h1);
-    bist_zero_from = cycle + 40;
-    wait_cycles(46);
-    bist_quiet = 1'b1;
-    axil_write(A_BIST_CTRL, 32'h3);
+    bist_march(46);
     march_start = cycle;
     do begin
       wait_cycles(20);

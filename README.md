@@ -156,6 +156,7 @@ placement and checks its constraints in every mode (no unconstrained endpoint, n
 constraint that matches nothing, legal macros, connected supplies), holds the placed
 partition to the floorplan and scan targets and the top's supply taps to three a rail
 on each edge, flushes its scan chains, checks the placed partition's spare clusters,
+runs the four-state reset simulation on the synthesized netlists of both levels,
 runs `signoff --early` on both levels, and
 runs the testbench and its mutants through
 `signoff run signoff/fhg_top.toml --only lock,design,bench,mutants,coverage`.
