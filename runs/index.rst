@@ -194,3 +194,6 @@ Records:
 - ``51_release_2_3.rst``: release 2.3, the downlink frame step mended, its first
   placement's slow path into the SRAM write enables, and the top built again and
   signed off with every own check
+- ``52_bist_mode_reset.rst``: a lost reset of the partition's BIST mode register,
+  the bench case of a core reset in BIST mode and the four-state reset simulation
+  in CI, each on the sources and on the fault

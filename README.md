@@ -103,6 +103,8 @@ Other open items:
 - The bench's BIST exit case watches the uplink from the exit until the bench's model
   sees a link back in sync, not until the link joins, so a frame sent between the two
   would pass it.
+- The bench case of a core reset in BIST mode (run 52) has run on the RTL only.
+  Sign-off's bench on the netlists last ran in run 51, before the case was added.
 - The short core reset case places its pulses at 0 to 35 cycles after
   `m_axis_ul_tvalid` rises, since the bench watches only the ports, so whether each
   pulse cuts a read burst is not observed directly.
